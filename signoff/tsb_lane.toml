@@ -1,0 +1,2 @@
+include = "signoff/tsb_lane.limits.toml"
+design = "designs/tsb_lane.json"
