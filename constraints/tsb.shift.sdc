@@ -1,0 +1,32 @@
+set period 10000
+source constraints/clocks.sdc
+source constraints/memories.sdc
+
+# BOUNDARY
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Scan shift: the enable is held high so every chain is one shift register.
+set_case_analysis 1 [get_ports scan_en]
+# All resets stay inactive while shifting, so no register is cleared mid-chain.
+set_case_analysis 1 [get_ports {core_rst_n rx_rst_n*}]
+
+source /opt/signoff/sdc.tcl
+
+# PORTS
+foreach link {0 1 2 3} {
+    set outside [at_mean_arrival rx_clk$link]
+    set inputs [get_ports [list rx_data$link* rx_frame$link rx_rst_n$link]]
+    set_input_delay {*}$outside -max 2000 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+}
+
+set outside [at_mean_arrival core_clk]
+set inputs [get_ports {scan_en core_rst_n cmd_data[*] cmd_valid rec_ready}]
+set outputs [get_ports {cmd_ready rec_data[*] rec_valid smp_data[*] smp_trig trig_out}]
+set_input_delay {*}$outside -max 2000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 2000 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+source constraints/tsb_scan.sdc
