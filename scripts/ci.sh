@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# Runs each CI step in turn, keeps going after a failure, and ends with a count.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name="$1"
+    shift
+    local log="build/ci/$name.log"
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL  $name  $((SECONDS - start)) s"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+verdict() {
+    # a signoff run passes here when its last line is a verdict other than FAIL or ERROR
+    local log="$1"
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+signoff_step() {
+    local name="$1"
+    shift
+    local log="build/ci/$name.log"
+    local start=$SECONDS
+    signoff "$@" >"$log" 2>&1
+    local status=$?
+    if [ $status -eq 0 ] && verdict "$log"; then
+        passed=$((passed + 1))
+        echo "PASS  $name  $((SECONDS - start)) s  $(tail -n 1 "$log")"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL  $name  $((SECONDS - start)) s"
+        grep -E '^(FAIL|ERROR|OPEN)' "$log" | head -n 20 | sed 's/^/    /'
+        tail -n 3 "$log" | sed 's/^/    /'
+    fi
+}
+
+for step_name in ${CI_STEPS:-function flow}; do
+    case "$step_name" in
+    function)
+        signoff_step signoff-tsb_lane run signoff/tsb_lane.toml --only lock,design,bench,mutants --out build/ci/signoff/tsb_lane
+        signoff_step signoff-tsb run signoff/tsb.toml --only lock,design,bench,mutants --out build/ci/signoff/tsb
+        ;;
+    flow)
+        step lane-flow make ci-lane
+        step lane-eqcheck make equivalence-lane
+        signoff_step early-tsb_lane run signoff/tsb_lane.toml --early build/tsb_lane/ci/placed.def --out build/ci/signoff/tsb_lane.early
+        step top-synth make synth-top
+        signoff_step early-tsb run signoff/tsb.toml --early build/tsb/synth/tsb.v --out build/ci/signoff/tsb.early
+        step floorplan-check make check-floorplan
+        ;;
+    esac
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
