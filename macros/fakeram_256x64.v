@@ -1,0 +1,23 @@
+// Simulation model of the 256 x 64 single-port SRAM macro.
+module fakeram_256x64 (
+  input             clk,
+  input             ce_in,
+  input             we_in,
+  input      [7:0]  addr_in,
+  input      [63:0] wd_in,
+  output reg [63:0] rd_out
+);
+
+  reg [63:0] memory [0:255];
+
+  // A write replaces the whole word and also returns the old word, as a
+  // read does. With ce_in low the output keeps its last value.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
