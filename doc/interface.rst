@@ -142,14 +142,19 @@ slip, because each delayed copy of the sequence is itself a PRBS-7 sequence.
 The search ends within 1,024 cycles of the write, provided the training pattern
 is on the link, and then writes ``SLIP0`` to ``SLIP24`` and ``PHASE`` and sets
 ``STATUS.TRAINED``. A data line that matches no slip sets ``STATUS.NOLOCK`` and
-keeps slip 0.
+keeps slip 0. Without a training pattern the search gives up after 1,008
+cycles with every line in ``NOLOCK``, all slips and ``PHASE`` at 0, and
+``TRAINED`` set. ``NOLOCK`` is updated at the end of each search. The search
+starts over after any break in the word stream.
 
 With ``CTRL.CHECK`` set, every UI in which an aligned data line differs from the
 locked generator increments that line's ``ERRCNT`` (saturating at 0xFFFF).
 Writing an ``ERRCNT`` register clears it.
 
 In normal operation the frame line is checked too. A mark that is missing, or
-found outside UI 0 of the 127th word, sets ``STATUS.FRAMEERR``.
+found outside UI 0 of the 127th word, sets ``STATUS.FRAMEERR``. The check
+starts once the alignment is set by a search or by a write to ``SLIP`` or
+``PHASE``, and skips the two words after such a write.
 
 Elastic buffer and lane latency
 -------------------------------
@@ -178,13 +183,13 @@ Each lane counts core cycles from 0 to 126 and back to 0. All four counters
 are cleared by the core reset in the same cycle, so they agree. When a marked
 word enters the deskew line, the lane stores its counter value in ``MARK``.
 The deskew line delays the lane's words by ``DESKEW`` cycles, 0 to
-``DESKEW_DEPTH`` (32). Software aligns the lanes by giving each lane
+``DESKEW_DEPTH`` (40, the partition's sizing parameter). Software aligns the lanes by giving each lane
 
     DESKEW_k = (M - MARK_k) mod 127
 
 where M is the ``MARK`` of the lane whose marks arrive last, so that the marked
 words of all four lanes leave the deskew lines in the same cycle. The lanes'
-marks must lie within 32 cycles of one another. A value above
+marks must lie within 40 cycles of one another. A value above
 ``DESKEW_DEPTH`` is taken as ``DESKEW_DEPTH``. Marks are 127 cycles apart,
 which is beyond the deskew range, so the choice of M is unambiguous.
 
@@ -247,12 +252,15 @@ MODE      Name          Candidate at sample i
 ========  ============  ============================================================
 
 In mode 3, a fire of A and B at the same sample does not qualify that B. The
-qualification is cleared by each trigger, and is set by a fire of A at a later
-sample than the trigger, in the same or a later word.
+qualification is cleared by each trigger (in any mode), by an invalid word and
+by reset, and is set by a fire of A at a later sample than the trigger, in the
+same or a later word. It keeps building while triggers are disabled or held
+off. The record's engine field gives every engine that fires at the trigger
+sample, so it can be 3 in any mode.
 
 A word gives at most one trigger, at its earliest candidate, when
 ``CTRL.ENABLE`` is set and the holdoff has run out. After a trigger in word n,
-``HOLDOFF`` = h blocks triggers in words n+1 to n+h. Engines keep running
+``HOLDOFF`` = h blocks triggers in words n+1 to n+h, invalid words included. Engines keep running
 through the holdoff.
 
 Trigger timing
@@ -300,21 +308,21 @@ word}, so the count holds that value in cycle t+3 and counts on from there.
 Records
 -------
 
-=============  ===================  ===========================================
-Bits           Trigger record       Read response
-=============  ===================  ===========================================
-[127:124]      4'h1                 4'h2
-[123:78]       0                    0
-[77:76]        engines: 1 A, 2 B, 3 both  0
-[75:72]        position i           0
-[71:64]        fraction f           0
-[63:48]        time stamp [63:48]   0
-[47:32]        time stamp [47:32]   register address
-[31:0]         time stamp [31:0]    read data
-=============  ===================  ===========================================
+=============  ============================  ====================
+Bits           Trigger record                Read response
+=============  ============================  ====================
+[127:124]      4'h1                          4'h2
+[123:78]       0                             0
+[77:76]        engines: 1 A, 2 B, 3 both     0
+[75:72]        position i                    0
+[71:64]        fraction f                    0
+[63:48]        time stamp [63:48]            0
+[47:32]        time stamp [47:32]            register address
+[31:0]         time stamp [31:0]             read data
+=============  ============================  ====================
 
 Trigger records queue in a 64-entry buffer (two 64x64 two-port SRAMs side by
-side). A record that arrives when the buffer is full is dropped and counted in
+side) behind the record output register, so 65 records can wait in all. A record that arrives when the buffer is full is dropped and counted in
 ``LOST``. The record stream can move one record per cycle, so with ``rec_ready``
 held high no record is lost at one trigger a cycle.
 
@@ -342,7 +350,9 @@ Bits       Meaning
 [7:0]      register index
 =========  ===================================================
 
-A write header is followed by exactly one data word. A read has no data word.
+A write header is followed by exactly one data word. A read has no data word. Headers with operation 0 or 3 are one-word packets,
+bits [29:12] are not checked, and a write to a target above 5 still takes its
+data word.
 Commands take effect in the order they are accepted. A read of an unmapped
 register, or with target 5, or above 5, returns 0. A write to an unmapped or
 read-only register is ignored. A read response carries the address as
@@ -350,7 +360,9 @@ read-only register is ignored. A read response carries the address as
 
 ``cmd_ready`` comes from a flop. The command input has a two-entry skid buffer,
 and words are accepted at one per cycle while the decoder keeps up. A read
-stalls the decoder until its response has been sent.
+stalls the decoder until its response has been moved into the record output
+register, so ``cmd_ready`` is low for at least one cycle after each read
+header. Writes behind a waiting read are not accepted either.
 
 Top registers (target 0)
 ------------------------
@@ -375,7 +387,7 @@ Index  Name        Access  Reset         Fields
 A write to ``THRESHt`` also writes ``THRESHt`` in all four lanes, so the two
 copies agree. A read of ``TS_LO`` returns the count's low word and stores its
 high word, and a following read of ``TS_HI`` returns that stored word, so the
-pair forms one value.
+pair forms one value. ``TS_HI`` reads 0 until the first read of ``TS_LO``.
 
 Lane registers (targets 1 to 5)
 -------------------------------
@@ -397,6 +409,9 @@ Index      Name        Access  Reset    Fields
 =========  ==========  ======  =======  =========================================================
 
 ``STATUS`` bits 1, 2, 3 and 6 are sticky and are cleared by writing 1 to them.
+An event in the same cycle as its clear leaves the bit set. ``OFFSET`` reads
+back as 13 bits with zeros above. ``MARK[8]`` is cleared a few cycles after a
+restart, so software can wait for a fresh mark before it writes ``DESKEW``.
 ``RUNNING`` shows that the elastic buffer is being read. ``HOLD`` shows that
 ``sample_valid`` is held low until ``DESKEW`` is written. ``RESTART`` shows that
 the receive side has been reset since it was last cleared.
@@ -435,19 +450,19 @@ There are five resets, one for each clock domain. Each is asserted
 asynchronously at its pin, synchronized in its own domain, and its clock must
 run while it is asserted.
 
-==============  ===========  =============================================================
-Reset           Minimum      Effect
-==============  ===========  =============================================================
-``core_rst_n``  32 core      Clears every core-side register of the top and the lanes to its
-                cycles       reset value. The queue is emptied, the time stamp is 0, training,
-                             slips and deskew are cleared, and every lane sets ``HOLD``. Each
-                             lane's elastic buffer stops on both sides, so the link's write
-                             side also returns to its start state.
-``rx_rst_n<k>`` 32 rx_clk    Resets lane k's capture side and the write side of its elastic
-                cycles       buffer. The read side sees it within 8 core cycles, stops, and
-                             sets ``HOLD`` and ``RESTART``. Configuration, slips, ``PHASE``,
-                             gain and offset are kept. The other lanes and the top carry on.
-==============  ===========  =============================================================
+===============  ===========  =============================================================
+Reset            Minimum      Effect
+===============  ===========  =============================================================
+``core_rst_n``   32 core      Clears every core-side register of the top and the lanes to its
+                 cycles       reset value. The queue is emptied, the time stamp is 0, training,
+                              slips and deskew are cleared, and every lane sets ``HOLD``. Each
+                              lane's elastic buffer stops on both sides, so the link's write
+                              side also returns to its start state.
+``rx_rst_n<k>``  32 rx_clk    Resets lane k's capture side and the write side of its elastic
+                 cycles       buffer. The read side sees it within 8 core cycles, stops, and
+                              sets ``HOLD`` and ``RESTART``. Configuration, slips, ``PHASE``,
+                              gain and offset are kept. The other lanes and the top carry on.
+===============  ===========  =============================================================
 
 While either side of an elastic buffer is in reset, both of its pointers are
 held at 0 and the read side delivers nothing. Each side's reset reaches the
@@ -457,7 +472,7 @@ reading. After both resets end, the buffer starts by the normal start rule.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``cmd_ready`` is low while the core side is in reset and rises within 8
-cycles after ``core_rst_n`` rises. The first word accepted after that is
+cycles after ``core_rst_n`` rises (4 cycles in this design). The first word accepted after that is
 processed normally. ``rec_valid``, ``trig_out`` and ``smp_trig`` are low in
 reset and until the first trigger or response. A link's data is not written
 into its elastic buffer while its receive side is in reset, and after the

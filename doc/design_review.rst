@@ -1,0 +1,322 @@
+Ayagoz-TSB design review
+========================
+
+Ayagoz-TSB is the trigger and time-stamp bridge of one oscilloscope channel in
+ASAP7 at 1.125 GHz. Four lane partitions (``tsb_lane``) capture, align and
+correct the four ADC links, and the top (``tsb``) rebuilds the 18 GS/s stream,
+delays it by 1,024 cycles and runs two hysteresis trigger engines with
+time-stamped records.
+
+The review worked concrete cases through the *Ayagoz-TSB plan* and reported
+only faults that it could show with a failing case. The plan was fixed for
+every finding below. The first round read the requirements and the plan for
+failures in ordinary operation, at limits and mode changes, and in the
+budgets. The second round read the fixed plan again, and its outcome column
+says where the *Ayagoz-TSB interface specification* already settles a case.
+
+A serious finding breaks the function, or lets sign-off pass a fault. A minor
+one gives a wrong figure in a corner case, or a wrong estimate.
+
+First round
+-----------
+
+1. Registered rec_ready
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - Records R0 and R1 are queued and ``rec_ready`` is high at two edges in
+       a row. The output register must pick its next value at the first edge
+       from the live ``rec_ready``. Seen through a flop, R0 is sent twice if
+       it is held, or lost when ready was low if it is advanced. The only safe
+       registered scheme sends a record every other cycle, and the queue then
+       overflows at one trigger a cycle.
+   * - Severity
+     - serious
+   * - Fix
+     - ``rec_ready`` is the one exception to the registered-port rule. It
+       drives the load enable of the record output register (load when
+       ``rec_valid`` is low or ``rec_ready`` is high), within the 464 ps that
+       its 400 ps input delay leaves.
+   * - Covered by
+     - testbench run records, with ``rec_ready`` random in every cycle
+       (including 0-1-1 and 1-0 patterns), checking each record and read
+       response once and in order, and with one record a cycle at
+       ``rec_ready`` held high and no loss
+
+2. Reset of one side of the elastic buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - ``rx_rst_n`` alone, mid-traffic, with the write pointer at 5 (Gray
+       0111). It jumps to 0 in one cycle, three Gray bits change at once, and
+       the core side can sample 7 or 2. The read side goes on reading the
+       eight old entries as valid words. After release the write-to-read
+       offset can be anything from 0 to 7, so the lane's latency moves and
+       the deskew is wrong. ``core_rst_n`` alone is the mirror case.
+   * - Severity
+     - serious
+   * - Fix
+     - Each side's reset is synchronized into the other. Both pointers are
+       held at 0 and the read side is invalid while either side is in reset.
+       The lane restarts by the normal start rule, and the specification
+       states the latency after a restart and that deskew and training are
+       redone.
+   * - Covered by
+     - testbench runs rx_reset and core_reset, each reset alone at its
+       minimum length, mid-traffic and in each cycle of an elastic-buffer
+       transfer, checking that no stale word is marked valid and that the
+       restarted lane has the specified latency
+
+3. Reading from half full
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - With 8 entries and 2-flop synchronizers both ways, the core side sees
+       the write pointer 2 to 3 cycles late, so starting at a fill of 4 is a
+       true fill of 6 to 7. The rx side sees the read pointer late as well,
+       and at phases within about one flop delay of a core edge its fill reads
+       8, which is full. A lane at such a fixed phase drops words or runs with
+       1 entry of margin.
+   * - Severity
+     - serious
+   * - Fix
+     - Reading starts when the core side sees a synchronized fill of 2, a
+       true fill of 4 to 5 with at least 3 entries of margin each way.
+   * - Covered by
+     - testbench run phase, which sweeps the ``rx_clk`` to ``core_clk`` phase
+       over the whole period in at least 16 steps and checks that neither the
+       overflow nor the underflow flag is set and that the latency is the
+       specified one at each phase
+
+4. Self-seeding PRBS checker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - Line 5 arrives 3 UI late. Every delayed copy of an x^7 + x^6 + 1
+       sequence is also a valid PRBS-7 sequence, so a checker seeded from its
+       own line counts no errors at any slip from 0 to 7, and the search
+       cannot pick 3.
+   * - Severity
+     - serious
+   * - Fix
+     - Training compares each line with one PRBS-7 generator locked to the
+       frame mark, and the specification states the pattern's phase against
+       the frame.
+   * - Covered by
+     - testbench run training, with a different skew of 0 to 7 UI on each
+       line and on the frame, checking the slip found for each line, and with
+       injected bit errors, checking the per-line error counters
+
+5. Shift-mode case analysis in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - In shift mode ``scan_en`` is 1 and the ICG test enables follow it.
+       An ICG held enabled passes no edge in the flow's timer, so all
+       clock-gated flops (1,568 deskew entries in each lane alone) are
+       untimed there and their shift hold is not repaired. Sign-off times
+       them and fails.
+   * - Severity
+     - serious
+   * - Fix
+     - The flow leaves ``scan_en`` free during repair, and only the sign-off
+       constraints of shift mode hold it at 1.
+   * - Covered by
+     - sign-off slack in shift mode at SS and FF at both levels, and a flow
+       log that shows no unclocked register in the shift-mode check after
+       clock tree synthesis
+
+6. Core skew target given away in one piece
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - Lane flops at 430 to 470 ps, and top flops and SRAM clock pins at 370
+       to 530 ps, each within 100 ps of some lane flop, pass the plan's rule,
+       but the spread over the die is 160 ps. The same omission made paths
+       across the lane boundary look as if they had 750 ps.
+   * - Severity
+     - serious
+   * - Fix
+     - One 100 ps window covers every core sink, shared out before the lane
+       is hardened. At most 40 ps inside a lane, the four lane clock pins
+       within 10 ps, and top sinks within 25 ps of the lanes' window. Paths
+       across the lane boundary are budgeted at 661 ps.
+   * - Covered by
+     - the clock script on the flat timing of the whole hierarchy, giving
+       insertion and skew over every core sink at SS and FF, and the lane's
+       skew at its level
+
+7. Fraction of 256 and no valid divisor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - With one compare sense for both polarities, a crossing exactly on the
+       threshold gives 256 x 10 / 10 = 256 (rising, s >= T), or the mirror
+       falling case. It wraps to 0 and places the crossing one sample early.
+       A threshold written from 3000 to 1000 while engine A is armed on a flat
+       input at 2000 fires with a divisor of 0.
+   * - Severity
+     - minor
+   * - Fix
+     - The specification defines the compare sense of each polarity, what
+       the quotient-256 case reports, and the fraction when the divisor is 0
+       or less.
+   * - Covered by
+     - testbench run fraction, with s[i] = T and s[i-1] = T at both
+       polarities and a threshold write while armed
+
+8. Time stamp after a load
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - With plain registered carries, a trigger just after 0x...0_FFFF
+       records 0x...0_0000, 65,536 cycles early. With look-ahead flags, a load
+       of 0xFFFF into a low segment leaves the flag clear, and each later
+       stamp is 65,536 low.
+   * - Severity
+     - minor
+   * - Fix
+     - Look-ahead carry flags, computed from the loaded value in the load
+       cycle.
+   * - Covered by
+     - testbench run timestamp, with loads of 0x...FFFE and 0x...FFFF into
+       each segment and triggers in the following cycles
+
+9. Top area from the lane's cell average
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - The top holds about 3,800 flops in 14,000 cells, about 2,100 µm²
+       rather than 1,750 µm², which puts the planned outline at 54% starting
+       utilization. The SRAM hold buffers (about 5,900 cells) lie outside the
+       estimate.
+   * - Severity
+     - minor
+   * - Fix
+     - The top is sized with its flop share, giving a die of about
+       40,200 µm² (283.5 x 141.8 µm) until the first synthesis is measured.
+   * - Covered by
+     - the utilization of both levels from the first placement, kept in the
+       run records
+
+Second round
+------------
+
+10. Lane restart moves the lane by a cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - One link is restarted. Its synchronizers resolve differently and
+       reading starts at a true fill of 5 instead of 4, so its lane is one
+       core cycle later while its ``DESKEW`` is unchanged. Each word then
+       mixes 12 samples of word n with 4 of word n-1, yet ``sample_valid`` is
+       high and PRBS training passes.
+   * - Severity
+     - serious
+   * - Fix
+     - A core-cycle count shared by the four lanes is latched at each lane's
+       frame mark (``MARK``). Marks are 127 cycles apart, beyond the deskew
+       range. After a restart ``HOLD`` keeps ``sample_valid`` low until
+       ``DESKEW`` is written again.
+   * - Covered by
+     - testbench run rx_reset
+   * - Outcome
+     - settled in the specification by the HOLD rule (*Ayagoz-TSB interface
+       specification*, sections "Deskew" and "Resets")
+
+11. A lane in reset fires a trigger
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - ``sample_valid`` had no consumer in the top. With the input steady at
+       1000 and engine A rising with arm 1500 and fire 2000 (so it is armed),
+       an rx reset of one lane feeds garbage into the reorder and can fire a
+       trigger.
+   * - Severity
+     - serious
+   * - Fix
+     - The reordered word is valid only when all four lanes are valid. An
+       invalid word fires nothing and disarms both engines and the A-then-B
+       qualification.
+   * - Covered by
+     - testbench run rx_reset
+   * - Outcome
+     - settled in the specification by the invalid-word rule (*Ayagoz-TSB
+       interface specification*, sections "Reorder" and "Trigger engines")
+
+12. Read response lost behind the record queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - A register read meets a full record queue and its response is
+       dropped, or it waits behind a stream of trigger records. Software then
+       waits for an answer that does not come.
+   * - Severity
+     - serious
+   * - Fix
+     - The read response has a separate register, goes out ahead of queued
+       records and is never dropped. The decoder stalls the next read until
+       the response is sent.
+   * - Covered by
+     - testbench run records
+   * - Outcome
+     - settled in the specification by the read-response register
+       (*Ayagoz-TSB interface specification*, section "Records")
+
+13. Top IR analysis without the lanes' load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - The top's IR analysis had no load for the four lanes, which hold
+       about 88,000 of the 102,000 cells. Only the SRAMs had power, 12 x 4 +
+       2 x 2 = 52 mW, so the top grid could pass while the lanes' current
+       would break the 2.0% share.
+   * - Severity
+     - serious
+   * - Fix
+     - Each lane's supply pins are loaded in the top's IR analysis with the
+       power measured in the lane's sustained-workload run, and the run fails
+       if any macro has no power value.
+   * - Covered by
+     - the top's IR analysis (not yet run)
+   * - Outcome
+     - open

@@ -1,0 +1,768 @@
+Ayagoz-TSB plan
+===============
+
+Ayagoz-TSB is the trigger and time-stamp bridge of one oscilloscope channel.
+Four ADC dies, interleaved in time, each send 4.5 GS/s of 12-bit samples over a
+source-synchronous DDR link. The block captures the four links in four lane
+partitions, aligns and corrects them, rebuilds the 18 GS/s stream in time
+order, delays it by 1,024 core cycles for the acquisition memory, and runs two
+hysteresis trigger engines. Each trigger gives a pulse and a time-stamped
+record. The block is built in ASAP7 with a core clock of 1.125 GHz (888.9 ps).
+
+What is seen at the ports and registers is specified in the *Ayagoz-TSB
+interface specification* and is not repeated here. Timing figures are for the
+slow corner (SS, 0.63 V, 100 °C) with 5% OCV unless another corner is named.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Clocks
+   * - Lane partition, hardened
+     - ``tsb_lane``
+     - ``u_lane0`` to ``u_lane3`` in ``tsb``
+     - ``core_clk``, ``rx_clk``
+   * - Top
+     - ``tsb``
+     - one
+     - ``core_clk``, ``rx_clk0`` to ``rx_clk3``
+
+- Each level has a design description and a sign-off configuration.
+- SDC clock names are the names of their source ports in both modes. The
+  modes are ``func`` and ``shift``.
+- Lane k carries link k and is placed k-th from the west. The four lanes are
+  one GDS, placed in R0.
+- ``DESKEW_DEPTH`` sizes the lane. It is set in the lane's RTL (32 at the
+  start, 16 to 40 accepted), and the instances take no parameter override.
+
+Data flow
+---------
+
+Each link has 24 data lines and a frame line at 2.25 Gb/s, a UI of 444.4 ps.
+One ``rx_clk`` cycle brings 2 UI x 24 lines = 48 bits, which is four 12-bit
+samples of one die (4.5 GS/s x 888.9 ps = 4 samples). The four lanes together
+deliver 16 samples a core cycle, and 16 / 888.9 ps = 18 GS/s. The core and
+link clocks come from the same PLL reference, so they share one frequency at an
+unknown but fixed phase.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The lane has one module per unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``lane_capture``
+     - rx_clk
+     - 25 rising-edge and 25 falling-edge capture flops (the lane's 50 capture
+       flops), placed behind their pins
+   * - ``lane_elastic``
+     - rx_clk and core_clk
+     - 8 entries of 50 bits, 4-bit Gray pointers with 2-flop synchronizers.
+       Reading starts at a synchronized fill of 2. Each side's reset is
+       synchronized into the other, and both pointers stay at 0 with the read
+       side invalid while either side is in reset.
+   * - ``lane_align``
+     - core_clk
+     - bit slip of 0 to 7 UI on each of the 25 lines, word framing from the
+       frame line, training against one PRBS-7 generator locked to the frame
+       mark, a 16-bit error counter on each line, slip search during training
+   * - ``lane_deskew``
+     - core_clk
+     - circular buffer of ``DESKEW_DEPTH`` x 49 bits (48 data and valid) with
+       clock-gated entries, a delay of up to ``DESKEW_DEPTH`` cycles, and the
+       core-cycle count that is latched at each frame mark (``MARK``)
+   * - ``lane_correct``
+     - core_clk
+     - per-die offset add, 16-bit gain multiply and saturation to 12 bits, in
+       3 stages
+   * - ``lane_compare``
+     - core_clk
+     - each of the 4 samples against the four thresholds, giving 16 level bits
+   * - ``lane_config``
+     - core_clk
+     - lane registers on the configuration bus
+
+The lane's output register (``sample_data``, ``sample_level``,
+``sample_valid``) is cycle 0 of the trigger latency. The PRBS checker is
+locked to the frame mark because every delayed copy of a PRBS-7 sequence is
+itself a PRBS-7 sequence, so a checker that seeds itself from its line
+accepts any slip.
+
+A lane restart can move the lane's delay by one core cycle while its
+``DESKEW`` stays the same. The lane therefore holds ``sample_valid`` low after
+a restart until ``DESKEW`` is written again. The count behind ``MARK`` runs
+from 0 to 126 in all four lanes from the same reset, so software can compare
+the lanes' marks directly. Marks are 127 cycles apart, well beyond the deskew
+range of 32 cycles (28.4 ns), so the latest lane is unambiguous. The
+register-level rules are in the *Ayagoz-TSB interface specification*, sections
+"Deskew" and "Resets".
+
+At the start value the deskew line holds 32 x 49 = 1,568 flops, the largest
+group in the lane. Each cycle of ``DESKEW_DEPTH`` adds 49 scan flops, about
+18 µm² of cells.
+
+Top pipeline
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``tsb_reorder``
+     - lane-to-phase map into time order, 16 samples x (12 data + 4 level
+       bits) = 256 bits, registered. The word is valid only when all four
+       lanes' ``sample_valid`` are high.
+   * - ``tsb_trigger``
+     - crossing detection and the armed state of engines A (thresholds 0 and
+       1) and B (thresholds 2 and 3), the four modes, holdoff, and one trigger
+       per word at the earliest qualified crossing. An invalid word fires
+       nothing and disarms both engines and the A-then-B qualification.
+   * - ``tsb_interp``
+     - pipelined restoring divider for the 8-bit fraction, one result a
+       cycle
+   * - ``tsb_timestamp``
+     - 64-bit core-cycle counter in 16-bit segments with look-ahead carry
+       flags, which a load computes from the loaded value
+   * - ``tsb_pretrig``
+     - pre-trigger line of 1,024 cycles in 12 single-port SRAMs
+   * - ``tsb_records``
+     - 128-bit record queue in two two-port SRAMs (64 entries), output skid
+       buffer, lost-record counter, and a separate register for the read
+       response, which goes out ahead of queued records and is not dropped
+   * - ``tsb_command``
+     - command packet decoder, top registers, configuration bus to the lanes.
+       The decoder stalls the next read until the previous response is sent.
+   * - ``tsb_reset``
+     - reset synchronizer for ``core_rst_n`` and a registered reset tree to
+       the top units and the lanes
+
+Trigger latency
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Register
+   * - 0
+     - lane output register
+   * - 1
+     - reorder register
+   * - 2
+     - engine armed state and fire vectors
+   * - 3
+     - qualification, holdoff and earliest-crossing select
+   * - 4
+     - ``trig_out`` and ``smp_trig`` registers at their pins
+
+The specification's bound is 8 cycles, so we use 4 and keep 4 for wire
+pipelining. A register added on the sample path for wire length must be
+matched on the marker path, to keep ``smp_trig`` exactly 1,024 cycles ahead of
+its word on ``smp_data`` (*Ayagoz-TSB interface specification*, section
+"Trigger timing").
+
+The armed state is the one loop that cannot be pipelined. It is a first-order
+recurrence over the 16 samples of a word, with the previous word's last state
+as its input, and it has the form of a carry chain. We compute it as a parallel
+prefix in log2(16) = 4 levels of AND-OR, then merge the carry in and form the
+fire vector. That is about 6 gate levels between the reorder register and the
+engine register, well inside the flop-to-flop budget below.
+
+Elastic buffer margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each side sees the other's pointer through two flops at an unknown phase, so
+its copy lags by 2 to 3 cycles of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Entries
+   * - Depth
+     - 8
+   * - Synchronized fill at the start of reading
+     - 2
+   * - True fill at the start, 2 + (2 to 3)
+     - 4 to 5
+   * - Room towards full, 8 - 5
+     - 3
+   * - Margin towards empty, 4 - 1 (one entry is being read)
+     - 3
+
+Reads and writes then run at the same rate, so the fill stays at 4 to 5 at any
+fixed phase. Starting at a synchronized fill of 4 instead would give a true fill
+of 6 to 7 and leave 1 or 2 entries towards full.
+
+Note that the write side counts the fill with a read pointer that is 2 to 3
+cycles old, so its count reads up to 3 above the true fill, and reaches 8 at a
+true fill of 5. The read side's count reads low by the same lag. The overflow
+and underflow flags must allow for it, or they will be set in normal operation
+at some phases.
+
+The pointers cross with at most 400 ps of skew between their bits, less than
+one period, so a sample sees at most one Gray bit changing. Because the
+synchronizers may resolve differently from one start to the next, the lane's
+delay can differ by one core cycle after a restart, which is why the lane
+holds ``sample_valid`` low until ``DESKEW`` is rewritten.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (µm)
+     - Wrapper
+     - Power for IR
+   * - Pre-trigger line
+     - ``fakeram_256x64``, single port, 1-cycle read
+     - 12
+     - 16.72 x 42.0
+     - ``tsb_sram_sp``
+     - 4 mW
+   * - Record queue
+     - ``fakeregfile_64x64``, two port, both clocks ``core_clk``
+     - 2
+     - 8.36 x 28.0
+     - ``tsb_sram_tp``
+     - 2 mW
+
+The kit's models of both macros cannot be used as they stand. The single-port
+model ORs its writes, and the two-port model has the wrong ports. We write our
+own models and name them in the sign-off configuration of the top. Both macros
+have a typical timing view only, so they are derated by 10%, and each figure
+that depends on them is an estimate. Neither has a GDS, so both are black boxes
+in DRC and LVS.
+
+Pre-trigger organization
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line must hold 1,024 words of 192 bits, which is 196,608 bits, and the
+twelve macros hold exactly 12 x 256 x 64 = 196,608 bits.
+
+- The macros form two banks of six. A bank row is 384 bits, two consecutive
+  192-bit words, called a pair.
+- Pair k uses bank k[0] and row k[8:1]. Two banks of 256 rows hold 512 pairs,
+  which is 1,024 cycles.
+- Each pair has a two-cycle slot. In its first cycle the bank of pair k is read
+  (the pair written 512 slots earlier), and in its second cycle the new pair is
+  written there. No macro sees two accesses in one cycle.
+- Macro j of a bank holds bits [64j+63:64j] of its row. Output slice s
+  (``smp_data[64s+63:64s]``) therefore comes only from macros s and s+3 of
+  either bank, four macros in all, and the floorplan places them as one slice
+  under that slice's pins.
+
+The record queue stores the two 64-bit halves of each 128-bit record side by
+side in the two macros, 64 entries deep.
+
+SRAM timing
+~~~~~~~~~~~
+
+- Read data leaves the macro 218 ps after the clock, 240 ps with the 10%
+  derate. It is registered beside the macro, which leaves 888.9 - 25 - 240 =
+  624 ps for the wire and the register's setup.
+- The macro inputs need 50 ps of hold, 55 ps after the derate, at all corners.
+  The 12 x 74 + 2 x 142 = 1,172 inputs take about five hold buffers each, some
+  5,860 cells. At 0.058 µm² for the kit's smallest hold buffer (0.216 x
+  0.27 µm) that is about 340 µm², which the floorplan leaves room for beside
+  the macros.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - chip PLL
+     - 888.9 ps
+     - 10 ns
+   * - ``rx_clk0`` to ``rx_clk3``
+     - forwarded with link k
+     - 888.9 ps, DDR capture
+     - 10 ns
+
+- Clock uncertainty is 25 ps for setup and 8 ps for hold, in both modes.
+- Domains cross only inside ``lane_elastic``. Every crossing path has
+  ``set_max_delay 400 -ignore_clock_latency`` and ``set_false_path -hold``,
+  which keeps the skew between Gray pointer bits under 400 ps.
+- ``core_rst_n`` is asserted asynchronously at its port, synchronized once in
+  ``tsb_reset``, and reaches each lane's ``core_rst_n`` through the registered
+  tree as a synchronous reset.
+- ``rx_rst_n0`` to ``rx_rst_n3`` go to the lanes' ``rx_rst_n`` and are
+  synchronized there in the ``rx_clk`` domain.
+- Datapath flops have a synchronous reset or none, because no ASAP7 scan flop
+  has an asynchronous reset.
+
+The effect of each reset alone, its minimum length and the rule that no port
+accepts a transfer in reset are given in the *Ayagoz-TSB interface
+specification*, section "Resets".
+
+Shift mode holds ``scan_en`` at 1 and the resets inactive by case analysis.
+The clock gates (``ICGx1``) take ``scan_en`` on their test enable. In the flow's
+timer an ICG whose test enable is held at 1 passes no clock edge, so the
+gated flops would be untimed and their shift hold left unrepaired. The flow
+therefore leaves ``scan_en`` free during repair, and only the sign-off
+constraints of shift mode hold it.
+
+Floorplan
+---------
+
+Utilization at each level is the level's standard cells and SRAMs over its core
+area. At the top the partitions are left out of both. The outline is a 2:1
+rectangle with the four lanes in a row along the south edge, starting at 58% in
+the lanes and 52% at the top.
+
+Die outline
+~~~~~~~~~~~
+
+The first estimate comes from the expected cell counts, about 22,000 cells a
+lane and 14,000 in the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Arithmetic
+   * - Lane cells
+     - 22,000 x 0.125 µm² = 2,750 µm²
+   * - Lane core at 58%
+     - 2,750 / 0.58 = 4,741 µm², taken as 62 x 77 µm = 4,774 µm²
+   * - Top flops
+     - 3,800 scan flops x 0.3645 µm² (1.35 x 0.27 µm) = 1,385 µm²
+   * - Top other cells
+     - 10,200 x 0.070 µm² = 715 µm²
+   * - Top cells
+     - 1,385 + 715 = 2,100 µm²
+   * - SRAMs
+     - 12 x 16.72 x 42.0 + 2 x 8.36 x 28.0 = 8,427 + 468 = 8,895 µm²
+   * - Top core at 52%
+     - (2,100 + 8,895) / 0.52 = 21,144 µm²
+   * - Die
+     - 4 x 4,774 + 21,144 = 40,240 µm²
+   * - Outline at 2:1
+     - sqrt(40,240 / 2) = 141.8 µm high, 283.7 µm wide
+
+We take the outline as 283.5 x 141.8 µm (40,200 µm²), which agrees within
+rounding.
+
+The top has a larger share of flops than a lane (3,800 of 14,000 cells), so it
+is sized with that split. At the lane's average of 0.125 µm² a cell it would
+come out at 1,750 µm². A top core sized from that, (1,750 + 8,895) / 0.52 =
+20,471 µm², would start at (2,100 + 8,895) / 20,471 = 54% once the real cells
+are placed. The same split of 0.3645 µm² a flop and 0.070 µm² for other cells
+puts a lane at about 4,100 flops, of which the deskew line holds 1,568.
+
+The estimate is replaced by the measured area of the first synthesis, with the
+same utilizations and the same 2:1 shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Basis
+     - Lane cells (µm²)
+     - Lane core (µm)
+     - Top cells (µm²)
+     - Top core (µm²)
+     - Die (µm)
+   * - First estimate
+     - 2,750
+     - 62 x 77
+     - 2,100
+     - 21,144
+     - 283.5 x 141.8
+   * - Measured at first synthesis
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+The estimate leaves out the SRAM hold buffers (about 340 µm²). After hold
+repair the top reaches (2,100 + 340 + 8,895) / 21,144 = 53.6%. In cells the
+design is 4 x 22,000 + 14,000 = 102,000 placed cells before hold repair, and
+about 108,000 after it.
+
+Placement
+~~~~~~~~~
+
+- The lanes sit flush with the south edge with 8 µm channels between them
+  (at most 10 µm is allowed).
+  Each lane's link pins are on the lane's segment of the edge.
+- Lane data runs north. The capture row lies along the south edge, followed by
+  the elastic buffer, alignment, deskew, correction and compares, with the
+  output register along the north edge.
+- The SRAMs form one row above the lanes, in three output slices of four
+  macros. The macros of a pair face each other (R0 and MY) across an 8 µm pin
+  channel that holds their gather and scatter flops.
+- A strip between the lanes and the SRAMs holds the reorder and the trigger
+  logic, with the trigger logic at the die centre under ``trig_out``.
+- The north strip holds the port flops. The two-port SRAMs sit at the east end
+  under the record ports, and the command decoder at the west end.
+
+The rows fit the estimated outline as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Row
+     - Arithmetic
+   * - Lanes
+     - 4 x 62 + 3 x 8 = 272 µm of 283.5 µm, 5.7 µm left at each end
+   * - SRAM row
+     - 12 x 16.72 + 6 x 8 = 248.6 µm, and 265.4 µm with the two-port SRAMs
+       side by side (16.7 µm), leaving 18 µm for gaps and halos
+   * - Height
+     - 77 + 42 = 119 µm of 141.8 µm, leaving 22.8 µm for the reorder and
+       trigger strip and the north port strip
+
+The lane row and the SRAM row fix a die width of at least 272 µm whatever the
+measured cell area, which at 2:1 is a die of about 272 x 136 µm
+(37,000 µm²). A smaller measured area leaves the outline at that floor.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Edge
+     - Pins
+     - Room
+   * - Top, south
+     - ``rx_clk<k>``, ``rx_data<k>[23:0]``, ``rx_frame<k>``, ``rx_rst_n<k>``
+       in lane k's segment, with the clock at its centre
+     - 27 pins on 62 µm, 2.3 µm pitch
+   * - Top, north
+     - ``smp_data`` and ``smp_trig`` (slice s above SRAM slice s),
+       ``cmd_*`` at the west end, ``rec_*`` at the east end, ``trig_out`` at
+       the die centre with ``core_clk`` and ``core_rst_n`` beside it
+     - 193 + 34 + 130 + 3 = 360 pins on 283.5 µm, 0.79 µm on average
+   * - Top, west
+     - scan ports of lanes 0 and 1 and of top chains 20 and 21
+     - 24 pins
+   * - Top, east
+     - scan ports of lanes 2 and 3 and of top chains 22 and 23
+     - 24 pins
+   * - Lane, south
+     - ``rx_clk`` at the centre, ``rx_rst_n``, ``rx_data[23:0]``, ``rx_frame``
+     - 27 pins on 62 µm
+   * - Lane, north
+     - every other lane port
+     - 153 pins on 62 µm, 0.41 µm pitch
+
+Note that the 130 record pins would need a pitch of 0.13 µm to stay above the
+16.7 µm of the two-port SRAMs. They spread west along the north strip beyond
+the macros instead, where the record output register sits in any case.
+
+Partitions route on M1 to M5 with their supply pins on M5 straps. The top routes
+on M1 to M7 and joins the lanes from M6. North and south pins are on vertical
+layers, west and east pins on horizontal ones.
+
+Timing budgets
+--------------
+
+Flop to flop
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ps
+   * - Period
+     - 888.9
+   * - Setup uncertainty
+     - -25
+   * - Clock-to-Q and setup, about
+     - -70
+   * - Left for logic and wire
+     - 793.9, about 790
+   * - After the 5% late derate, 793.9 / 1.05
+     - 756, about 750
+
+Across the lane boundary
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Paths from the lane outputs to the reorder, and the configuration bus, also
+carry the whole skew window of 100 ps.
+
+- 888.9 - 25 - 100 - 70 = 693.9 ps, and 693.9 / 1.05 = 661 ps of logic and
+  wire.
+- The lane's constraints give the lane 150 ps of the 763.9 ps from launch edge
+  to capture edge (its port register, the port buffer and up to 44 ps of port
+  register skew), and the top the other 614 ps. At the lane's core-side pins
+  this is an input and output delay of 888.9 - 25 - 150 = 714 ps from the mean
+  ``core_clk`` arrival.
+
+Note that the 661 ps holds only if the 100 ps window is taken from derated
+arrivals (late launch against early capture). Taken from nominal arrivals,
+the 5% derate on the unshared clock paths costs up to 0.05 x (450 + 450) =
+45 ps more where the branches part near the root, and the budget falls to
+(693.9 - 45) / 1.05 = 618 ps. The clock script therefore reports the window
+from derated arrivals.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the port registers. The
+sign-off check holds those registers within 5% of the period of that mean,
+0.05 x 888.9 = 44 ps. The port flops sit at their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay (ps)
+     - Inside, 888.9 - 25 - delay (ps)
+   * - ``cmd_data``, ``cmd_valid``, ``rec_ready`` (inputs)
+     - 400
+     - 464, less the setup
+   * - ``cmd_ready``, ``rec_data``, ``rec_valid``
+     - 400
+     - 464
+   * - ``smp_data``, ``smp_trig``
+     - 355
+     - 509
+   * - ``trig_out``
+     - 445
+     - 419
+   * - scan ports, shift mode
+     - 2,000
+     - 7,975
+
+A port register that lies 44 ps early (input) or late (output) keeps 420 ps at
+an external delay of 400 ps. Inputs are driven by ``BUFx4_ASAP7_75t_L``, and
+outputs carry 5 fF.
+
+``rec_ready`` is the one port with logic behind its pin. It drives the load
+enable of the record output register, which loads when ``rec_valid`` is low or
+``rec_ready`` is high. A sender that only saw a registered ready would either
+repeat or lose a record. The enable reaches 128 data flops and ``rec_valid``,
+and the same condition moves the next record forward from the skid buffer or
+the response register. For 129 loads at a fanout of 4 the tree needs 4 buffer
+levels (4^3 = 64 < 129 <= 4^4), and with the OR and the 2:1 select at each flop
+that is about 6 gate delays and the wire along the record pins. It must fit in
+464 ps less the setup, 442 ps of nominal delay after the derate.
+
+The command input has a two-entry skid buffer, so ``cmd_ready`` comes from a
+flop like the other outputs.
+
+ADC capture
+~~~~~~~~~~~
+
+The links are center-aligned, and the ADC and package allow ±70 ps of data to
+clock skew at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ps
+   * - UI
+     - 444.4
+   * - Data valid either side of each edge, 444.4 / 2 - 70
+     - ±152.2
+   * - Data settles after the opposite edge, 444.4 - 152.2
+     - 292.2
+   * - ``-max`` with the 25 ps slack target, 292.2 + 25 = 317.2, rounded up
+     - 318
+   * - Data holds after the edge, less the 25 ps target, 152.2 - 25 = 127.2,
+       rounded down
+     - 127
+
+The SDC uses the opposite-edge form with ``-max 318`` and ``-min 127`` on
+both clock edges (``-clock_fall -add_delay``), counted against the pin rather
+than the mean register arrival. Both roundings tighten the check, so a sign-off
+slack of zero means at least 25 ps of margin at the ±70 ps window, which is the
+specification's target.
+
+Note that the timer also applies the clock uncertainty to these paths. Zero
+slack therefore leaves 50 ps on the setup side and 33 ps on the hold side
+beyond the window, and the target is met with room.
+
+For a capture flop with data delay d from its pin and clock arrival c from the
+``rx_clk`` pin, the setup and hold checks reduce to two bounds on d - c.
+
+- d - c <= 444.4 - 318 - 25 - t_setup = 101.4 - t_setup for setup,
+- d - c >= t_hold + 8 - 127 = t_hold - 119 for hold.
+
+The clock arrival must track the data path, so the rx tree is kept short and
+data lines get matched delay only where hold needs it.
+
+Clock trees
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - ``core_clk`` insertion
+     - ps
+   * - Top trunk, clock pin to the lane clock pins, about
+     - 300
+   * - Lane tree, lane clock pin to the lane's flops, about
+     - 150
+   * - Insertion to a lane flop
+     - 450
+   * - Limit
+     - 595
+   * - Headroom
+     - 145
+
+One skew window of 100 ps covers every core sink of the die. It is shared out
+before the lane is hardened, because the lane's tree cannot be changed
+afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - ``core_clk`` skew
+     - ps
+   * - Inside a lane
+     - 40
+   * - Between the four lane clock pins
+     - 10
+   * - Window of all lane flops, 40 + 10
+     - 50
+   * - Top flops and SRAM clock pins, either side of the lanes' window
+     - 25 + 25
+   * - Whole die, 25 + 50 + 25
+     - 100
+   * - Port registers, either side of their mean
+     - 44
+
+A rule that only asked for each top sink to lie within 100 ps of some lane
+flop would pass lane flops at 430 to 470 ps with top sinks at 370 to 530 ps, a
+spread of 160 ps. The shares above avoid that.
+
+For ``rx_clk`` the limits are 30 ps over a lane's 50 capture flops and 80 ps
+over the rest of the lane's rx domain.
+
+- The 30 ps is the spread of c between lines in the capture rule above, which
+  the data delays must follow.
+- The rest of the domain is mainly the elastic buffer's write side. Paths from
+  the falling-edge capture flops to the first rising-edge flops behind them
+  have half a period, 444.4 - 25 - 80 - 70 = 269 ps, or 257 ps after the
+  derate, for the wire from the capture row.
+
+Power
+-----
+
+Static IR drop is shared between the levels, because a lane cell sees the top
+grid's drop at its lane's supply pins and the lane grid's drop on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - At 0.7 V
+     - Grid
+   * - Lane
+     - 1.0%
+     - 7 mV
+     - M1 and M2 rails, straps up to M5, supply pins on the M5 straps
+   * - Top
+     - 2.0%
+     - 14 mV
+     - grid up to M7 with its supply pins on M7, joined to the lanes from M6
+   * - Sum
+     - 3.0%
+     - 21 mV
+     - the specification's limit per rail
+
+The top gets the larger share because its grid carries the current of the
+whole die, the lanes' included, from its M7 pins. A lane grid carries only its
+own current over the short distance to its M5 straps.
+
+- The SRAMs are taken at 4 mW (256x64) and 2 mW (64x64), 12 x 4 + 2 x 2 =
+  52 mW in all.
+- Cell power comes from the activity of the sustained-workload run.
+- The lanes hold about 88,000 of the 102,000 cells. In the top's IR analysis
+  each lane's supply pins are loaded with the power measured in the lane's
+  sustained-workload run, and the analysis fails if any macro has no power
+  value.
+
+Scan
+----
+
+Every chain holds one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Domain
+     - Top ports
+   * - Lane k
+     - 0
+     - ``rx_clk``, falling-edge flops at the head
+     - ``scan_in[5k]``, ``scan_out[5k]``
+   * - Lane k
+     - 1 to 4
+     - ``core_clk``
+     - ``scan_in[5k+4:5k+1]``, ``scan_out[5k+4:5k+1]``
+   * - Top
+     - 20 to 23
+     - ``core_clk``
+     - ``scan_in[23:20]``, ``scan_out[23:20]``
+
+- Scan ports are declared at both RTL levels, with the outputs tied low until
+  the chains are stitched.
+- Flops are swapped to SDFH or SDFL after the floorplan and stitched by
+  location after the first global placement.
+- Shift runs at 100 MHz on all five clocks. The scan ports have 2 ns, a fifth
+  of the 10 ns period.
+- A lane's chain 0 holds the 50 capture flops and the 400 buffer bits with
+  their pointers, close to 470 flops. The top's 3,800 flops make chains of about
+  950, so one load takes about 950 shift cycles (9.5 µs).
+
+Vt
+--
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavour
+     - Use
+     - Limit
+   * - LVT
+     - main flavour, flops and clock trees
+     - none
+   * - SLVT
+     - only on paths that need it
+     - 28% of the cells
+   * - RVT
+     - hold buffers
+     - none
