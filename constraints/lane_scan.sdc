@@ -4,8 +4,10 @@
 set scan_delay [expr {$period / 5}]
 
 set outside [at_mean_arrival rx_clk]
-set_input_delay {*}$outside -max $scan_delay [get_ports {scan_in[0]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[0]}]
+# The chain starts on a falling-edge capture flop, so its input is launched on
+# the falling edge too and keeps a whole period.
+set_input_delay {*}$outside -clock_fall -max $scan_delay [get_ports {scan_in[0]}]
+set_input_delay {*}$outside -clock_fall -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$outside -max $scan_delay [get_ports {scan_out[0]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[0]}]
 

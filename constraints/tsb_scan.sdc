@@ -7,8 +7,10 @@ set scan_delay [expr {$period / 5}]
 foreach link {0 1 2 3} {
     set outside [at_mean_arrival rx_clk$link]
     set bit [expr {5 * $link}]
-    set_input_delay {*}$outside -max $scan_delay [get_ports "scan_in\[$bit\]"]
-    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$bit\]"]
+    # The chain starts on a falling-edge capture flop, so its input is launched
+    # on the falling edge too and keeps a whole period.
+    set_input_delay {*}$outside -clock_fall -max $scan_delay [get_ports "scan_in\[$bit\]"]
+    set_input_delay {*}$outside -clock_fall -min 0 [get_ports "scan_in\[$bit\]"]
     set_output_delay {*}$outside -max $scan_delay [get_ports "scan_out\[$bit\]"]
     set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$bit\]"]
 }
