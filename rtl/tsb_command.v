@@ -36,7 +36,7 @@ module tsb_command (
   input      [31:0]  lost_count,
   input              queue_empty,
   input              queue_full,
-  output reg         lost_clear,
+  output             lost_clear,
   output reg         response_load,
   output reg [11:0]  response_address,
   output reg [31:0]  response_data,
@@ -201,14 +201,15 @@ module tsb_command (
   // A TS_HI data word taken at edge t is decoded in cycle t+1, so the load
   // is high in cycle t+2 and the count holds the value in cycle t+3.
   always @(posedge clk) begin
-    if (rst) begin
-      ts_load    <= 1'b0;
-      lost_clear <= 1'b0;
-    end else begin
-      ts_load    <= top_write & (write_index == 8'h09);
-      lost_clear <= top_write & (write_index == 8'h0A);
-    end
+    if (rst)
+      ts_load <= 1'b0;
+    else
+      ts_load <= top_write & (write_index == 8'h09);
   end
+
+  // The clear acts at the next edge, so a read decoded right after the write
+  // already returns the cleared count.
+  assign lost_clear = top_write & (write_index == 8'h0A);
 
   // LANE BUS
   // Each lane has its own copy of the bus so that it can be placed beside
