@@ -108,7 +108,8 @@
  "model": "model/tsb_model.sv",
  "macros": [
   "fakeram_256x64",
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "tsb_lane"
  ],
  "platform": "asap7",
  "flow": {

@@ -1,0 +1,947 @@
+`timescale 1ps/1ps
+
+module tsb_tb;
+  import tsb_model::*;
+
+  localparam int WORDS       = 16384;       // channel words the links can send
+  localparam int HISTORY     = 4096;
+  localparam int NEVER       = 32'h3FFF_FFFF;
+  localparam int MAX_BRANCH  = 256;
+  localparam int READ_WAIT   = 3000;
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int    period_ps = 889;
+  int    high_ps = 444;
+  int    low_ps = 445;
+  int    quarter_ps = 222;
+  int    watchdog = 14000;
+  bit    verbose = 0;
+  bit    clocks_running = 0;
+
+  // DUT PORTS
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         rx_rst_n [LANES];
+  logic         cmd_valid = 1'b0;
+  logic [31:0]  cmd_data = '0;
+  wire          cmd_ready;
+  wire  [127:0] rec_data;
+  wire          rec_valid;
+  logic         rec_ready = 1'b0;
+  wire          trig_out;
+  wire  [191:0] smp_data;
+  wire          smp_trig;
+  logic         scan_en = 1'b0;
+  logic [23:0]  scan_in = '0;
+  wire  [23:0]  scan_out;
+
+  // LINKS AND CHANNEL
+  link_source   src = new(WORDS);
+  config_tracker cfg = new();
+  tsb_regs      regs = new();
+  int           rx_offset_ps [LANES];       // edge delay against core_clk, stretches included
+  int           rx_stretch_ps [LANES];
+  int           rx_cycle [LANES];           // rising edges so far
+
+  // CLOCKS AND CYCLES
+  int cycle = -1;
+
+  initial begin
+    forever begin
+      wait (clocks_running);
+      #(low_ps) core_clk = 1'b1;
+      #(high_ps) core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle = cycle + 1;
+
+  // DUT
+  tsb dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .rx_clk0    (link[0].clk),
+    .rx_rst_n0  (rx_rst_n[0]),
+    .rx_data0   (link[0].data),
+    .rx_frame0  (link[0].frame),
+    .rx_clk1    (link[1].clk),
+    .rx_rst_n1  (rx_rst_n[1]),
+    .rx_data1   (link[1].data),
+    .rx_frame1  (link[1].frame),
+    .rx_clk2    (link[2].clk),
+    .rx_rst_n2  (rx_rst_n[2]),
+    .rx_data2   (link[2].data),
+    .rx_frame2  (link[2].frame),
+    .rx_clk3    (link[3].clk),
+    .rx_rst_n3  (rx_rst_n[3]),
+    .rx_data3   (link[3].data),
+    .rx_frame3  (link[3].frame),
+    .smp_data   (smp_data),
+    .smp_trig   (smp_trig),
+    .cmd_data   (cmd_data),
+    .cmd_valid  (cmd_valid),
+    .cmd_ready  (cmd_ready),
+    .rec_data   (rec_data),
+    .rec_valid  (rec_valid),
+    .rec_ready  (rec_ready),
+    .trig_out   (trig_out),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ERRORS
+  int    errors = 0;
+  string first_error = "";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25)
+      $display("ERROR cycle %0d: %s", cycle, message);
+    if (first_error == "")
+      first_error = message;
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE cycle %0d: %s", cycle, message);
+  endfunction
+
+  for (genvar k = 0; k < LANES; k++) begin : link
+    logic        clk = 1'b0;
+    logic [23:0] data = '0;
+    logic        frame = 1'b0;
+
+    initial begin
+      wait (clocks_running);
+      #(low_ps + rx_offset_ps[k]);
+      forever begin
+        clk = 1'b1;
+        #(high_ps) clk = 1'b0;
+        #(low_ps);
+        if (rx_stretch_ps[k] != 0) begin
+          #(rx_stretch_ps[k]);
+          rx_stretch_ps[k] = 0;
+        end
+      end
+    end
+
+    // Center-aligned DDR: each UI changes a quarter period before its edge.
+    initial begin
+      int n;
+      wait (clocks_running);
+      n = 0;
+      {frame, data} = src.bits(k, 0);
+      forever begin
+        @(posedge clk);
+        rx_cycle[k] = n;
+        #(quarter_ps);
+        {frame, data} = src.bits(k, 2*n + 1);
+        @(negedge clk);
+        #(quarter_ps);
+        n = n + 1;
+        {frame, data} = src.bits(k, 2*n);
+      end
+    end
+  end
+
+  task automatic rx_edge(int k, bit rising);
+    case (k)
+      0: if (rising) @(posedge link[0].clk); else @(negedge link[0].clk);
+      1: if (rising) @(posedge link[1].clk); else @(negedge link[1].clk);
+      2: if (rising) @(posedge link[2].clk); else @(negedge link[2].clk);
+      default: if (rising) @(posedge link[3].clk); else @(negedge link[3].clk);
+    endcase
+  endtask
+
+  // Word that link k sends in the current rx cycle.
+  function automatic int sent_word(int k);
+    return rx_cycle[k] - src.delay[k];
+  endfunction
+
+  function automatic int now_word();
+    int w = sent_word(0);
+    for (int k = 1; k < LANES; k++)
+      if (sent_word(k) > w)
+        w = sent_word(k);
+    return w;
+  endfunction
+
+  // VALIDITY SPANS
+  // Spans are in cycles c at which a word leaves the lanes. In a loose span a
+  // word may be invalid or may not match; in a held span every word must be
+  // invalid. A hold from word w on covers later words up to cycle c.
+  typedef struct {
+    int from;
+    int to;
+  } span_t;
+
+  span_t loose_spans[$];
+  span_t held_spans[$];
+  span_t hold_words[$];          // from: first word, to: last cycle
+  span_t loss_spans[$];          // trigger cycles whose records may be dropped
+
+  function automatic int open_span(ref span_t spans[$], input int from);
+    spans.push_back('{from: from, to: NEVER});
+    return spans.size() - 1;
+  endfunction
+
+  function automatic void close_span(ref span_t spans[$], input int index, input int to);
+    spans[index].to = to;
+  endfunction
+
+  function automatic bit in_spans(ref span_t spans[$], input int c);
+    foreach (spans[i])
+      if (c >= spans[i].from && c < spans[i].to)
+        return 1;
+    return 0;
+  endfunction
+
+  // COMMANDS
+  typedef struct {
+    logic [31:0] word;
+    int          id;
+    bit          is_read;
+  } command_t;
+
+  typedef struct {
+    int          id;
+    int          target;
+    int          index;
+    bit          exact;
+    logic [31:0] value;
+  } read_t;
+
+  command_t    command_q[$];
+  read_t       read_info [int];
+  read_t       pending_reads[$];
+  int          accepted_edge [int];
+  logic [31:0] read_data [int];
+  int          read_edge [int];          // edge at which the response was taken
+  int          next_id = 1;
+  bit          command_noise = 0;        // random command words, nothing tracked
+  int          command_gap = 0;          // largest random gap between words
+  int          gap_left = 0;
+  int          reads_accepted = 0;
+  int          responses = 0;
+
+  function automatic int push_write(int target, int index, logic [31:0] data);
+    int id = next_id++;
+    command_q.push_back('{word: command_header(OP_WRITE, target, index), id: 0, is_read: 0});
+    command_q.push_back('{word: data, id: id, is_read: 0});
+    regs.write(target, index, data);
+    return id;
+  endfunction
+
+  function automatic int push_read(int target, int index);
+    int id = next_id++;
+    read_t info;
+    info.id = id;
+    info.target = target;
+    info.index = index;
+    info.exact = regs.predict(target, index, info.value);
+    read_info[id] = info;
+    command_q.push_back('{word: command_header(OP_READ, target, index), id: id, is_read: 1});
+    return id;
+  endfunction
+
+  task automatic wait_accepted(int id);
+    int start = cycle;
+    while (!accepted_edge.exists(id)) begin
+      @(negedge core_clk);
+      if (cycle - start > READ_WAIT) begin
+        fail($sformatf("command %0d not accepted", id));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_read(int id, output logic [31:0] data);
+    int start = cycle;
+    data = '0;
+    while (!read_data.exists(id)) begin
+      @(negedge core_clk);
+      if (cycle - start > READ_WAIT) begin
+        fail($sformatf("no response to read %0d (target %0d index 0x%02h)", id,
+                       read_info[id].target, read_info[id].index));
+        return;
+      end
+    end
+    data = read_data[id];
+  endtask
+
+  task automatic read_reg(int target, int index, output logic [31:0] data);
+    int id = push_read(target, index);
+    wait_read(id, data);
+  endtask
+
+  // Write a register and keep the model's view of the configuration. Returns
+  // the edge that accepted the data word.
+  task automatic write_reg(int target, int index, logic [31:0] data, output int edge_index);
+    int id;
+    cfg.prepare(target, index, data);
+    id = push_write(target, index, data);
+    wait_accepted(id);
+    edge_index = accepted_edge.exists(id) ? accepted_edge[id] : cycle;
+    cfg.commit(edge_index);
+  endtask
+
+  // Plain writes go through one process, so that the code behind them is
+  // compiled once.
+  typedef struct {
+    int          target;
+    int          index;
+    logic [31:0] data;
+    int          ticket;
+  } write_t;
+
+  write_t write_q[$];
+  bit     write_done [int];
+  int     next_ticket = 1;
+
+  task automatic write(int target, int index, logic [31:0] data);
+    int ticket = next_ticket++;
+    write_q.push_back('{target: target, index: index, data: data, ticket: ticket});
+    while (!write_done.exists(ticket))
+      @(negedge core_clk);
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      while (write_q.size() > 0) begin
+        write_t request;
+        int     edge_index;
+        request = write_q.pop_front();
+        write_reg(request.target, request.index, request.data, edge_index);
+        write_done[request.ticket] = 1;
+      end
+    end
+  end
+
+  // RECORD STREAM
+  typedef enum {READY_HIGH, READY_RANDOM, READY_LOW} ready_mode_t;
+  ready_mode_t ready_mode = READY_HIGH;
+  int          ready_percent = 50;
+  bit          ready_script[$];          // played first, one bit a cycle
+  bit          ready_noise = 0;
+  logic [127:0] last_record = '0;
+  bit          record_waiting = 0;       // a record was offered and not taken
+
+  class expected_record;
+    int           x;
+    longint       stamp;
+    logic [127:0] alternatives[$];
+    bit           may_drop;
+  endclass
+
+  expected_record expected_q[$];
+  logic [127:0]   received_q[$];
+  int             received_cycle_q[$];
+  int             dropped = 0;
+  int             dropped_x[$];
+  int             matched_x[$];         // trigger cycle and transfer edge of each matched record
+  int             matched_edge[$];
+  int             records_matched = 0;
+  int             record_transfers[$];   // cycles of every transfer, for the pattern checks
+  logic [3:0]     record_kinds[$];
+
+  function automatic void reconcile();
+    while (expected_q.size() > 0 && received_q.size() > 0) begin
+      expected_record e = expected_q[0];
+      logic [127:0] got = received_q[0];
+      bit hit = 0;
+      if (got[63:0] != e.stamp) begin
+        if (e.may_drop) begin
+          dropped++;
+          dropped_x.push_back(e.x);
+          void'(expected_q.pop_front());
+          continue;
+        end
+        fail($sformatf("record for the trigger in cycle %0d: stamp 0x%016h, expected 0x%016h (%s)",
+                       e.x, got[63:0], e.stamp, format_record(e.alternatives[0])));
+      end
+      foreach (e.alternatives[i])
+        if (got == e.alternatives[i])
+          hit = 1;
+      if (!hit && got[63:0] == e.stamp)
+        fail($sformatf("record for the trigger in cycle %0d: got %s, expected %s", e.x,
+                       format_record(got), format_record(e.alternatives[0])));
+      records_matched++;
+      matched_x.push_back(e.x);
+      matched_edge.push_back(received_cycle_q[0]);
+      void'(expected_q.pop_front());
+      void'(received_q.pop_front());
+      void'(received_cycle_q.pop_front());
+    end
+  endfunction
+
+  function automatic string format_record(logic [127:0] r);
+    return $sformatf("{kind %0h engines %0d position %0d fraction %0d stamp 0x%016h}",
+                     r[127:124], r[77:76], r[75:72], r[71:64], r[63:0]);
+  endfunction
+
+  // TRIGGER CHECKER STATE
+  engine_t branches[$];
+  bit      trig_hist [HISTORY];
+  int      check_from = NEVER;        // first lane-output cycle of the current epoch
+  int      quiet_from = NEVER;        // no trigger may appear from this cycle on
+  bit      locked = 0;
+  bit      checker_frozen = 0;
+  int      lock_offset = 0;           // smp_data cycle minus word index
+  bit      loose_tail = 0;            // only ambiguous matches since the last loose span
+  int      checked_to = -1;           // last trigger cycle checked
+  int      triggers_seen = 0;
+  int      valid_words = 0;
+  int      measure_from = NEVER;
+  int      measure_to = NEVER;
+  int      measured = 0;
+  int      measured_valid = 0;
+
+  // coverage of the trigger stimulus
+  int cover_mode [4];
+  int cover_position0 = 0;
+  int cover_position15 = 0;
+  int cover_both = 0;
+  int cover_both_qualified = 0;
+  int cover_blocked = 0;
+  int cover_disabled = 0;
+  int cover_same_not_qualified = 0;
+  int cover_b_before_a = 0;
+  int cover_sense [2][2];             // engine, sense of the fire threshold
+  int cover_exact [2];                // s[i] = T, by sense
+  int cover_previous_on [2];          // s[i-1] = T, by sense
+  int cover_flat = 0;                 // divisor of 0 or less
+  int cover_general = 0;
+
+  // Options for the current cycle, shared by the matching loop.
+  logic [7:0]  map_options[$];
+  correction_t correction_options [LANES][$];
+
+  function automatic void load_match_options(int c);
+    cfg.map.options(c, map_options);
+    for (int k = 0; k < LANES; k++)
+      cfg.correction[k].options(c, correction_options[k]);
+  endfunction
+
+  function automatic bit word_matches(logic [191:0] s, int w);
+    if (w < 0 || w >= WORDS)
+      return 0;
+    foreach (map_options[o]) begin
+      logic [7:0] map = map_options[o];
+      bit all_lanes = 1;
+      for (int k = 0; k < LANES && all_lanes; k++) begin
+        bit lane_ok = 0;
+        foreach (correction_options[k][g]) begin
+          bit ok = 1;
+          for (int m = 0; m < 16 && ok; m++)
+            if (map[2*(m % 4) +: 2] == 2'(k)) begin
+              int die = src.die_on_link(w, k);
+              logic [11:0] raw = src.wave[w][12*(4*(m / 4) + die) +: 12];
+              if (s[12*m +: 12] != correct(raw, correction_options[k][g].gain,
+                                           correction_options[k][g].offset))
+                ok = 0;
+            end
+          if (ok)
+            lane_ok = 1;
+        end
+        if (!lane_ok)
+          all_lanes = 0;
+      end
+      if (all_lanes)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [191:0] expected_word(int w);
+    logic [191:0] s;
+    logic [7:0]   map = map_options[0];
+    for (int m = 0; m < 16; m++) begin
+      int k = map[2*(m % 4) +: 2];
+      int die = src.die_on_link(w, k);
+      s[12*m +: 12] = correct(src.wave[w][12*(4*(m / 4) + die) +: 12],
+                              correction_options[k][0].gain, correction_options[k][0].offset);
+    end
+    return s;
+  endfunction
+
+  // Words that can be on smp_data at lane-output cycle c. Link delays stay
+  // well under 200 cycles.
+  function automatic int search_word(logic [191:0] s, int c, output int found);
+    int count = 0;
+    found = -1;
+    for (int w = c; w >= c - 200 && w >= 0; w--)
+      if (word_matches(s, w)) begin
+        if (count == 0)
+          found = w;
+        count++;
+        if (count > 1)
+          return count;
+      end
+    return count;
+  endfunction
+
+  localparam int VALID = 0;
+  localparam int INVALID = 1;
+  localparam int UNKNOWN = 2;
+
+  // Advance the engines by one word and compare with trig_out at x. With
+  // optional set, a trigger that the model predicts may be missing.
+  function automatic void step_engines(logic [191:0] s, int validity, int c, int x, bit optional, bit unmatched);
+    trig_cfg_t      top_options[$];
+    thresholds_t    level_options[$];
+    engine_t        next[$];
+    logic [127:0]   records[$];
+    bit             dut = trig_hist[x % HISTORY];
+    trig_t          shown;
+    bit             shown_set = 0;
+    longint         stamp;
+
+    cfg.top.options(c, top_options);
+    cfg.level.options(c, level_options);
+
+    foreach (branches[b])
+      for (int v = 0; v < 2; v++) begin
+        if (v == 0 && validity == INVALID)
+          continue;
+        if (v == 1 && validity == VALID)
+          continue;
+        foreach (top_options[t])
+          foreach (level_options[l]) begin
+            engine_t   st = branches[b];
+            trig_cfg_t setting = top_options[t];
+            trig_t     r;
+            bit        seen = 0;
+            setting.lane = level_options[l];
+            r = engine_step(st, s, v == 0, setting);
+            if (!shown_set || (r.fired == dut && shown.fired != dut)) begin
+              shown = r;
+              shown_set = 1;
+            end
+            if (r.fired != dut && !(optional && r.fired && !dut))
+              continue;
+            foreach (next[i])
+              if (next[i] == st)
+                seen = 1;
+            if (!seen)
+              next.push_back(st);
+            if (r.fired && dut) begin
+              logic [127:0] rec;
+              bit known = cfg.stamp_at(x, stamp);
+              if (!known)
+                fail($sformatf("trigger in cycle %0d with no time stamp load", x));
+              rec = trigger_record(r.engines, r.position, r.fraction, stamp);
+              seen = 0;
+              foreach (records[i])
+                if (records[i] == rec)
+                  seen = 1;
+              if (!seen)
+                records.push_back(rec);
+            end
+          end
+      end
+
+    if (next.size() == 0) begin
+      if (dut && unmatched)
+        fail($sformatf("trigger in cycle %0d on a word that matches no word sent (smp_data in cycle %0d: %s)",
+                       x, c + SMP_LATENCY, describe(s, validity)));
+      else if (dut)
+        fail($sformatf("trigger in cycle %0d that the model does not give (word at cycle %0d: %s)",
+                       x, c, describe(s, validity)));
+      else
+        fail($sformatf("missing trigger in cycle %0d at sample %0d (engines %0d fraction %0d)",
+                       x, shown.position, shown.engines, shown.fraction));
+      // go on from what the design did
+      foreach (branches[b]) begin
+        engine_t st = branches[b];
+        trig_cfg_t setting = top_options[0];
+        setting.lane = level_options[0];
+        void'(engine_step(st, s, validity != INVALID, setting));
+        if (dut)
+          st.holdoff_left = {1'b0, setting.holdoff};
+        next.push_back(st);
+      end
+    end
+
+    if (next.size() > MAX_BRANCH) begin
+      fail("model branches exceed the limit");
+      next = next[0:MAX_BRANCH-1];
+    end
+    branches = next;
+
+    if (dut && verbose)
+      $display("TRIGGER cycle %0d word %s: %0d alternatives, first %s n %0d d %0d", x, describe(s, validity),
+               records.size(), records.size() ? format_record(records[0]) : "none",
+               $signed(shown.numerator), $signed(shown.divisor));
+    if (dut) begin
+      expected_record e = new();
+      triggers_seen++;
+      e.x = x;
+      void'(cfg.stamp_at(x, e.stamp));
+      e.alternatives = records;
+      if (records.size() == 0)
+        e.alternatives.push_back('0);
+      e.may_drop = in_spans(loss_spans, x);
+      expected_q.push_back(e);
+      reconcile();
+    end
+
+    if (shown_set)
+      note_coverage(shown, top_options[0], dut);
+  endfunction
+
+  function automatic string describe(logic [191:0] s, int validity);
+    string text = validity == VALID ? "valid" : validity == INVALID ? "invalid" : "unknown";
+    for (int m = 0; m < 16; m++)
+      text = {text, $sformatf(" %0d", s[12*m +: 12])};
+    return text;
+  endfunction
+
+  function automatic void note_coverage(trig_t r, trig_cfg_t setting, bit dut);
+    if (setting.mode == 3) begin
+      if (|(r.fire_a & r.fire_b & ~r.candidate))
+        cover_same_not_qualified++;
+      for (int i = 0; i < 16; i++)
+        if (r.fire_b[i] && !r.candidate[i] && (r.fire_a >> (i + 1)) != 0)
+          cover_b_before_a++;
+    end
+    if (r.blocked && setting.enable)
+      cover_blocked++;
+    if (r.blocked && !setting.enable)
+      cover_disabled++;
+    if (!r.fired || !dut)
+      return;
+    cover_mode[setting.mode]++;
+    if (r.position == 0)
+      cover_position0++;
+    if (r.position == 15)
+      cover_position15++;
+    if (r.engines == 3)
+      cover_both++;
+    if (r.engines == 3 && setting.mode == 3)
+      cover_both_qualified++;
+    begin
+      int engine = r.engines[0] ? 0 : 1;
+      int sense = setting.top[engine ? 3 : 1].sense;
+      int n = $signed(r.numerator);
+      int d = $signed(r.divisor);
+      cover_sense[engine][sense]++;
+      if (d > 0 && n == d)
+        cover_exact[sense]++;
+      if (d > 0 && n == 0)
+        cover_previous_on[sense]++;
+      if (d <= 0)
+        cover_flat++;
+      if (r.fraction > 0 && r.fraction < 255)
+        cover_general++;
+    end
+  endfunction
+
+  // Classify and check the word on smp_data in cycle t.
+  function automatic void check_word(int t);
+    int           c = t - SMP_LATENCY;
+    int           x = t - PRETRIG;
+    logic [191:0] s = smp_data;
+    bit           loose;
+    bit           held;
+    int           validity;
+    int           w;
+    int           found;
+    int           count;
+
+    if (x < 0 || checker_frozen)
+      return;
+    if (c < check_from) begin
+      if (x >= quiet_from && trig_hist[x % HISTORY])
+        fail($sformatf("trigger in cycle %0d, during or just after a core reset", x));
+      return;
+    end
+
+    load_match_options(c);
+    loose = in_spans(loose_spans, c);
+    held = in_spans(held_spans, c);
+
+    if (locked && word_matches(s, t - lock_offset)) begin
+      validity = loose ? UNKNOWN : VALID;
+      count = loose || loose_tail ? search_word(s, c, found) : 1;
+      if (count == 1)
+        loose_tail = 0;
+    end else begin
+      count = search_word(s, c, found);
+      if (count == 1) begin
+        if (locked && !loose && !loose_tail)
+          fail($sformatf("smp_data in cycle %0d is word %0d, expected word %0d: words lost or repeated",
+                         t, found, t - lock_offset));
+        locked = 1;
+        lock_offset = t - found;
+        loose_tail = 0;
+        validity = loose ? UNKNOWN : VALID;
+      end else if (count > 1) begin
+        if (locked && !loose && !loose_tail)
+          fail($sformatf("smp_data in cycle %0d does not match word %0d: words lost or repeated",
+                         t, t - lock_offset));
+        validity = loose ? UNKNOWN : VALID;
+        if (!loose)
+          loose_tail = 1;
+      end else begin
+        validity = INVALID;
+        if (!loose) begin
+          if (locked)
+            fail($sformatf("smp_data in cycle %0d does not match word %0d: %s / expected %s", t,
+                           t - lock_offset, describe(s, VALID), describe(expected_word(t - lock_offset), VALID)));
+          else
+            fail($sformatf("smp_data in cycle %0d matches no word sent", t));
+        end
+      end
+    end
+
+    if (loose && count == 0)
+      loose_tail = 1;
+    if (verbose && loose && count == 0 && locked)
+      $display("LOOSE cycle %0d: %s / expected %s", t, describe(s, INVALID),
+               describe(expected_word(t - lock_offset), VALID));
+    w = t - lock_offset;
+    if (locked)
+      foreach (hold_words[i])
+        if (w >= hold_words[i].from && c <= hold_words[i].to)
+          held = 1;
+    if (held)
+      validity = INVALID;
+
+    if (validity == VALID)
+      valid_words++;
+    if (t >= measure_from && t < measure_to) begin
+      measured++;
+      if (validity == VALID)
+        measured_valid++;
+    end
+
+    step_engines(s, validity, c, x, 0, count == 0 && !held);
+    checked_to = x;
+  endfunction
+
+  // A core reset at cycle r ends the epoch: the words still in the
+  // pre-trigger line never reach smp_data, so their triggers are checked from
+  // the words the links sent.
+  function automatic void end_epoch(int r, bit random_state);
+    if (!random_state && check_from != NEVER) begin
+      if (locked) begin
+        for (int c = checked_to - TRIG_LATENCY + 1; c <= r + 4; c++) begin
+          int  x = c + TRIG_LATENCY;
+          int  w = c + SMP_LATENCY - lock_offset;
+          int  validity;
+          if (c < check_from)
+            continue;
+          load_match_options(c);
+          validity = in_spans(held_spans, c) ? INVALID : in_spans(loose_spans, c) ? UNKNOWN : VALID;
+          foreach (hold_words[i])
+            if (w >= hold_words[i].from && c <= hold_words[i].to)
+              validity = INVALID;
+          step_engines(expected_word(w), validity, c, x, x >= r, 0);
+        end
+      end else begin
+        for (int x = checked_to + 1; x <= r + 8; x++)
+          if (x >= 0 && trig_hist[x % HISTORY] && x < r)
+            fail($sformatf("trigger in cycle %0d before a core reset that the bench cannot check", x));
+      end
+    end
+    branches.delete();
+    branches.push_back('0);
+    locked = 0;
+    loose_tail = 0;
+    check_from = r + 9;
+    quiet_from = r + 9;
+    checked_to = r + 8;
+    loose_spans.delete();
+    held_spans.delete();
+    hold_words.delete();
+    loss_spans.delete();
+    void'(open_span(loose_spans, r));
+    void'(open_span(held_spans, r));
+  endfunction
+
+  function automatic void reset_config();
+    regs.reset();
+    cfg.reset();
+  endfunction
+
+  // MONITOR
+  bit          core_in_reset = 0;
+  int          reset_from = NEVER;
+
+  always @(negedge core_clk) begin
+    if (cycle >= 0) begin
+      trig_hist[cycle % HISTORY] = trig_out === 1'b1;
+      if (trig_out !== smp_trig)
+        fail($sformatf("trig_out %b and smp_trig %b differ", trig_out, smp_trig));
+      check_control_outputs();
+      drive_ready();
+      take_record();
+      drive_command();
+      check_word(cycle);
+    end
+  end
+
+  function automatic void check_control_outputs();
+    bit in_reset = core_in_reset && cycle >= reset_from + 8;
+    if ($isunknown({cmd_ready, rec_valid, trig_out, smp_trig}) && cycle >= reset_from + 8 && reset_from != NEVER)
+      fail("a control output is unknown");
+    if (in_reset && (cmd_ready !== 1'b0 || rec_valid !== 1'b0 || trig_out !== 1'b0 || smp_trig !== 1'b0))
+      fail($sformatf("control outputs in reset: cmd_ready %b rec_valid %b trig_out %b smp_trig %b",
+                     cmd_ready, rec_valid, trig_out, smp_trig));
+  endfunction
+
+  function automatic void drive_ready();
+    if (ready_noise)
+      rec_ready = 1'($urandom);
+    else if (ready_script.size() > 0)
+      rec_ready = ready_script.pop_front();
+    else
+      case (ready_mode)
+        READY_HIGH:   rec_ready = 1'b1;
+        READY_LOW:    rec_ready = 1'b0;
+        READY_RANDOM: rec_ready = ($urandom % 100) < ready_percent;
+        default:      rec_ready = 1'b1;
+      endcase
+  endfunction
+
+  function automatic void take_record();
+    if (ready_noise || core_in_reset) begin
+      record_waiting = 0;
+      return;
+    end
+    if (record_waiting && (rec_valid !== 1'b1 || rec_data !== last_record))
+      fail($sformatf("record changed before it was taken: %s then %s (valid %b)",
+                     format_record(last_record), format_record(rec_data), rec_valid));
+    record_waiting = rec_valid === 1'b1 && rec_ready !== 1'b1;
+    last_record = rec_data;
+    if (rec_valid !== 1'b1 || rec_ready !== 1'b1)
+      return;
+    record_transfers.push_back(cycle + 1);
+    if (verbose)
+      $display("RECORD edge %0d %s", cycle + 1, format_record(rec_data));
+    record_kinds.push_back(rec_data[127:124]);
+    if (rec_data[123:78] != '0)
+      fail($sformatf("record bits 123:78 are not 0: %032h", rec_data));
+    if (rec_data[127:124] == KIND_TRIGGER) begin
+      received_q.push_back(rec_data);
+      received_cycle_q.push_back(cycle + 1);
+      reconcile();
+    end else if (rec_data[127:124] == KIND_RESPONSE) begin
+      read_t expected;
+      responses++;
+      if (rec_data[77:48] != '0)
+        fail($sformatf("read response bits 77:48 are not 0: %032h", rec_data));
+      if (pending_reads.size() == 0) begin
+        fail($sformatf("read response with no read outstanding: %032h", rec_data));
+        return;
+      end
+      expected = pending_reads.pop_front();
+      if (rec_data[47:32] != {4'b0, 4'(expected.target), 8'(expected.index)})
+        fail($sformatf("read response address 0x%04h, expected target %0d index 0x%02h",
+                       rec_data[47:32], expected.target, expected.index));
+      if (expected.exact && rec_data[31:0] !== expected.value)
+        fail($sformatf("read of target %0d index 0x%02h returned 0x%08h, expected 0x%08h",
+                       expected.target, expected.index, rec_data[31:0], expected.value));
+      read_data[expected.id] = rec_data[31:0];
+      read_edge[expected.id] = cycle + 1;
+    end else begin
+      fail($sformatf("record of unknown kind: %032h", rec_data));
+    end
+  endfunction
+
+  function automatic void drive_command();
+    if (command_noise) begin
+      cmd_valid = 1'($urandom);
+      cmd_data = $urandom;
+      return;
+    end
+    if (command_q.size() > 0 && gap_left == 0) begin
+      cmd_valid = 1'b1;
+      cmd_data = command_q[0].word;
+      if (cmd_ready === 1'b1) begin
+        command_t sent = command_q.pop_front();
+        if (sent.id != 0)
+          accepted_edge[sent.id] = cycle + 1;
+        if (sent.is_read) begin
+          reads_accepted++;
+          pending_reads.push_back(read_info[sent.id]);
+        end
+        gap_left = command_gap > 0 ? int'($urandom % (command_gap + 1)) : 0;
+      end
+    end else begin
+      cmd_valid = 1'b0;
+      cmd_data = $urandom;
+      if (gap_left > 0)
+        gap_left--;
+    end
+  endfunction
+
+  // TEST PROGRAM
+  `include "tsb_tests.svh"
+
+  initial begin
+    real period_ns;
+    int failures;
+
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("period_ns=%f", period_ns))
+      period_ps = int'(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
+    quarter_ps = period_ps / 4;
+
+    foreach (rx_rst_n[k])
+      rx_rst_n[k] = 1'b0;
+    reset_config();
+    for (int k = 0; k < LANES; k++) begin
+      rx_offset_ps[k] = 0;
+      rx_stretch_ps[k] = 0;
+      rx_cycle[k] = 0;
+    end
+    foreach (cover_mode[i])
+      cover_mode[i] = 0;
+    foreach (cover_sense[e, s])
+      cover_sense[e][s] = 0;
+    foreach (cover_exact[s]) begin
+      cover_exact[s] = 0;
+      cover_previous_on[s] = 0;
+    end
+    foreach (trig_hist[i])
+      trig_hist[i] = 0;
+
+    failures = selftest();
+    if (failures != 0)
+      fail($sformatf("model self-test: %0d failures", failures));
+
+    $display("RUN test=%s period %0d ps", test_name, period_ps);
+    fork
+      begin
+        wait (cycle >= watchdog);
+        fail($sformatf("watchdog after %0d cycles", watchdog));
+        finish();
+      end
+      begin
+        wait (errors > 25);
+        finish();
+      end
+    join_none
+    clocks_running = 1;
+    run_test();
+    finish();
+  end
+
+  task automatic finish();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+    $finish;
+  endtask
+
+endmodule

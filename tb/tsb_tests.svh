@@ -1,0 +1,1292 @@
+  // COMMON STEPS
+  int mark_value [LANES];
+  int deskew_value [LANES];
+  int deskew_edge = 0;
+  int release_cycle = 0;
+  int rx_release [LANES];           // rx cycle of the last release of each link
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  task automatic wait_until(int c);
+    while (cycle < c)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_word(int w);
+    while (now_word() < w)
+      @(negedge core_clk);
+  endtask
+
+  function automatic logic [31:0] thresh_word(int value, bit sense);
+    return {15'b0, sense, 4'b0, 12'(value)};
+  endfunction
+
+  task automatic set_threshold(int t, int value, bit sense);
+    write(TARGET_TOP, TOP_THRESH0 + t, thresh_word(value, sense));
+  endtask
+
+  task automatic set_engines(int arm_a, int fire_a, bit sense_a, int arm_b, int fire_b, bit sense_b);
+    set_threshold(0, arm_a, sense_a);
+    set_threshold(1, fire_a, sense_a);
+    set_threshold(2, arm_b, sense_b);
+    set_threshold(3, fire_b, sense_b);
+  endtask
+
+  task automatic set_ctrl(bit enable, int mode);
+    write(TARGET_TOP, TOP_CTRL, {29'b0, 2'(mode), enable});
+  endtask
+
+  task automatic set_holdoff(int words);
+    write(TARGET_TOP, TOP_HOLDOFF, 32'(words));
+  endtask
+
+  task automatic load_stamp(longint value);
+    write(TARGET_TOP, TOP_TS_LO, value[31:0]);
+    write(TARGET_TOP, TOP_TS_HI, value[63:32]);
+  endtask
+
+  task automatic check_read(int target, int index, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    read_reg(target, index, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: target %0d index 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     what, target, index, data, value, mask));
+  endtask
+
+  // Assert the chosen resets together for length cycles of their clocks. A
+  // read given by first_index is presented before the core reset ends, so
+  // that it is taken at the first edge that cmd_ready allows.
+  int first_id = 0;
+
+  task automatic pulse_resets(bit core, bit [3:0] rx, int length, bit noise, int first_target, int first_index);
+    int r;
+    @(negedge core_clk);
+    if (core) begin
+      checker_frozen = 1;
+      core_rst_n = 1'b0;
+      core_in_reset = 1;
+      reset_from = cycle;
+    end
+    foreach (rx_rst_n[k])
+      if (rx[k])
+        rx_rst_n[k] = 1'b0;
+    r = cycle;
+    #(period_ps * 12);
+    if (core) begin
+      end_epoch(r, noise);
+      reset_config();
+      reads_accepted -= pending_reads.size();
+      pending_reads.delete();
+      expected_q.delete();
+      received_q.delete();
+      received_cycle_q.delete();
+      checker_frozen = 0;
+    end
+    #(period_ps * (length - 12));
+    if (core) begin
+      if (noise) begin
+        command_noise = 0;
+        ready_noise = 0;
+      end
+      command_q.delete();
+      gap_left = 0;
+      if (first_index >= 0)
+        first_id = push_read(first_target, first_index);
+      core_rst_n = 1'b1;
+    end
+    foreach (rx_rst_n[k])
+      if (rx[k]) begin
+        rx_rst_n[k] = 1'b1;
+        rx_release[k] = rx_cycle[k];
+      end
+    if (core) begin
+      release_cycle = cycle;
+      @(negedge core_clk);
+      core_in_reset = 0;
+    end
+  endtask
+
+  task automatic wait_command_ready();
+    int start = cycle;
+    while (cmd_ready !== 1'b1) begin
+      @(negedge core_clk);
+      if (cycle - start > 8) begin
+        fail("cmd_ready did not rise within 8 cycles of the reset release");
+        return;
+      end
+    end
+  endtask
+
+  // Slips and phase from the line skews, written to every lane.
+  task automatic write_slips();
+    bit same = 1;
+    for (int k = 1; k < LANES; k++)
+      for (int l = 0; l < LINES; l++)
+        if (src.skew[k][l] != src.skew[0][l])
+          same = 0;
+    for (int k = 0; k < LANES; k++) begin
+      int slip [LINES];
+      int phase;
+      int target = same ? TARGET_ALL : k + 1;
+      src.rule(k, slip, phase);
+      for (int l = 0; l < LINES; l++)
+        if (slip[l] != 0)
+          write(target, LANE_SLIP0 + l, slip[l]);
+      if (phase != 0)
+        write(target, LANE_PHASE, phase);
+      if (same)
+        break;
+    end
+  endtask
+
+  // Wait until a mark sent from now on has reached every deskew line.
+  task automatic wait_mark();
+    int w = now_word() + 4;
+    int mark = ((w + MARK_PERIOD - 1) / MARK_PERIOD) * MARK_PERIOD;
+    for (int k = 0; k < LANES; k++)
+      while (sent_word(k) < mark + 40)
+        @(negedge core_clk);
+  endtask
+
+  function automatic real arrival(int k);
+    return src.aligned_delay(k) + real'(rx_offset_ps[k]) / real'(period_ps);
+  endfunction
+
+  function automatic int mark_distance(int a, int b);
+    int d = (a - b + 2 * MARK_PERIOD) % MARK_PERIOD;
+    return d > MARK_PERIOD / 2 ? d - MARK_PERIOD : d;
+  endfunction
+
+  // Read the four marks and derive the deskew values as software does.
+  task automatic read_marks();
+    for (int k = 0; k < LANES; k++) begin
+      logic [31:0] data;
+      read_reg(k + 1, LANE_MARK, data);
+      if (!data[8])
+        fail($sformatf("lane %0d MARK 0x%03h has no mark seen", k, data));
+      if (data[31:9] != 0 || data[7] != 0)
+        fail($sformatf("lane %0d MARK 0x%08h has bits outside its fields", k, data));
+      mark_value[k] = data[6:0];
+    end
+    for (int k = 1; k < LANES; k++) begin
+      real expected = arrival(k) - arrival(0);
+      int  measured = mark_distance(mark_value[k], mark_value[0]);
+      if (real'(measured) > expected + 1.5 || real'(measured) < expected - 1.5)
+        fail($sformatf("lane %0d mark %0d against lane 0 mark %0d: %0d cycles, the links give %0.2f",
+                       k, mark_value[k], mark_value[0], measured, expected));
+    end
+    if (!deskew_from_marks(mark_value, deskew_value))
+      fail($sformatf("marks %0d %0d %0d %0d are not within the deskew range",
+                     mark_value[0], mark_value[1], mark_value[2], mark_value[3]));
+  endtask
+
+  task automatic write_deskew(int lanes_mask, int over);
+    for (int k = 0; k < LANES; k++)
+      if (lanes_mask[k]) begin
+        int value = (deskew_value[k] == DESKEW_DEPTH && over != 0) ? over : deskew_value[k];
+        write_reg(k + 1, LANE_DESKEW, value, deskew_edge);
+      end
+  endtask
+
+  // Bring every lane out of hold after a core reset, with the given lane
+  // corrections written first.
+  task automatic bring_up(bit slips, bit corrections, int over);
+    wait_command_ready();
+    if (slips)
+      write_slips();
+    if (corrections)
+      for (int k = 0; k < LANES; k++) begin
+        write(k + 1, LANE_GAIN, 32'h4000 + 32'(k * 57) - 32'd80);
+        write(k + 1, LANE_OFFSET, 32'(13'(k * 9 - 14)));
+      end
+    wait_mark();
+    read_marks();
+    write_deskew(4'hF, over);
+    close_span(held_spans, 0, deskew_edge + 1);
+    close_span(loose_spans, 0, deskew_edge + 64);
+  endtask
+
+  task automatic start(bit slips, bit corrections);
+    pulse_resets(1, 4'hF, 32, 0, 0, -1);
+    bring_up(slips, corrections, 0);
+  endtask
+
+  // Wait until every trigger so far has been checked on smp_data and every
+  // record has arrived.
+  task automatic end_run();
+    int last = cycle;
+    wait_until(last + PRETRIG + 12);
+    for (int i = 0; i < 400 && expected_q.size() > 0 && received_q.size() == 0; i++)
+      @(negedge core_clk);
+    reconcile();
+    foreach (expected_q[i])
+      if (expected_q[i].may_drop)
+        dropped++;
+      else
+        fail($sformatf("no record for the trigger in cycle %0d", expected_q[i].x));
+    expected_q.delete();
+    if (received_q.size() > 0)
+      fail($sformatf("%0d trigger records without a trigger, first %s", received_q.size(),
+                     format_record(received_q[0])));
+    if (pending_reads.size() > 0 || command_q.size() > 0)
+      fail("commands or reads still outstanding at the end");
+    if (reads_accepted != responses)
+      fail($sformatf("%0d reads accepted and %0d responses", reads_accepted, responses));
+    if (checked_to < last)
+      fail("the trigger check did not reach the end of the run");
+  endtask
+
+  // Every lane running and aligned, with no sticky fault. RESTART is left
+  // out, since the resets at the start reach the receive sides too.
+  // A read of TS_LO and then TS_HI gives the count at the time of the first
+  // read, whatever the count does in between.
+  task automatic check_stamp_pair(int gap);
+    logic [31:0] low, high;
+    longint      earlier, later, value;
+    int          id_low = push_read(TARGET_TOP, TOP_TS_LO);
+    int          id_high;
+    wait_read(id_low, low);
+    wait_cycles(gap);
+    id_high = push_read(TARGET_TOP, TOP_TS_HI);
+    wait_read(id_high, high);
+    if (!cfg.stamp_at(accepted_edge[id_low], earlier) || !cfg.stamp_at(read_edge[id_low], later))
+      fail("time stamp read before any load");
+    value = {high, low};
+    if (value < earlier || value > later)
+      fail($sformatf("TS_LO and TS_HI read 0x%016h, the count was 0x%016h to 0x%016h", value, earlier, later));
+  endtask
+
+  task automatic check_lanes_clean(string when);
+    for (int k = 0; k < LANES; k++)
+      check_read(k + 1, LANE_STATUS, 32'hBE, 32'h10, when);
+  endtask
+
+  task automatic clear_lane_faults();
+    for (int k = 0; k < LANES; k++)
+      write(k + 1, LANE_STATUS, 32'h4E);
+  endtask
+
+  task automatic require(int count, int least, string what);
+    if (count < least)
+      fail($sformatf("stimulus gave %0d of %s, at least %0d needed", count, what, least));
+  endtask
+
+  task automatic report_triggers();
+    $display("TRIGGERS %0d checked, %0d records matched, %0d dropped, %0d responses, %0d valid words",
+             triggers_seen, records_matched, dropped, responses, valid_words);
+  endtask
+
+  // LINK PRESETS
+  task automatic links_same_skew();
+    for (int k = 0; k < LANES; k++)
+      for (int l = 0; l < LINES; l++)
+        src.skew[k][l] = (l * 3 + 1) % 6;
+  endtask
+
+  task automatic links_delays(int d0, int d1, int d2, int d3);
+    src.delay[0] = d0;
+    src.delay[1] = d1;
+    src.delay[2] = d2;
+    src.delay[3] = d3;
+  endtask
+
+  task automatic links_phases(int p0, int p1, int p2, int p3);
+    rx_offset_ps[0] = p0;
+    rx_offset_ps[1] = p1;
+    rx_offset_ps[2] = p2;
+    rx_offset_ps[3] = p3;
+  endtask
+
+  // One process for each test keeps each compiled body small.
+  bit test_started = 0;
+  bit test_finished = 0;
+  bit test_known = 0;
+
+  `define TSB_TEST(name, body) \
+    initial begin \
+      wait (test_started); \
+      if (test_name == name) begin \
+        test_known = 1; \
+        body; \
+        report_triggers(); \
+        test_finished = 1; \
+      end \
+    end
+
+  `TSB_TEST("workload", test_workload())
+  `TSB_TEST("training", test_training())
+  `TSB_TEST("deskew", test_deskew())
+  `TSB_TEST("modes", test_modes())
+  `TSB_TEST("fraction", test_fraction())
+  `TSB_TEST("timestamp", test_timestamp())
+  `TSB_TEST("records", test_records())
+  `TSB_TEST("rx_reset", test_rx_reset())
+  `TSB_TEST("core_reset", test_core_reset())
+  `TSB_TEST("phase", test_phase())
+
+  task automatic run_test();
+    test_started = 1;
+    #1;
+    if (!test_known) begin
+      fail({"unknown test ", test_name});
+      return;
+    end
+    wait (test_finished);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int w0;
+    int enable_cycle;
+    links_same_skew();
+    links_delays(3, 0, 6, 2);
+    links_phases(37, period_ps / 4, period_ps / 2, 3 * period_ps / 4 + 11);
+    start(1, 1);
+    clear_lane_faults();
+
+    w0 = now_word() + 40;
+    src.fill_sine(w0, w0 + 4000, 2048.0, 1500.0, 211.3, 60);
+    for (int w = w0 + 300; w < w0 + 4000; w += 400)
+      src.fill_sine(w, w + 120, 2100.0, 1900.0, 53.7, 30);
+    set_engines(1400, 2700, 0, 2700, 1400, 1);
+    set_holdoff(24);
+    load_stamp(64'h0000_0123_4567_0000);
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    command_gap = 2;
+    set_ctrl(1, 2);
+    enable_cycle = cycle;
+    measure_from = cycle + SMP_LATENCY + 80;
+    measure_to = measure_from + 2000;
+
+    while (cycle < enable_cycle + 2200) begin
+      check_read(TARGET_TOP, TOP_STATUS, 32'h0000_002F, 32'h0000_000F, "top STATUS");
+      check_stamp_pair(0);
+      wait_cycles(60);
+    end
+    set_ctrl(0, 2);
+    check_lanes_clean("lane STATUS after the workload");
+    $display("FIGURE workload_from_ns %0d", enable_cycle * period_ps / 1000);
+    $display("FIGURE workload_to_ns %0d", cycle * period_ps / 1000);
+    end_run();
+    if (measured == 0)
+      fail("no words measured");
+    else
+      $display("FIGURE samples_per_cycle %0.2f", 16.0 * real'(measured_valid) / real'(measured));
+    require(triggers_seen, 40, "triggers");
+  endtask
+
+  // TRAINING
+  // Poll the lanes until trained. The read that first shows TRAINED must be
+  // taken within 1,024 cycles of the TRAIN write.
+  task automatic wait_trained(int train_edge, bit [3:0] lanes, bit [3:0] nolock);
+    for (int k = 0; k < LANES; k++) begin
+      logic [31:0] data = '0;
+      int          id = 0;
+      if (!lanes[k])
+        continue;
+      while (!data[ST_TRAINED] && cycle < train_edge + 1100) begin
+        id = push_read(k + 1, LANE_STATUS);
+        wait_read(id, data);
+      end
+      if (!data[ST_TRAINED] || accepted_edge[id] > train_edge + 1024 + 12)
+        fail($sformatf("lane %0d not trained within 1,024 cycles of the TRAIN write", k));
+      if (data[ST_NOLOCK] != nolock[k])
+        fail($sformatf("lane %0d NOLOCK is %0d", k, data[ST_NOLOCK]));
+    end
+    note($sformatf("trained %0d cycles after the write", cycle - train_edge));
+  endtask
+
+  task automatic test_training();
+    int train_edge;
+    int w_data;
+    int inject [LANES][24];
+    int first_ui;
+
+    for (int k = 0; k < LANES; k++)
+      for (int l = 0; l < LINES; l++)
+        src.skew[k][l] = (l * 5 + k * 3 + (l / 7) * k) % 8;
+    src.skew[1][FRAME_LINE] = 7;
+    src.skew[2][FRAME_LINE] = 0;
+    links_delays(1, 0, 3, 2);
+    links_phases(0, 150, 300, 450);
+    for (int k = 0; k < LANES; k++)
+      src.set_training(k, 0, WORDS, 1);
+    src.stuck[3] = 25'(1) << 9;
+
+    pulse_resets(1, 4'hF, 32, 0, 0, -1);
+    wait_command_ready();
+    write_reg(TARGET_ALL, LANE_CTRL, 32'h1, train_edge);
+    write(3, LANE_SLIP0 + 3, 32'h5);
+    check_read(2, LANE_CTRL, 32'h1, 32'h1, "TRAIN while searching");
+
+    wait_trained(train_edge, 4'hF, 4'h8);
+    check_read(1, LANE_CTRL, 32'h3, 32'h0, "TRAIN after the search");
+
+    // only the sticky bits clear on a write of 1
+    write(4, LANE_STATUS, 32'hB1);
+    check_read(4, LANE_STATUS, 32'hA1, 32'hA1, "TRAINED, HOLD and NOLOCK after a write of 1");
+
+    // every slip and the phase against the rule
+    for (int k = 0; k < LANES; k++) begin
+      int slip [LINES];
+      int phase;
+      src.rule(k, slip, phase);
+      if (k == 3)
+        slip[9] = 0;
+      regs.trained(k, slip, phase);
+      for (int l = 0; l < LINES; l++)
+        check_read(k + 1, LANE_SLIP0 + l, 32'hFFFF_FFFF, slip[l], "SLIP");
+      check_read(k + 1, LANE_PHASE, 32'hFFFF_FFFF, phase, "PHASE");
+    end
+
+    // error counters in check mode
+    src.stuck[3] = '0;
+    begin
+      int slip [LINES];
+      int phase;
+      src.rule(3, slip, phase);
+      write(4, LANE_SLIP0 + 9, slip[9]);
+    end
+    write(TARGET_ALL, LANE_CTRL, 32'h2);
+    wait_cycles(40);
+    for (int k = 0; k < LANES; k++)
+      for (int l = 0; l < 24; l += 5)
+        write(k + 1, LANE_ERRCNT0 + l, 32'h0);
+    foreach (inject[k, l])
+      inject[k][l] = 0;
+    inject[0][0] = 1;
+    inject[0][23] = 5;
+    inject[1][12] = 3;
+    inject[2][7] = 2;
+    inject[3][9] = 4;
+    inject[3][22] = 7;
+    inject[3][1] = 1;
+    first_ui = 2 * (now_word() + 30);
+    foreach (inject[k, l])
+      for (int n = 0; n < inject[k][l]; n++)
+        src.flip_bit(k, l, first_ui + 11 * l + (l == 22 ? n : 3 * n));
+    wait_word(first_ui / 2 + 200);
+    for (int k = 0; k < LANES; k++)
+      for (int l = 0; l < 24; l++)
+        if (k == 0 || k == 3 || inject[k][l] != 0 || l % 6 == 0)
+          check_read(k + 1, LANE_ERRCNT0 + l, 32'hFFFF_FFFF, inject[k][l], "ERRCNT");
+    write(4, LANE_ERRCNT0 + 22, 32'h0);
+    check_read(4, LANE_ERRCNT0 + 22, 32'hFFFF_FFFF, 0, "ERRCNT after its write");
+    check_read(4, LANE_ERRCNT0 + 9, 32'hFFFF_FFFF, 4, "ERRCNT of another line");
+
+    // a second search clears the counters and TRAINED, and finds the same slips
+    write_reg(1, LANE_CTRL, 32'h1, train_edge);
+    check_read(1, LANE_STATUS, 32'h01, 32'h00, "TRAINED during a new search");
+    check_read(1, LANE_ERRCNT0 + 23, 32'hFFFF_FFFF, 0, "ERRCNT after a TRAIN write");
+    wait_trained(train_edge, 4'h1, 4'h0);
+    for (int l = 0; l < LINES; l += 3)
+      probe(1, LANE_SLIP0 + l);
+    write(TARGET_ALL, LANE_CTRL, 32'h0);
+
+    // sample data through the trained slips
+    w_data = now_word() + 10;
+    for (int k = 0; k < LANES; k++)
+      src.set_training(k, w_data, WORDS, 0);
+    src.fill_sine(w_data, WORDS, 2048.0, 1800.0, 77.1, 200);
+    wait_mark();
+    read_marks();
+    write_deskew(4'hF, 0);
+    close_span(held_spans, 0, deskew_edge + 1);
+    close_span(loose_spans, 0, deskew_edge + 64);
+    set_engines(1000, 2500, 0, 3000, 1500, 1);
+    load_stamp(64'h0000_0000_1000_0000);
+    set_ctrl(1, 2);
+
+    // frame check: clear, then drop one mark of link 1
+    wait_cycles(100);
+    for (int k = 0; k < LANES; k++)
+      write(k + 1, LANE_STATUS, 32'h4E);
+    wait_cycles(20);
+    for (int k = 0; k < LANES; k++)
+      check_read(k + 1, LANE_STATUS, 32'h7E, 32'h10, "STATUS after clearing");
+    // a missing mark on link 1 and a mark in the wrong word on link 2
+    begin
+      int w = ((now_word() + 20 + MARK_PERIOD - 1) / MARK_PERIOD) * MARK_PERIOD;
+      src.dropped[w * 4 + 1] = 1;
+      src.flip_bit(2, FRAME_LINE, 2 * (w + 40));
+      wait_word(w + 100);
+    end
+    for (int k = 0; k < LANES; k++)
+      check_read(k + 1, LANE_STATUS, 32'h0E, (k == 1 || k == 2) ? 32'h08 : 32'h00, "FRAMEERR after a missing or extra mark");
+    wait_cycles(200);
+    set_ctrl(0, 2);
+    end_run();
+    require(triggers_seen, 10, "triggers");
+  endtask
+
+  // DESKEW AND REORDER
+  task automatic test_deskew();
+    int w0;
+    logic [7:0] maps [4] = '{8'hE4, 8'h1B, 8'h4E, 8'hA5};
+    bit zero = 0, full = 0;
+    int over;
+
+    links_delays(40, 13, 0, 25);
+    links_phases(100, 100, 100, 100);
+    pulse_resets(1, 4'hF, 32, 0, 0, -1);
+    wait_command_ready();
+    // corrections that saturate at both ends
+    write(1, LANE_GAIN, 32'h2000);
+    write(1, LANE_OFFSET, 32'(13'(-40)));
+    write(2, LANE_GAIN, 32'h4123);
+    write(2, LANE_OFFSET, 32'(13'(500)));
+    write(3, LANE_GAIN, 32'h7000);
+    write(3, LANE_OFFSET, 32'(13'(-1000)));
+    write(4, LANE_GAIN, 32'h3F00);
+    write(4, LANE_OFFSET, 32'(13'(-600)));
+    wait_mark();
+    read_marks();
+    for (int k = 0; k < LANES; k++) begin
+      if (deskew_value[k] == 0)
+        zero = 1;
+      if (deskew_value[k] == DESKEW_DEPTH)
+        full = 1;
+      for (int j = 0; j < LANES; j++)
+        if (mark_distance(mark_value[k], mark_value[j]) != src.delay[k] - src.delay[j])
+          fail($sformatf("lanes %0d and %0d: marks %0d and %0d for link delays %0d and %0d", k, j,
+                         mark_value[k], mark_value[j], src.delay[k], src.delay[j]));
+    end
+    if (!zero || !full)
+      fail($sformatf("deskew values %0d %0d %0d %0d do not reach 0 and %0d", deskew_value[0],
+                     deskew_value[1], deskew_value[2], deskew_value[3], DESKEW_DEPTH));
+    write_deskew(4'hF, 0);
+    close_span(held_spans, 0, deskew_edge + 1);
+    close_span(loose_spans, 0, deskew_edge + 64);
+
+    set_engines(1200, 2800, 0, 2900, 1300, 1);
+    load_stamp(64'h0000_0042_0000_0000);
+    set_ctrl(1, 2);
+
+    // The last map repeats two lanes, with the wiring left as it was.
+    w0 = now_word() + 20;
+    for (int i = 0; i < 4; i++) begin
+      int gap = w0 + 260 * i;
+      int loose;
+      src.fill_random(gap, gap + 140, 0, 4095);
+      src.fill_flat(gap + 140, gap + 260, 1500);
+      if (i == 3)
+        break;
+      wait_word(gap + 180);
+      loose = open_span(loose_spans, cycle - 4);
+      write(TARGET_TOP, TOP_REORDER, {24'b0, maps[i + 1]});
+      if (i < 2)
+        src.set_wiring(now_word() + 10, maps[i + 1]);
+      close_span(loose_spans, loose, cycle + 150);
+    end
+    wait_word(w0 + 940);
+    // a value above the depth acts as the depth
+    if (!$value$plusargs("deskew_over=%d", over))
+      over = 63;
+    begin
+      int loose = open_span(loose_spans, cycle - 4);
+      int full_lane = 0;
+      for (int k = 0; k < LANES; k++)
+        if (deskew_value[k] == DESKEW_DEPTH)
+          full_lane = k;
+      write_reg(full_lane + 1, LANE_DESKEW, over, deskew_edge);
+      close_span(loose_spans, loose, deskew_edge + 64);
+      check_read(full_lane + 1, LANE_DESKEW, 32'hFFFF_FFFF, over, "DESKEW above the depth");
+    end
+    src.fill_random(w0 + 1040, w0 + 1200, 0, 4095);
+    wait_word(w0 + 1200);
+    set_ctrl(0, 2);
+    check_lanes_clean("lane STATUS at the end");
+    end_run();
+    require(triggers_seen, 20, "triggers");
+  endtask
+
+  // TRIGGER MODES
+  task automatic test_modes();
+    int w;
+    links_delays(2, 0, 1, 3);
+    links_phases(0, 222, 444, 666);
+    start(0, 1);
+    load_stamp(64'h0000_0000_0000_1000);
+
+    // A rising, B falling as a bystander, holdoff 0
+    set_engines(1000, 2000, 0, 3000, 2500, 1);
+    set_holdoff(0);
+    w = now_word() + 30;
+    src.fill_sine(w, w + 300, 2048.0, 1900.0, 45.7, 20);
+    src.fill_flat(w + 300, w + 420, 2048);
+    set_ctrl(1, 0);
+    wait_word(w + 150);
+    set_ctrl(0, 0);
+    wait_word(w + 200);
+    set_ctrl(1, 0);
+
+    // B falling with a long holdoff
+    wait_word(w + 360);
+    set_engines(800, 2600, 0, 3200, 2200, 1);
+    set_holdoff(150);
+    set_ctrl(1, 1);
+    w = w + 420;
+    src.fill_sine(w, w + 300, 2048.0, 1950.0, 23.3, 10);
+    src.fill_flat(w + 300, w + 420, 2048);
+
+    // A or B with both engines rising, so that they fire together
+    wait_word(w + 360);
+    set_engines(1000, 2000, 0, 1500, 2000, 0);
+    set_holdoff(2);
+    set_ctrl(1, 2);
+    w = w + 420;
+    src.fill_sine(w, w + 260, 1700.0, 1200.0, 61.9, 120);
+    src.fill_flat(w + 260, w + 380, 3000);
+
+    // A then B
+    wait_word(w + 320);
+    set_engines(1000, 1800, 0, 1500, 2600, 0);
+    set_holdoff(0);
+    set_ctrl(1, 3);
+    w = w + 380;
+    for (int i = 0; i < 6; i++) begin
+      int b = w + 12 * i;
+      // B before A in one word, then B alone qualifies
+      src.put_samples(b, 0, '{3000, 3000, 1200, 1200, 2700, 2700, 500, 500, 2000, 2000, 2000, 2000, 2000, 2000, 2000, 2000});
+      src.put_samples(b + 1, 0, '{1200, 1200, 1200, 1200, 2800, 2800, 2800, 2800, 3000, 3000, 3000, 3000, 3000, 3000, 3000, 3000});
+      // A and B at the same sample: no trigger, but that A qualifies the next B
+      src.put_samples(b + 2, 0, '{500, 500, 500, 500, 500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500});
+      src.put_samples(b + 3, 0, '{1400, 1400, 1400, 1400, 1400, 1400, 1400, 1400, 2700, 2700, 2700, 2700, 2700, 2700, 2700, 2700});
+      // A then B in one word, across the word boundary
+      src.put_samples(b + 4, 0, '{500, 500, 500, 500, 500, 500, 500, 500, 500, 500, 500, 500, 500, 500, 1900, 2000});
+      src.put_samples(b + 5, 0, '{2700, 2700, 2700, 2700, 2700, 2700, 2700, 2700, 2700, 2700, 2700, 2700, 2700, 2700, 2700, 2700});
+      // an earlier A qualifies a B that fires together with A
+      src.put_samples(b + 6, 0, '{500, 500, 2000, 2000, 500, 500, 500, 3000, 3000, 3000, 3000, 3000, 3000, 3000, 3000, 3000});
+      src.fill_flat(b + 7, b + 12, 3000 - 150 * i);
+    end
+    src.fill_sine(w + 72, w + 300, 1800.0, 1700.0, 37.3, 100);
+    src.fill_flat(w + 300, w + 420, 2048);
+
+    // A falling, and a crossing at the last sample of a word
+    wait_word(w + 360);
+    set_engines(3000, 2000, 1, 1000, 2400, 0);
+    set_ctrl(1, 0);
+    w = w + 420;
+    src.fill_sine(w, w + 200, 2048.0, 1900.0, 32.0, 0);
+    src.put_samples(w + 200, 0, '{3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 1900});
+    src.fill_flat(w + 201, w + 260, 1900);
+    wait_word(w + 260);
+    set_ctrl(0, 0);
+    check_lanes_clean("lane STATUS at the end");
+    end_run();
+
+    require(cover_mode[0], 5, "triggers in mode A");
+    require(cover_mode[1], 2, "triggers in mode B");
+    require(cover_mode[2], 5, "triggers in mode A or B");
+    require(cover_mode[3], 5, "triggers in mode A then B");
+    require(cover_position0, 1, "triggers at sample 0");
+    require(cover_position15, 1, "triggers at sample 15");
+    require(cover_both, 3, "triggers with both engines");
+    require(cover_both_qualified, 3, "A then B triggers where A fires too");
+    require(cover_blocked, 5, "candidates held off");
+    require(cover_disabled, 1, "candidates with ENABLE clear");
+    require(cover_same_not_qualified, 3, "A and B together without qualification");
+    require(cover_b_before_a, 3, "B before A in one word");
+    require(cover_sense[0][0], 3, "engine A rising");
+    require(cover_sense[0][1], 3, "engine A falling");
+    require(cover_sense[1][0], 3, "engine B rising");
+    require(cover_sense[1][1], 2, "engine B falling");
+  endtask
+
+  // INTERPOLATION
+  task automatic test_fraction();
+    int w;
+    links_delays(0, 1, 0, 2);
+    links_phases(300, 100, 500, 700);
+    start(0, 0);
+    load_stamp(64'h0000_0000_0000_2000);
+
+    // the crossing lands on the threshold, rising and falling
+    set_engines(1000, 2000, 0, 3000, 2000, 1);
+    set_holdoff(0);
+    set_ctrl(1, 2);
+    w = now_word() + 30;
+    for (int i = 0; i < 4; i++) begin
+      int b = w + 10 * i;
+      src.fill_flat(b, b + 1, 500);
+      src.put_samples(b + 1, 0, '{500, 1990, 2000, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048});
+      src.fill_flat(b + 2, b + 3, 3500);
+      src.put_samples(b + 3, 0, '{3500, 2010, 2000, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048});
+      src.fill_flat(b + 4, b + 5, 500);
+      src.put_samples(b + 5, 0, '{500, 500, 500, 500, 500, 500, 500, 500, 500, 500, 500, 500, 500, 500, 500, 1990});
+      src.put_samples(b + 6, 0, '{2000, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048, 2048});
+      src.fill_flat(b + 7, b + 10, 2048);
+    end
+    src.fill_sine(w + 40, w + 260, 2048.0, 1900.0, 29.7, 300);
+    src.fill_flat(w + 260, w + 380, 2200);
+
+    // s[i-1] on the threshold needs the arm level beyond the fire level
+    wait_word(w + 320);
+    set_engines(2100, 2000, 0, 0, 0, 1);
+    w = w + 380;
+    for (int i = 0; i < 3; i++) begin
+      int b = w + 6 * i;
+      src.fill_flat(b, b + 1, 2200);
+      src.put_samples(b + 1, 0, '{2200, 2000, 2050, 2200, 2200, 2200, 2200, 2200, 2200, 2200, 2200, 2200, 2200, 2200, 2200, 2200});
+      src.fill_flat(b + 2, b + 6, 2200);
+    end
+    src.fill_flat(w + 18, w + 140, 1800);
+    wait_word(w + 80);
+    set_engines(4095, 4095, 0, 1900, 2000, 1);
+    w = w + 140;
+    for (int i = 0; i < 3; i++) begin
+      int b = w + 6 * i;
+      src.fill_flat(b, b + 1, 1800);
+      src.put_samples(b + 1, 0, '{1800, 2000, 1950, 1800, 1800, 1800, 1800, 1800, 1800, 1800, 1800, 1800, 1800, 1800, 1800, 1800});
+      src.fill_flat(b + 2, b + 6, 1800);
+    end
+
+    // a threshold write while armed on a flat input, rising
+    src.fill_flat(w + 18, w + 140, 3000);
+    wait_word(w + 80);
+    set_engines(1500, 3000, 0, 0, 0, 1);
+    w = w + 140;
+    src.fill_flat(w, w + 2, 1000);
+    src.fill_flat(w + 2, w + 200, 2000);
+    wait_word(w + 80);
+    set_threshold(1, 1000, 0);
+    wait_word(w + 140);
+    set_threshold(1, 3000, 0);
+
+    // and falling
+    src.fill_flat(w + 200, w + 320, 3000);
+    wait_word(w + 260);
+    set_engines(4095, 4095, 0, 2500, 1000, 1);
+    w = w + 320;
+    src.fill_flat(w, w + 200, 2000);
+    wait_word(w + 80);
+    set_threshold(3, 3000, 1);
+    wait_word(w + 140);
+    set_threshold(3, 1000, 1);
+
+    // general fractions
+    src.fill_flat(w + 200, w + 320, 2048);
+    wait_word(w + 260);
+    set_engines(900, 2222, 0, 3100, 1777, 1);
+    w = w + 320;
+    src.fill_sine(w, w + 300, 2048.0, 1950.0, 41.3, 250);
+    src.fill_flat(w + 300, w + 340, 2048);
+    wait_word(w + 340);
+    set_ctrl(0, 2);
+    check_lanes_clean("lane STATUS at the end");
+    end_run();
+
+    require(cover_exact[0], 3, "rising crossings on the threshold");
+    require(cover_exact[1], 3, "falling crossings on the threshold");
+    require(cover_previous_on[0], 2, "rising crossings from the threshold");
+    require(cover_previous_on[1], 2, "falling crossings from the threshold");
+    require(cover_flat, 2, "divisors of 0 after a threshold write");
+    require(cover_position0, 3, "crossings at sample 0");
+    require(cover_general, 40, "general fractions");
+  endtask
+
+  // TIME STAMP
+  task automatic test_timestamp();
+    longint loads[$];
+    logic [31:0] low, high;
+
+    links_delays(1, 1, 0, 0);
+    links_phases(50, 250, 450, 650);
+    pulse_resets(1, 4'hF, 32, 0, 0, -1);
+    wait_command_ready();
+    read_reg(TARGET_TOP, TOP_TS_LO, low);
+    read_reg(TARGET_TOP, TOP_TS_HI, high);
+    if (high != 0 || low > 32'(cycle - release_cycle + 8))
+      fail($sformatf("time stamp after the reset is 0x%08h_%08h, %0d cycles after the release",
+                     high, low, cycle - release_cycle));
+    bring_up(0, 0, 0);
+
+    set_engines(1000, 2000, 0, 4095, 4095, 0);
+    set_holdoff(0);
+    load_stamp(64'h0000_0000_0000_0100);
+    src.fill_square(now_word() + 10, WORDS, 500, 3500, 16, 8);
+    for (int w = now_word() + 10; w < WORDS; w++)
+      src.set_sample(w, 0, 2100 + (w % 13) * 100);
+    set_ctrl(1, 0);
+    wait_cycles(100);
+
+    for (int s = 0; s < 4; s++)
+      for (int v = 0; v < 2; v++)
+        for (int lower = 0; lower < 2; lower++) begin
+          longint value_load = 64'h1234_5678_9ABC_DEF0 + longint'(s * 4 + v * 2 + lower) * 64'h0001_0001_0001_0000;
+          value_load[16*s +: 16] = v ? 16'hFFFF : 16'hFFFE;
+          for (int j = 0; j < s; j++)
+            value_load[16*j +: 16] = 16'hFFFF;
+          if (lower && s > 0)
+            value_load[15:0] = 16'hFFF8;
+          if (lower && s == 0)
+            continue;
+          loads.push_back(value_load);
+        end
+    loads.push_back(64'hFFFF_FFFF_FFFF_FFF4);
+    foreach (loads[i]) begin
+      write(TARGET_TOP, TOP_TS_LO, loads[i][31:0]);
+      wait_cycles(i % 3);
+      write(TARGET_TOP, TOP_TS_HI, loads[i][63:32]);
+      wait_cycles(24);
+    end
+
+    // the pair read returns one value, across a carry into the high word
+    load_stamp(64'h0000_0001_FFFF_FFE0);
+    wait_cycles(2);
+    check_stamp_pair(40);
+    wait_cycles(50);
+    set_ctrl(0, 0);
+    check_lanes_clean("lane STATUS at the end");
+    end_run();
+    require(triggers_seen, 300, "triggers");
+  endtask
+
+  // RECORD STREAM
+  task automatic test_records();
+    int w;
+    int low_from, low_to;
+    int loss;
+    int first_after;
+    logic [31:0] data;
+    int status_id, id_id;
+    int kept;
+
+    links_delays(0, 2, 1, 0);
+    links_phases(80, 380, 680, 180);
+    start(0, 0);
+    load_stamp(64'h0000_0007_0000_0000);
+    set_engines(1000, 2000, 0, 4095, 4095, 0);
+    set_holdoff(0);
+    w = now_word() + 20;
+    src.fill_square(w, w + 500, 500, 3500, 48, 24);
+    src.fill_square(w + 500, w + 700, 500, 3500, 16, 8);
+    src.fill_square(w + 700, w + 1100, 500, 3500, 32, 16);
+    src.fill_square(w + 1100, w + 1160, 500, 3500, 16, 8);
+    src.fill_flat(w + 1160, WORDS, 2048);
+    set_ctrl(1, 0);
+
+    // random ready with reads meeting the records
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    command_gap = 3;
+    while (now_word() < w + 480) begin
+      for (int i = 0; i < 8; i++)
+        ready_script.push_back(i % 3 != 0);
+      ready_script.push_back(1);
+      ready_script.push_back(0);
+      check_read(TARGET_TOP, TOP_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+      check_read(1 + cycle % 4, LANE_GAIN, 32'hFFFF_FFFF, 32'h4000, "GAIN");
+      check_read(TARGET_TOP, TOP_THRESH0 + 1, 32'hFFFF_FFFF, thresh_word(2000, 0), "THRESH1");
+      write(TARGET_TOP, TOP_HOLDOFF, 32'h0);
+      write(1 + $urandom % 4, LANE_THRESH0 + 2, thresh_word(4095, 0));
+      wait_cycles($urandom % 8);
+    end
+
+    // one record a cycle with ready held high
+    ready_mode = READY_HIGH;
+    command_gap = 0;
+    wait_word(w + 720);
+
+    // a full queue with reads in it
+    ready_mode = READY_LOW;
+    low_from = cycle;
+    loss = open_span(loss_spans, cycle);
+    wait_cycles(150);
+    status_id = push_read(TARGET_TOP, TOP_STATUS);
+    id_id = push_read(TARGET_TOP, TOP_ID);
+    wait_cycles(80);
+    first_after = record_transfers.size();
+    ready_mode = READY_HIGH;
+    low_to = cycle;
+    note($sformatf("record output held from cycle %0d to %0d", low_from, low_to));
+    wait_read(status_id, data);
+    if (data[5:4] != 2'b10 || data[3:0] != 4'hF)
+      fail($sformatf("top STATUS 0x%08h with the queue full", data));
+    wait_read(id_id, data);
+
+    // the queue drains at one record a cycle against one trigger every two
+    wait_cycles(200);
+    close_span(loss_spans, loss, cycle);
+    if (record_kinds.size() < first_after + 2 || record_kinds[first_after] != KIND_TRIGGER
+        || record_kinds[first_after + 1] != KIND_RESPONSE)
+      fail("the read response did not follow the held record when the output became free");
+
+    // drain with ready random again
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    wait_word(w + 1200);
+    set_ctrl(0, 0);
+    end_run();
+    check_read(TARGET_TOP, TOP_LOST, 32'hFFFF_FFFF, dropped, "LOST");
+    check_read(TARGET_TOP, TOP_STATUS, 32'h30, 32'h10, "top STATUS with the queue empty");
+    write(TARGET_TOP, TOP_LOST, 32'h0);
+    check_read(TARGET_TOP, TOP_LOST, 32'hFFFF_FFFF, 0, "LOST after its write");
+    if (dropped == 0)
+      fail("the full queue dropped no record");
+    // records still to be sent when the output was held, up to the first drop
+    kept = 0;
+    foreach (matched_x[i]) begin
+      if (matched_edge[i] > low_from && matched_x[i] < dropped_x[0])
+        kept++;
+      if (matched_x[i] > dropped_x[0] && matched_x[i] < dropped_x[$])
+        fail($sformatf("the record of the trigger in cycle %0d was kept between dropped ones", matched_x[i]));
+    end
+    if (kept < QUEUE_DEPTH)
+      fail($sformatf("only %0d records were kept before the first drop", kept));
+    note($sformatf("full queue: %0d kept, %0d dropped", kept, dropped));
+    require(records_matched, 500, "records");
+  endtask
+
+  // RECEIVE-SIDE RESETS
+  task automatic test_rx_reset();
+    int w;
+    int resets = 9;
+    links_delays(2, 0, 4, 1);
+    links_phases(0, 210, 430, 650);
+    start(0, 0);
+    load_stamp(64'h0000_0000_4000_0000);
+    set_engines(1500, 2000, 0, 500, 100, 1);
+    set_holdoff(0);
+    w = now_word() + 10;
+    src.fill_flat(w, w + 30, 1000);
+    src.fill_random(w + 30, w + 130, 0, 4095);
+    src.fill_flat(w + 130, WORDS, 1000);
+    set_ctrl(1, 2);
+
+    for (int i = 0; i < resets; i++) begin
+      int k = i < 8 ? i % 4 : 1;
+      int mark_word;
+      int target;
+      int n_assert;
+      int w_step;
+      int hold;
+      int loose;
+      int old_marks [LANES];
+      int cmd_id;
+      logic [31:0] status;
+      int changed;
+
+      // start the reset 80 cycles before a mark, in a chosen cycle of the buffer
+      mark_word = ((now_word() + 110 + MARK_PERIOD - 1) / MARK_PERIOD) * MARK_PERIOD;
+      target = mark_word + src.delay[k] - 80;
+      n_assert = target;
+      while ((n_assert - rx_release[k]) % 8 != i % 8)
+        n_assert++;
+      w_step = n_assert - src.delay[k] + 8;
+      src.fill_flat(w_step, WORDS, 2500);
+      old_marks = mark_value;
+
+      while (rx_cycle[k] < n_assert - 1)
+        rx_edge(k, 0);
+      rx_edge(k, 1);
+      #(150);
+      loose = open_span(loose_spans, cycle);
+      hold_words.push_back('{from: w_step, to: NEVER});
+      hold = hold_words.size() - 1;
+      rx_rst_n[k] = 1'b0;
+      if (i == 8)
+        src.delay[k] = src.delay[k] + 1;
+      repeat (32)
+        rx_edge(k, 1);
+      #(150);
+      rx_rst_n[k] = 1'b1;
+      rx_release[k] = rx_cycle[k];
+      begin
+        int released = cycle;
+        cmd_id = push_read(k + 1, LANE_STATUS);
+        wait_accepted(cmd_id);
+        if (accepted_edge[cmd_id] > released + 2)
+          fail($sformatf("command after the rx reset taken at edge %0d, release in cycle %0d",
+                         accepted_edge[cmd_id], released));
+      end
+      wait_read(cmd_id, status);
+      if (!status[ST_HOLD] || !status[ST_RESTART])
+        fail($sformatf("lane %0d STATUS 0x%02h after its rx reset, HOLD and RESTART expected", k, status));
+
+      while (sent_word(k) < mark_word + 40)
+        @(negedge core_clk);
+      read_marks();
+      changed = 0;
+      for (int j = 0; j < LANES; j++) begin
+        int distance = mark_distance(mark_value[j], old_marks[j]);
+        if (j != k && distance != 0)
+          fail($sformatf("lane %0d mark moved from %0d to %0d by the reset of lane %0d", j,
+                         old_marks[j], mark_value[j], k));
+        if (j == k && i < 8 && (distance > 1 || distance < -1))
+          fail($sformatf("lane %0d delay moved from mark %0d to %0d after its restart", k,
+                         old_marks[j], mark_value[j]));
+        if (j == k && i == 8 && (distance > 2 || distance < 0))
+          fail($sformatf("lane %0d delay moved from mark %0d to %0d with one more link cycle", k,
+                         old_marks[j], mark_value[j]));
+      end
+
+      if (i == 8) begin
+        // no deskew write yet: the lane stays held, whatever the data
+        src.fill_random(now_word() + 5, now_word() + 300, 0, 4095);
+        wait_cycles(250);
+        check_read(TARGET_TOP, TOP_STATUS, 32'h0F, 32'h0F & ~(32'h1 << k), "lane valid bits while held");
+        check_read(k + 1, LANE_STATUS, 32'h20, 32'h20, "HOLD while DESKEW is not written");
+        src.fill_flat(now_word() + 5, WORDS, 1000);
+        wait_cycles(60);
+      end
+
+      // other lanes first, the restarted lane last
+      for (int j = 0; j < LANES; j++)
+        if (j != k && regs.lane[j][LANE_DESKEW] != deskew_value[j]) begin
+          write_reg(j + 1, LANE_DESKEW, deskew_value[j], deskew_edge);
+          changed++;
+        end
+      if (changed != 0)
+        wait_cycles(40);
+      write_reg(k + 1, LANE_DESKEW, deskew_value[k], deskew_edge);
+      hold_words[hold].to = deskew_edge;
+      close_span(loose_spans, loose, deskew_edge + 64);
+
+      // steady, then busy, then steady for the next reset
+      w = now_word() + 40;
+      src.fill_flat(now_word() + 3, w, 1000);
+      src.fill_random(w, w + 60, 0, 4095);
+      src.fill_flat(w + 60, WORDS, 1000);
+      wait_cycles(60);
+      check_read(k + 1, LANE_STATUS, 32'h76, 32'h50, "STATUS after DESKEW");
+      write(k + 1, LANE_STATUS, 32'h40);
+      check_read(k + 1, LANE_STATUS, 32'h40, 32'h00, "RESTART after its clear");
+      wait_word(w + 70);
+    end
+    wait_cycles(40);
+    set_ctrl(0, 2);
+    end_run();
+    require(triggers_seen, 40, "triggers");
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    int w;
+    int id;
+    logic [31:0] data;
+
+    links_same_skew();
+    links_delays(1, 3, 0, 2);
+    links_phases(123, 456, 789, 12);
+
+    // random inputs before and during all five resets
+    command_noise = 1;
+    ready_noise = 1;
+    wait_cycles(60);
+    fork
+      begin
+        repeat (70) begin
+          @(negedge core_clk);
+          scan_in = $urandom;
+        end
+      end
+      begin
+        repeat (50) begin
+          @(negedge core_clk);
+          scan_en = core_rst_n ? 1'($urandom) : 1'b0;
+        end
+        scan_en = 1'b0;
+      end
+    join_none
+    pulse_resets(1, 4'hF, 32, 1, TARGET_TOP, TOP_ID);
+    scan_en = 1'b0;
+    id = first_id;
+    wait_accepted(id);
+    if (accepted_edge[id] > release_cycle + 9)
+      fail($sformatf("first command taken at edge %0d, release in cycle %0d", accepted_edge[id], release_cycle));
+    wait_read(id, data);
+    if (data != ID_VALUE)
+      fail($sformatf("ID after the reset reads 0x%08h", data));
+
+    // reset values and field masks while the lanes are held
+    registers_after_reset();
+    bring_up(1, 1, 0);
+    load_stamp(64'h0000_0000_0000_0000);
+    set_engines(1300, 2500, 0, 2800, 1600, 1);
+    set_holdoff(5);
+    w = now_word() + 20;
+    src.fill_sine(w, WORDS, 2048.0, 1800.0, 57.1, 80);
+    set_ctrl(1, 2);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+
+    // the core reset alone, with a read and records in flight
+    wait_cycles(1150);
+    ready_mode = READY_LOW;
+    wait_cycles(40);
+    void'(push_read(1, LANE_GAIN));
+    wait_cycles(3);
+    pulse_resets(1, 4'h0, 32, 0, TARGET_TOP, TOP_CTRL);
+    ready_mode = READY_RANDOM;
+    id = first_id;
+    wait_accepted(id);
+    if (accepted_edge[id] > release_cycle + 9)
+      fail($sformatf("first command taken at edge %0d, release in cycle %0d", accepted_edge[id], release_cycle));
+    wait_read(id, data);
+    if (data != 0)
+      fail($sformatf("CTRL after the core reset reads 0x%08h", data));
+    for (int k = 0; k < LANES; k++) begin
+      check_read(k + 1, LANE_STATUS, 32'h21, 32'h20, "lane STATUS after the core reset");
+      check_read(k + 1, LANE_DESKEW, 32'hFFFF_FFFF, 0, "DESKEW after the core reset");
+      check_read(k + 1, LANE_SLIP0 + 1, 32'hFFFF_FFFF, 0, "SLIP1 after the core reset");
+    end
+    check_read(TARGET_TOP, TOP_LOST, 32'hFFFF_FFFF, 0, "LOST after the core reset");
+    check_read(TARGET_TOP, TOP_STATUS, 32'h3F, 32'h10, "top STATUS after the core reset");
+    bring_up(1, 0, 0);
+    load_stamp(64'h0000_0000_0000_5000);
+    set_engines(1300, 2500, 0, 2800, 1600, 1);
+    set_ctrl(1, 2);
+    wait_cycles(300);
+    set_ctrl(0, 2);
+    end_run();
+    require(triggers_seen, 20, "triggers");
+  endtask
+
+  task automatic probe(int target, int index);
+    logic [31:0] data;
+    read_reg(target, index, data);
+  endtask
+
+  // Reads whose value the register model predicts are checked as they arrive.
+  task automatic registers_after_reset();
+    int lane_index [$] = '{LANE_CTRL, LANE_DESKEW, LANE_GAIN, LANE_OFFSET, 8'h06, 8'h07,
+                           LANE_PHASE, 8'h2E, 8'h48, 8'hFF};
+    for (int i = 0; i < 16; i++)
+      probe(TARGET_TOP, i);
+    check_read(TARGET_TOP, TOP_STATUS, 32'hFFFF_FFFF, 32'h10, "top STATUS after reset");
+    check_read(TARGET_TOP, TOP_LOST, 32'hFFFF_FFFF, 32'h0, "LOST after reset");
+    for (int k = 0; k < LANES; k++) begin
+      check_read(k + 1, LANE_STATUS, 32'h31, 32'h30, "lane STATUS after reset");
+      check_read(k + 1, LANE_CTRL, 32'hFFFF_FFFF, 32'h0, "lane CTRL after reset");
+      foreach (lane_index[i])
+        probe(k + 1, lane_index[i]);
+    end
+    for (int i = 0; i < 4; i++)
+      probe(2, LANE_THRESH0 + i);
+    for (int l = 0; l < LINES; l++)
+      probe(3, LANE_SLIP0 + l);
+    for (int l = 0; l < 24; l++)
+      check_read(4, LANE_ERRCNT0 + l, 32'hFFFF_FFFF, 0, "ERRCNT after reset");
+
+    // field masks, read-only registers, the all-lanes target and ignored words
+    write(TARGET_TOP, TOP_ID, 32'h0);
+    write(TARGET_TOP, TOP_CTRL, 32'hFFFF_FFF8);
+    write(TARGET_TOP, TOP_HOLDOFF, 32'hFFFF_FFFF);
+    write(TARGET_TOP, TOP_REORDER, 32'hFFFF_FF1B);
+    write(TARGET_TOP, TOP_THRESH0 + 2, 32'hFFFF_FFFF);
+    write(TARGET_TOP, TOP_STATUS, 32'hFFFF_FFFF);
+    write(TARGET_TOP, 8'h0C, 32'hFFFF_FFFF);
+    write(TARGET_ALL, LANE_GAIN, 32'hFFFF_1234);
+    write(TARGET_ALL, LANE_OFFSET, 32'hFFFF_FFFF);
+    write(2, LANE_DESKEW, 32'hFFFF_FFFF);
+    write(2, LANE_PHASE, 32'hFFFF_FFFF);
+    write(2, LANE_SLIP0 + 24, 32'hFFFF_FFFF);
+    write(2, LANE_MARK, 32'hFFFF_FFFF);
+    write(2, 8'h06, 32'hFFFF_FFFF);
+    write(6, 8'h01, 32'hFFFF_FFFF);
+    command_q.push_back('{word: 32'h0000_0101, id: 0, is_read: 0});
+    command_q.push_back('{word: 32'hC000_0102, id: 0, is_read: 0});
+    for (int i = 0; i < 12; i++)
+      probe(TARGET_TOP, i);
+    for (int k = 0; k < LANES; k++) begin
+      probe(k + 1, LANE_GAIN);
+      probe(k + 1, LANE_OFFSET);
+      probe(k + 1, LANE_THRESH0 + 2);
+    end
+    foreach (lane_index[i])
+      probe(2, lane_index[i]);
+    probe(2, LANE_SLIP0 + 24);
+    probe(TARGET_ALL, LANE_GAIN);
+    probe(6, LANE_GAIN);
+    probe(15, 8'h00);
+
+    // a burst of packets with no gaps, reads among the writes
+    begin
+      int ids [$];
+      logic [31:0] data;
+      for (int i = 0; i < 6; i++) begin
+        void'(push_write(TARGET_TOP, TOP_HOLDOFF, 32'(i * 1111)));
+        ids.push_back(push_read(TARGET_TOP, TOP_HOLDOFF));
+        void'(push_write(1 + i % 4, LANE_GAIN, 32'h4000 + 32'(i)));
+      end
+      void'(push_write(TARGET_ALL, LANE_OFFSET, 32'h1234));
+      ids.push_back(push_read(3, LANE_OFFSET));
+      ids.push_back(push_read(2, LANE_GAIN));
+      foreach (ids[i])
+        wait_read(ids[i], data);
+    end
+
+    // back to the reset values
+    write(TARGET_TOP, TOP_CTRL, 32'h0);
+    write(TARGET_TOP, TOP_HOLDOFF, 32'h0);
+    write(TARGET_TOP, TOP_REORDER, 32'hE4);
+    write(TARGET_TOP, TOP_THRESH0 + 2, 32'h0);
+    write(TARGET_ALL, LANE_GAIN, 32'h4000);
+    write(TARGET_ALL, LANE_OFFSET, 32'h0);
+    write(2, LANE_PHASE, 32'h0);
+    write(2, LANE_SLIP0 + 24, 32'h0);
+    write(2, LANE_DESKEW, 32'h0);
+  endtask
+
+  // CLOCK PHASE SWEEP
+  task automatic test_phase();
+    int steps = 16;
+    links_delays(0, 1, 2, 1);
+    links_phases(0, 4 * period_ps / 16, 8 * period_ps / 16, 12 * period_ps / 16);
+    start(0, 0);
+    load_stamp(64'h0000_0000_8000_0000);
+    set_engines(1000, 2200, 0, 3000, 1800, 1);
+    set_holdoff(1);
+    src.fill_random(now_word() + 5, WORDS, 0, 4095);
+    set_ctrl(1, 2);
+
+    for (int s = 1; s <= steps; s++) begin
+      int mark_word = ((now_word() + 80 + MARK_PERIOD - 1) / MARK_PERIOD) * MARK_PERIOD;
+      int loose;
+      int hold;
+      logic [31:0] status;
+
+      // all links in reset, each moved to its next phase
+      wait_word(mark_word - 62);
+      loose = open_span(loose_spans, cycle);
+      hold_words.push_back('{from: now_word() + 6, to: NEVER});
+      hold = hold_words.size() - 1;
+      foreach (rx_rst_n[k])
+        rx_rst_n[k] = 1'b0;
+      wait_cycles(4);
+      for (int k = 0; k < LANES; k++) begin
+        int phase = ((s + 4 * k) % 16) * period_ps / 16;
+        int old = rx_offset_ps[k] % period_ps;
+        int stretch = (phase - old + period_ps) % period_ps;
+        rx_stretch_ps[k] = stretch;
+        rx_offset_ps[k] = rx_offset_ps[k] + stretch;
+      end
+      wait_cycles(34);
+      for (int k = 0; k < LANES; k++) begin
+        rx_rst_n[k] = 1'b1;
+        rx_release[k] = rx_cycle[k];
+      end
+      for (int k = 0; k < LANES; k++)
+        while (sent_word(k) < mark_word + 40)
+          @(negedge core_clk);
+      read_marks();
+      write_deskew(4'hF, 0);
+      hold_words[hold].to = deskew_edge;
+      close_span(loose_spans, loose, deskew_edge + 64);
+      wait_cycles(70);
+      for (int k = 0; k < LANES; k++) begin
+        read_reg(k + 1, LANE_STATUS, status);
+        if (status[ST_OVERFLOW] || status[ST_UNDERFLOW] || !status[ST_RUNNING] || status[ST_HOLD])
+          fail($sformatf("step %0d lane %0d at %0d ps: STATUS 0x%02h", s, k,
+                         rx_offset_ps[k] % period_ps, status));
+      end
+    end
+    wait_cycles(30);
+    set_ctrl(0, 2);
+    end_run();
+    require(triggers_seen, 60, "triggers");
+  endtask
