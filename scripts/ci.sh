@@ -56,11 +56,10 @@ for step_name in ${CI_STEPS:-function flow}; do
         ;;
     flow)
         step lane-flow make ci-lane
-        step lane-eqcheck make equivalence-lane
+        step lane-equivalence make equivalence-lane
         signoff_step early-tsb_lane run signoff/tsb_lane.toml --early build/tsb_lane/ci/placed.def --out build/ci/signoff/tsb_lane.early
-        step top-synth make synth-top
-        signoff_step early-tsb run signoff/tsb.toml --early build/tsb/synth/tsb.v --out build/ci/signoff/tsb.early
         step floorplan-check make check-floorplan
+        signoff_step early-tsb run signoff/tsb.toml --early build/tsb/synth/tsb.v --out build/ci/signoff/tsb.early
         ;;
     esac
 done

@@ -23,3 +23,15 @@ model = ["macros/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "tsb_lane"
+lef = "build/tsb_lane/views/tsb_lane.lef"
+lib = { slow = "build/tsb_lane/views/tsb_lane_slow.lib", typical = "build/tsb_lane/views/tsb_lane_typical.lib", fast = "build/tsb_lane/views/tsb_lane_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow; the RTL only declares the ports"
