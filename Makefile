@@ -1,5 +1,6 @@
 include flow/kit.mk
 include tools/tools.mk
+include scripts/checks/checks.mk
 
 THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
@@ -7,29 +8,42 @@ export FLOW_HOME ?= /opt/orfs/flow
 design_files = $(if $(wildcard designs/$(1).json),$(shell python3 flow/design_files.py designs/$(1).json),$(error designs/$(1).json is missing))
 
 LAYOUT_COMMON = flow/kit.mk flow/tapcell.tcl flow/scan_swap.tcl flow/scan_chains.tcl
+CLOCK_COMMON  = flow/post_cts.tcl
+ROUTE_COMMON  = flow/route_estimates.tcl
 
 # LANE SETTINGS
-LANE_DIR       ?= build/tsb_lane
-LANE_FILES     ?= $(call design_files,tsb_lane)
-LANE_SDC       ?= constraints/tsb_lane.flow.sdc
-LANE_VIEWS_SDC ?= constraints/tsb_lane.views.sdc
-LANE_NETLIST    = $(LANE_DIR)/synth/tsb_lane.v
-LANE_RESULTS    = $(call layout_results,tsb_lane,$(LANE_DIR))
-LANE_LOGS       = $(subst /results/,/logs/,$(LANE_RESULTS))
-LANE_LAYOUT     = $(LAYOUT_COMMON) $(wildcard flow/tsb_lane/*)
-LANE_VIEWS      = $(LANE_DIR)/views
+LANE_DIR        ?= build/tsb_lane
+LANE_FILES      ?= $(call design_files,tsb_lane)
+LANE_SDC        ?= constraints/tsb_lane.flow.sdc
+LANE_VIEWS_SDC  ?= constraints/tsb_lane.views.sdc
+LANE_NETLIST     = $(LANE_DIR)/synth/tsb_lane.v
+LANE_RESULTS     = $(call layout_results,tsb_lane,$(LANE_DIR))
+LANE_LOGS        = $(subst /results/,/logs/,$(LANE_RESULTS))
+LANE_LAYOUT      = $(LAYOUT_COMMON) flow/tsb_lane/config.mk flow/tsb_lane/pins.tcl \
+                   flow/tsb_lane/capture.tcl flow/tsb_lane/pdn.tcl flow/tsb_lane/scan.tcl
+LANE_CLOCKS      = $(CLOCK_COMMON) flow/tsb_lane/clock_tree.tcl flow/tsb_lane/capture_clock.tcl
+LANE_VIEWS       = $(LANE_DIR)/views
+LANE_FINAL       = $(LANE_DIR)/final
+LANE_GROUPS      = capture u_capture.*
 
 # TOP SETTINGS
-TOP_DIR      ?= build/tsb
-TOP_FILES    ?= $(call design_files,tsb)
-TOP_SDC      ?= constraints/tsb.flow.sdc
-TOP_NETLIST   = $(TOP_DIR)/synth/tsb.v
-TOP_RESULTS   = $(call layout_results,tsb,$(TOP_DIR))
-TOP_LOGS      = $(subst /results/,/logs/,$(TOP_RESULTS))
-TOP_LAYOUT    = $(LAYOUT_COMMON) $(wildcard flow/tsb/*)
-TOP_LIBS      = $(SLOW_CELL_LIBS) $(SRAM_LIBS) $(abspath $(LANE_VIEWS))/tsb_lane_slow.lib
+# The top is laid out on the routed lane's views.
+TOP_DIR       ?= build/tsb
+TOP_FILES     ?= $(call design_files,tsb)
+TOP_SDC       ?= constraints/tsb.flow.sdc
+TOP_FUNC_SDC  ?= constraints/tsb.func.sdc
+TOP_NETLIST    = $(TOP_DIR)/synth/tsb.v
+TOP_RESULTS    = $(call layout_results,tsb,$(TOP_DIR))
+TOP_LOGS       = $(subst /results/,/logs/,$(TOP_RESULTS))
+TOP_LAYOUT     = $(LAYOUT_COMMON) flow/tsb/config.mk flow/tsb/floorplan.tcl flow/tsb/pdn.tcl \
+                 flow/tsb/scan.tcl
+TOP_CLOCKS     = $(CLOCK_COMMON) flow/tsb/clock_tree.tcl flow/tsb/sram_clocks.tcl
+TOP_FINAL      = $(TOP_DIR)/final
+top_libs       = $($(1)_CELL_LIBS) $(SRAM_LIBS) $(abspath $(2))/tsb_lane_$(3).lib
+TOP_LIBS       = $(call top_libs,SLOW,$(LANE_VIEWS),slow)
 
-.PHONY: synth-lane place-lane ci-lane equivalence-lane synth-top place-top check-floorplan images
+.PHONY: synth-lane place-lane cts-lane route-lane layout-lane views ci-lane equivalence-lane \
+        synth-top place-top cts-top route-top layout-top check-floorplan images
 
 # SYNTHESIS
 synth-lane: $(LANE_NETLIST)
@@ -48,21 +62,47 @@ $(TOP_NETLIST): $(TOP_FILES) $(TOP_SDC) tools/synth.tcl flow/kit.mk
 
 # LAYOUT
 # The stock flow starts from the netlist of synthesis, so a new netlist or
-# layout setting starts it afresh. Placement goes on from the stored global
-# placement.
+# placement setting starts it afresh. Each later stage starts from the
+# database of the stage before, when that or its own scripts change.
 place-lane: $(LANE_RESULTS)/3_place.odb
+cts-lane: $(LANE_RESULTS)/4_cts.odb
+route-lane: $(LANE_RESULTS)/5_route.odb
+layout-lane: $(LANE_FINAL)/tsb_lane.def
 place-top: $(TOP_RESULTS)/3_place.odb
+cts-top: $(TOP_RESULTS)/4_cts.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+layout-top: $(TOP_FINAL)/tsb.def $(TOP_DIR)/timing/flat_slow.rpt
 
 # $(call start_layout,design,work folder,netlist,sdc)
-start_layout = rm -rf $(addprefix $(2)/,results logs reports objects) && \
+start_layout = rm -rf $(addprefix $(2)/,results logs reports objects timing final) && \
   mkdir -p $(call layout_results,$(1),$(2)) && \
   cp $(3) $(call layout_results,$(1),$(2))/1_2_yosys.v && \
   echo "source $(abspath $(4))" > $(call layout_results,$(1),$(2))/1_2_yosys.sdc
 
-# $(call timing_report,results,stage,libraries,work folder)
-timing_report = mkdir -p $(4)/timing && TIMING_LIBS="$(3)" TIMING_DB=$(1)/$(2).odb \
-  TIMING_SDC=$(1)/1_2_yosys.sdc $(layout_shell) flow/report_timing.tcl > $(4)/timing/$(2).rpt 2>&1
+# $(call stage_timing,results,stage,libraries,corner,parasitics,work folder,extra settings)
+# One session a corner, on the project's constraints as the flow read them.
+# Without parasitics the placement is estimated.
+stage_timing = mkdir -p $(6)/timing && TIMING_LIBS="$(3)" TIMING_DB=$(1)/$(2).odb \
+  TIMING_SDC=$(1)/1_2_yosys.sdc TIMING_CORNER=$(4) TIMING_SPEF=$(5) $(7) \
+  $(layout_shell) flow/report_timing.tcl > $(6)/timing/$(2)_$(4).rpt 2>&1 \
+  || { tail -20 $(6)/timing/$(2)_$(4).rpt; exit 1; }
 
+# $(call slack_summary,work folder,stage)
+slack_summary = for corner in slow fast; do \
+  printf "%-12s %-5s setup %8s tns %9s  hold %8s tns %9s\n" $(2) $$corner \
+    $$(awk '/^worst slack max/{a=$$4} /^tns max/{b=$$3} /^worst slack min/{c=$$4} /^tns min/{d=$$3} END{print a, b, c, d}' \
+      $(1)/timing/$(2)_$$corner.rpt); done
+
+# $(call area_report,database,report)
+area_report = AREA_DB=$(1) $(layout_shell) flow/report_area.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# $(call final_def,database,def)
+# Sign-off reads the layout as DEF, which the layout tool writes from its
+# own database.
+final_def = mkdir -p $(dir $(2)) && LAYOUT_DB=$(1) LAYOUT_DEF=$(2) \
+  $(layout_shell) flow/write_def.tcl > $(2).log 2>&1
+
+# LANE LAYOUT
 $(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_NETLIST) $(LANE_SDC) $(LANE_LAYOUT)
 	@echo "layout: tsb_lane to global placement, log in $(LANE_DIR)/flow.log"
 	@$(call start_layout,tsb_lane,$(LANE_DIR),$(LANE_NETLIST),$(LANE_SDC))
@@ -73,37 +113,144 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb
 	@echo "layout: tsb_lane to detailed placement"
 	@$(call layout_flow,tsb_lane,$(LANE_DIR),$(LANE_SDC)) place >> $(LANE_DIR)/flow.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/flow.log; exit 1; }
-	@$(call timing_report,$(LANE_RESULTS),3_3_place_gp,$(SLOW_CELL_LIBS),$(LANE_DIR))
-	@$(call timing_report,$(LANE_RESULTS),3_5_place_dp,$(SLOW_CELL_LIBS),$(LANE_DIR))
-	@grep -h "^worst slack" $(LANE_DIR)/timing/3_3_place_gp.rpt $(LANE_DIR)/timing/3_5_place_dp.rpt
+	@$(call stage_timing,$(LANE_RESULTS),3_3_place_gp,$(SLOW_CELL_LIBS),slow,,$(LANE_DIR))
+	@$(call stage_timing,$(LANE_RESULTS),3_5_place_dp,$(SLOW_CELL_LIBS),slow,,$(LANE_DIR))
+	@grep -h "^worst slack max" $(LANE_DIR)/timing/3_3_place_gp_slow.rpt $(LANE_DIR)/timing/3_5_place_dp_slow.rpt
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_CLOCKS)
+	@echo "layout: tsb_lane clock trees"
+	@$(call layout_flow,tsb_lane,$(LANE_DIR),$(LANE_SDC)) do-cts >> $(LANE_DIR)/flow.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/flow.log; exit 1; }
+	@$(call stage_timing,$(LANE_RESULTS),4_cts,$(SLOW_CELL_LIBS),slow,$(LANE_RESULTS)/4_cts_slow.spef,$(LANE_DIR),TIMING_GROUPS="$(LANE_GROUPS)")
+	@$(call stage_timing,$(LANE_RESULTS),4_cts,$(FAST_CELL_LIBS),fast,$(LANE_RESULTS)/4_cts_fast.spef,$(LANE_DIR),TIMING_GROUPS="$(LANE_GROUPS)")
+	@$(call slack_summary,$(LANE_DIR),4_cts)
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(ROUTE_COMMON)
+	@echo "layout: tsb_lane global route"
+	@$(call layout_flow,tsb_lane,$(LANE_DIR),$(LANE_SDC)) do-5_1_grt >> $(LANE_DIR)/flow.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/flow.log; exit 1; }
+	@$(call stage_timing,$(LANE_RESULTS),5_1_grt,$(SLOW_CELL_LIBS),slow,$(LANE_RESULTS)/5_1_grt_slow.spef,$(LANE_DIR),TIMING_GROUPS="$(LANE_GROUPS)")
+	@$(call stage_timing,$(LANE_RESULTS),5_1_grt,$(FAST_CELL_LIBS),fast,$(LANE_RESULTS)/5_1_grt_fast.spef,$(LANE_DIR),TIMING_GROUPS="$(LANE_GROUPS)")
+	@$(call slack_summary,$(LANE_DIR),5_1_grt)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	@echo "layout: tsb_lane detailed route and fill cells"
+	@$(call layout_flow,tsb_lane,$(LANE_DIR),$(LANE_SDC)) do-5_2_route do-5_3_fillcell do-5_route \
+	  do-5_route.sdc >> $(LANE_DIR)/flow.log 2>&1 || { tail -20 $(LANE_DIR)/flow.log; exit 1; }
+
+# The final step extracts the routed lane once. The kit has one set of
+# extraction rules, so both corners read the same parasitics.
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
+	@echo "layout: tsb_lane final report and GDS"
+	@$(call layout_flow,tsb_lane,$(LANE_DIR),$(LANE_SDC)) do-finish do-gds >> $(LANE_DIR)/flow.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/flow.log; exit 1; }
+	@$(call stage_timing,$(LANE_RESULTS),6_final,$(SLOW_CELL_LIBS),slow,$(LANE_RESULTS)/6_final.spef,$(LANE_DIR),TIMING_GROUPS="$(LANE_GROUPS)")
+	@$(call stage_timing,$(LANE_RESULTS),6_final,$(FAST_CELL_LIBS),fast,$(LANE_RESULTS)/6_final.spef,$(LANE_DIR),TIMING_GROUPS="$(LANE_GROUPS)")
+	@$(call slack_summary,$(LANE_DIR),6_final)
+
+$(LANE_FINAL)/tsb_lane.def: $(LANE_RESULTS)/6_final.gds flow/report_area.tcl
+	@$(call final_def,$(LANE_RESULTS)/6_final.odb,$@)
+	@cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef $(@D)
+	@$(call area_report,$(LANE_RESULTS)/6_final.odb,$(@D)/area.rpt)
+	@ls -1 $(abspath $(@D))/*
+
+# LANE VIEWS
+# Each corner is written in a session of its own from the routed lane.
+# $(call lane_view,corner,libraries,database,parasitics,folder)
+lane_view = VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DB=$(3) VIEW_SPEF=$(4) \
+  VIEW_SDC=$(LANE_VIEWS_SDC) VIEW_DIR=$(5) \
+  $(layout_shell) flow/lane_views.tcl > $(5)/$(1).log 2>&1 || { tail -20 $(5)/$(1).log; exit 1; }
+
+views: $(LANE_VIEWS)/tsb_lane_slow.lib
+
+$(LANE_VIEWS)/tsb_lane_slow.lib: $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS_SDC) flow/lane_views.tcl
+	@echo "views: tsb_lane, routed"
+	@mkdir -p $(LANE_VIEWS)
+	@$(call lane_view,slow,$(SLOW_CELL_LIBS),$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/6_final.spef,$(LANE_VIEWS))
+	@$(call lane_view,typical,$(TYPICAL_CELL_LIBS),$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/6_final.spef,$(LANE_VIEWS))
+	@$(call lane_view,fast,$(FAST_CELL_LIBS),$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/6_final.spef,$(LANE_VIEWS))
+
+# TOP LAYOUT
+# $(call top_flow,work folder,views) followed by the stage targets.
+top_flow = $(call layout_flow,tsb,$(1),$(TOP_SDC)) LANE_VIEWS=$(abspath $(2))
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_LAYOUT) $(LANE_VIEWS)/tsb_lane_slow.lib
 	@echo "layout: tsb to global placement, log in $(TOP_DIR)/flow.log"
 	@$(call start_layout,tsb,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC))
-	@$(call layout_flow,tsb,$(TOP_DIR),$(TOP_SDC)) LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
-	  $(abspath $@) > $(TOP_DIR)/flow.log 2>&1 || { tail -20 $(TOP_DIR)/flow.log; exit 1; }
+	@$(call top_flow,$(TOP_DIR),$(LANE_VIEWS)) $(abspath $@) > $(TOP_DIR)/flow.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/flow.log; exit 1; }
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	@echo "layout: tsb to detailed placement"
-	@$(call layout_flow,tsb,$(TOP_DIR),$(TOP_SDC)) LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
-	  place >> $(TOP_DIR)/flow.log 2>&1 || { tail -20 $(TOP_DIR)/flow.log; exit 1; }
-	@$(call timing_report,$(TOP_RESULTS),3_3_place_gp,$(TOP_LIBS),$(TOP_DIR))
-	@$(call timing_report,$(TOP_RESULTS),3_5_place_dp,$(TOP_LIBS),$(TOP_DIR))
-	@grep -h "^worst slack" $(TOP_DIR)/timing/3_3_place_gp.rpt $(TOP_DIR)/timing/3_5_place_dp.rpt
+	@$(call top_flow,$(TOP_DIR),$(LANE_VIEWS)) place >> $(TOP_DIR)/flow.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/flow.log; exit 1; }
+	@$(call stage_timing,$(TOP_RESULTS),3_3_place_gp,$(TOP_LIBS),slow,,$(TOP_DIR))
+	@$(call stage_timing,$(TOP_RESULTS),3_5_place_dp,$(TOP_LIBS),slow,,$(TOP_DIR))
+	@grep -h "^worst slack max" $(TOP_DIR)/timing/3_3_place_gp_slow.rpt $(TOP_DIR)/timing/3_5_place_dp_slow.rpt
 
-# LANE VIEWS
-# The top reads the placed lane until the routed one exists. Each corner
-# is written in a session of its own.
-lane_view = VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DB=$(LANE_RESULTS)/3_place.odb \
-  VIEW_SDC=$(LANE_VIEWS_SDC) VIEW_DIR=$(LANE_VIEWS) \
-  $(layout_shell) flow/lane_views.tcl > $(LANE_VIEWS)/$(1).log 2>&1
+# $(call top_timing,stage,corner,parasitics)
+top_timing = $(call stage_timing,$(TOP_RESULTS),$(1),$(call top_libs,$(shell echo $(2) | tr a-z A-Z),$(LANE_VIEWS),$(2)),$(2),$(3),$(TOP_DIR),TIMING_BLOCK=tsb_lane TIMING_BLOCK_LIB=$(abspath $(LANE_VIEWS))/tsb_lane_$(2).lib)
 
-$(LANE_VIEWS)/tsb_lane_slow.lib: $(LANE_RESULTS)/3_place.odb $(LANE_VIEWS_SDC) flow/lane_views.tcl
-	@echo "views: tsb_lane"
-	@mkdir -p $(LANE_VIEWS)
-	@$(call lane_view,slow,$(SLOW_CELL_LIBS))
-	@$(call lane_view,typical,$(TYPICAL_CELL_LIBS))
-	@$(call lane_view,fast,$(FAST_CELL_LIBS))
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CLOCKS)
+	@echo "layout: tsb clock trees"
+	@$(call top_flow,$(TOP_DIR),$(LANE_VIEWS)) do-cts >> $(TOP_DIR)/flow.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/flow.log; exit 1; }
+	@$(call top_timing,4_cts,slow,$(TOP_RESULTS)/4_cts_slow.spef)
+	@$(call top_timing,4_cts,fast,$(TOP_RESULTS)/4_cts_fast.spef)
+	@$(call slack_summary,$(TOP_DIR),4_cts)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(ROUTE_COMMON) flow/tsb/route_layers.tcl
+	@echo "layout: tsb global route"
+	@$(call top_flow,$(TOP_DIR),$(LANE_VIEWS)) do-5_1_grt >> $(TOP_DIR)/flow.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/flow.log; exit 1; }
+	@$(call top_timing,5_1_grt,slow,$(TOP_RESULTS)/5_1_grt_slow.spef)
+	@$(call top_timing,5_1_grt,fast,$(TOP_RESULTS)/5_1_grt_fast.spef)
+	@$(call slack_summary,$(TOP_DIR),5_1_grt)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	@echo "layout: tsb detailed route and fill cells"
+	@$(call top_flow,$(TOP_DIR),$(LANE_VIEWS)) do-5_2_route do-5_3_fillcell do-5_route \
+	  do-5_route.sdc >> $(TOP_DIR)/flow.log 2>&1 || { tail -20 $(TOP_DIR)/flow.log; exit 1; }
+
+# The lane's GDS joins the top's in the merge. Both SRAMs are black boxes
+# with no GDS.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.gds
+	@echo "layout: tsb final report and GDS"
+	@$(call top_flow,$(TOP_DIR),$(LANE_VIEWS)) LANE_GDS=$(abspath $(LANE_RESULTS))/6_final.gds \
+	  do-finish do-gds >> $(TOP_DIR)/flow.log 2>&1 || { tail -20 $(TOP_DIR)/flow.log; exit 1; }
+	@$(call top_timing,6_final,slow,$(TOP_RESULTS)/6_final.spef)
+	@$(call top_timing,6_final,fast,$(TOP_RESULTS)/6_final.spef)
+	@$(call slack_summary,$(TOP_DIR),6_final)
+
+$(TOP_FINAL)/tsb.def: $(TOP_RESULTS)/6_final.gds flow/report_area.tcl
+	@$(call final_def,$(TOP_RESULTS)/6_final.odb,$@)
+	@cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(@D)
+	@$(call area_report,$(TOP_RESULTS)/6_final.odb,$(@D)/area.rpt)
+	@ls -1 $(abspath $(@D))/*
+
+# FLAT TIMING
+# Both routed levels as one design, each lane copy with its own parasitics,
+# one corner a session. It gives the core skew window over every core sink
+# of the die, and the paths across the lane boundary. It reads the
+# functional mode, which holds scan_en low: the flow's constraints leave
+# scan_en free, and flat it would also fall under the lane's crossing bound.
+# $(call flat_timing,corner)
+flat_timing = mkdir -p $(TOP_DIR)/timing && FLAT_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEFS)" \
+  FLAT_LIBS="$($(shell echo $(1) | tr a-z A-Z)_CELL_LIBS) $(SRAM_LIBS)" FLAT_CORNER=$(1) \
+  FLAT_LANE_NETLIST=$(LANE_FINAL)/6_final.v FLAT_LANE_SPEF=$(LANE_FINAL)/6_final.spef \
+  FLAT_TOP_NETLIST=$(TOP_FINAL)/6_final.v FLAT_TOP_SPEF=$(TOP_FINAL)/6_final.spef FLAT_SDC=$(TOP_FUNC_SDC) \
+  $(layout_shell) flow/flat_timing.tcl > $(TOP_DIR)/timing/flat_$(1).rpt 2>&1 \
+  || { tail -20 $(TOP_DIR)/timing/flat_$(1).rpt; exit 1; }
+
+.PHONY: flat-timing
+flat-timing: $(TOP_DIR)/timing/flat_slow.rpt
+
+$(TOP_DIR)/timing/flat_slow.rpt: $(TOP_FINAL)/tsb.def $(LANE_FINAL)/tsb_lane.def $(TOP_FUNC_SDC) \
+    flow/flat_timing.tcl flow/clock_arrival.tcl
+	@echo "timing: tsb and its lanes, flat"
+	@$(call flat_timing,slow)
+	@$(call flat_timing,fast)
+	@$(call slack_summary,$(TOP_DIR),flat)
 
 # CONTINUOUS INTEGRATION
 # The lane through global placement, held to its constraints, macros and
@@ -137,22 +284,21 @@ check-floorplan: $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 
 # PICTURES
 # The layout tool's database goes to the picture tool as DEF.
-images: runs/tsb_lane_placed.png runs/tsb_placed.png
+images: runs/tsb_lane.png runs/tsb.png
 
-# $(call picture,database,def,extra lefs,png,um per pixel)
-picture = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(layout_shell) flow/write_def.tcl > $(2).log 2>&1 && \
-  IMAGE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(3)" IMAGE_DEF=$(2) IMAGE_PNG=$(4) \
-  IMAGE_RESOLUTION=$(5) $(picture_shell) flow/save_image.tcl >> $(2).log 2>&1 && \
-  $(call shrink_picture,$(4))
+# $(call picture,def,extra lefs,png,um per pixel)
+picture = IMAGE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(2)" IMAGE_DEF=$(1) IMAGE_PNG=$(3) \
+  IMAGE_RESOLUTION=$(4) $(picture_shell) flow/save_image.tcl > $(1).image.log 2>&1 && \
+  $(call shrink_picture,$(3))
 
-runs/tsb_lane_placed.png: $(LANE_RESULTS)/3_place.odb flow/save_image.tcl
+runs/tsb_lane.png: $(LANE_FINAL)/tsb_lane.def flow/save_image.tcl
 	@mkdir -p $(@D)
-	@$(call picture,$<,$(LANE_DIR)/placed.def,,$@,0.1)
+	@$(call picture,$<,,$@,0.1)
 	@ls -s $@
 
-runs/tsb_placed.png: $(TOP_RESULTS)/3_place.odb flow/save_image.tcl
+runs/tsb.png: $(TOP_FINAL)/tsb.def flow/save_image.tcl
 	@mkdir -p $(@D)
-	@$(call picture,$<,$(TOP_DIR)/placed.def,$(SRAM_LEFS) $(abspath $(LANE_VIEWS))/tsb_lane.lef,$@,0.2)
+	@$(call picture,$<,$(SRAM_LEFS) $(abspath $(LANE_VIEWS))/tsb_lane.lef,$@,0.2)
 	@ls -s $@
 
 # TESTS

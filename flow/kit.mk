@@ -33,3 +33,9 @@ SRAM_LEFS   = $(foreach m,$(SRAM_MACROS),$(KIT_DIR)/lef/$(m).lef)
 KIT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* FAx1* \
                DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 SYNTH_DONT_USE = $(KIT_DONT_USE) SDF*
+
+# CLOCK CELLS
+# The trees are built from LVT buffers alone, so that the tree delay tracks
+# the LVT flops over the corners.
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+                BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L

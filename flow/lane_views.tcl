@@ -5,11 +5,17 @@ foreach lib $env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $env(VIEW_DB)
-read_sdc $env(VIEW_SDC)
-source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
 
+# The routed lane's wires come first, since the port budgets count from
+# the mean clock arrival that they give.
+read_spef $env(VIEW_SPEF)
+set ::clock_tree_built 1
+read_sdc $env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# The top drives the lane's clock pins itself, so the view starts at the
+# pin and carries the tree inside as clock tree paths.
+set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name tsb_lane_$env(VIEW_CORNER) \
   $env(VIEW_DIR)/tsb_lane_$env(VIEW_CORNER).lib
 if {$env(VIEW_CORNER) eq "slow"} {

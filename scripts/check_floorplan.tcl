@@ -330,7 +330,9 @@ if {$level eq "tsb_lane"} {
   set chains {20 core_clk core_rst_n 21 core_clk core_rst_n 22 core_clk core_rst_n 23 core_clk core_rst_n}
 }
 # Repair may have put buffers on the chain's nets, so each link is followed
-# through buffers and inverters to the next scan input or output port.
+# through buffers and inverters to the next scan input or scan output port.
+# A port register's output also reaches its functional port, which is no
+# link of the chain.
 proc next_link {net} {
   set nets [list $net]
   set visited {}
@@ -342,7 +344,7 @@ proc next_link {net} {
     }
     lappend visited $net
     foreach port [$net getBTerms] {
-      if {[$port getIoType] eq "OUTPUT"} {
+      if {[$port getIoType] eq "OUTPUT" && [string match scan_out* [$port getName]]} {
         return [list port [$port getName]]
       }
     }

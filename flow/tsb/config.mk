@@ -21,11 +21,17 @@ export SDC_FILE            = $(PROJECT_DIR)/constraints/tsb.flow.sdc
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/tsb/synth/tsb.v
 
 # FLOORPLAN
-# 290.52 x 144.45 um core (5,380 sites by 535 rows), sized from the top's
-# scan netlist, taps and SRAMs at 52 % with the four lanes left out. The
-# south margin is zero, since the lanes lie flush with the die's edge.
-export DIE_AREA       = 0 0 291.600 145.530
-export CORE_AREA      = 0.540 0 291.060 144.450
+# The width is set by the longer of the SRAM row (six pairs of 41.44 um,
+# the record pair of 24.72 um and 2.16 um between pairs: 286.3 um) and the
+# lane row (four lanes of 65.232 um and three channels of 8.208 um:
+# 285.6 um), with about 2 um to spare at each end: 290.52 um (5,380 sites).
+# The height gives the top's own scan netlist, taps and SRAMs 52 % of what
+# the lanes leave. They come to 10,832 um2 at the floorplan, and with four
+# lanes of 65.232 x 84.78 um (22,122 um2) the core needs 42,952 um2, or
+# 147.85 um: 548 rows (147.96 um), for 51.9 %. The south margin is zero,
+# since the lanes lie flush with the die's edge.
+export DIE_AREA       = 0 0 291.600 149.040
+export CORE_AREA      = 0.540 0 291.060 147.960
 # Macros and pins are placed by script in the floorplan step, which the
 # stock flow takes as a footprint. Its own pin placer then leaves the pins,
 # and its macro placer finds no macro left to place.
@@ -38,5 +44,30 @@ export MAX_ROUTING_LAYER  = M7
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/tsb/scan.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/tsb/link_ports.tcl
 export PLACE_DENSITY = 0.60
+
+# CLOCK TREES
+# One tree from the north pin reaches the four lane clock pins and the
+# top's own flops, and balances them against the tree inside the lane as
+# its view gives it. The SRAMs join the register tree after it is built.
+# Only core_clk gets a tree: each rx_clk port abuts its lane's pin, and a
+# buffer there could only stand north of the lane, 80 um away.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/tsb/clock_tree.tcl
+export CTS_ARGS               = -clk_nets core_clk -max_skew 20 -buf_list {$(CLOCK_BUFFERS)}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+export CLOCK_FINISH_TCL       = $(PROJECT_DIR)/flow/tsb/sram_clocks.tcl
+export LAYOUT_SDC             = $(SDC_FILE)
+
+# REPAIR
+# Every SRAM input needs 50 ps of hold at every corner, and gets it from
+# repair against the SRAM's view, 10% derated.
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/tsb/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_estimates.tcl
+
+# FINISH
+# The lane's GDS joins the top's in the merge.
+export ADDITIONAL_GDS = $(LANE_GDS)

@@ -16,6 +16,13 @@ proc place_fixed {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+# SRAM pins lie on M4 at the macro's left edge, so each SRAM goes where
+# its pins fall on the M4 tracks, which place_macro finds.
+proc place_on_tracks {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+
 proc instances_of {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -85,9 +92,9 @@ set slice_spans {}
 for {set slice 0} {$slice < 3} {incr slice} {
   set slice_start $x
   foreach bank {0 1} {
-    place_fixed [dict get $srams $bank,$slice] $x $sram_y MY
+    place_on_tracks [dict get $srams $bank,$slice] $x $sram_y MY
     set x [expr {$x + $sram_width + $pin_channel}]
-    place_fixed [dict get $srams $bank,[expr {$slice + 3}]] $x $sram_y R0
+    place_on_tracks [dict get $srams $bank,[expr {$slice + 3}]] $x $sram_y R0
     set x [expr {$x + $sram_width + $pair_gap}]
   }
   lappend slice_spans [list $slice_start [expr {$x - $pair_gap}]]
@@ -108,9 +115,9 @@ if {[llength $regfiles] != 2} {
   utl::error FLW 924 "found [llength $regfiles] record SRAMs, not a low and a high half"
 }
 set record_start $x
-place_fixed [lindex $regfiles 0] $x $sram_y MY
+place_on_tracks [lindex $regfiles 0] $x $sram_y MY
 set x [expr {$x + $regfile_width + $pin_channel}]
-place_fixed [lindex $regfiles 1] $x $sram_y R0
+place_on_tracks [lindex $regfiles 1] $x $sram_y R0
 
 # KEEP-OUTS
 # Cells stay 1 um clear of each SRAM's back and ends, where the rows end
@@ -143,11 +150,12 @@ proc place_edge_pin {name edge position layer} {
   set die [[ord::get_db_block] getDieArea]
   set die_width  [ord::dbu_to_microns [$die dx]]
   set die_height [ord::dbu_to_microns [$die dy]]
+  set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
   switch $edge {
-    north { set location [list $position $die_height] ; set size {0.024 0.384} }
-    south { set location [list $position 0.0] ; set size {0.024 0.384} }
-    west  { set location [list 0.0 $position] ; set size {0.384 0.024} }
-    east  { set location [list $die_width $position] ; set size {0.384 0.024} }
+    north { set location [list $position $die_height] ; set size [list $width 0.384] }
+    south { set location [list $position 0.0] ; set size [list $width 0.384] }
+    west  { set location [list 0.0 $position] ; set size [list 0.384 $width] }
+    east  { set location [list $die_width $position] ; set size [list 0.384 $width] }
   }
   place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
     -force_to_die_boundary
@@ -166,8 +174,12 @@ proc spread_pins {names edge from to layer} {
   }
 }
 
-# Link pins sit on the lane's own pin, which lies on the die edge, so each
-# port joins its lane by abutment.
+# Link pins sit on M7 right above the lane's own pin on the die edge. The
+# data, frame and reset ports each keep their port buffer, which stands in
+# the nearest channel or margin at the south edge, with its wires on M6
+# over the lane's edge. The clock port drops to the lane's pin through a
+# via stack. A port that only abutted the lane's pin would have no wire for
+# extraction to find, and sign-off wants a buffer at every switching port.
 for {set k 0} {$k < 4} {incr k} {
   set lane [$block findInst u_lane$k]
   foreach pin [$lane getITerms] {
@@ -179,7 +191,7 @@ for {set k 0} {$k < 4} {incr k} {
     foreach port [$net getBTerms] {
       set box [$pin getBBox]
       set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      place_edge_pin [$port getName] south $x M5
+      place_edge_pin [$port getName] south $x M7
     }
   }
 }

@@ -18,10 +18,12 @@ export SDC_FILE            = $(PROJECT_DIR)/constraints/tsb_lane.flow.sdc
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/tsb_lane/synth/tsb_lane.v
 
 # FLOORPLAN
-# 64.152 x 78.84 um core (1,188 sites by 292 rows), sized from the scan
-# netlist and its taps at 58 %.
-export DIE_AREA       = 0 0 65.232 81.000
-export CORE_AREA      = 0.540 1.080 64.692 79.920
+# The core keeps the width of the capture row, 64.152 um (1,188 sites),
+# and takes as many rows as 58 % needs. With DESKEW_DEPTH = 40 the scan
+# netlist and its taps come to 3,068 um2 at the floorplan, which needs
+# 5,290 um2, or 82.46 um: 306 rows (82.62 um), for 57.9 %.
+export DIE_AREA       = 0 0 65.232 84.780
+export CORE_AREA      = 0.540 1.080 64.692 83.700
 # Pins are placed by script in the floorplan step, which the stock flow
 # takes as a footprint and so leaves them where they are.
 export FOOTPRINT_TCL  = $(PROJECT_DIR)/flow/tsb_lane/pins.tcl
@@ -35,3 +37,23 @@ export MAX_ROUTING_LAYER  = M5
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/tsb_lane/scan.tcl
 export PLACE_DENSITY = 0.66
+
+# CLOCK TREES
+# The core tree spreads from the north pin over the whole lane. Its 40 ps
+# share of the core skew window is held to 30 ps in the tree, the rest is
+# left to routing. The rx_clk tree takes the elastic buffer and the
+# synchronizers. The capture flops get their own branch after the tree.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/tsb_lane/clock_tree.tcl
+export CTS_ARGS               = -max_skew 30 -buf_list {$(CLOCK_BUFFERS)}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+export CLOCK_FINISH_TCL       = $(PROJECT_DIR)/flow/tsb_lane/capture_clock.tcl
+export LAYOUT_SDC             = $(SDC_FILE)
+
+# REPAIR
+# Hold inside the lane reads a few ps worse in flat timing of the whole
+# hierarchy than at the lane alone, so the lane keeps a margin.
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_estimates.tcl

@@ -1,0 +1,18 @@
+# LEVEL CLOCK WORK
+source $::env(CLOCK_FINISH_TCL)
+
+# BUDGETS ON THE BUILT TREE
+# Port delays count from the mean clock arrival at the registers, which
+# exists only now, so the constraints are read again before any repair.
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# The estimates of every corner are kept for the stage's timing report.
+estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/4_cts.spef

@@ -1,0 +1,186 @@
+# CHECKS OF THE PROJECT
+include tools/checks.mk
+
+CHECKS_DIR   ?= build/checks
+CHECK_EDITS  ?=
+CHECK_FAULTS ?=
+CHECK_CORNERS = SS FF
+CHECK_MODES   = func shift
+CHECKS_CODE   = scripts/checks
+
+# LAYOUT INPUTS
+# The final netlist and parasitics of each level. Where sign-off has run on
+# a level, its own netlist and extracted parasitics are read instead.
+signoff_netlist = $(wildcard build/signoff/$(1)/layout/final.v)
+check_netlist   = $(or $(call signoff_netlist,$(1)),build/$(1)/final/6_final.v)
+check_spef      = $(if $(call signoff_netlist,$(1)),build/signoff/$(1)/parasitics/$(2).spef,build/$(1)/final/6_final.spef)
+check_results   = build/$(1)/results/asap7/$(1)/base
+
+CHECK_LANE_NETLIST ?= $(call check_netlist,tsb_lane)
+CHECK_TOP_NETLIST  ?= $(call check_netlist,tsb)
+CHECK_LANE_SPEF_SS ?= $(call check_spef,tsb_lane,SS)
+CHECK_LANE_SPEF_FF ?= $(call check_spef,tsb_lane,FF)
+CHECK_TOP_SPEF_SS  ?= $(call check_spef,tsb,SS)
+CHECK_TOP_SPEF_FF  ?= $(call check_spef,tsb,FF)
+CHECK_LANE_DB      ?= $(call check_results,tsb_lane)/6_final.odb
+CHECK_TOP_DB       ?= $(call check_results,tsb)/6_final.odb
+CHECK_LANE_CTS_DB  ?= $(call check_results,tsb_lane)/4_cts.odb
+CHECK_TOP_CTS_DB   ?= $(call check_results,tsb)/4_cts.odb
+CHECK_LANE_VIEWS   ?= build/tsb_lane/views
+CHECK_SLEW_SDC     ?= $(wildcard constraints/*.sdc)
+
+check_cells_SS = $(SLOW_CELL_LIBS)
+check_cells_FF = $(FAST_CELL_LIBS)
+check_view_SS  = $(CHECK_LANE_VIEWS)/tsb_lane_slow.lib
+check_view_FF  = $(CHECK_LANE_VIEWS)/tsb_lane_fast.lib
+check_sdc_tsb_lane = constraints/tsb_lane.flow.sdc
+check_sdc_tsb      = constraints/tsb.flow.sdc
+
+# SESSIONS
+# The layout's files are never prerequisites here, since make would then
+# rebuild them by the layout's own rules. Each session keeps a stamp of its
+# inputs instead and runs again when one is newer, missing or another.
+# $(call check_session,stamp,inputs,log,command)
+check_session = if $(CHECKS_CODE)/fresh.sh $(1) $(2); then echo "up to date: $(1)"; else \
+  rm -f $(1) && mkdir -p $(dir $(3)) && { { $(4); } > $(3) 2>&1 || { tail -20 $(3); exit 1; }; } && \
+  $(CHECKS_CODE)/fresh.sh --write $(1) $(2); fi
+
+.PHONY: checks check-flat-timing check-clocks check-capture check-gray-skew check-vt-utilization \
+        check-xprop check-shift-timing check-scan check-clock-slew check-always
+check-always: ;
+
+# FLAT TIMING
+# One session for each mode and corner: the top with its four lanes, each
+# lane's parasitics by its instance path, the top's constraints and the
+# lanes' crossings.
+check_mode_of  = $(firstword $(subst _, ,$(1)))
+check_flat_sdc = constraints/tsb.$(1).sdc constraints/crossings.sdc
+check_flat_inputs = $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_LANE_SPEF_$(2)) $(CHECK_TOP_SPEF_$(2)) \
+  $(call check_flat_sdc,$(1)) $(CHECK_EDITS) $(CHECKS_CODE)/flat_timing.tcl $(CHECKS_CODE)/clock_network.tcl
+CHECK_SESSIONS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
+CHECK_FLAT     = $(foreach session,$(CHECK_SESSIONS),$(CHECKS_DIR)/flat/$(session).done)
+
+$(CHECKS_DIR)/flat/%.done: check-always
+	@echo "flat timing: $*"
+	@$(call check_session,$@,$(call check_flat_inputs,$(call check_mode_of,$*),$(call check_corner_of,$*)),$(CHECKS_DIR)/flat/$*.log,\
+	  rm -rf $(CHECKS_DIR)/flat/$* && CHECK_MODE=$(call check_mode_of,$*) CHECK_CORNER=$(call check_corner_of,$*) \
+	  CHECK_OUT=$(CHECKS_DIR)/flat/$* CHECK_LIBS="$(check_cells_$(call check_corner_of,$*)) $(SRAM_LIBS)" \
+	  CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  CHECK_LANE_SPEF=$(CHECK_LANE_SPEF_$(call check_corner_of,$*)) \
+	  CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_$(call check_corner_of,$*)) \
+	  CHECK_SDC="$(call check_flat_sdc,$(call check_mode_of,$*))" \
+	  CHECK_EDITS=$(CHECK_EDITS) $(check_timer) $(CHECKS_CODE)/flat_timing.tcl)
+
+check-flat-timing: $(CHECK_FLAT)
+	@tclsh $(CHECKS_CODE)/slack.tcl $(CHECKS_DIR)/flat $(CHECK_SESSIONS)
+
+check-clocks: $(CHECK_FLAT)
+	@tclsh $(CHECKS_CODE)/clocks.tcl $(CHECKS_DIR)/flat $(CHECK_CORNERS)
+
+# The capture table is a hand-off deliverable, copied into runs/ with the
+# run that it belongs to.
+check-capture: $(CHECK_FLAT)
+	@CHECK_SOURCE="$(CHECK_TOP_NETLIST) and $(CHECK_LANE_NETLIST)" \
+	  tclsh $(CHECKS_CODE)/capture.tcl $(CHECKS_DIR)/flat $(CHECKS_DIR)/capture_table.rst $(CHECK_CORNERS)
+
+check-gray-skew: $(CHECK_FLAT)
+	@tclsh $(CHECKS_CODE)/gray_skew.tcl $(CHECKS_DIR)/flat $(CHECK_CORNERS)
+
+check-clock-slew: $(CHECK_FLAT)
+	@CHECK_SLEW_SDC="$(CHECK_SLEW_SDC)" tclsh $(CHECKS_CODE)/clock_slew.tcl $(CHECKS_DIR)/flat $(CHECK_SESSIONS)
+
+# SHIFT MODE
+# The flow's databases after the clock trees, each level at each corner
+# with its flow constraints, then the flat shift sessions.
+check_corner_of  = $(lastword $(subst _, ,$(1)))
+check_level_of   = $(subst _$(call check_corner_of,$(1)),,$(1))
+check_gated_libs = $(check_cells_$(2)) $(if $(filter tsb,$(1)),$(SRAM_LIBS) $(check_view_$(2)))
+check_gated_db   = $(if $(filter tsb,$(1)),$(CHECK_TOP_CTS_DB),$(CHECK_LANE_CTS_DB))
+check_gated_inputs = $(call check_gated_db,$(1)) $(if $(filter tsb,$(1)),$(check_view_$(2))) $(check_sdc_$(1)) \
+  $(CHECK_EDITS) $(CHECKS_CODE)/gated_registers.tcl $(CHECKS_CODE)/clock_network.tcl
+CHECK_GATED = $(foreach level,tsb_lane tsb,$(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/gated/$(level)_$(corner).done))
+
+$(CHECKS_DIR)/gated/%.done: check-always
+	@echo "gated registers: $*"
+	@$(call check_session,$@,$(call check_gated_inputs,$(call check_level_of,$*),$(call check_corner_of,$*)),$(CHECKS_DIR)/gated/$*.log,\
+	  rm -rf $(CHECKS_DIR)/gated/$* && CHECK_OUT=$(CHECKS_DIR)/gated/$* \
+	  CHECK_LIBS="$(call check_gated_libs,$(call check_level_of,$*),$(call check_corner_of,$*))" \
+	  CHECK_DB=$(call check_gated_db,$(call check_level_of,$*)) CHECK_SDC=$(check_sdc_$(call check_level_of,$*)) \
+	  CHECK_EDITS=$(CHECK_EDITS) $(check_timer) $(CHECKS_CODE)/gated_registers.tcl)
+
+check-shift-timing: $(CHECK_GATED) $(filter $(CHECKS_DIR)/flat/shift_%,$(CHECK_FLAT))
+	@tclsh $(CHECKS_CODE)/shift_timing.tcl $(CHECKS_DIR) $(CHECK_CORNERS)
+
+# VT AND UTILIZATION
+check_vt_db = $(if $(filter tsb,$(1)),$(CHECK_TOP_DB),$(CHECK_LANE_DB))
+
+$(CHECKS_DIR)/vt/%.done: check-always
+	@echo "cells by flavour: $*"
+	@$(call check_session,$@,$(call check_vt_db,$*) $(CHECK_EDITS) $(CHECKS_CODE)/vt_count.tcl,$(CHECKS_DIR)/vt/$*.log,\
+	  CHECK_OUT=$(CHECKS_DIR)/vt/$*.tsv CHECK_DB=$(call check_vt_db,$*) \
+	  CHECK_EDITS=$(CHECK_EDITS) $(check_timer) $(CHECKS_CODE)/vt_count.tcl)
+
+check-vt-utilization: $(CHECKS_DIR)/vt/tsb_lane.done $(CHECKS_DIR)/vt/tsb.done
+	@tclsh $(CHECKS_CODE)/vt_utilization.tcl $(CHECKS_DIR)/vt
+
+# SIMULATION
+# The netlists run on the kit's cell models, written for every flavour, and
+# the project's own SRAM models. CHECK_FAULTS adds a file of faults to the
+# simulation, whose first module is a top of its own.
+CHECK_MODELS = $(CHECKS_DIR)/models/cells.v
+CHECK_MACRO_MODELS = macros/fakeram_256x64.v macros/fakeregfile_64x64.v
+check_fault_top = $(if $(CHECK_FAULTS),$(shell sed -n "s/^module \([A-Za-z_0-9]*\).*/\1/p" $(CHECK_FAULTS) | head -1))
+
+$(CHECK_MODELS): $(CHECKS_CODE)/cell_models.sh
+	@$(CHECKS_CODE)/cell_models.sh $(KIT_DIR)/verilog/stdcell $@
+
+check-xprop: $(CHECK_MODELS)
+	@echo "four-state simulation after reset: $(CHECK_TOP_NETLIST) with $(CHECK_LANE_NETLIST)"
+	@mkdir -p $(CHECKS_DIR)/xprop
+	@$(call check_simulation,,,xprop_tb $(check_fault_top),$(CHECK_MODELS) $(CHECK_MACRO_MODELS) \
+	  $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECKS_CODE)/xprop_tb.sv $(CHECK_FAULTS)) \
+	  > $(CHECKS_DIR)/xprop/simulation.log 2>&1; status=$$?; \
+	  grep -v -i "warning" $(CHECKS_DIR)/xprop/simulation.log | tail -15; \
+	  [ $$status -eq 0 ] && grep -q "^X CHECK PASS" $(CHECKS_DIR)/xprop/simulation.log
+
+# Each level's chains are traced in its netlist first: length, inversions
+# and the edge of the first flop give the cycles that the bench expects.
+check_scan_netlists_tsb_lane = $(CHECK_LANE_NETLIST)
+check_scan_netlists_tsb      = $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+
+$(CHECKS_DIR)/scan/%.done: check-always
+	@echo "scan chains: $*"
+	@$(call check_session,$@,$(check_scan_netlists_$*) $(CHECKS_CODE)/chain_walk.tcl,$(CHECKS_DIR)/scan/$*.log,\
+	  CHECK_TOP=$* CHECK_OUT=$(CHECKS_DIR)/scan/$* CHECK_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" \
+	  CHECK_NETLISTS="$(check_scan_netlists_$*)" $(check_timer) $(CHECKS_CODE)/chain_walk.tcl)
+
+check-scan: $(CHECK_MODELS) $(CHECKS_DIR)/scan/tsb_lane.done $(CHECKS_DIR)/scan/tsb.done
+	@failed=0; \
+	for level in tsb_lane tsb; do \
+	  folder=$(CHECKS_DIR)/scan/$$level; \
+	  if [ $$level = tsb ]; then define=SCAN_TOP; files="$(CHECK_MACRO_MODELS) $(check_scan_netlists_tsb)"; \
+	  else define=SCAN_LANE; files="$(check_scan_netlists_tsb_lane)"; fi; \
+	  echo "scan shift: $$level"; \
+	  $(call check_simulation,$$folder,$$define,scan_tb $(check_fault_top),$(CHECK_MODELS) $$files \
+	    $(CHECKS_CODE)/scan_tb.sv $(CHECK_FAULTS)) > $$folder/simulation.log 2>&1; status=$$?; \
+	  grep -v -i "warning" $$folder/simulation.log | tail -60; \
+	  { [ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $$folder/simulation.log; } || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# ALL CHECKS
+CHECK_TARGETS = check-flat-timing check-clocks check-capture check-gray-skew check-shift-timing \
+                check-clock-slew check-vt-utilization check-xprop check-scan
+
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@passed=0; failed=0; \
+	for target in $(CHECK_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target > $(CHECKS_DIR)/$$target.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS  $$target"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$target  (log in $(CHECKS_DIR)/$$target.log)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
