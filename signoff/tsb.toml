@@ -1,6 +1,11 @@
 include = "signoff/tsb.limits.toml"
 design = "designs/tsb.json"
 
+[files]
+synth = "build/tsb/synth/tsb.v"
+def = "build/tsb/final/tsb.def"
+gds = "build/tsb/final/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tsb.func.sdc"]
@@ -8,6 +13,7 @@ sdc = ["constraints/tsb.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tsb.shift.sdc"]
+
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -27,6 +33,7 @@ model = ["macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "tsb_lane"
 lef = "build/tsb_lane/views/tsb_lane.lef"
+gds = "build/tsb_lane/final/6_final.gds"
 lib = { slow = "build/tsb_lane/views/tsb_lane_slow.lib", typical = "build/tsb_lane/views/tsb_lane_typical.lib", fast = "build/tsb_lane/views/tsb_lane_fast.lib" }
 
 # SCAN
