@@ -45,17 +45,45 @@ TOP_LIBS       = $(call top_libs,SLOW,$(LANE_VIEWS),slow)
 .PHONY: synth-lane place-lane cts-lane route-lane layout-lane views ci-lane equivalence-lane \
         synth-top place-top cts-top route-top layout-top check-floorplan images
 
+# CONTENT STAMPS
+# A stamp's date moves only when the content of its files changes, so a stage
+# is redone for a real change and not for a new date. SDC files source each
+# other, so every constraint file counts for every stage that reads one.
+STAMPS      = build/stamps
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+stamp       = $(STAMPS)/$(1).sha
+
+define content_stamp
+$(call stamp,$(1)): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(eval $(call content_stamp,lane_synthesis,$(LANE_FILES) $(CONSTRAINTS) tools/synth.tcl flow/kit.mk))
+$(eval $(call content_stamp,top_synthesis,$(TOP_FILES) $(CONSTRAINTS) tools/synth.tcl flow/kit.mk))
+$(eval $(call content_stamp,lane_placement,$(CONSTRAINTS) $(LANE_LAYOUT)))
+$(eval $(call content_stamp,lane_clocks,$(LANE_CLOCKS)))
+$(eval $(call content_stamp,top_placement,$(CONSTRAINTS) $(TOP_LAYOUT)))
+$(eval $(call content_stamp,top_clocks,$(TOP_CLOCKS)))
+$(eval $(call content_stamp,routing,$(ROUTE_COMMON) flow/tsb/route_layers.tcl))
+$(eval $(call content_stamp,views,$(CONSTRAINTS) flow/lane_views.tcl))
+$(eval $(call content_stamp,flat_timing,$(CONSTRAINTS) flow/flat_timing.tcl flow/clock_arrival.tcl))
+
 # SYNTHESIS
 synth-lane: $(LANE_NETLIST)
 synth-top: $(TOP_NETLIST)
 
-$(LANE_NETLIST): $(LANE_FILES) $(LANE_SDC) tools/synth.tcl flow/kit.mk
+$(LANE_NETLIST): $(call stamp,lane_synthesis)
 	@echo "synthesis: tsb_lane"
 	@mkdir -p $(@D)
 	@$(call synthesize,tsb_lane,$(LANE_FILES),$(LANE_SDC),,,$(@D))
 
 # The lanes stay black boxes, so the top's own logic is built alone.
-$(TOP_NETLIST): $(TOP_FILES) $(TOP_SDC) tools/synth.tcl flow/kit.mk
+$(TOP_NETLIST): $(call stamp,top_synthesis)
 	@echo "synthesis: tsb"
 	@mkdir -p $(@D)
 	@$(call synthesize,tsb,$(TOP_FILES),$(TOP_SDC),tsb_lane $(SRAM_MACROS),$(SRAM_LIBS),$(@D))
@@ -103,7 +131,7 @@ final_def = mkdir -p $(dir $(2)) && LAYOUT_DB=$(1) LAYOUT_DEF=$(2) \
   $(layout_shell) flow/write_def.tcl > $(2).log 2>&1
 
 # LANE LAYOUT
-$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_NETLIST) $(LANE_SDC) $(LANE_LAYOUT)
+$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_NETLIST) $(call stamp,lane_placement)
 	@echo "layout: tsb_lane to global placement, log in $(LANE_DIR)/flow.log"
 	@$(call start_layout,tsb_lane,$(LANE_DIR),$(LANE_NETLIST),$(LANE_SDC))
 	@$(call layout_flow,tsb_lane,$(LANE_DIR),$(LANE_SDC)) $(abspath $@) > $(LANE_DIR)/flow.log 2>&1 \
@@ -117,7 +145,7 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb
 	@$(call stage_timing,$(LANE_RESULTS),3_5_place_dp,$(SLOW_CELL_LIBS),slow,,$(LANE_DIR))
 	@grep -h "^worst slack max" $(LANE_DIR)/timing/3_3_place_gp_slow.rpt $(LANE_DIR)/timing/3_5_place_dp_slow.rpt
 
-$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_CLOCKS)
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(call stamp,lane_clocks)
 	@echo "layout: tsb_lane clock trees"
 	@$(call layout_flow,tsb_lane,$(LANE_DIR),$(LANE_SDC)) do-cts >> $(LANE_DIR)/flow.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/flow.log; exit 1; }
@@ -125,7 +153,7 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_CLOCKS)
 	@$(call stage_timing,$(LANE_RESULTS),4_cts,$(FAST_CELL_LIBS),fast,$(LANE_RESULTS)/4_cts_fast.spef,$(LANE_DIR),TIMING_GROUPS="$(LANE_GROUPS)")
 	@$(call slack_summary,$(LANE_DIR),4_cts)
 
-$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(ROUTE_COMMON)
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(call stamp,routing)
 	@echo "layout: tsb_lane global route"
 	@$(call layout_flow,tsb_lane,$(LANE_DIR),$(LANE_SDC)) do-5_1_grt >> $(LANE_DIR)/flow.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/flow.log; exit 1; }
@@ -163,7 +191,7 @@ lane_view = VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DB=$(3) VIEW_SPEF=$(4) \
 
 views: $(LANE_VIEWS)/tsb_lane_slow.lib
 
-$(LANE_VIEWS)/tsb_lane_slow.lib: $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS_SDC) flow/lane_views.tcl
+$(LANE_VIEWS)/tsb_lane_slow.lib: $(LANE_RESULTS)/6_final.gds $(call stamp,views)
 	@echo "views: tsb_lane, routed"
 	@mkdir -p $(LANE_VIEWS)
 	@$(call lane_view,slow,$(SLOW_CELL_LIBS),$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/6_final.spef,$(LANE_VIEWS))
@@ -174,7 +202,7 @@ $(LANE_VIEWS)/tsb_lane_slow.lib: $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS_SDC) f
 # $(call top_flow,work folder,views) followed by the stage targets.
 top_flow = $(call layout_flow,tsb,$(1),$(TOP_SDC)) LANE_VIEWS=$(abspath $(2))
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_LAYOUT) $(LANE_VIEWS)/tsb_lane_slow.lib
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_NETLIST) $(call stamp,top_placement) $(LANE_VIEWS)/tsb_lane_slow.lib
 	@echo "layout: tsb to global placement, log in $(TOP_DIR)/flow.log"
 	@$(call start_layout,tsb,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC))
 	@$(call top_flow,$(TOP_DIR),$(LANE_VIEWS)) $(abspath $@) > $(TOP_DIR)/flow.log 2>&1 \
@@ -191,7 +219,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 # $(call top_timing,stage,corner,parasitics)
 top_timing = $(call stage_timing,$(TOP_RESULTS),$(1),$(call top_libs,$(shell echo $(2) | tr a-z A-Z),$(LANE_VIEWS),$(2)),$(2),$(3),$(TOP_DIR),TIMING_BLOCK=tsb_lane TIMING_BLOCK_LIB=$(abspath $(LANE_VIEWS))/tsb_lane_$(2).lib)
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CLOCKS)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,top_clocks)
 	@echo "layout: tsb clock trees"
 	@$(call top_flow,$(TOP_DIR),$(LANE_VIEWS)) do-cts >> $(TOP_DIR)/flow.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/flow.log; exit 1; }
@@ -199,7 +227,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CLOCKS)
 	@$(call top_timing,4_cts,fast,$(TOP_RESULTS)/4_cts_fast.spef)
 	@$(call slack_summary,$(TOP_DIR),4_cts)
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(ROUTE_COMMON) flow/tsb/route_layers.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,routing)
 	@echo "layout: tsb global route"
 	@$(call top_flow,$(TOP_DIR),$(LANE_VIEWS)) do-5_1_grt >> $(TOP_DIR)/flow.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/flow.log; exit 1; }
@@ -245,8 +273,7 @@ flat_timing = mkdir -p $(TOP_DIR)/timing && FLAT_LEFS="$(KIT_TECH_LEF) $(KIT_CEL
 .PHONY: flat-timing
 flat-timing: $(TOP_DIR)/timing/flat_slow.rpt
 
-$(TOP_DIR)/timing/flat_slow.rpt: $(TOP_FINAL)/tsb.def $(LANE_FINAL)/tsb_lane.def $(TOP_FUNC_SDC) \
-    flow/flat_timing.tcl flow/clock_arrival.tcl
+$(TOP_DIR)/timing/flat_slow.rpt: $(TOP_FINAL)/tsb.def $(LANE_FINAL)/tsb_lane.def $(call stamp,flat_timing)
 	@echo "timing: tsb and its lanes, flat"
 	@$(call flat_timing,slow)
 	@$(call flat_timing,fast)

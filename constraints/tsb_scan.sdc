@@ -4,12 +4,15 @@
 # fifth of the period in every mode, which is 2 ns in shift at 100 MHz.
 set scan_delay [expr {$period / 5}]
 
-# The rx_clk registers of the first chain all sit inside the lane, so its
-# ports are timed from the lane's clock pin. The chain starts on a falling-edge
-# capture flop, so its input is launched on the falling edge and keeps a whole
-# period.
+# The rx_clk registers of the first chain all sit inside the lane. Where the
+# lane is read as a block, the top has none to measure from, so these ports are
+# timed from the lane's clock pin. The chain starts on a falling-edge capture
+# flop, so its input is launched on the falling edge and keeps a whole period.
 foreach link {0 1 2 3} {
-    set outside [list -clock rx_clk$link -reference_pin [get_pins u_lane$link/rx_clk]]
+    set outside [at_mean_arrival rx_clk$link]
+    if {[llength $outside] == 2} {
+        lappend outside -reference_pin [get_pins u_lane$link/rx_clk]
+    }
     set bit [expr {5 * $link}]
     set_input_delay {*}$outside -clock_fall -max $scan_delay [get_ports "scan_in\[$bit\]"]
     set_input_delay {*}$outside -clock_fall -min 0 [get_ports "scan_in\[$bit\]"]
