@@ -334,3 +334,6 @@ runs/tsb.png: $(TOP_FINAL)/tsb.def flow/save_image.tcl
 .PHONY: ci
 ci:
 	@scripts/ci.sh
+
+# HAND-OFF
+include flow/handoff.mk
