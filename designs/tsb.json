@@ -101,7 +101,9 @@
    "+test=records",
    "+test=rx_reset",
    "+test=core_reset",
-   "+test=phase"
+   "+test=phase",
+   "+test=elastic",
+   "+test=search"
   ]
  },
  "spec": "doc/interface.rst",

@@ -71,7 +71,9 @@
    "+test=records",
    "+test=rx_reset",
    "+test=core_reset",
-   "+test=phase"
+   "+test=phase",
+   "+test=elastic",
+   "+test=search"
   ],
   "instance": "dut.u_lane0"
  },

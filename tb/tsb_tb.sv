@@ -3,7 +3,7 @@
 module tsb_tb;
   import tsb_model::*;
 
-  localparam int WORDS       = 16384;       // channel words the links can send
+  localparam int WORDS       = 32768;       // channel words the links can send
   localparam int HISTORY     = 4096;
   localparam int NEVER       = 32'h3FFF_FFFF;
   localparam int MAX_BRANCH  = 256;
@@ -42,6 +42,7 @@ module tsb_tb;
   tsb_regs      regs = new();
   int           rx_offset_ps [LANES];       // edge delay against core_clk, stretches included
   int           rx_stretch_ps [LANES];
+  int           rx_trim_ps [LANES];         // added to every low phase while nonzero
   int           rx_cycle [LANES];           // rising edges so far
 
   // CLOCKS AND CYCLES
@@ -119,7 +120,8 @@ module tsb_tb;
       forever begin
         clk = 1'b1;
         #(high_ps) clk = 1'b0;
-        #(low_ps);
+        #(low_ps + rx_trim_ps[k]);
+        rx_offset_ps[k] += rx_trim_ps[k];
         if (rx_stretch_ps[k] != 0) begin
           #(rx_stretch_ps[k]);
           rx_stretch_ps[k] = 0;
@@ -901,6 +903,7 @@ module tsb_tb;
     for (int k = 0; k < LANES; k++) begin
       rx_offset_ps[k] = 0;
       rx_stretch_ps[k] = 0;
+      rx_trim_ps[k] = 0;
       rx_cycle[k] = 0;
     end
     foreach (cover_mode[i])

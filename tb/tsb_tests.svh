@@ -325,6 +325,8 @@
   `TSB_TEST("rx_reset", test_rx_reset())
   `TSB_TEST("core_reset", test_core_reset())
   `TSB_TEST("phase", test_phase())
+  `TSB_TEST("elastic", test_elastic())
+  `TSB_TEST("search", test_search())
 
   task automatic run_test();
     test_started = 1;
@@ -399,6 +401,19 @@
     note($sformatf("trained %0d cycles after the write", cycle - train_edge));
   endtask
 
+  // All 96 counters, read back to back.
+  task automatic check_error_counts(int expected [LANES][24]);
+    int          ids [LANES][24];
+    logic [31:0] data;
+    foreach (ids[k, l])
+      ids[k][l] = push_read(k + 1, LANE_ERRCNT0 + l);
+    foreach (ids[k, l]) begin
+      wait_read(ids[k][l], data);
+      if (data !== 32'(expected[k][l]))
+        fail($sformatf("lane %0d ERRCNT%0d reads %0d, %0d errors were sent", k, l, data, expected[k][l]));
+    end
+  endtask
+
   task automatic test_training();
     int train_edge;
     int w_data;
@@ -452,30 +467,32 @@
     end
     write(TARGET_ALL, LANE_CTRL, 32'h2);
     wait_cycles(40);
-    for (int k = 0; k < LANES; k++)
-      for (int l = 0; l < 24; l += 5)
-        write(k + 1, LANE_ERRCNT0 + l, 32'h0);
-    foreach (inject[k, l])
-      inject[k][l] = 0;
-    inject[0][0] = 1;
-    inject[0][23] = 5;
-    inject[1][12] = 3;
-    inject[2][7] = 2;
-    inject[3][9] = 4;
-    inject[3][22] = 7;
-    inject[3][1] = 1;
-    first_ui = 2 * (now_word() + 30);
-    foreach (inject[k, l])
-      for (int n = 0; n < inject[k][l]; n++)
-        src.flip_bit(k, l, first_ui + 11 * l + (l == 22 ? n : 3 * n));
-    wait_word(first_ui / 2 + 200);
-    for (int k = 0; k < LANES; k++)
-      for (int l = 0; l < 24; l++)
-        if (k == 0 || k == 3 || inject[k][l] != 0 || l % 6 == 0)
-          check_read(k + 1, LANE_ERRCNT0 + l, 32'hFFFF_FFFF, inject[k][l], "ERRCNT");
+    for (int l = 0; l < 24; l++)
+      write(TARGET_ALL, LANE_ERRCNT0 + l, 32'h0);
+
+    // Two rounds of errors, the second with the 8-bit complement of the
+    // first count, so that every counter shows each of its low bits set and
+    // clear. Errors come in runs of UIs, so most cycles count two.
+    for (int round = 0; round < 2; round++) begin
+      first_ui = 2 * (now_word() + 30);
+      foreach (inject[k, l]) begin
+        int count = (l * 23 + k * 61 + 7) % 256;
+        if (round == 0)
+          inject[k][l] = (l + 2 * k) % 9 == 0 ? 0 : count;
+        else
+          inject[k][l] = (l + k) % 7 == 3 ? 0 : 255 - count;
+        for (int n = 0; n < inject[k][l]; n++)
+          src.flip_bit(k, l, first_ui + l + n);
+      end
+      wait_word(first_ui / 2 + 180);
+      check_error_counts(inject);
+      if (round == 0)
+        for (int l = 0; l < 24; l++)
+          write(TARGET_ALL, LANE_ERRCNT0 + l, 32'h0);
+    end
     write(4, LANE_ERRCNT0 + 22, 32'h0);
     check_read(4, LANE_ERRCNT0 + 22, 32'hFFFF_FFFF, 0, "ERRCNT after its write");
-    check_read(4, LANE_ERRCNT0 + 9, 32'hFFFF_FFFF, 4, "ERRCNT of another line");
+    check_read(4, LANE_ERRCNT0 + 9, 32'hFFFF_FFFF, inject[3][9], "ERRCNT of another line");
 
     // a second search clears the counters and TRAINED, and finds the same slips
     write_reg(1, LANE_CTRL, 32'h1, train_edge);
@@ -500,22 +517,58 @@
     load_stamp(64'h0000_0000_1000_0000);
     set_ctrl(1, 2);
 
-    // frame check: clear, then drop one mark of link 1
+    // frame check: clear, then rewrite the alignment with its own values
     wait_cycles(100);
     for (int k = 0; k < LANES; k++)
       write(k + 1, LANE_STATUS, 32'h4E);
     wait_cycles(20);
     for (int k = 0; k < LANES; k++)
       check_read(k + 1, LANE_STATUS, 32'h7E, 32'h10, "STATUS after clearing");
-    // a missing mark on link 1 and a mark in the wrong word on link 2
+    for (int i = 0; i < 8; i++) begin
+      int slip [LINES];
+      int phase;
+      int k = i % 4;
+      int line = (i * 7 + 3) % LINES;
+      src.rule(k, slip, phase);
+      if (i >= 4)
+        write(k + 1, LANE_PHASE, phase);
+      else
+        write(k + 1, LANE_SLIP0 + line, slip[line]);
+      wait_cycles(19 + 31 * i);
+    end
+    wait_cycles(2 * MARK_PERIOD + 20);
+    for (int k = 0; k < LANES; k++)
+      check_read(k + 1, LANE_STATUS, 32'h08, 32'h00, "FRAMEERR after SLIP and PHASE writes of the same values");
+
+    // A missing mark on links 0 and 3 is flagged once. The mark after it is
+    // in its place.
     begin
       int w = ((now_word() + 20 + MARK_PERIOD - 1) / MARK_PERIOD) * MARK_PERIOD;
-      src.dropped[w * 4 + 1] = 1;
+      src.dropped[w * 4 + 0] = 1;
+      src.dropped[w * 4 + 3] = 1;
+      wait_word(w + 30);
+      for (int k = 0; k < LANES; k++)
+        check_read(k + 1, LANE_STATUS, 32'h08, (k == 0 || k == 3) ? 32'h08 : 32'h00, "FRAMEERR after a missing mark");
+      write(1, LANE_STATUS, 32'h08);
+      write(4, LANE_STATUS, 32'h08);
+      wait_word(w + MARK_PERIOD + 40);
+      for (int k = 0; k < LANES; k++)
+        check_read(k + 1, LANE_STATUS, 32'h08, 32'h00, "FRAMEERR after the mark that followed a missing one");
+
+      // a mark in the wrong word on links 1 and 2, cleared after the next true mark
+      w = w + 2 * MARK_PERIOD;
+      src.flip_bit(1, FRAME_LINE, 2 * (w + 40));
       src.flip_bit(2, FRAME_LINE, 2 * (w + 40));
-      wait_word(w + 100);
+      wait_word(w + 70);
+      for (int k = 0; k < LANES; k++)
+        check_read(k + 1, LANE_STATUS, 32'h08, (k == 1 || k == 2) ? 32'h08 : 32'h00, "FRAMEERR after a mark in the wrong word");
+      wait_word(w + MARK_PERIOD + 30);
+      write(2, LANE_STATUS, 32'h08);
+      write(3, LANE_STATUS, 32'h08);
+      wait_word(w + 2 * MARK_PERIOD + 40);
+      for (int k = 0; k < LANES; k++)
+        check_read(k + 1, LANE_STATUS, 32'h08, 32'h00, "FRAMEERR two marks after a mark in the wrong word");
     end
-    for (int k = 0; k < LANES; k++)
-      check_read(k + 1, LANE_STATUS, 32'h0E, (k == 1 || k == 2) ? 32'h08 : 32'h00, "FRAMEERR after a missing or extra mark");
     wait_cycles(200);
     set_ctrl(0, 2);
     end_run();
@@ -673,7 +726,7 @@
     src.fill_sine(w, w + 200, 2048.0, 1900.0, 32.0, 0);
     src.put_samples(w + 200, 0, '{3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 1900});
     src.fill_flat(w + 201, w + 260, 1900);
-    wait_word(w + 260);
+    probe_levels(w + 260);
     set_ctrl(0, 0);
     check_lanes_clean("lane STATUS at the end");
     end_run();
@@ -694,6 +747,94 @@
     require(cover_sense[0][1], 3, "engine A falling");
     require(cover_sense[1][0], 3, "engine B rising");
     require(cover_sense[1][1], 2, "engine B falling");
+  endtask
+
+  // LEVEL COMPARES
+  // Every sample position of every lane meets each threshold in both senses,
+  // with the threshold's value and with its 12-bit complement, on it and
+  // short of it by 2^b. A level shows in the sample at which the engine
+  // under test fires, and MODE enables that engine alone.
+  localparam int LEVEL_GAP = 80;      // words around each configuration change
+
+  int level_q[$];
+
+  function automatic int short_of(int value, bit sense, int delta);
+    return sense ? value + delta : value - delta;
+  endfunction
+
+  // One word: lead up to the position, then the value, then trail.
+  function automatic void push_probe(int position, int value, int lead, int trail);
+    for (int i = 0; i < 16; i++)
+      level_q.push_back(i < position ? lead : i == position ? value : trail);
+  endfunction
+
+  function automatic void push_level_probes(int arm, int fire, bit sense);
+    int away = sense ? 4095 : 0;
+    int beyond = sense ? 0 : 4095;
+
+    // armed, short of the fire level
+    push_probe(16, 0, away, away);
+    for (int n = 0; n < 12; n++)
+      for (int i = 0; i < 16; i++)
+        level_q.push_back(short_of(fire, sense, 1 << ((i + n) % 12)));
+    push_probe(16, 0, beyond, beyond);
+
+    // armed, on the fire level
+    push_probe(16, 0, away, away);
+    for (int m = 0; m < 16; m++)
+      push_probe(m, fire, away, beyond);
+    push_probe(16, 0, beyond, beyond);
+
+    // disarmed, short of the arm level, then far beyond
+    for (int b = 0; b < 12; b++) begin
+      for (int m = 0; m < 16; m++)
+        push_probe(m, short_of(arm, sense, 1 << b), beyond, beyond);
+      push_probe(16, 0, beyond, beyond);
+    end
+
+    // disarmed, on the arm level, each followed by one far beyond
+    for (int i = 0; i < 32; i++)
+      level_q.push_back(i % 2 == i / 16 ? beyond : arm);
+    push_probe(16, 0, beyond, beyond);
+  endfunction
+
+  task automatic probe_levels(int w);
+    logic [11:0] values [4] = '{12'h4B3, 12'h5A5, 12'hB2D, 12'hA5A};
+
+    for (int p = 0; p < 4; p++) begin
+      bit          invert = p == 1 || p == 3;
+      bit          sense_a = p == 1 || p == 2;
+      logic [11:0] v [4];
+      foreach (v[t])
+        v[t] = invert ? ~values[t] : values[t];
+
+      // new thresholds, with the lane corrections back at unity first
+      src.fill_flat(w, w + LEVEL_GAP, 2048);
+      wait_word(w + 30);
+      if (p == 0) begin
+        write(TARGET_ALL, LANE_GAIN, 32'h4000);
+        write(TARGET_ALL, LANE_OFFSET, 32'h0);
+      end
+      set_engines(v[0], v[1], sense_a, v[2], v[3], !sense_a);
+      set_ctrl(1, 0);
+      w = w + LEVEL_GAP;
+
+      for (int engine = 0; engine < 2; engine++) begin
+        bit sense = engine ? !sense_a : sense_a;
+        level_q.delete();
+        push_level_probes(v[2 * engine], v[2 * engine + 1], sense);
+        src.put_samples(w, 0, level_q);
+        w = w + level_q.size() / 16;
+        if (engine == 0) begin
+          src.fill_flat(w, w + LEVEL_GAP, sense_a ? 0 : 4095);
+          wait_word(w + 30);
+          set_ctrl(1, 1);
+          w = w + LEVEL_GAP;
+        end
+      end
+    end
+    src.fill_flat(w, w + LEVEL_GAP, 2048);
+    wait_word(w + LEVEL_GAP);
   endtask
 
   // INTERPOLATION
@@ -1006,6 +1147,7 @@
       wait_read(cmd_id, status);
       if (!status[ST_HOLD] || !status[ST_RESTART])
         fail($sformatf("lane %0d STATUS 0x%02h after its rx reset, HOLD and RESTART expected", k, status));
+      check_read(k + 1, LANE_MARK, 32'h100, 32'h000, "MARK seen bit after the restart");
 
       while (sent_word(k) < mark_word + 40)
         @(negedge core_clk);
@@ -1114,12 +1256,17 @@
     ready_mode = READY_RANDOM;
     ready_percent = 70;
 
-    // the core reset alone, with a read and records in flight
+    // The core reset alone, with records in flight and a read header
+    // waiting behind a pending read. It comes just after a mark, so that no
+    // mark reaches the lanes for about 80 cycles after the release.
     wait_cycles(1150);
     ready_mode = READY_LOW;
     wait_cycles(40);
+    while (now_word() % MARK_PERIOD != 6)
+      @(negedge core_clk);
     void'(push_read(1, LANE_GAIN));
-    wait_cycles(3);
+    id = push_read(2, LANE_OFFSET);
+    wait_accepted(id);
     pulse_resets(1, 4'h0, 32, 0, TARGET_TOP, TOP_CTRL);
     ready_mode = READY_RANDOM;
     id = first_id;
@@ -1129,6 +1276,8 @@
     wait_read(id, data);
     if (data != 0)
       fail($sformatf("CTRL after the core reset reads 0x%08h", data));
+    for (int k = 0; k < LANES; k++)
+      check_read(k + 1, LANE_MARK, 32'hFFFF_FFFF, 0, "MARK after the core reset, before any mark");
     for (int k = 0; k < LANES; k++) begin
       check_read(k + 1, LANE_STATUS, 32'h21, 32'h20, "lane STATUS after the core reset");
       check_read(k + 1, LANE_DESKEW, 32'hFFFF_FFFF, 0, "DESKEW after the core reset");
@@ -1289,4 +1438,251 @@
     set_ctrl(0, 2);
     end_run();
     require(triggers_seen, 60, "triggers");
+  endtask
+
+  // ELASTIC BUFFER
+  // A link that runs fast fills its buffer until it overflows, and a slow one
+  // drains it. Each lane must flag its own fault alone. The quiet check is
+  // made after one entry of drift, because both flags were seen to rise after
+  // about two, short of the three entries of margin of the start rule.
+  localparam int DRIFT_PS = 18;
+
+  int drift_start_ps [LANES];
+
+  function automatic real drift_entries(int k);
+    return real'(rx_offset_ps[k] - drift_start_ps[k]) / real'(period_ps);
+  endfunction
+
+  task automatic drift_links(bit [3:0] fast, bit [3:0] slow);
+    bit   [3:0]  left = fast | slow;
+    logic [31:0] status;
+
+    void'(open_span(loose_spans, cycle));
+    for (int k = 0; k < LANES; k++) begin
+      drift_start_ps[k] = rx_offset_ps[k];
+      rx_trim_ps[k] = fast[k] ? -DRIFT_PS : slow[k] ? DRIFT_PS : 0;
+    end
+
+    wait_cycles(period_ps / DRIFT_PS);
+    for (int k = 0; k < LANES; k++)
+      check_read(k + 1, LANE_STATUS, 32'h06, 32'h00, "STATUS after one entry of drift");
+
+    while (left != 0) begin
+      for (int k = 0; k < LANES; k++) begin
+        real drift = drift_entries(k);
+        if (!left[k])
+          continue;
+        read_reg(k + 1, LANE_STATUS, status);
+        if (status[ST_OVERFLOW] || status[ST_UNDERFLOW]) begin
+          rx_trim_ps[k] = 0;
+          left[k] = 0;
+          note($sformatf("lane %0d STATUS 0x%02h after %0.2f entries of drift", k, status[7:0], drift));
+          if (status[ST_OVERFLOW] != fast[k] || status[ST_UNDERFLOW] != slow[k])
+            fail($sformatf("lane %0d STATUS 0x%02h with its link %s", k, status[7:0], fast[k] ? "fast" : "slow"));
+        end else if (drift > 10.0 || drift < -10.0) begin
+          rx_trim_ps[k] = 0;
+          left[k] = 0;
+          fail($sformatf("lane %0d STATUS 0x%02h after %0.2f entries of drift", k, status[7:0], drift));
+        end
+      end
+      wait_cycles(10);
+    end
+  endtask
+
+  task automatic test_elastic();
+    links_delays(1, 0, 2, 1);
+    links_phases(100, 300, 500, 700);
+    start(0, 0);
+    clear_lane_faults();
+    check_lanes_clean("lane STATUS before the drift");
+
+    // links 0 and 2 fast, 1 and 3 slow
+    drift_links(4'b0101, 4'b1010);
+    for (int k = 0; k < LANES; k++) begin
+      write(k + 1, LANE_STATUS, 32'h0);
+      write(k + 1, LANE_STATUS, 32'hB9);
+      check_read(k + 1, LANE_STATUS, 32'h06, k % 2 ? 32'h04 : 32'h02, "sticky bit after writes of 0");
+    end
+
+    // the core reset alone restarts every buffer
+    pulse_resets(1, 4'h0, 32, 0, 0, -1);
+    wait_command_ready();
+    for (int k = 0; k < LANES; k++)
+      check_read(k + 1, LANE_STATUS, 32'h06, 32'h00, "STATUS after the core reset");
+    bring_up(0, 0, 0);
+    wait_cycles(100);
+    check_lanes_clean("lane STATUS after the restart");
+
+    // a missing mark and a mark in the wrong word on every link
+    begin
+      int w = ((now_word() + 20 + MARK_PERIOD - 1) / MARK_PERIOD) * MARK_PERIOD;
+      for (int k = 0; k < LANES; k++) begin
+        src.dropped[w * 4 + k] = 1;
+        src.flip_bit(k, FRAME_LINE, 2 * (w + MARK_PERIOD + 50));
+      end
+    end
+
+    // links 1 and 3 fast, 0 and 2 slow
+    drift_links(4'b1010, 4'b0101);
+    for (int k = 0; k < LANES; k += 2) begin
+      write(k + 1, LANE_STATUS, 32'h02);
+      check_read(k + 1, LANE_STATUS, 32'h06, 32'h04, "UNDERFLOW after a clear of OVERFLOW");
+      write(k + 1, LANE_STATUS, 32'h04);
+    end
+    pulse_resets(0, 4'b1010, 40, 0, 0, -1);
+    wait_cycles(60);
+    for (int k = 1; k < LANES; k += 2) begin
+      check_read(k + 1, LANE_STATUS, 32'h40, 32'h40, "RESTART after the rx reset");
+      write(k + 1, LANE_STATUS, 32'h42);
+    end
+    // No alignment was ever set, so the frame check never started.
+    wait_cycles(100);
+    for (int k = 0; k < LANES; k++)
+      check_read(k + 1, LANE_STATUS, 32'h4E, 32'h00, "STATUS after the clears");
+    end_run();
+  endtask
+
+  // SLIP SEARCH
+  // Sixteen searches give every data line every skew against the frame line,
+  // from 7 UI earlier to 7 UI later. In seven of them line 0 alone is the
+  // latest line and later than the frame line, so that the largest skew comes
+  // from one line only. Some rounds keep the frame line's skew and shift the
+  // others by one UI, which moves the aligned mark by a word.
+  function automatic int search_frame_skew(int q, int k);
+    int r = q - 1;
+    if (q == 0)
+      return 0;
+    if (r >= 7)
+      return 7;
+    return (r >= 1 && r <= 5 && (r + k) % 2 == 1) ? r - 1 : r;
+  endfunction
+
+  task automatic set_search_skews(int q);
+    for (int k = 0; k < LANES; k++) begin
+      int r = q - 1;
+      int shift = (q >= 2 && q <= 6 && (r + k) % 2 == 1) ? 1 : 0;
+      src.skew[k][FRAME_LINE] = search_frame_skew(q, k);
+      for (int l = 0; l < 24; l++) begin
+        int d;
+        if (q == 0)
+          d = 7;
+        else if (r >= 7)
+          d = l == 0 ? 14 - r : 7 - (l + r + 3 * k) % 8;
+        else if (l == 0)
+          d = 7 - shift;
+        else if (r <= 5)
+          d = 6 - shift;
+        else
+          d = 6 - (l + k) % 7;
+        src.skew[k][l] = d;
+      end
+    end
+  endtask
+
+  // Queue a read of every slip and the phase of each lane, each checked
+  // against the rule as its response arrives.
+  task automatic check_search_result(bit [3:0] lanes, string what);
+    int          last = 0;
+    int          errors_before = errors;
+    logic [31:0] data;
+    for (int k = 0; k < LANES; k++) begin
+      int slip [LINES];
+      int phase;
+      if (!lanes[k])
+        continue;
+      src.rule(k, slip, phase);
+      regs.trained(k, slip, phase);
+      for (int l = 0; l < LINES; l++)
+        last = push_read(k + 1, LANE_SLIP0 + l);
+      last = push_read(k + 1, LANE_PHASE);
+    end
+    wait_read(last, data);
+    if (errors != errors_before)
+      note({"the failed reads were of ", what});
+  endtask
+
+  task automatic clear_frame_errors();
+    for (int k = 0; k < LANES; k++)
+      write(k + 1, LANE_STATUS, 32'h08);
+  endtask
+
+  task automatic wait_link_words(int words);
+    int w = now_word() + words;
+    for (int k = 0; k < LANES; k++)
+      while (sent_word(k) < w)
+        @(negedge core_clk);
+  endtask
+
+  task automatic test_search();
+    int          train_edge;
+    bit   [3:0]  same_frame;
+    logic [31:0] data;
+    int          w;
+
+    watchdog = 40000;
+    links_delays(2, 0, 1, 3);
+    links_phases(0, 200, 400, 600);
+    for (int k = 0; k < LANES; k++)
+      src.set_training(k, 0, WORDS, 1);
+    pulse_resets(1, 4'hF, 32, 0, 0, -1);
+    wait_command_ready();
+
+    for (int q = 0; q < 16; q++) begin
+      for (int k = 0; k < LANES; k++)
+        same_frame[k] = q > 0 && search_frame_skew(q, k) == search_frame_skew(q - 1, k);
+      set_search_skews(q);
+      wait_link_words(12);
+      clear_frame_errors();
+      write_reg(TARGET_ALL, LANE_CTRL, 32'h1, train_edge);
+      wait_trained(train_edge, 4'hF, 4'h0);
+      check_search_result(4'hF, $sformatf("search round %0d", q));
+
+      // A search sets the alignment and the frame check starts again from
+      // the next mark, even where the aligned mark has moved.
+      for (int k = 0; k < LANES; k++)
+        if (same_frame[k])
+          check_read(k + 1, LANE_STATUS, 32'h08, 32'h00, $sformatf("FRAMEERR after search round %0d", q));
+    end
+
+    // a break in the word stream of links 0 and 2 restarts their searches
+    for (int k = 0; k < LANES; k++)
+      for (int l = 0; l < LINES; l++)
+        src.skew[k][l] = (l * 3 + k * 5 + l / 5) % 8;
+    // The write comes 30 words before a mark, and the break about 50 words
+    // after it, while the lines are being compared.
+    w = ((now_word() + 40 + MARK_PERIOD - 1) / MARK_PERIOD) * MARK_PERIOD;
+    wait_word(w - 30);
+    write_reg(TARGET_ALL, LANE_CTRL, 32'h1, train_edge);
+    wait_word(w + 50);
+    pulse_resets(0, 4'b0101, 34, 0, 0, -1);
+    wait_trained(train_edge, 4'hF, 4'h0);
+    check_search_result(4'hF, "the restarted search");
+
+    // no pattern and no marks: the search gives up
+    w = now_word() + 10;
+    for (int k = 0; k < LANES; k++) begin
+      src.set_training(k, w, WORDS, 0);
+      for (int m = (w / MARK_PERIOD) * MARK_PERIOD; m < w + 1400; m += MARK_PERIOD)
+        src.dropped[m * 4 + k] = 1;
+    end
+    src.fill_flat(w, WORDS, 2048);
+    wait_word(w + 12);
+    write_reg(TARGET_ALL, LANE_CTRL, 32'h1, train_edge);
+    while (cycle < train_edge + 1000) begin
+      int id = push_read(1 + (cycle / 100) % 4, LANE_STATUS);
+      wait_read(id, data);
+      if (accepted_edge[id] < train_edge + 990 && data[ST_TRAINED])
+        fail($sformatf("TRAINED %0d cycles after a TRAIN write with no pattern", accepted_edge[id] - train_edge));
+      wait_cycles(80);
+    end
+    // The four searches give up together, so the reads need not poll.
+    wait_until(train_edge + 1020);
+    for (int k = 0; k < LANES; k++)
+      check_read(k + 1, LANE_STATUS, 32'h81, 32'h81, "TRAINED and NOLOCK after the search gave up");
+    // with no skew the rule gives every slip and the phase as 0
+    for (int k = 0; k < LANES; k++)
+      for (int l = 0; l < LINES; l++)
+        src.skew[k][l] = 0;
+    check_search_result(4'hF, "a search that gave up");
+    end_run();
   endtask
