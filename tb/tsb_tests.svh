@@ -1227,9 +1227,13 @@
         end
       end
       begin
+        // Shifting stops for good once the reset is asserted: a netlist's scan
+        // chains would otherwise load random state after the reset has acted.
         repeat (50) begin
           @(negedge core_clk);
-          scan_en = core_rst_n ? 1'($urandom) : 1'b0;
+          if (!core_rst_n)
+            break;
+          scan_en = 1'($urandom);
         end
         scan_en = 1'b0;
       end
