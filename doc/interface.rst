@@ -142,9 +142,11 @@ slip, because each delayed copy of the sequence is itself a PRBS-7 sequence.
 The search ends within 1,024 cycles of the write, provided the training pattern
 is on the link, and then writes ``SLIP0`` to ``SLIP24`` and ``PHASE`` and sets
 ``STATUS.TRAINED``. A data line that matches no slip sets ``STATUS.NOLOCK`` and
-keeps slip 0. Without a training pattern the search gives up after 1,008
-cycles with every line in ``NOLOCK``, all slips and ``PHASE`` at 0, and
-``TRAINED`` set. ``NOLOCK`` is updated at the end of each search. The search
+keeps slip 0. With marks but no training pattern the search ends after
+its compare window with every data line in ``NOLOCK`` and their slips at 0,
+and the frame's slip and ``PHASE`` set from the marks. With no marks at all it
+gives up after 1,008 cycles with every line in ``NOLOCK``, all slips and
+``PHASE`` at 0, and ``TRAINED`` set. ``NOLOCK`` is updated at the end of each search. The search
 starts over after any break in the word stream.
 
 With ``CTRL.CHECK`` set, every UI in which an aligned data line differs from the
@@ -154,7 +156,10 @@ Writing an ``ERRCNT`` register clears it.
 In normal operation the frame line is checked too. A mark that is missing, or
 found outside UI 0 of the 127th word, sets ``STATUS.FRAMEERR``. The check
 starts once the alignment is set by a search or by a write to ``SLIP`` or
-``PHASE``, and skips the two words after such a write.
+``PHASE``, and skips the two words after such a write. After a mark in the
+wrong word the check counts from that mark, so the next mark in the old place
+is flagged too. A link restart or a slip change that moves the mark can set
+``FRAMEERR``, which software clears once the link is aligned again.
 
 Elastic buffer and lane latency
 -------------------------------
@@ -168,7 +173,9 @@ true fill of 4 to 5 entries. The buffer then has at least 3 entries of margin
 towards both empty and full, so it runs at any fixed phase between the two
 clocks without overflow or underflow. ``STATUS.OVERFLOW`` and
 ``STATUS.UNDERFLOW`` are sticky and never set in normal operation or by a
-reset.
+reset. Each side judges the fill from the other side's synchronized pointer,
+which is 2 to 3 cycles old, so both flags rise after about 2 entries of drift
+from the start, before any entry is overwritten or read twice.
 
 The delay from a link's pins to the lane output depends on the clock phase and
 on how the synchronizers resolve, so it can differ by one core cycle between

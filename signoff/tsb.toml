@@ -42,3 +42,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow; the RTL only declares the ports"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_sync.meta"]
+reason = "the core reset is asynchronous at the pin and is synchronized once in the reset unit"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+to = ["u_lane*.rx_rst_n"]
+reason = "each link reset goes straight to its lane, which synchronizes it in its rx_clk domain; the lane's own crossing check proves that synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.cfg_rdata"]
+to = ["u_command.lane_answer"]
+reason = "only cfg_rdata[31:17] appear here: they are tied to 0 inside the lane, whose widest register has 17 bits, so its timing view gives them no arc"
