@@ -328,6 +328,13 @@ runs/tsb.png: $(TOP_FINAL)/tsb.def flow/save_image.tcl
 	@$(call picture,$<,$(SRAM_LEFS) $(abspath $(LANE_VIEWS))/tsb_lane.lef,$@,0.2)
 	@ls -s $@
 
+# SIGN-OFF
+# Every level from synthesis to GDS, the sign-off command on each, then the
+# project's own checks. SIGNOFF_RECORD=--record renews runs/signoff.csv.
+.PHONY: signoff
+signoff:
+	@scripts/signoff.sh
+
 # TESTS
 # The README's test command: the bench, mutants, the lane's flow and the checks
 # that continuous integration runs on every change.
