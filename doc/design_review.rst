@@ -252,7 +252,10 @@ Second round
      - testbench run rx_reset
    * - Outcome
      - settled in the specification by the HOLD rule (*Ayagoz-TSB interface
-       specification*, sections "Deskew" and "Resets")
+       specification*, sections "Deskew" and "Resets"). The rx_reset run
+       restarts one link so that its delay moves by a cycle and shows
+       ``sample_valid`` held low, with no trigger, until ``DESKEW`` is written
+       again. It passes at commit 06073b2.
 
 11. A lane in reset fires a trigger
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,7 +278,10 @@ Second round
      - testbench run rx_reset
    * - Outcome
      - settled in the specification by the invalid-word rule (*Ayagoz-TSB
-       interface specification*, sections "Reorder" and "Trigger engines")
+       interface specification*, sections "Reorder" and "Trigger engines").
+       The rx_reset run arms engine A on a steady input, steps the input past
+       the fire threshold inside one lane's reset, and finds no trigger and no
+       record. It passes at commit 06073b2.
 
 12. Read response lost behind the record queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,7 +303,10 @@ Second round
      - testbench run records
    * - Outcome
      - settled in the specification by the read-response register
-       (*Ayagoz-TSB interface specification*, section "Records")
+       (*Ayagoz-TSB interface specification*, section "Records"). The records
+       run fills the queue, reads a register while it is full, and finds the
+       response as the next transfer after the held record. It passes at
+       commit 06073b2.
 
 13. Top IR analysis without the lanes' load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,6 +326,11 @@ Second round
        power measured in the lane's sustained-workload run, and the run fails
        if any macro has no power value.
    * - Covered by
-     - the top's IR analysis (not yet run)
+     - the top's IR analysis in sign-off
    * - Outcome
-     - open
+     - partly fixed. In the release run (commit 06073b2) the top's analysis
+       takes each lane's power from the lane's own workload run, so the
+       macros draw 143.2 mW against 52 mW for the SRAMs alone, and the drop is
+       1.51% against the 2.0% share. A rule that fails the run when a macro
+       has no power value is not in place, since the analysis belongs to the
+       sign-off command, so this stays open.

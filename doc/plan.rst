@@ -395,17 +395,27 @@ same utilizations and the same 2:1 shape.
      - 2,100
      - 21,144
      - 283.5 x 141.8
-   * - Measured at first synthesis
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+   * - Measured, floorplan of the release run (commit 06073b2)
+     - 3,068
+     - 64.152 x 82.62
+     - 1,937
+     - 20,864
+     - 291.6 x 149.04
 
 The estimate leaves out the SRAM hold buffers (about 340 µm²). After hold
 repair the top reaches (2,100 + 340 + 8,895) / 21,144 = 53.6%. In cells the
 design is 4 x 22,000 + 14,000 = 102,000 placed cells before hold repair, and
 about 108,000 after it.
+
+The measured row comes from the floorplan of the release run. The lane has
+17,240 cells at synthesis with ``DESKEW_DEPTH`` at 40, the largest accepted
+value, and 20,540 once placed and routed with its scan, clock and hold
+buffers. The top's own logic has 9,508 and 17,934. So the die holds 100,094
+placed cells, close to the planned 102,000, although the lane's synthesized
+logic is smaller than its 22,000 estimate. The width is set by the SRAM row
+(six pairs of 41.44 µm and the record pair of 24.72 µm), which needs 286.3 µm,
+and the height by the top's area at 52% beside the lanes. The lanes sit 8.208
+µm apart.
 
 Placement
 ~~~~~~~~~

@@ -51,8 +51,8 @@ signoff_step() {
 for step_name in ${CI_STEPS:-function flow}; do
     case "$step_name" in
     function)
-        signoff_step signoff-tsb_lane run signoff/tsb_lane.toml --only lock,design,bench,mutants --out build/ci/signoff/tsb_lane
-        signoff_step signoff-tsb run signoff/tsb.toml --only lock,design,bench,mutants --out build/ci/signoff/tsb
+        signoff_step signoff-tsb_lane run signoff/tsb_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/tsb_lane
+        signoff_step signoff-tsb run signoff/tsb.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/tsb
         ;;
     flow)
         step lane-flow make ci-lane
