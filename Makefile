@@ -70,7 +70,7 @@ $(eval $(call content_stamp,lane_clocks,$(LANE_CLOCKS)))
 $(eval $(call content_stamp,top_placement,$(CONSTRAINTS) $(TOP_LAYOUT)))
 $(eval $(call content_stamp,top_clocks,$(TOP_CLOCKS)))
 $(eval $(call content_stamp,routing,$(ROUTE_COMMON) flow/tsb/route_layers.tcl))
-$(eval $(call content_stamp,views,$(CONSTRAINTS) flow/lane_views.tcl))
+$(eval $(call content_stamp,views,$(CONSTRAINTS) flow/block_views.tcl))
 $(eval $(call content_stamp,flat_timing,$(CONSTRAINTS) flow/flat_timing.tcl flow/clock_arrival.tcl))
 
 # SYNTHESIS
@@ -185,9 +185,9 @@ $(LANE_FINAL)/tsb_lane.def: $(LANE_RESULTS)/6_final.gds flow/report_area.tcl
 # LANE VIEWS
 # Each corner is written in a session of its own from the routed lane.
 # $(call lane_view,corner,libraries,database,parasitics,folder)
-lane_view = VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DB=$(3) VIEW_SPEF=$(4) \
+lane_view = VIEW_NAME=tsb_lane VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DB=$(3) VIEW_SPEF=$(4) \
   VIEW_SDC=$(LANE_VIEWS_SDC) VIEW_DIR=$(5) \
-  $(layout_shell) flow/lane_views.tcl > $(5)/$(1).log 2>&1 || { tail -20 $(5)/$(1).log; exit 1; }
+  $(layout_shell) flow/block_views.tcl > $(5)/$(1).log 2>&1 || { tail -20 $(5)/$(1).log; exit 1; }
 
 views: $(LANE_VIEWS)/tsb_lane_slow.lib
 

@@ -35,12 +35,12 @@ $(LANE_VIEW_FILES) &:
 # TOP VIEWS
 # The top as one block, written from the routed top in one session a corner,
 # with the lanes read through their own views.
-$(eval $(call content_stamp,top_views,$(CONSTRAINTS) flow/top_views.tcl))
+$(eval $(call content_stamp,top_views,$(CONSTRAINTS) flow/block_views.tcl))
 
 # $(call top_view,corner,libraries)
-top_view = VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DB=$(TOP_RESULTS)/6_final.odb \
+top_view = VIEW_NAME=tsb VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DB=$(TOP_RESULTS)/6_final.odb \
   VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(TOP_VIEWS_SDC) VIEW_DIR=$(TOP_VIEWS) \
-  $(layout_shell) flow/top_views.tcl > $(TOP_VIEWS)/$(1).log 2>&1 || { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
+  $(layout_shell) flow/block_views.tcl > $(TOP_VIEWS)/$(1).log 2>&1 || { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
 
 TOP_VIEW_FILES = $(TOP_VIEWS)/tsb.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/tsb_$(corner).lib)
 

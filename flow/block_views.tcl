@@ -6,18 +6,19 @@ foreach lib $env(VIEW_LIBS) {
 }
 read_db $env(VIEW_DB)
 
-# The routed lane's wires come first, since the port budgets count from
-# the mean clock arrival that they give.
+# The routed wires come first, since the port budgets count from the mean
+# clock arrival that they give.
 read_spef $env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# The top drives the lane's clock pins itself, so the view starts at the
-# pin and carries the tree inside as clock tree paths.
+# The level above drives the block's clock pins, so the view starts at the
+# pin and carries the trees inside as clock tree paths.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name tsb_lane_$env(VIEW_CORNER) \
-  $env(VIEW_DIR)/tsb_lane_$env(VIEW_CORNER).lib
+set name $env(VIEW_NAME)
+write_timing_model -library_name ${name}_$env(VIEW_CORNER) \
+  $env(VIEW_DIR)/${name}_$env(VIEW_CORNER).lib
 if {$env(VIEW_CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $env(VIEW_DIR)/tsb_lane.lef
+  write_abstract_lef -bloat_occupied_layers $env(VIEW_DIR)/$name.lef
 }
