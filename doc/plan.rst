@@ -37,8 +37,8 @@ Levels and names
   modes are ``func`` and ``shift``.
 - Lane k carries link k and is placed k-th from the west. The four lanes are
   one GDS, placed in R0.
-- ``DESKEW_DEPTH`` sizes the lane. It is set in the lane's RTL (32 at the
-  start, 16 to 40 accepted), and the instances take no parameter override.
+- ``DESKEW_DEPTH`` sizes the lane. It is set in the lane's RTL (16 to 40
+  accepted, 40 as built), and the instances take no parameter override.
 
 Data flow
 ---------
@@ -104,13 +104,15 @@ A lane restart can move the lane's delay by one core cycle while its
 a restart until ``DESKEW`` is written again. The count behind ``MARK`` runs
 from 0 to 126 in all four lanes from the same reset, so software can compare
 the lanes' marks directly. Marks are 127 cycles apart, well beyond the deskew
-range of 32 cycles (28.4 ns), so the latest lane is unambiguous. The
+range of 40 cycles (35.6 ns), so the latest lane is unambiguous. The
 register-level rules are in the *Ayagoz-TSB interface specification*, sections
 "Deskew" and "Resets".
 
-At the start value the deskew line holds 32 x 49 = 1,568 flops, the largest
+At the built value the deskew line holds 40 x 49 = 1,960 flops, the largest
 group in the lane. Each cycle of ``DESKEW_DEPTH`` adds 49 scan flops, about
-18 µm² of cells.
+18 µm² of cells. The first synthesis at 32 gave 16,820 cells. Even at 40 the
+lane has 17,240, short of the 22,000 estimate, so the depth is set to the top
+of its range and the shortfall is reported rather than filled.
 
 Top pipeline
 ~~~~~~~~~~~~
