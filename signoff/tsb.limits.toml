@@ -61,3 +61,7 @@ macro_mw = { fakeram_256x64 = 4.0, fakeregfile_64x64 = 2.0 }
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 43461.0
