@@ -47,11 +47,12 @@ TOP_LIBS       = $(call top_libs,SLOW,$(LANE_VIEWS),slow)
 
 # CONTENT STAMPS
 # A stamp's date moves only when the content of its files changes, so a stage
-# is redone for a real change and not for a new date. SDC files source each
-# other, so every constraint file counts for every stage that reads one.
+# is redone for a real change and not for a new date. Each stage counts the
+# files that it reads, and a constraint file brings those that it sources.
 STAMPS      = build/stamps
-CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 stamp       = $(STAMPS)/$(1).sha
+sdc_sources = $(shell sed -n 's|^ *source  *\(constraints/[^ ]*\).*|\1|p' $(1))
+sdc_closure = $(sort $(1) $(call sdc_sources,$(1)) $(call sdc_sources,$(call sdc_sources,$(1))))
 
 define content_stamp
 $(call stamp,$(1)): FORCE
@@ -63,15 +64,20 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(eval $(call content_stamp,lane_synthesis,$(LANE_FILES) $(CONSTRAINTS) tools/synth.tcl flow/kit.mk))
-$(eval $(call content_stamp,top_synthesis,$(TOP_FILES) $(CONSTRAINTS) tools/synth.tcl flow/kit.mk))
-$(eval $(call content_stamp,lane_placement,$(CONSTRAINTS) $(LANE_LAYOUT)))
+LANE_SDC_FILES = $(call sdc_closure,$(LANE_SDC))
+TOP_SDC_FILES  = $(call sdc_closure,$(TOP_SDC))
+
+$(eval $(call content_stamp,lane_synthesis,$(LANE_FILES) $(LANE_SDC_FILES) tools/synth.tcl flow/kit.mk))
+$(eval $(call content_stamp,top_synthesis,$(TOP_FILES) $(TOP_SDC_FILES) tools/synth.tcl flow/kit.mk))
+$(eval $(call content_stamp,lane_placement,$(LANE_SDC_FILES) $(LANE_LAYOUT)))
 $(eval $(call content_stamp,lane_clocks,$(LANE_CLOCKS)))
-$(eval $(call content_stamp,top_placement,$(CONSTRAINTS) $(TOP_LAYOUT)))
+$(eval $(call content_stamp,lane_routing,$(ROUTE_COMMON)))
+$(eval $(call content_stamp,top_placement,$(TOP_SDC_FILES) $(TOP_LAYOUT)))
 $(eval $(call content_stamp,top_clocks,$(TOP_CLOCKS)))
-$(eval $(call content_stamp,routing,$(ROUTE_COMMON) flow/tsb/route_layers.tcl))
-$(eval $(call content_stamp,views,$(CONSTRAINTS) flow/block_views.tcl))
-$(eval $(call content_stamp,flat_timing,$(CONSTRAINTS) flow/flat_timing.tcl flow/clock_arrival.tcl))
+$(eval $(call content_stamp,top_routing,$(ROUTE_COMMON) flow/tsb/route_layers.tcl))
+$(eval $(call content_stamp,views,$(call sdc_closure,$(LANE_VIEWS_SDC)) flow/block_views.tcl))
+$(eval $(call content_stamp,flat_timing,$(call sdc_closure,$(TOP_FUNC_SDC) constraints/crossings.sdc) \
+  flow/flat_timing.tcl flow/clock_arrival.tcl))
 
 # SYNTHESIS
 synth-lane: $(LANE_NETLIST)
@@ -153,7 +159,7 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(call stamp,lane_clocks)
 	@$(call stage_timing,$(LANE_RESULTS),4_cts,$(FAST_CELL_LIBS),fast,$(LANE_RESULTS)/4_cts_fast.spef,$(LANE_DIR),TIMING_GROUPS="$(LANE_GROUPS)")
 	@$(call slack_summary,$(LANE_DIR),4_cts)
 
-$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(call stamp,routing)
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(call stamp,lane_routing)
 	@echo "layout: tsb_lane global route"
 	@$(call layout_flow,tsb_lane,$(LANE_DIR),$(LANE_SDC)) do-5_1_grt >> $(LANE_DIR)/flow.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/flow.log; exit 1; }
@@ -227,7 +233,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,top_clocks)
 	@$(call top_timing,4_cts,fast,$(TOP_RESULTS)/4_cts_fast.spef)
 	@$(call slack_summary,$(TOP_DIR),4_cts)
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,routing)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,top_routing)
 	@echo "layout: tsb global route"
 	@$(call top_flow,$(TOP_DIR),$(LANE_VIEWS)) do-5_1_grt >> $(TOP_DIR)/flow.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/flow.log; exit 1; }

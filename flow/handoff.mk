@@ -35,7 +35,7 @@ $(LANE_VIEW_FILES) &:
 # TOP VIEWS
 # The top as one block, written from the routed top in one session a corner,
 # with the lanes read through their own views.
-$(eval $(call content_stamp,top_views,$(CONSTRAINTS) flow/block_views.tcl))
+$(eval $(call content_stamp,top_views,$(call sdc_closure,$(TOP_VIEWS_SDC)) flow/block_views.tcl))
 
 # $(call top_view,corner,libraries)
 top_view = VIEW_NAME=tsb VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DB=$(TOP_RESULTS)/6_final.odb \
@@ -81,7 +81,6 @@ $(HANDOFF_LANE_VIEWS) &: $(LANE_VIEW_FILES)
 # CONSTRAINTS
 # Both modes at both levels, with the project files that they source. They
 # keep their relative paths and are read from the hand-off folder.
-sdc_sources = $(shell sed -n 's|^ *source  *\(constraints/[^ ]*\).*|\1|p' $(1))
 HANDOFF_MODE_SDC := $(sort $(wildcard constraints/*.func.sdc constraints/*.shift.sdc))
 HANDOFF_SDC := $(sort $(HANDOFF_MODE_SDC) $(call sdc_sources,$(HANDOFF_MODE_SDC) $(call sdc_sources,$(HANDOFF_MODE_SDC))))
 
