@@ -1,5 +1,6 @@
 set period 10000
 source constraints/clocks.sdc
+source constraints/clock_slew.sdc
 source constraints/memories.sdc
 
 # BOUNDARY

@@ -1,5 +1,6 @@
 set period 10000
 source constraints/clocks.sdc
+source constraints/clock_slew.sdc
 
 # BOUNDARY
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -687,6 +687,37 @@ over the rest of the lane's rx domain.
   have half a period, 444.4 - 25 - 80 - 70 = 269 ps, or 257 ps after the
   derate, for the wire from the capture row.
 
+Clock-path slew
+^^^^^^^^^^^^^^^
+
+The sign-off bar is 60 ps at clock pins at the typical corner. We carry it to
+the slow corner by the ratio of the tree buffers' output slews at the two
+corners, taken from the Liberty of each buffer that the trees may use, at the
+load that gives 60 ps at the typical corner and a 40 ps input slew. The rising
+edge is the slower one for every buffer, so it sets the ratio. The table is
+printed by ``scripts/clock_slew_limit.py`` from the LVT buffer libraries.
+
+=======================  =========  ======  ======  =====
+Cell                     Load (fF)  TT ps   SS ps   Ratio
+=======================  =========  ======  ======  =====
+BUFx4_ASAP7_75t_L             28.9    60.0    91.1  1.519
+BUFx6f_ASAP7_75t_L            43.9    60.0    91.0  1.516
+BUFx8_ASAP7_75t_L             54.3    60.0    89.3  1.488
+BUFx10_ASAP7_75t_L            66.7    60.0    88.6  1.477
+BUFx12_ASAP7_75t_L            76.2    60.0    87.5  1.458
+BUFx12f_ASAP7_75t_L           77.5    60.0    87.3  1.455
+BUFx16f_ASAP7_75t_L           93.9    60.0    85.0  1.416
+BUFx24_ASAP7_75t_L           109.5    60.0    80.2  1.336
+=======================  =========  ======  ======  =====
+
+We take the least ratio, 1.336, so the limit is 80 ps. It is set with
+``set_max_transition -clock_path`` in the functional and shift constraints of
+both levels, and it holds at every corner, where the faster corners have room.
+It binds every pin of every clock tree: buffer inputs, clock gates, flop clock
+pins and the SRAM clock pins, which hang on the top's register leaves and load
+them like some forty flops each. The flow's own constraints do not carry it,
+since the trees meet it as built.
+
 Power
 -----
 
