@@ -208,7 +208,12 @@ $(LANE_VIEWS)/tsb_lane_slow.lib: $(LANE_RESULTS)/6_final.gds $(call stamp,views)
 # $(call top_flow,work folder,views) followed by the stage targets.
 top_flow = $(call layout_flow,tsb,$(1),$(TOP_SDC)) LANE_VIEWS=$(abspath $(2))
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_NETLIST) $(call stamp,top_placement) $(LANE_VIEWS)/tsb_lane_slow.lib
+# The top reads the lane's views by content, so views written again with the
+# same content start nothing.
+$(eval $(call content_stamp,lane_model,$(addprefix $(LANE_VIEWS)/,tsb_lane.lef tsb_lane_slow.lib tsb_lane_fast.lib)))
+$(call stamp,lane_model): $(LANE_VIEWS)/tsb_lane_slow.lib
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_NETLIST) $(call stamp,top_placement) $(call stamp,lane_model)
 	@echo "layout: tsb to global placement, log in $(TOP_DIR)/flow.log"
 	@$(call start_layout,tsb,$(TOP_DIR),$(TOP_NETLIST),$(TOP_SDC))
 	@$(call top_flow,$(TOP_DIR),$(LANE_VIEWS)) $(abspath $@) > $(TOP_DIR)/flow.log 2>&1 \

@@ -22,6 +22,8 @@ CHECK_LANE_SPEF_SS ?= $(call check_spef,tsb_lane,SS)
 CHECK_LANE_SPEF_FF ?= $(call check_spef,tsb_lane,FF)
 CHECK_TOP_SPEF_SS  ?= $(call check_spef,tsb,SS)
 CHECK_TOP_SPEF_FF  ?= $(call check_spef,tsb,FF)
+CHECK_LANE_SPEF_TT ?= $(call check_spef,tsb_lane,TT)
+CHECK_TOP_SPEF_TT  ?= $(call check_spef,tsb,TT)
 CHECK_LANE_DB      ?= $(call check_results,tsb_lane)/6_final.odb
 CHECK_TOP_DB       ?= $(call check_results,tsb)/6_final.odb
 CHECK_LANE_CTS_DB  ?= $(call check_results,tsb_lane)/4_cts.odb
@@ -31,8 +33,10 @@ CHECK_SLEW_SDC     ?= $(wildcard constraints/*.sdc)
 
 check_cells_SS = $(SLOW_CELL_LIBS)
 check_cells_FF = $(FAST_CELL_LIBS)
+check_cells_TT = $(TYPICAL_CELL_LIBS)
 check_view_SS  = $(CHECK_LANE_VIEWS)/tsb_lane_slow.lib
 check_view_FF  = $(CHECK_LANE_VIEWS)/tsb_lane_fast.lib
+check_view_TT  = $(CHECK_LANE_VIEWS)/tsb_lane_typical.lib
 check_sdc_tsb_lane = constraints/tsb_lane.flow.sdc
 check_sdc_tsb      = constraints/tsb.flow.sdc
 
@@ -46,7 +50,7 @@ check_session = if $(CHECKS_CODE)/fresh.sh $(1) $(2); then echo "up to date: $(1
   $(CHECKS_CODE)/fresh.sh --write $(1) $(2); fi
 
 .PHONY: checks check-flat-timing check-clocks check-capture check-gray-skew check-vt-utilization \
-        check-xprop check-shift-timing check-scan check-clock-slew check-always
+        check-xprop check-shift-timing check-scan check-clock-slew check-die-bounds check-always
 check-always: ;
 
 # FLAT TIMING
@@ -56,7 +60,7 @@ check-always: ;
 check_mode_of  = $(firstword $(subst _, ,$(1)))
 check_flat_sdc = constraints/tsb.$(1).sdc constraints/crossings.sdc
 check_flat_inputs = $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_LANE_SPEF_$(2)) $(CHECK_TOP_SPEF_$(2)) \
-  $(call check_flat_sdc,$(1)) $(CHECK_EDITS) $(CHECKS_CODE)/flat_timing.tcl $(CHECKS_CODE)/clock_network.tcl
+  $(call sdc_closure,$(call check_flat_sdc,$(1))) $(CHECK_EDITS) $(CHECKS_CODE)/flat_timing.tcl $(CHECKS_CODE)/clock_network.tcl
 CHECK_SESSIONS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
 CHECK_FLAT     = $(foreach session,$(CHECK_SESSIONS),$(CHECKS_DIR)/flat/$(session).done)
 
@@ -86,8 +90,11 @@ check-capture: $(CHECK_FLAT)
 check-gray-skew: $(CHECK_FLAT)
 	@tclsh $(CHECKS_CODE)/gray_skew.tcl $(CHECKS_DIR)/flat $(CHECK_CORNERS)
 
-check-clock-slew: $(CHECK_FLAT)
-	@CHECK_SLEW_SDC="$(CHECK_SLEW_SDC)" tclsh $(CHECKS_CODE)/clock_slew.tcl $(CHECKS_DIR)/flat $(CHECK_SESSIONS)
+# The slew limit is held at the typical corner too, in sessions of its own.
+CHECK_SLEW_SESSIONS = $(CHECK_SESSIONS) $(foreach mode,$(CHECK_MODES),$(mode)_TT)
+
+check-clock-slew: $(foreach session,$(CHECK_SLEW_SESSIONS),$(CHECKS_DIR)/flat/$(session).done)
+	@CHECK_SLEW_SDC="$(CHECK_SLEW_SDC)" tclsh $(CHECKS_CODE)/clock_slew.tcl $(CHECKS_DIR)/flat $(CHECK_SLEW_SESSIONS)
 
 # SHIFT MODE
 # The flow's databases after the clock trees, each level at each corner
@@ -168,9 +175,34 @@ check-scan: $(CHECK_MODELS) $(CHECKS_DIR)/scan/tsb_lane.done $(CHECKS_DIR)/scan/
 	done; \
 	[ $$failed -eq 0 ]
 
+# DIE BOUNDS
+# The routed database of each level, then every layer of its stream file,
+# held inside the die that the database gives.
+CHECK_LANE_GDS ?= build/tsb_lane/final/6_final.gds
+CHECK_TOP_GDS  ?= build/tsb/final/6_final.gds
+check_bounds_db_tsb_lane  = $(CHECK_LANE_DB)
+check_bounds_db_tsb       = $(CHECK_TOP_DB)
+check_bounds_gds_tsb_lane = $(CHECK_LANE_GDS)
+check_bounds_gds_tsb      = $(CHECK_TOP_GDS)
+
+check-die-bounds:
+	@mkdir -p $(CHECKS_DIR)/bounds
+	@failed=0; \
+	for level in tsb_lane tsb; do \
+	  case $$level in tsb) db=$(check_bounds_db_tsb); gds=$(check_bounds_gds_tsb);; \
+	    *) db=$(check_bounds_db_tsb_lane); gds=$(check_bounds_gds_tsb_lane);; esac; \
+	  log=$(CHECKS_DIR)/bounds/$$level.log; \
+	  CHECK_DB=$$db CHECK_EDITS=$(CHECK_EDITS) $(check_timer) $(CHECKS_CODE)/die_bounds.tcl > $$log 2>&1 || failed=1; \
+	  grep -E "^  outside|^$$level:" $$log; \
+	  size=$$(sed -n "s/^$$level: die (0 0) (\([0-9.]*\) \([0-9.]*\)).*/\1 \2/p" $$log); \
+	  if [ -z "$$size" ]; then echo "$$level: no die size in $$log"; tail -5 $$log; failed=1; continue; fi; \
+	  $(PYTHON_EXE) $(CHECKS_CODE)/die_bounds.py $$gds $$size || failed=1; \
+	done; \
+	echo; [ $$failed -eq 0 ] && echo "DIE BOUNDS PASS" || { echo "DIE BOUNDS FAIL"; exit 1; }
+
 # ALL CHECKS
 CHECK_TARGETS = check-flat-timing check-clocks check-capture check-gray-skew check-shift-timing \
-                check-clock-slew check-vt-utilization check-xprop check-scan
+                check-clock-slew check-vt-utilization check-xprop check-scan check-die-bounds
 
 checks:
 	@mkdir -p $(CHECKS_DIR)
