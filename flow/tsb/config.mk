@@ -28,10 +28,11 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/tsb/synth/tsb.v
 # The height gives the top's own scan netlist, taps and SRAMs 52 % of what
 # the lanes leave. They come to 10,832 um2 at the floorplan, and with four
 # lanes of 65.232 x 84.78 um (22,122 um2) the core needs 42,952 um2, or
-# 147.85 um: 548 rows (147.96 um), for 51.9 %. The south margin is zero,
-# since the lanes lie flush with the die's edge.
+# 147.85 um: 548 rows (147.96 um), for 51.9 %. The lanes lie flush with
+# the die's south edge, but the rows start one row up: a row edge on the die
+# edge puts half of its supply rail, and the straps' ends, outside the die.
 export DIE_AREA       = 0 0 291.600 149.040
-export CORE_AREA      = 0.540 0 291.060 147.960
+export CORE_AREA      = 0.540 0.270 291.060 148.230
 # Macros and pins are placed by script in the floorplan step, which the
 # stock flow takes as a footprint. Its own pin placer then leaves the pins,
 # and its macro placer finds no macro left to place.

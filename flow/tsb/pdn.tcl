@@ -7,7 +7,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2, M5 straps over the cells, M6 across the whole die
 # over lanes and SRAMs, M7 as the supply pins. The M6 to M7 via arrays get
 # an explicit cut pitch, as pdngen's default array breaks V6 spacing. The
-# M6 straps start 2.7 um up, clear of the lanes' rail ends at 1.08 um.
+# M6 straps start 2.7 um above the core, clear of the lanes' rail ends at
+# 1.08 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
