@@ -75,7 +75,6 @@ $(eval $(call content_stamp,lane_routing,$(ROUTE_COMMON)))
 $(eval $(call content_stamp,top_placement,$(TOP_SDC_FILES) $(TOP_LAYOUT)))
 $(eval $(call content_stamp,top_clocks,$(TOP_CLOCKS)))
 $(eval $(call content_stamp,top_routing,$(ROUTE_COMMON) flow/tsb/route_layers.tcl))
-$(eval $(call content_stamp,views,$(call sdc_closure,$(LANE_VIEWS_SDC)) flow/block_views.tcl))
 $(eval $(call content_stamp,flat_timing,$(call sdc_closure,$(TOP_FUNC_SDC) constraints/crossings.sdc) \
   flow/flat_timing.tcl flow/clock_arrival.tcl))
 
@@ -187,22 +186,6 @@ $(LANE_FINAL)/tsb_lane.def: $(LANE_RESULTS)/6_final.gds flow/report_area.tcl
 	@cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef $(@D)
 	@$(call area_report,$(LANE_RESULTS)/6_final.odb,$(@D)/area.rpt)
 	@ls -1 $(abspath $(@D))/*
-
-# LANE VIEWS
-# Each corner is written in a session of its own from the routed lane.
-# $(call lane_view,corner,libraries,database,parasitics,folder)
-lane_view = VIEW_NAME=tsb_lane VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DB=$(3) VIEW_SPEF=$(4) \
-  VIEW_SDC=$(LANE_VIEWS_SDC) VIEW_DIR=$(5) \
-  $(layout_shell) flow/block_views.tcl > $(5)/$(1).log 2>&1 || { tail -20 $(5)/$(1).log; exit 1; }
-
-views: $(LANE_VIEWS)/tsb_lane_slow.lib
-
-$(LANE_VIEWS)/tsb_lane_slow.lib: $(LANE_RESULTS)/6_final.gds $(call stamp,views)
-	@echo "views: tsb_lane, routed"
-	@mkdir -p $(LANE_VIEWS)
-	@$(call lane_view,slow,$(SLOW_CELL_LIBS),$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/6_final.spef,$(LANE_VIEWS))
-	@$(call lane_view,typical,$(TYPICAL_CELL_LIBS),$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/6_final.spef,$(LANE_VIEWS))
-	@$(call lane_view,fast,$(FAST_CELL_LIBS),$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/6_final.spef,$(LANE_VIEWS))
 
 # TOP LAYOUT
 # $(call top_flow,work folder,views) followed by the stage targets.
@@ -354,4 +337,5 @@ ci:
 	@scripts/ci.sh
 
 # HAND-OFF
+include flow/views.mk
 include flow/handoff.mk

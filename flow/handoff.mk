@@ -3,11 +3,8 @@ $(error flow/handoff.mk reads the settings and stamps of the Makefile, so includ
 endif
 
 HANDOFF_DIR   ?= build/handoff
-TOP_VIEWS      = $(TOP_DIR)/views
-TOP_VIEWS_SDC ?= constraints/tsb.views.sdc
-VIEW_CORNERS   = slow typical fast
 
-.PHONY: handoff top-views
+.PHONY: handoff
 
 # LAYOUT FILES
 # These rules have no prerequisites, so they run only where a file is
@@ -23,35 +20,6 @@ $(LANE_FINAL)/6_final.gds $(LANE_FINAL)/6_final.v $(LANE_FINAL)/6_final.spef &:
 
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef &:
 	@$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.gds
-
-# The slow lane view comes from the session that writes the LEF, so the LEF
-# stands for it. The slow view's own rule would redo all three views after
-# any change to the constraints.
-LANE_VIEW_FILES = $(LANE_VIEWS)/tsb_lane.lef $(LANE_VIEWS)/tsb_lane_typical.lib $(LANE_VIEWS)/tsb_lane_fast.lib
-
-$(LANE_VIEW_FILES) &:
-	@$(MAKE) --no-print-directory views
-
-# TOP VIEWS
-# The top as one block, written from the routed top in one session a corner,
-# with the lanes read through their own views.
-$(eval $(call content_stamp,top_views,$(call sdc_closure,$(TOP_VIEWS_SDC)) flow/block_views.tcl))
-
-# $(call top_view,corner,libraries)
-top_view = VIEW_NAME=tsb VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_DB=$(TOP_RESULTS)/6_final.odb \
-  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(TOP_VIEWS_SDC) VIEW_DIR=$(TOP_VIEWS) \
-  $(layout_shell) flow/block_views.tcl > $(TOP_VIEWS)/$(1).log 2>&1 || { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
-
-TOP_VIEW_FILES = $(TOP_VIEWS)/tsb.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/tsb_$(corner).lib)
-
-top-views: $(TOP_VIEW_FILES)
-
-$(TOP_VIEW_FILES) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(LANE_VIEW_FILES) $(call stamp,top_views)
-	@echo "views: tsb, routed"
-	@mkdir -p $(TOP_VIEWS)
-	@$(call top_view,slow,$(call top_libs,SLOW,$(LANE_VIEWS),slow))
-	@$(call top_view,typical,$(call top_libs,TYPICAL,$(LANE_VIEWS),typical))
-	@$(call top_view,fast,$(call top_libs,FAST,$(LANE_VIEWS),fast))
 
 # COPIES
 # Every file takes the name of its level, as the chip's own flow reads it.
