@@ -21,7 +21,7 @@ for level in tsb_lane tsb; do
     code=$?
     grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) ' "build/release/$level.log"
     tail -n 1 "build/release/$level.log"
-    if [ $code -ne 0 ]; then
+    if [ $code -ne 0 ] || ! tail -n 1 "build/release/$level.log" | grep -q "SIGNOFF PASS"; then
         status=1
     fi
 done
@@ -32,4 +32,19 @@ if ! make checks > build/release/checks.log 2>&1; then
 fi
 grep -E '^(PASS|FAIL) ' build/release/checks.log
 tail -n 1 build/release/checks.log
+
+# RELEASE BARS
+# Nothing may be open. Each level gets a folder of its own, so the runs
+# above stay for the checks and the records.
+for level in tsb_lane tsb; do
+    echo "release: $level"
+    signoff run "signoff/$level.toml" -j "$threads" --release --out "build/release/$level" \
+        > "build/release/$level.release.log" 2>&1
+    code=$?
+    grep -E '^(FAIL|ERROR|OPEN) ' "build/release/$level.release.log"
+    tail -n 1 "build/release/$level.release.log"
+    if [ $code -ne 0 ] || ! tail -n 1 "build/release/$level.release.log" | grep -q "SIGNOFF PASS"; then
+        status=1
+    fi
+done
 exit $status
