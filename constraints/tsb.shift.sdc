@@ -15,11 +15,11 @@ set_case_analysis 1 [get_ports {core_rst_n rx_rst_n*}]
 source /opt/signoff/sdc.tcl
 
 # PORTS
-# In shift mode scan_en makes every capture flop take its scan input, so the
-# link lines reach no register: the lane's own shift-mode timing finds no path
-# from them, and the ADC does not drive them during test. The lane's timing
-# view is functional and still carries the capture checks, so the lines are
-# taken as asynchronous here and only bounded.
+# The link lines keep their capture checks in shift mode. The kit's scan flop
+# has a data check without a condition beside those under !SE, and the timer
+# keeps that one with scan_en high, so the lane's shift view carries the
+# checks as its functional view does. The ADC does not drive the lines during
+# test, so they are taken as asynchronous here and only bounded.
 set lines [get_ports {rx_data* rx_frame*}]
 set_max_delay 2000 -from $lines
 # Asynchronous in shift mode, as above, so there is no launching edge to hold against.

@@ -16,9 +16,15 @@ set_propagated_clock [all_clocks]
 # The level above drives the block's clock pins, so the view starts at the
 # pin and carries the trees inside as clock tree paths.
 set_clock_latency -source 0 [all_clocks]
+
+# A mode's view carries the mode in its name. The unnamed views are the
+# functional ones that the layout reads, and only they bring the LEF.
 set name $env(VIEW_NAME)
-write_timing_model -library_name ${name}_$env(VIEW_CORNER) \
-  $env(VIEW_DIR)/${name}_$env(VIEW_CORNER).lib
-if {$env(VIEW_CORNER) eq "slow"} {
+set view ${name}_$env(VIEW_CORNER)
+if {[info exists env(VIEW_MODE)] && $env(VIEW_MODE) ne ""} {
+  set view ${name}_$env(VIEW_MODE)_$env(VIEW_CORNER)
+}
+write_timing_model -library_name $view $env(VIEW_DIR)/$view.lib
+if {$view eq "${name}_slow"} {
   write_abstract_lef -bloat_occupied_layers $env(VIEW_DIR)/$name.lef
 }

@@ -2,11 +2,11 @@ ifndef content_stamp
 $(error flow/views.mk reads the settings and stamps of the Makefile, so include it at its end)
 endif
 
-TOP_VIEWS      = $(TOP_DIR)/views
+TOP_VIEWS     ?= $(TOP_DIR)/views
 TOP_VIEWS_SDC ?= constraints/tsb.views.sdc
 VIEW_CORNERS   = slow typical fast
 
-.PHONY: views top-views
+.PHONY: views top-views mode-views top-mode-views model-figures
 
 $(eval $(call content_stamp,views,$(call sdc_closure,$(LANE_VIEWS_SDC)) flow/block_views.tcl))
 
@@ -55,3 +55,140 @@ $(TOP_VIEW_FILES) &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(LA
 	@$(call top_view,typical,$(call top_libs,TYPICAL,$(LANE_VIEWS),typical))
 	@$(call top_view,fast,$(call top_libs,FAST,$(LANE_VIEWS),fast))
 
+# VIEWS FOR EACH MODE
+# Each level gets a view of each mode at each corner, beside the functional
+# views above, from the mode's own constraints. Each takes the mode into its
+# name (tsb_lane_shift_slow.lib). The rules read the routed databases as they
+# stand.
+VIEW_MODES = func shift
+LANE_MODE_SDC_func   = $(LANE_VIEWS_SDC)
+LANE_MODE_SDC_shift ?= constraints/tsb_lane.shift_views.sdc
+TOP_MODE_SDC_func    = $(TOP_VIEWS_SDC)
+TOP_MODE_SDC_shift  ?= constraints/tsb.shift_views.sdc
+
+mode_views = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/$(2)_$(mode)_$(corner).lib))
+LANE_MODE_VIEW_FILES = $(call mode_views,$(LANE_VIEWS),tsb_lane)
+TOP_MODE_VIEW_FILES  = $(call mode_views,$(TOP_VIEWS),tsb)
+
+# The sign-off command takes one view of the lane a corner for both modes.
+# The merged view holds the arcs of both, each one that differs under a
+# condition on scan_en, which the case analysis of each mode selects.
+LANE_MERGED_VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/tsb_lane_modes_$(corner).lib)
+
+mode-views: $(LANE_MODE_VIEW_FILES) $(LANE_MERGED_VIEW_FILES)
+top-mode-views: $(TOP_MODE_VIEW_FILES)
+views: mode-views
+top-views: top-mode-views
+
+$(eval $(call content_stamp,lane_mode_views,$(call sdc_closure,$(LANE_MODE_SDC_func) $(LANE_MODE_SDC_shift)) flow/block_views.tcl))
+$(eval $(call content_stamp,top_mode_views,$(call sdc_closure,$(TOP_MODE_SDC_func) $(TOP_MODE_SDC_shift)) flow/block_views.tcl))
+
+# $(call lane_mode_view,mode,corner,libraries)
+lane_mode_view = VIEW_NAME=tsb_lane VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(3)" \
+  VIEW_DB=$(LANE_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_RESULTS)/6_final.spef \
+  VIEW_SDC=$(LANE_MODE_SDC_$(1)) VIEW_DIR=$(LANE_VIEWS) $(layout_shell) flow/block_views.tcl \
+  > $(LANE_VIEWS)/$(1)_$(2).log 2>&1 || { tail -20 $(LANE_VIEWS)/$(1)_$(2).log; exit 1; }
+
+# $(call top_mode_view,mode,corner,libraries)
+top_mode_view = VIEW_NAME=tsb VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(3)" \
+  VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+  VIEW_SDC=$(TOP_MODE_SDC_$(1)) VIEW_DIR=$(TOP_VIEWS) $(layout_shell) flow/block_views.tcl \
+  > $(TOP_VIEWS)/$(1)_$(2).log 2>&1 || { tail -20 $(TOP_VIEWS)/$(1)_$(2).log; exit 1; }
+
+# The top's view of a mode reads the lane's view of the same mode and corner.
+# $(call mode_view_rules,mode,corner,CORNER)
+define mode_view_rules
+$(LANE_VIEWS)/tsb_lane_$(1)_$(2).lib: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef \
+  $(call stamp,lane_mode_views)
+	@echo "views: tsb_lane, $(1) mode, $(2)"
+	@mkdir -p $(LANE_VIEWS)
+	@$$(call lane_mode_view,$(1),$(2),$$($(3)_CELL_LIBS))
+
+$(TOP_VIEWS)/tsb_$(1)_$(2).lib: $(LANE_VIEWS)/tsb_lane_$(1)_$(2).lib $(TOP_RESULTS)/6_final.odb \
+  $(TOP_RESULTS)/6_final.spef $(call stamp,top_mode_views)
+	@echo "views: tsb, $(1) mode, $(2)"
+	@mkdir -p $(TOP_VIEWS)
+	@$$(call top_mode_view,$(1),$(2),$$(call top_libs,$(3),$(LANE_VIEWS),$(1)_$(2)))
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+  $(eval $(call mode_view_rules,$(mode),$(corner),$(shell echo $(corner) | tr a-z A-Z)))))
+
+$(LANE_VIEWS)/tsb_lane_modes_%.lib: $(LANE_VIEWS)/tsb_lane_func_%.lib $(LANE_VIEWS)/tsb_lane_shift_%.lib \
+  scripts/models/merge_modes.py
+	@echo "views: tsb_lane, both modes, $*"
+	@python3 scripts/models/merge_modes.py --pin scan_en --library tsb_lane_modes_$* \
+	  --output $@ $(LANE_VIEWS)/tsb_lane_func_$*.lib $(LANE_VIEWS)/tsb_lane_shift_$*.lib
+
+# BOUNDARY FIGURES
+# Each level and mode read once through its view and once from its routed
+# database, at the slow and fast corners, for the table of boundary figures.
+MODEL_FIGURES        ?= build/models/figures
+MODEL_FIGURE_CORNERS ?= slow fast
+
+# $(call figure_session,level,mode,corner,source,libraries,sdc,view,lef,database)
+figure_session = FIGURES_LEVEL=$(1) FIGURES_MODE=$(2) FIGURES_CORNER=$(3) FIGURES_SOURCE=$(4) \
+  FIGURES_LIBS="$(5)" FIGURES_SDC=$(6) FIGURES_VIEW=$(7) FIGURES_LEFS="$(KIT_TECH_LEF) $(8)" \
+  FIGURES_NETLIST=$(MODEL_FIGURES)/$(1)_boundary.v FIGURES_DB=$(9)/6_final.odb FIGURES_SPEF=$(9)/6_final.spef \
+  $(layout_shell) scripts/models/boundary_figures.tcl > $(MODEL_FIGURES)/$(1)_$(2)_$(3)_$(4).log 2>&1 \
+  || { tail -20 $(MODEL_FIGURES)/$(1)_$(2)_$(3)_$(4).log; exit 1; }
+
+corner_libs = $($(shell echo $(1) | tr a-z A-Z)_CELL_LIBS)
+
+# $(call level_figures,mode,corner)
+level_figures = \
+  $(call figure_session,tsb_lane,$(1),$(2),model,$(call corner_libs,$(2)),$(LANE_MODE_SDC_$(1)),$(LANE_VIEWS)/tsb_lane_$(1)_$(2).lib,$(LANE_VIEWS)/tsb_lane.lef,) && \
+  $(call figure_session,tsb_lane,$(1),$(2),layout,$(call corner_libs,$(2)),$(LANE_MODE_SDC_$(1)),,,$(LANE_RESULTS)) && \
+  $(call figure_session,tsb,$(1),$(2),model,$(call top_libs,$(shell echo $(2) | tr a-z A-Z),$(LANE_VIEWS),$(1)_$(2)),$(TOP_MODE_SDC_$(1)),$(TOP_VIEWS)/tsb_$(1)_$(2).lib,$(TOP_VIEWS)/tsb.lef,) && \
+  $(call figure_session,tsb,$(1),$(2),layout,$(call top_libs,$(shell echo $(2) | tr a-z A-Z),$(LANE_VIEWS),$(1)_$(2)),$(TOP_MODE_SDC_$(1)),,,$(TOP_RESULTS))
+
+model-figures: $(MODEL_FIGURES)/boundary.rst
+
+$(MODEL_FIGURES)/boundary.rst: $(LANE_MODE_VIEW_FILES) $(TOP_MODE_VIEW_FILES) $(LANE_VIEWS)/tsb_lane.lef $(TOP_VIEWS)/tsb.lef \
+  scripts/models/boundary_figures.tcl scripts/models/boundary_wrapper.py scripts/models/boundary_table.py
+	@echo "figures: boundary of both levels, view against layout"
+	@mkdir -p $(MODEL_FIGURES)
+	@python3 scripts/models/boundary_wrapper.py $(LANE_VIEWS)/tsb_lane_func_slow.lib tsb_lane_boundary $(MODEL_FIGURES)/tsb_lane_boundary.v
+	@python3 scripts/models/boundary_wrapper.py $(TOP_VIEWS)/tsb_func_slow.lib tsb_boundary $(MODEL_FIGURES)/tsb_boundary.v
+	@$(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_FIGURE_CORNERS),$(call level_figures,$(mode),$(corner)) && )) true
+	@python3 scripts/models/boundary_table.py $(MODEL_FIGURES) > $@.new && mv $@.new $@ || { rm -f $@.new; exit 1; }
+	@cat $@
+
+# CHECKS OF THE MERGED VIEW
+# The timer must drop an arc whose condition is false under case analysis,
+# on a small block first, then at the routed top: in each mode the top must
+# time every endpoint with the merged lane view exactly as with the lane's
+# own view of that mode. MERGED_VIEWS names another folder of merged views,
+# such as the wrong one that the test case writes.
+MERGED_VIEWS  ?= $(LANE_VIEWS)
+MODEL_CHECKS  ?= build/models/checks
+TOP_SHIFT_SDC ?= constraints/tsb.shift.sdc
+TOP_SIGNOFF_SDC_func  = $(TOP_FUNC_SDC)
+TOP_SIGNOFF_SDC_shift = $(TOP_SHIFT_SDC)
+
+.PHONY: check-models
+
+# $(call when_arcs,library,log)
+when_arcs = WHEN_CASES=tests/cases/models WHEN_LIB=$(1) WHEN_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS)" \
+  WHEN_LIBS="$(TYPICAL_CELL_LIBS)" $(layout_shell) scripts/models/when_arcs.tcl > $(2) 2>&1
+
+# $(call endpoint_session,mode,corner,lane view,log)
+endpoint_session = ENDPOINT_LIBS="$(call corner_libs,$(2)) $(SRAM_LIBS)" ENDPOINT_LANE_VIEW=$(3) \
+  ENDPOINT_DB=$(TOP_RESULTS)/6_final.odb ENDPOINT_SPEF=$(TOP_RESULTS)/6_final.spef \
+  ENDPOINT_SDC=$(TOP_SIGNOFF_SDC_$(1)) $(layout_shell) scripts/models/mode_endpoints.tcl > $(4) 2>&1 \
+  || { tail -20 $(4); exit 1; }
+
+# $(call merged_check,mode,corner)
+merged_check = $(call endpoint_session,$(1),$(2),$(MERGED_VIEWS)/tsb_lane_modes_$(2).lib,$(MODEL_CHECKS)/merged_$(1)_$(2).log) && \
+  $(call endpoint_session,$(1),$(2),$(LANE_VIEWS)/tsb_lane_$(1)_$(2).lib,$(MODEL_CHECKS)/single_$(1)_$(2).log) && \
+  { python3 scripts/models/compare_endpoints.py $(MODEL_CHECKS)/merged_$(1)_$(2).log $(MODEL_CHECKS)/single_$(1)_$(2).log || failed=1; }
+
+check-models: $(LANE_MODE_VIEW_FILES) $(foreach corner,$(MODEL_FIGURE_CORNERS),$(MERGED_VIEWS)/tsb_lane_modes_$(corner).lib)
+	@mkdir -p $(MODEL_CHECKS)
+	@failed=0; \
+	if $(call when_arcs,tests/cases/models/when_arcs.lib,$(MODEL_CHECKS)/when_arcs.log); then :; else failed=1; fi; \
+	tail -1 $(MODEL_CHECKS)/when_arcs.log; \
+	if $(call when_arcs,tests/cases/models/when_arcs_unconditioned.lib,$(MODEL_CHECKS)/when_arcs_unconditioned.log); then \
+	  echo "the block without conditions passed, so the test sees nothing"; failed=1; \
+	else echo "the block without conditions: $$(tail -1 $(MODEL_CHECKS)/when_arcs_unconditioned.log)"; fi; \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_FIGURE_CORNERS),$(call merged_check,$(mode),$(corner)) && )) \
+	[ $$failed = 0 ]

@@ -34,7 +34,7 @@ model = ["macros/fakeregfile_64x64.v"]
 name = "tsb_lane"
 lef = "build/tsb_lane/views/tsb_lane.lef"
 gds = "build/tsb_lane/final/6_final.gds"
-lib = { slow = "build/tsb_lane/views/tsb_lane_slow.lib", typical = "build/tsb_lane/views/tsb_lane_typical.lib", fast = "build/tsb_lane/views/tsb_lane_fast.lib" }
+lib = { slow = "build/tsb_lane/views/tsb_lane_modes_slow.lib", typical = "build/tsb_lane/views/tsb_lane_modes_typical.lib", fast = "build/tsb_lane/views/tsb_lane_modes_fast.lib" }
 
 # SCAN
 [[inserted]]
