@@ -18,45 +18,92 @@ Hand-off
 ``make handoff`` collects the hand-off in ``build/handoff/``. It takes the
 routed layouts as they stand in ``build/`` and builds only what is missing.
 The block's own abstract and timing models are written from the routed top,
-in one session a corner, with the lanes read through their views.
+in one session a corner, with the lanes read through their views. The lane's
+files are handed off too, so that the chip can time the block flat or
+through the lane's models.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 36 10 54
 
    * - File
-     - Contents
+     - Level
+     - What it is for
    * - ``tsb/tsb.gds``
-     - layout of the block, with the lane layout merged in four times
+     - top
+     - layout for the chip's merge, with the lane layout merged in four
+       times
    * - ``tsb/tsb.lef``
-     - abstract of the block
+     - top
+     - abstract for the chip's floorplan and routing
    * - ``tsb/tsb_slow.lib``, ``tsb_typical.lib``, ``tsb_fast.lib``
-     - timing models of the block at the kit's SS, TT and FF corners
-   * - ``tsb/tsb.v``
-     - routed netlist of the top, with ``u_lane0`` to ``u_lane3`` and the
-       SRAMs as instances
-   * - ``tsb/tsb.spef``
-     - parasitics of the top's own nets
-   * - ``tsb_lane/tsb_lane.gds``, ``.lef``, ``_slow.lib``,
-       ``_typical.lib``, ``_fast.lib``, ``.v``, ``.spef``
+     - top
+     - timing models in functional mode at SS, TT and FF, for the chip's
+       timing with the block as one cell
+   * - ``tsb/tsb_func_slow.lib`` to ``tsb_func_fast.lib``,
+       ``tsb/tsb_shift_slow.lib`` to ``tsb_shift_fast.lib``
+     - top
+     - timing models of each mode at each corner, written from the mode's
+       own constraints, where the views of each mode are made
+   * - ``tsb/tsb.v``, ``tsb/tsb.spef``
+     - top
+     - routed netlist, with ``u_lane0`` to ``u_lane3`` and the SRAMs as
+       instances, and the parasitics of the top's own nets, for timing
+       in both modes
+   * - ``tsb/tsb.func.slow.sdc`` to ``tsb/tsb.shift.fast.sdc``
+     - top
+     - plain constraints of each mode at each corner (see below)
+   * - ``tsb/tsb.crossings.sdc``
+     - top
+     - the lanes' crossing exceptions, read after the top's file where the
+       block is timed flat
+   * - ``tsb_lane/tsb_lane.gds``, ``.lef``, ``.v``, ``.spef``
+     - lane
      - the same views of the lane partition
-   * - ``constraints/``
-     - SDC of both modes for both levels, with every project file that they
-       source
+   * - ``tsb_lane/tsb_lane_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - lane
+     - functional timing models of the lane, which the top's models and
+       the top's timing read
+   * - ``tsb_lane/tsb_lane_func_slow.lib`` to ``tsb_lane_shift_fast.lib``
+     - lane
+     - timing models of each mode at each corner, where they are made
+   * - ``tsb_lane/tsb_lane_modes_slow.lib`` to ``tsb_lane_modes_fast.lib``
+     - lane
+     - **Placeholder, to be confirmed:** one model of both modes at each
+       corner, each arc that differs between them under a condition on
+       ``scan_en``
+   * - ``tsb_lane/tsb_lane.func.slow.sdc`` to ``tsb_lane.shift.fast.sdc``
+     - lane
+     - plain constraints of each mode at each corner
+   * - ``capture_table.rst``
+     - both
+     - slack and clock arrival of every link line's capture (see below)
    * - ``SHA256SUMS``
+     - both
      - checksums of all the files above
 
-The timing models are written in functional mode (``scan_en`` held low). The
-clock ports have no driving cell in them, and each model starts at the
-block's clock pins and carries the clock trees inside as clock tree paths.
-Shift-mode timing at the chip needs the netlists and parasitics. The kit has
-one set of extraction rules, so one SPEF file serves every corner.
+The views of each mode and the merged lane model come from the rules for
+them in ``flow/views.mk``. Where those rules are defined, ``make handoff``
+makes any of these views that is missing from the routed databases and
+copies it, and without them the hand-off holds none of these files. A file
+of an earlier hand-off that the current one no longer holds is removed
+before the checksums are written.
+
+The functional timing models have ``scan_en`` held low. The clock ports have
+no driving cell in them, and each model starts at the block's clock pins and
+carries the clock trees inside as clock tree paths. The kit has one set of
+extraction rules, so one SPEF file serves every corner.
 
 The SRAMs (``fakeram_256x64`` twelve times and ``fakeregfile_64x64`` twice)
 have no layout in the kit. They are empty cells in ``tsb.gds`` and black boxes
 in our DRC and LVS, so their layouts must be supplied at the chip's merge.
 Their timing views are typical only, and we derate them by 10% at every
 corner. Every figure that depends on them is an estimate.
+
+``make handoff`` depends on ``make check-capture``, which times the routed
+hierarchy flat at SS and FF (four sessions of about ten seconds) and writes
+``build/checks/capture_table.rst``. The hand-off then copies that table, so
+it always belongs to the layout that is handed off.
 
 Outline and pins
 ----------------
@@ -120,6 +167,54 @@ M8 and can route over the block on M8 and M9. Note that the straps start
 
 Inside, each lane has its own grid with its supply pins on M5 straps, which
 the top's M6 straps join.
+
+Abstracts
+---------
+
+``make check-abstracts`` (``scripts/handoff/check_abstract.py``) reads each
+hand-off LEF beside its level's routed DEF (``build/<level>/final/``) and
+checks it against the placed pins and the plan.
+
+- Every pin of the DEF is in the LEF with the same shapes, and no other.
+- Each signal pin lies on its planned edge and layer, on a vertical layer at
+  the north and south edges and a horizontal one at the west and east. The
+  lane's pins are on M5. The top's are on M7 at the south, M5 at the north
+  and M4 at the west and east, with the scan ports split as in the table
+  above. Each link's pins lie in their lane's segment, and each ``rx_clk``
+  pin within 1 µm of its lane's centre.
+- ``VDD`` and ``VSS`` are the only supply pins, on M5 in the lane and M7 at
+  the top, with the DEF's shapes.
+- The obstructions cover the whole die on M1 to M5 in the lane and M1 to M7
+  at the top.
+- ``SIZE`` is the DEF's die, with the origin at its south-west corner, and
+  no pin or obstruction shape reaches outside the die.
+
+On the layout of release 06073b2 the lane's abstract passes (180 signal pins,
+two supply pins). The top's fails on the shapes outside the die and on
+nothing else. 23 of the 28 ``VDD`` straps and 23 of the 28 ``VSS`` straps
+reach 9 nm below the south edge, and every obstruction starts 23 nm below it.
+The top is to be laid out again with its rows one row up, which removes
+these shapes, so the check stays failing on the top until then.
+``tests/cases/handoff/spoil_lef.py`` writes a copy of the lane's abstract with
+``rx_clk`` on M4, ``sample_valid`` left out, no M3 obstruction and ``SIZE``
+one row too high. Given that copy (``HANDOFF_ABSTRACTS=tsb_lane
+HANDOFF_LEF_tsb_lane=<copy>``), the check failed on these four faults and
+on nothing else.
+
+The abstracts leave out what the chip's router and checks cannot take from
+them.
+
+- There is no antenna data (no ``ANTENNA*`` statement on any pin), so the
+  chip's antenna check sees neither the gate area nor the diffusion behind a
+  pin.
+- Each pin is one rectangle at the die's edge, 384 nm deep and 24 nm wide
+  (32 nm on M7). There is no access direction or via rule beyond the layer
+  itself.
+- The obstructions fill every routing layer of the level over the whole die
+  (the lane is left open above M5 and the top above M7), so nothing of the
+  routing inside is seen, and there are no obstructions on the via layers.
+- The supply pins give the straps only. The grid below them, and so the
+  IR drop inside, is not in the abstract.
 
 Clocks
 ------
@@ -276,33 +371,236 @@ Modes and constraints
      - Lane
    * - ``func``
      - all five clocks at 888.9 ps, ``scan_en`` held at 0
-     - ``tsb.func.sdc``
-     - ``tsb_lane.func.sdc``
+     - ``tsb.func.<corner>.sdc``
+     - ``tsb_lane.func.<corner>.sdc``
    * - ``shift``
      - all five clocks at 10 ns, ``scan_en`` held at 1, every reset held
        inactive
-     - ``tsb.shift.sdc``
-     - ``tsb_lane.shift.sdc``
+     - ``tsb.shift.<corner>.sdc``
+     - ``tsb_lane.shift.<corner>.sdc``
 
 Both modes take 25 ps of setup and 8 ps of hold uncertainty and a 5% OCV
-derate (``clocks.sdc``). The files source each other by paths relative to the
-project root, so they are read from ``build/handoff/``. They also source the
-sign-off command's SDC helper at its installed path, which defines
-``at_mean_arrival``. It is not part of the hand-off, and the chip needs it, or
-a procedure of that name, to read the files.
+derate. The corner is ``slow``, ``typical`` or ``fast``, as in the names of
+the timing models.
 
-- ``at_mean_arrival`` measures the mean arrival over the built clock tree
-  only where ``::clock_tree_built`` is set to 1 before ``read_sdc``. Without
-  it the port delays count from the clock port, which is right only before
-  the tree is built.
-- Flat timing of the whole block reads the top's SPEF and the lane's SPEF
-  once for each lane (``read_spef -path u_lane<k>``), and ``crossings.sdc``
-  after the top's mode file, since the top's files leave the lanes' domain
-  crossings to the lanes.
-- ``tsb.flow.sdc`` and ``tsb_lane.flow.sdc`` are for the layout only. They
-  leave ``scan_en`` free so that repair sees the gated registers in shift.
-  ``tsb.views.sdc`` and ``tsb_lane.views.sdc`` wrote the timing models. None
-  of them is part of the hand-off.
+Plain constraints
+~~~~~~~~~~~~~~~~~
+
+Our own constraint files source each other and the sign-off command's SDC
+helper, whose ``at_mean_arrival`` counts the port budgets from the register
+nearest the mean clock arrival of the built tree. The chip team has neither,
+so the hand-off carries plain files instead. ``scripts/handoff/resolve_sdc.tcl``
+writes them, one session for each level, mode and corner. It reads the routed
+database and parasitics of the level with the corner's libraries (the top
+with the lane's hand-off model of that corner), as sign-off does, and runs
+the project's mode file with every constraint command recorded as the timer
+receives it.
+
+- The sourced files are inlined in order, each under a heading with its
+  name, and keep their comments.
+- ``$period``, ``$scan_delay`` and every other variable appear as numbers,
+  loops are unrolled, and objects are named (whole buses as ``name[*]``).
+- Each ``at_mean_arrival`` becomes a plain ``-clock`` with the delay moved
+  by the clock arrival at the reference register. A comment above the
+  first use names the register, the corner, its early and late arrival and
+  the mean arrival of the clock.
+- The file ends with ``set_propagated_clock [all_clocks]``, since it
+  describes the routed block. Nothing in it is sourced.
+
+The reference pin is read the way the sign-off timer reads it. Every
+``-max`` delay counts from the late arrival at the pin and every ``-min``
+delay from the early one, on inputs and outputs alike, with no pessimism
+credit between the pin and the path. Input delays add the arrival and output
+delays subtract it. Note that the router's timer reads a reference pin of an
+output delay the other way, early for ``-max`` and with pessimism credit. In
+one-off sessions on the routed lane at SS, with the router's DEF and SPEF, our
+own files gave 9.1 ps of output setup slack at ``sample_level[8]`` in the
+router's timer and 31.0 ps in the sign-off timer.
+The plain numbers remove that difference of reading.
+
+The arrivals differ by corner far more than any slack margin, so each corner
+has a file of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 42 15 15
+
+   * - Level
+     - Clock
+     - Reference (rising edge, early / late)
+     - SS (ps)
+     - FF (ps)
+   * - lane
+     - ``core_clk``
+     - register nearest the mean
+     - 144.6 / 175.4
+     - 88.7 / 103.7
+   * - lane
+     - ``rx_clk``
+     - register nearest the mean
+     - 81.5 / 99.2
+     - 48.2 / 57.1
+   * - top
+     - ``core_clk``
+     - register nearest the mean
+     - 239.8 / 276.7
+     - 147.8 / 169.3
+   * - top
+     - ``rx_clk<k>``
+     - ``u_lane<k>/rx_clk``, for the scan ports of chain 5k
+     - 13.3 / 17.4
+     - 7.3 / 9.4
+
+The mean ``core_clk`` arrival is 160.0 ps at SS and 96.2 ps at FF in the
+lane, and 258.2 ps and 158.6 ps at the top. One file with the SS numbers
+would put every input's ``-min`` delay 64 ps (lane) or 100 ps (top) late at
+FF, where the lane's worst hold slack is 1.6 ps, and so hide hold violations
+of that size. The link lines count from the clock's edge at the pin at both
+levels, as in our own files. The top has no ``rx_clk`` register of its own,
+so its ``rx_rst_n<k>`` delays in shift mode count from the edge too, and the
+scan ports of chain 5k from the lane's clock pin. The ``typical`` files are
+written the same way and are not checked below.
+
+Flat timing of the whole block reads the top's netlist and SPEF, the lane's
+netlist with its SPEF once for each lane (``read_spef -path u_lane<k>``), the
+top's file of the mode and corner, and then ``tsb.crossings.sdc``, since the
+top's files leave the lanes' domain crossings to the lanes.
+``tsb.flow.sdc``, ``tsb_lane.flow.sdc`` and the view constraints are for our
+layout and models only and are not handed off.
+
+Reading them alone
+~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads each hand-off SDC at SS and FF in a fresh
+session of the router's timer (``scripts/handoff/plain_session.tcl``), with
+the hand-off netlist and SPEF, the kit's cell and SRAM Liberty, and at the top
+the lane's hand-off model of the corner. No project or sign-off procedure is
+loaded. A session fails on any warning or error while a file is read (an
+object that matches nothing, an unknown command) and on any line that sources
+or reads another file. It then writes the worst setup and hold slack, and the
+target writes a table of them beside the sign-off figures (the sign-off
+report's ``setup_slack_<mode>_<corner>_ns`` and ``hold_slack_...``) to
+``build/handoff-work/plain/slack_table.rst``. Every session takes a few
+seconds.
+
+The table below comes from the ``make handoff-check`` run in
+``build/handoff-dev`` on the layout of release 06073b2, against the sign-off
+run of the same layout in ``build/signoff/tsb`` and
+``build/signoff/tsb_lane``. The target compares each level's DEF with the
+checksum in its sign-off report, and both matched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 12 12 11 11 11 11
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup (ps)
+     - Sign-off
+     - Difference
+     - Hold (ps)
+     - Sign-off
+     - Difference
+   * - lane
+     - func
+     - SS
+     - 8.9
+     - 10.2
+     - -1.3
+     - 22.6
+     - 23.0
+     - -0.3
+   * - lane
+     - func
+     - FF
+     - 80.1
+     - 79.8
+     - +0.4
+     - 1.6
+     - 1.4
+     - +0.2
+   * - lane
+     - shift
+     - SS
+     - 77.0
+     - 85.3
+     - -8.2
+     - 22.6
+     - 23.0
+     - -0.3
+   * - lane
+     - shift
+     - FF
+     - 241.2
+     - 245.0
+     - -3.8
+     - 1.6
+     - 1.4
+     - +0.2
+   * - top
+     - func
+     - SS
+     - 52.5
+     - 51.9
+     - +0.6
+     - 21.5
+     - 20.1
+     - +1.3
+   * - top
+     - func
+     - FF
+     - 76.6
+     - 75.8
+     - +0.8
+     - 8.5
+     - 7.9
+     - +0.6
+   * - top
+     - shift
+     - SS
+     - 1926.0
+     - 1925.5
+     - +0.6
+     - 21.5
+     - 20.1
+     - +1.3
+   * - top
+     - shift
+     - FF
+     - 1950.2
+     - 1949.4
+     - +0.8
+     - 8.5
+     - 7.9
+     - +0.6
+
+Every file read cleanly. The differences are those of the two sessions, not
+of the numbers in the files.
+
+- Sign-off extracts its own parasitics and times in its own timer, while the
+  check reads the hand-off SPEF in the router's timer. The lane's largest
+  difference (shift, SS) is on an elastic buffer crossing that only
+  ``set_max_delay 400 -ignore_clock_latency`` bounds, so no resolved number
+  touches it. The worst such path, to ``u_elastic.word[21]``, has 77.0 ps
+  of slack in the check and 85.6 ps at sign-off.
+- In one-off sessions of the check with sign-off's own netlist and
+  parasitics (``build/signoff/tsb_lane/layout`` and ``parasitics``), the
+  lane's files gave 8.2, 79.4, 79.2 and 242.2 ps of setup and 23.3 and
+  1.9 ps of hold (same order as the table), so most of what remains is the
+  timers' delay calculation.
+- The two timers pick different registers nearest the mean (at the lane at
+  SS, ``u_deskew.g_entry[30].value[42]`` at sign-off, 158.9 ps midway, and
+  ``u_deskew.g_entry[18].value[4]`` here, 160.0 ps), which moves a port
+  budget by about 1 ps.
+
+We saw the sessions fail on bad input with the cases in
+``tests/cases/handoff/``, each given as ``HANDOFF_CHECK_EDITS`` to
+``make handoff-check``. ``unmatched.sdc`` sets a delay on a port
+(``cfg_strobe``) that neither level has, and ``helper.sdc`` calls
+``at_mean_arrival``. Both runs stopped at the first session (the lane in
+``func`` at SS) with make's exit status 2, the first on the unmatched port and
+the second on the unknown command.
 
 Capture table
 -------------
@@ -311,23 +609,38 @@ The capture table gives, for each lane, each line and each corner, the slack
 of the link capture against the ±70 ps window and the clock arrival at the
 capture flop. ``make check-capture`` writes it to
 ``build/checks/capture_table.rst`` from flat timing of the routed hierarchy in
-functional mode at SS and FF. At a release it is copied into ``runs/`` with
-the run that it belongs to.
+functional mode at SS and FF, and ``make handoff`` runs it and copies the
+table into the hand-off as ``capture_table.rst``. At a release it is also
+copied into ``runs/`` with the run that it belongs to.
 
 The table has one section for each lane and corner (``u_lane0 at SS`` and so
 on), and two rows for each of the 24 data lines and the frame line, one for
 the rising-edge and one for the falling-edge capture flop.
 
-- *Clock early / late* is the arrival of the capturing edge at the flop,
-  counted from the ``rx_clk<k>`` pin, with the early and late OCV derates.
-  The spread of the late values over a lane's 50 rows is its capture skew.
-- *Setup* and *hold* are window slacks, the SDC slack plus 25 ps. The SDC's
-  input delays (``-max 318``, ``-min 127``) already hold the 25 ps target, so
-  a window slack of 25 ps is a timer slack of zero.
-- Every window slack must be at least 25 ps at both corners.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
 
-A line above the first table names the netlists that were timed, and the
-table holds only for that layout.
+   * - Column
+     - Contents
+   * - Line
+     - the lane's port, ``rx_data[0]`` to ``rx_data[23]`` or ``rx_frame``,
+       which is the block's ``rx_data<k>[n]`` or ``rx_frame<k>`` for lane k
+   * - Edge
+     - ``rise`` or ``fall``, the ``rx_clk`` edge that the flop captures on
+   * - Capture flop
+     - the flop's instance inside the lane
+   * - Clock early / late (ps)
+     - the arrival of the capturing edge at the flop, counted from the
+       ``rx_clk<k>`` pin, with the early and late OCV derates
+   * - Setup (ps), Hold (ps)
+     - window slacks, the SDC slack plus 25 ps
+
+The SDC's input delays (``-max 318``, ``-min 127``) already hold the 25 ps
+target, so a window slack of 25 ps is a timer slack of zero. Every window
+slack must be at least 25 ps at both corners. The spread of the late clock
+values over a lane's 50 rows is its capture skew. A line above the first table
+names the netlists that were timed, and the table holds only for that layout.
 
 Power and IR drop
 -----------------

@@ -2,9 +2,15 @@ ifndef content_stamp
 $(error flow/handoff.mk reads the settings and stamps of the Makefile, so include it at its end)
 endif
 
-HANDOFF_DIR   ?= build/handoff
+HANDOFF_DIR      ?= build/handoff
+HANDOFF_WORK     ?= $(HANDOFF_DIR)-work
+HANDOFF_SIGNOFF  ?= build/signoff
+HANDOFF_CODE      = scripts/handoff
+HANDOFF_LEVELS    = tsb_lane tsb
+HANDOFF_MODES     = func shift
+HANDOFF_CORNERS   = slow typical fast
 
-.PHONY: handoff
+.PHONY: handoff handoff-check check-abstracts
 
 # LAYOUT FILES
 # These rules have no prerequisites, so they run only where a file is
@@ -20,6 +26,9 @@ $(LANE_FINAL)/6_final.gds $(LANE_FINAL)/6_final.v $(LANE_FINAL)/6_final.spef &:
 
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef &:
 	@$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.gds
+
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef &:
+	@$(MAKE) --no-print-directory $(LANE_RESULTS)/6_final.gds
 
 # COPIES
 # Every file takes the name of its level, as the chip's own flow reads it.
@@ -46,16 +55,105 @@ $(HANDOFF_LANE_VIEWS) &: $(LANE_VIEW_FILES)
 	@mkdir -p $(HANDOFF_DIR)/tsb_lane
 	@cp $(LANE_VIEWS)/tsb_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/tsb_lane_$(corner).lib) $(HANDOFF_DIR)/tsb_lane
 
-# CONSTRAINTS
-# Both modes at both levels, with the project files that they source. They
-# keep their relative paths and are read from the hand-off folder.
-HANDOFF_MODE_SDC := $(sort $(wildcard constraints/*.func.sdc constraints/*.shift.sdc))
-HANDOFF_SDC := $(sort $(HANDOFF_MODE_SDC) $(call sdc_sources,$(HANDOFF_MODE_SDC) $(call sdc_sources,$(HANDOFF_MODE_SDC))))
+# Where the views of each mode and the lane's merged view are made, they go
+# beside the functional ones.
+$(foreach view,$(LANE_MODE_VIEW_FILES) $(LANE_MERGED_VIEW_FILES), \
+  $(eval $(call handoff_copy,$(view),$(HANDOFF_DIR)/tsb_lane/$(notdir $(view)))))
+$(foreach view,$(TOP_MODE_VIEW_FILES), \
+  $(eval $(call handoff_copy,$(view),$(HANDOFF_DIR)/tsb/$(notdir $(view)))))
 
-$(foreach sdc,$(HANDOFF_SDC),$(eval $(call handoff_copy,$(sdc),$(HANDOFF_DIR)/$(sdc))))
+# CONSTRAINTS
+# One plain file for each level, mode and corner, with every sourced file
+# inlined and every value a number. The port delays count from clock
+# arrivals that differ by corner, so each corner has its own file. Each is
+# written from the routed database and parasitics of its level, with the
+# top reading the lane's hand-off view of the same corner.
+handoff_cells_slow    = $(SLOW_CELL_LIBS)
+handoff_cells_typical = $(TYPICAL_CELL_LIBS)
+handoff_cells_fast    = $(FAST_CELL_LIBS)
+handoff_db_tsb_lane   = $(LANE_RESULTS)/6_final.odb
+handoff_db_tsb        = $(TOP_RESULTS)/6_final.odb
+handoff_block_tsb_lane =
+handoff_block_tsb      = $(HANDOFF_DIR)/tsb_lane/tsb_lane_$(1).lib
+handoff_libs = $(handoff_cells_$(2)) $(if $(filter tsb,$(1)),$(SRAM_LIBS) $(call handoff_block_tsb,$(2)))
+
+# $(call handoff_sdc,level,mode,corner)
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $(handoff_db_$(1)) $(subst .odb,.spef,$(handoff_db_$(1))) \
+  $(call sdc_closure,constraints/$(1).$(2).sdc) $(HANDOFF_CODE)/resolve_sdc.tcl $(call handoff_block_$(1),$(3))
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/constraints
+	@RESOLVE_LEVEL=$(1) RESOLVE_MODE=$(2) RESOLVE_CORNER=$(3) RESOLVE_LIBS="$(call handoff_libs,$(1),$(3))" \
+	  RESOLVE_DB=$(handoff_db_$(1)) RESOLVE_SPEF=$(subst .odb,.spef,$(handoff_db_$(1))) RESOLVE_OUT=$$@ \
+	  $(check_timer) $(HANDOFF_CODE)/resolve_sdc.tcl > $(HANDOFF_WORK)/constraints/$(1).$(2).$(3).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/constraints/$(1).$(2).$(3).log; rm -f $$@; exit 1; }
+HANDOFF_FILES += $(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# The lanes' crossing exceptions, for flat timing of the block after the
+# top's file. They name clocks only, so the project's file is plain as it is.
+$(eval $(call handoff_copy,constraints/crossings.sdc,$(HANDOFF_DIR)/tsb/tsb.crossings.sdc))
+
+# CAPTURE TABLE
+# The table is made afresh from the layout's flat timing, so the hand-off
+# never carries one of an older layout.
+$(HANDOFF_DIR)/capture_table.rst: check-capture
+	@mkdir -p $(@D)
+	@cp $(CHECKS_DIR)/capture_table.rst $@
+HANDOFF_FILES += $(HANDOFF_DIR)/capture_table.rst
 
 # HAND-OFF
+# A file of an earlier hand-off that this one no longer holds is removed, so
+# that the checksums cover this hand-off alone.
 handoff: $(HANDOFF_FILES)
+	@rm -f $(filter-out $(HANDOFF_FILES),$(shell find $(HANDOFF_DIR) -type f ! -name SHA256SUMS))
+	@find $(HANDOFF_DIR) -type d -empty -delete
 	@cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off in $(HANDOFF_DIR):"
 	@cd $(HANDOFF_DIR) && find . -type f | sort | xargs du -h
+
+# PLAIN SESSIONS
+# Each hand-off SDC is read with the hand-off netlist and parasitics in a
+# session that has nothing of the project or of sign-off, at SS and FF.
+# HANDOFF_CHECK_EDITS names further SDC files to read after each one, as the
+# cases in tests/cases/handoff do. The sessions always run, so that such a
+# file is never skipped.
+HANDOFF_CHECK_EDITS ?=
+HANDOFF_CHECK_CORNERS = slow fast
+
+# $(call handoff_plain,level,mode,corner)
+define handoff_plain
+$(HANDOFF_WORK)/plain/$(1).$(2).$(3).tsv: FORCE $(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc $(HANDOFF_DIR)/$(1)/$(1).v \
+  $(HANDOFF_DIR)/$(1)/$(1).spef $(call handoff_block_$(1),$(3)) $(HANDOFF_CODE)/plain_session.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@PLAIN_LEVEL=$(1) PLAIN_MODE=$(2) PLAIN_CORNER=$(3) PLAIN_LIBS="$(call handoff_libs,$(1),$(3))" \
+	  PLAIN_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v PLAIN_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef \
+	  PLAIN_SDC="$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc $(HANDOFF_CHECK_EDITS)" PLAIN_RESULT=$$@ \
+	  $(check_timer) $(HANDOFF_CODE)/plain_session.tcl > $(HANDOFF_WORK)/plain/$(1).$(2).$(3).log 2>&1 \
+	  || { grep -E "Error|WARNING" $(HANDOFF_WORK)/plain/$(1).$(2).$(3).log | tail -20; exit 1; }
+HANDOFF_PLAIN += $(HANDOFF_WORK)/plain/$(1).$(2).$(3).tsv
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+  $(eval $(call handoff_plain,$(level),$(mode),$(corner))))))
+
+handoff-check: $(HANDOFF_PLAIN)
+	@python3 $(HANDOFF_CODE)/slack_table.py $(HANDOFF_SIGNOFF) $(HANDOFF_PLAIN) > $(HANDOFF_WORK)/plain/slack_table.rst
+	@cat $(HANDOFF_WORK)/plain/slack_table.rst
+
+# ABSTRACTS
+# Each hand-off LEF against its level's DEF and the planned pins and
+# supplies. The DEF is read where it lies and is no prerequisite, so that
+# the check never starts the layout.
+HANDOFF_ABSTRACTS    ?= $(HANDOFF_LEVELS)
+HANDOFF_LEF_tsb_lane ?= $(HANDOFF_DIR)/tsb_lane/tsb_lane.lef
+HANDOFF_LEF_tsb      ?= $(HANDOFF_DIR)/tsb/tsb.lef
+handoff_def_tsb_lane  = $(LANE_FINAL)/tsb_lane.def
+handoff_def_tsb       = $(TOP_FINAL)/tsb.def
+
+check-abstracts: $(foreach level,$(HANDOFF_ABSTRACTS),$(HANDOFF_LEF_$(level)))
+	@status=0; \
+	$(foreach level,$(HANDOFF_ABSTRACTS),python3 $(HANDOFF_CODE)/check_abstract.py --level $(level) \
+	  --lef $(HANDOFF_LEF_$(level)) --def $(handoff_def_$(level)) || status=1;) \
+	exit $$status
