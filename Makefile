@@ -1,6 +1,7 @@
 include flow/kit.mk
 include tools/tools.mk
 include scripts/checks/checks.mk
+include scripts/reports/reports.mk
 
 THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow

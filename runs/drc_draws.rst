@@ -1,0 +1,136 @@
+DRC draws
+=========
+
+The sign-off command runs the flow's KLayout deck on a sample of each die's
+DRC windows: 36 of the lane's 63 and 90 of the top's 450. Its ``--seed``
+option draws another sample of the same layout. We drew five more samples of
+the lane of run 4 (commit 06073b2), to see whether a window outside the
+release sample breaks a rule that stock blocks do not. Every draw read the
+same GDS (sha256 ``d691186a55fb...``), the one that sign-off judged in run 4.
+The top was not drawn, since its layout will change.
+
+No draw found a marker outside the rules that stock blocks break too, and 62
+of the lane's 63 windows have now been checked at least once.
+
+How the draws were made
+-----------------------
+
+Each draw is a sign-off run of the drc group alone, with four cores, one at a
+time, in a folder of its own::
+
+    make -f scripts/reports/reports.mk drc-draws LEVEL=tsb_lane SEEDS="11 12 13" DRAWS_DIR=build/analysis/drc-draws
+    make -f scripts/reports/reports.mk drc-draws LEVEL=tsb_lane SEEDS="14 15" DRAWS_DIR=build/analysis/drc-draws
+    make -f scripts/reports/reports.mk drc-draws-table LEVEL=tsb_lane SEEDS="11 12 13 14 15" DRAWS_DIR=build/analysis/drc-draws
+
+For seed N the first two run
+``signoff run signoff/tsb_lane.toml --only drc --seed N -j 4 --out build/analysis/drc-draws/tsb_lane-seedN -v``.
+The table script, ``scripts/reports/drc_draws.py``, reads each draw's
+``report.json`` and ``drc/violations.txt`` and the release run's draw in
+``build/signoff/tsb_lane``. It finds each window again from its cut-out GDS
+and takes the stock and other marker counts from the report. It fails when a
+draw's report fails a rule that stock blocks do not break, and lists that
+rule's markers with their places and windows. It was seen to fail once, on
+a draw whose report had rule M4.S.4 rewritten as broken
+(``make -f scripts/reports/reports.mk drc-draws-faults
+DRAWS_DIR=build/analysis/drc-draws``, with the case
+``tests/cases/reports/drc_other_rule.py``)::
+
+    caught  other rule: seed default: M4.S.4 at (45.080, 58.578) to (45.080, 58.584) um, window 4/6
+
+With ``LEVEL=tsb`` the same targets draw the top once its layout is final.
+
+The die is cut into 7 x 9 windows of 9.319 x 9.420 um, and each window is
+checked with a margin of about 0.6 um. A window is named column/row from the
+south-west corner.
+
+Draws
+-----
+
+=======  =======  ======  =============  =============  ====  ========
+Seed     Windows  Time    Stock markers  Other markers  drc   Rules hit
+=======  =======  ======  =============  =============  ====  ========
+default  36       383 s   12,837         0              pass  9
+11       36       278 s   12,409         0              pass  9
+12       36       281 s   11,821         0              pass  8
+13       36       328 s   12,391         0              pass  9
+14       36       313 s   11,303         0              pass  8
+15       36       307 s   11,651         0              pass  8
+=======  =======  ======  =============  =============  ====  ========
+
+The default draw is the release run's, which ran with eight cores. Windows
+overlap by their margins, so a marker near a window edge can count in two
+windows of the same draw.
+
+Number of draws that checked each window, north at the top::
+
+       0  1  2  3  4  5  6
+    8  0  5  4  6  6  4  2
+    7  1  3  6  5  4  5  4
+    6  3  4  1  2  4  3  2
+    5  2  4  3  5  2  4  5
+    4  2  5  2  3  3  4  2
+    3  5  3  5  4  3  4  4
+    2  4  5  3  5  1  4  2
+    1  4  5  5  3  5  3  1
+    0  2  2  4  3  1  4  2
+
+Window 0/8, the north-west corner, was in no draw.
+
+Windows of each draw:
+
+- default: 0/0, 0/2, 0/3, 0/4, 0/6, 1/1, 1/4, 1/5, 1/6, 1/8, 2/1, 2/3, 2/7,
+  3/0, 3/3, 3/4, 3/5, 3/7, 3/8, 4/1, 4/3, 4/4, 4/5, 4/6, 4/7, 4/8, 5/0, 5/1,
+  5/2, 5/4, 5/5, 5/7, 5/8, 6/3, 6/4, 6/5
+- 11: 0/1, 0/2, 0/3, 0/6, 1/0, 1/1, 1/2, 1/4, 1/5, 1/7, 1/8, 2/0, 2/3, 2/5,
+  2/7, 2/8, 3/1, 3/2, 3/3, 3/5, 3/8, 4/1, 4/3, 4/6, 4/8, 5/0, 5/1, 5/2, 5/3,
+  5/5, 5/6, 5/7, 6/2, 6/3, 6/5, 6/7
+- 12: 0/1, 0/2, 0/7, 1/2, 1/3, 1/4, 1/5, 1/6, 1/7, 1/8, 2/0, 2/1, 2/2, 2/7,
+  3/0, 3/2, 3/4, 3/6, 3/7, 3/8, 4/0, 4/4, 4/6, 4/7, 4/8, 5/2, 5/3, 5/5, 5/6,
+  5/7, 6/0, 6/2, 6/3, 6/5, 6/7, 6/8
+- 13: 0/3, 0/5, 1/0, 1/1, 1/2, 1/3, 1/4, 1/6, 2/0, 2/1, 2/3, 2/5, 2/7, 2/8,
+  3/0, 3/1, 3/2, 3/3, 3/5, 3/6, 3/7, 3/8, 4/1, 4/4, 4/6, 4/8, 5/0, 5/2, 5/3,
+  5/4, 5/5, 5/8, 6/3, 6/4, 6/6, 6/7
+- 14: 0/0, 0/1, 0/2, 0/3, 0/4, 0/6, 1/1, 1/2, 1/6, 1/7, 1/8, 2/1, 2/2, 2/3,
+  2/4, 2/6, 2/7, 2/8, 3/2, 3/3, 3/5, 3/7, 3/8, 4/1, 4/3, 4/7, 4/8, 5/0, 5/1,
+  5/4, 5/6, 5/7, 5/8, 6/0, 6/5, 6/7
+- 15: 0/1, 0/3, 0/5, 1/1, 1/2, 1/3, 1/4, 1/5, 1/8, 2/0, 2/1, 2/2, 2/3, 2/4,
+  2/5, 2/7, 2/8, 3/1, 3/2, 3/4, 3/5, 3/7, 3/8, 4/1, 4/2, 4/5, 4/7, 4/8, 5/3,
+  5/4, 5/7, 5/8, 6/1, 6/5, 6/6, 6/8
+
+Markers by rule
+---------------
+
+Every marker lies in a rule that stock blocks break too.
+
+=============  =======  =====  =====  =====  =====  =====
+Rule           default  11     12     13     14     15
+=============  =======  =====  =====  =====  =====  =====
+LIG.LISD.S.7   20       60     0      60     80     60
+LIG.S.4-5      2,833    2,763  2,497  2,774  2,275  2,455
+M1.S.2         2,894    2,840  2,548  2,818  2,320  2,513
+M4.S.3         11       9      7      7      6      8
+M4.S.4         1        1      1      1      0      0
+M4.S.5         386      336    350    370    308    354
+V0.S.1         42       29     8      44     52     40
+V2.M3.AUX.2    2,189    2,107  2,131  2,084  2,065  2,056
+V4.M5.AUX.2    4,461    4,264  4,279  4,233  4,197  4,165
+=============  =======  =====  =====  =====  =====  =====
+
+The single M4.S.4 marker lies at (45.080, 58.578) um in window 4/6, and every
+draw that holds that window finds it.
+
+An extra draw
+-------------
+
+A sixth draw, seed 99, ran when an earlier form of the target was tried with
+``make -n``, which runs a recipe that calls make again. Its folder is
+``build/analysis/y/tsb_lane-seed99``. It checked 36 windows with 12,842 stock
+markers and no other marker, in 374 s. All of its windows are among the 62
+above, so 0/8 is still unchecked. The target no longer calls make, and
+``make -n`` now only prints the draws.
+
+What is left open
+-----------------
+
+- Window 0/8 of the lane has not been checked in any draw.
+- The top has not been drawn again.

@@ -1,0 +1,105 @@
+# REPORTS ON THE BUILT LAYOUT
+# Run on its own (make -f scripts/reports/reports.mk TARGET) or included
+# after the root Makefile's own includes.
+ifndef check_timer
+include flow/kit.mk
+include tools/tools.mk
+include tools/checks.mk
+endif
+
+REPORTS_CODE  = scripts/reports
+REPORTS_DIR  ?= build/reports
+level_results = build/$(1)/results/asap7/$(1)/base
+
+.PHONY: cell-breakdown cell-breakdown-faults drc-draws drc-draws-table drc-draws-faults
+
+# CELLS BY CLASS
+# Each level's routed database, with its synthesis and placement databases
+# beside it. BREAKDOWN_EDITS names a script that spoils the routed database
+# first, as the cases in tests/cases/reports do; such a run never renews
+# the table in runs/.
+BREAKDOWN_LEVELS ?= tsb_lane tsb
+BREAKDOWN_EDITS  ?=
+BREAKDOWN_RUN    ?=
+BREAKDOWN_TABLE  ?= $(if $(BREAKDOWN_EDITS),$(REPORTS_DIR)/cell_breakdown.rst,runs/cell_breakdown.rst)
+
+cell-breakdown:
+	@mkdir -p $(REPORTS_DIR)
+	@for level in $(BREAKDOWN_LEVELS); do \
+	  echo "cells by class: $$level"; \
+	  results=$(call level_results,$$level); \
+	  BREAKDOWN_LEVEL=$$level BREAKDOWN_DB=$$results/6_final.odb \
+	  BREAKDOWN_SYNTH_DB=$$results/1_synth.odb BREAKDOWN_PLACED_DB=$$results/3_place.odb \
+	  BREAKDOWN_OUT=$(REPORTS_DIR)/cells_$$level.tsv BREAKDOWN_EDITS=$(BREAKDOWN_EDITS) \
+	  $(check_timer) $(REPORTS_CODE)/cell_breakdown.tcl > $(REPORTS_DIR)/cells_$$level.log 2>&1 \
+	  || { tail -20 $(REPORTS_DIR)/cells_$$level.log; exit 1; }; \
+	done
+	@BREAKDOWN_RUN="$(BREAKDOWN_RUN)" tclsh $(REPORTS_CODE)/cell_table.tcl $(BREAKDOWN_TABLE) $(foreach level,$(BREAKDOWN_LEVELS),$(REPORTS_DIR)/cells_$(level).tsv)
+
+# BAD INPUTS
+# Each case spoils the lane's routed database in memory, and the breakdown
+# must stop on it with an unclassified cell.
+BREAKDOWN_CASES ?= $(wildcard tests/cases/reports/*.tcl)
+
+cell-breakdown-faults:
+	@mkdir -p $(REPORTS_DIR)/faults
+	@missed=0; \
+	for case in $(BREAKDOWN_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  log=$(REPORTS_DIR)/faults/$$name.log; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cell-breakdown BREAKDOWN_LEVELS=tsb_lane \
+	    BREAKDOWN_EDITS=$$case REPORTS_DIR=$(REPORTS_DIR)/faults/$$name > $$log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q "fit no class" $$log; then \
+	    echo "caught  $$name: $$(grep -A1 'fit no class' $$log | tail -1 | sed 's/^ *//')"; \
+	  else \
+	    echo "MISSED  $$name (log in $$log)"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	[ $$missed -eq 0 ]
+
+# DRC DRAWS
+# The sign-off command checks a sample of the DRC windows. Each seed draws
+# another sample of the same layout, one run at a time, and every draw is
+# tabled even when one of them fails. The level's last sign-off run, where
+# there is one, stands first in the table with its own draw.
+LEVEL           ?= tsb_lane
+SEEDS           ?= 11 12 13
+DRAWS_DIR       ?= build/drc-draws
+DRAWS_CORES     ?= 4
+DRAWS_REFERENCE ?= $(wildcard build/signoff/$(LEVEL))
+REPORTS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+draw_folders     = $(DRAWS_REFERENCE) $(foreach seed,$(SEEDS),$(DRAWS_DIR)/$(LEVEL)-seed$(seed))
+
+# Recursive make is avoided here, as make -n would then run the draws.
+draw_table = $(REPORTS_PYTHON) $(REPORTS_CODE)/drc_draws.py $(LEVEL) $(DRAWS_DIR)/$(LEVEL)-draws.rst $(draw_folders)
+
+drc-draws:
+	@failed=0; \
+	for seed in $(SEEDS); do \
+	  out=$(DRAWS_DIR)/$(LEVEL)-seed$$seed; \
+	  echo "drc draw: $(LEVEL), seed $$seed, in $$out"; \
+	  mkdir -p $$out; \
+	  signoff run signoff/$(LEVEL).toml --only drc --seed $$seed -j $(DRAWS_CORES) --out $$out -v \
+	    > $$out.log 2>&1 || failed=1; \
+	  tail -1 $$out.log; \
+	done; \
+	$(draw_table) || failed=1; \
+	[ $$failed -eq 0 ]
+
+drc-draws-table:
+	@$(draw_table)
+
+# A draw rewritten so that one stock rule counts as broken. The table must
+# fail on it and give the places of that rule's markers.
+DRAWS_FAULT_RULE ?= M4.S.4
+
+drc-draws-faults:
+	@scratch=$(DRAWS_DIR)/faults/$(LEVEL)-other-rule; \
+	mkdir -p $(DRAWS_DIR)/faults; \
+	$(REPORTS_PYTHON) tests/cases/reports/drc_other_rule.py $(firstword $(draw_folders)) $(DRAWS_FAULT_RULE) $$scratch \
+	  || exit 1; \
+	if $(REPORTS_PYTHON) $(REPORTS_CODE)/drc_draws.py $(LEVEL) $$scratch.rst $$scratch > $$scratch.log 2>&1; then \
+	  echo "MISSED  other rule (log in $$scratch.log)"; exit 1; \
+	fi; \
+	grep -q "$(DRAWS_FAULT_RULE) at" $$scratch.rst || { echo "MISSED  no place given for $(DRAWS_FAULT_RULE)"; exit 1; }; \
+	echo "caught  other rule: $$(grep -m1 '$(DRAWS_FAULT_RULE) at' $$scratch.rst | sed 's/^- //')"
