@@ -283,10 +283,10 @@ SRAM timing
   derate. It is registered beside the macro, which leaves 888.9 - 25 - 240 =
   624 ps for the wire and the register's setup.
 - The macro inputs need 50 ps of hold, 55 ps after the derate, at all corners.
-  The 12 x 74 + 2 x 142 = 1,172 inputs take about five hold buffers each, some
-  5,860 cells. At 0.058 µm² for the kit's smallest hold buffer (0.216 x
-  0.27 µm) that is about 340 µm², which the floorplan leaves room for beside
-  the macros.
+  The 12 x 74 + 2 x 142 = 1,172 inputs were estimated at about five hold
+  buffers each, some 5,860 cells or 340 µm². The routed top has 1,219 hold
+  buffers ahead of SRAM inputs, in chains on 308 of the 1,172 inputs (see
+  "Measured cell counts").
 
 Clocks, resets and modes
 ------------------------
@@ -404,20 +404,122 @@ same utilizations and the same 2:1 shape.
      - 20,864
      - 291.6 x 149.04
 
-The estimate leaves out the SRAM hold buffers (about 340 µm²). After hold
-repair the top reaches (2,100 + 340 + 8,895) / 21,144 = 53.6%. In cells the
-design is 4 x 22,000 + 14,000 = 102,000 placed cells before hold repair, and
-about 108,000 after it.
+The estimate leaves out the SRAM hold buffers (about 340 µm² as estimated,
+some 100 µm² as built). In cells the design was planned at 4 x 22,000 + 14,000 =
+102,000 placed cells before hold repair, and about 108,000 after it.
 
 The measured row comes from the floorplan of the release run. The lane has
 17,240 cells at synthesis with ``DESKEW_DEPTH`` at 40, the largest accepted
 value, and 20,540 once placed and routed with its scan, clock and hold
-buffers. The top's own logic has 9,508 and 17,934. So the die holds 100,094
+buffers. The top's own logic has 9,508 and 17,883. So the die holds 100,043
 placed cells, close to the planned 102,000, although the lane's synthesized
 logic is smaller than its 22,000 estimate. The width is set by the SRAM row
 (six pairs of 41.44 µm and the record pair of 24.72 µm), which needs 286.3 µm,
 and the height by the top's area at 52% beside the lanes. The lanes sit 8.208
 µm apart.
+
+Measured cell counts
+~~~~~~~~~~~~~~~~~~~~
+
+The routed databases hold 3,300 more cells than synthesis gives in each lane
+and 8,375 more at the top, and the repair steps of the layout account for all
+of them. In the lane, 541 of the 17,240 cells of synthesis are removed or
+rebuilt and 3,841 are added, most of them hold buffers (1,718) and setup
+repair (268 buffers and 841 rebuilt gates). At the top, timing-driven
+placement and design repair add 5,862 buffers against the limits of slew,
+load, fanout and wire length, next to 1,631 hold buffers and 495 port
+buffers.
+
+The SRAM inputs need far fewer hold buffers than the five an input of "SRAM
+timing". Of the top's 1,631 hold buffers, 1,219 lie on paths into SRAM
+inputs, in chains of about four on 308 of the 1,172 inputs, and all 1,631
+take 137 µm². The larger hold
+cost is in the lanes, where 1,612 of each lane's 1,718 hold buffers sit on
+scan paths between neighbouring flops, 6,448 on the die. The counts below
+are those of ``runs/cell_breakdown.rst``, which ``make cell-breakdown`` writes
+from the routed databases of the release run. No level has latches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Cells
+     - Lane
+     - Top
+     - Die
+     - Die area (µm²)
+   * - Synthesis
+     - 17,240
+     - 9,508
+     - 78,468
+     -
+   * - Combinational logic
+     - 12,094
+     - 6,155
+     - 54,531
+     - 5,821.0
+   * - Flops, scan flops and synchronizers
+     - 4,565
+     - 3,339
+     - 21,599
+     - 7,889.0
+   * - Clock gates
+     - 40
+     - 0
+     - 160
+     - 42.0
+   * - Clock buffers
+     - 271
+     - 158
+     - 1,242
+     - 228.6
+   * - Port buffers
+     - 148
+     - 495
+     - 1,087
+     - 86.5
+   * - Placement repair buffers
+     - 575
+     - 3,739
+     - 6,039
+     - 554.8
+   * - Design repair buffers
+     - 0
+     - 2,123
+     - 2,123
+     - 176.9
+   * - Setup repair buffers
+     - 268
+     - 1
+     - 1,073
+     - 73.7
+   * - Setup repair, rebuilt gates
+     - 841
+     - 12
+     - 3,376
+     - 288.8
+   * - Hold buffers
+     - 1,718
+     - 1,631
+     - 8,503
+     - 651.4
+   * - Tie cells
+     - 20
+     - 230
+     - 310
+     - 13.6
+   * - Placed
+     - 20,540
+     - 17,883
+     - 100,043
+     - 15,826.4
+   * - Taps
+     - 920
+     - 6,570
+     - 10,250
+     - 298.9
+
+The die column counts four lanes and the top's own cells.
 
 Placement
 ~~~~~~~~~
@@ -751,10 +853,10 @@ own current over the short distance to its M5 straps.
 - The SRAMs are taken at 4 mW (256x64) and 2 mW (64x64), 12 x 4 + 2 x 2 =
   52 mW in all.
 - Cell power comes from the activity of the sustained-workload run.
-- The lanes hold about 88,000 of the 102,000 cells. In the top's IR analysis
+- The lanes hold 82,160 of the 100,043 placed cells. In the top's IR analysis
   each lane's supply pins are loaded with the power measured in the lane's
-  sustained-workload run, and the analysis fails if any macro has no power
-  value.
+  sustained-workload run, which the analysis takes from the lane's own
+  sign-off report.
 
 Scan
 ----
