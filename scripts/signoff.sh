@@ -33,6 +33,15 @@ fi
 grep -E '^(PASS|FAIL) ' build/release/checks.log
 tail -n 1 build/release/checks.log
 
+# The hand-off takes the capture table again, now timed on sign-off's own
+# parasitics, and the cell counts are written for this run.
+commit=$(git rev-parse --short HEAD)
+if ! make handoff > build/release/handoff.log 2>&1 || \
+   ! make cell-breakdown BREAKDOWN_RUN="make signoff at commit $commit" > build/release/cells.log 2>&1; then
+    tail -n 20 build/release/handoff.log build/release/cells.log
+    status=1
+fi
+
 # RELEASE BARS
 # Nothing may be open. Each level gets a folder of its own, so the runs
 # above stay for the checks and the records.

@@ -202,7 +202,8 @@ check-die-bounds:
 
 # ALL CHECKS
 CHECK_TARGETS = check-flat-timing check-clocks check-capture check-gray-skew check-shift-timing \
-                check-clock-slew check-vt-utilization check-xprop check-scan check-die-bounds
+                check-clock-slew check-vt-utilization check-xprop check-scan check-die-bounds \
+                check-abstracts handoff-check check-models
 
 checks:
 	@mkdir -p $(CHECKS_DIR)
