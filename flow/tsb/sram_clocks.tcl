@@ -2,9 +2,12 @@
 # Each SRAM clock pin joins the leaf net of the nearest core_clk flop, so
 # that the macro is clocked with the flops that feed and read it. A leaf
 # takes one SRAM pin at most, since each pin loads it as much as some forty
-# flops.
+# flops. The leaf's driver is raised to BUFx16f for that load: with the
+# tree's BUFx8 the leaf's flops saw 78 ps of clock slew at SS, against the
+# 80 ps limit.
 set block [ord::get_db_block]
 set parked [$block findNet sram_clock]
+set leaf_driver [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -39,6 +42,14 @@ foreach pin [$parked getITerms] {
   lappend taken $leaf
   $pin disconnect
   $pin connect $leaf
+  foreach driver [$leaf getITerms] {
+    if {[$driver isOutputSignal]} {
+      set buffer [$driver getInst]
+      if {[[$buffer getMaster] getWidth] < [$leaf_driver getWidth]} {
+        $buffer swapMaster $leaf_driver
+      }
+    }
+  }
   puts [format "SRAM clock: %s/%s on %s, %.1f um from its nearest flop" [[$pin getInst] getName] \
     [[$pin getMTerm] getName] [$leaf getName] [ord::dbu_to_microns [lindex [lsort -integer -index 0 $ranked] 0 0]]]
 }
