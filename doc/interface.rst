@@ -144,10 +144,16 @@ is on the link, and then writes ``SLIP0`` to ``SLIP24`` and ``PHASE`` and sets
 ``STATUS.TRAINED``. A data line that matches no slip sets ``STATUS.NOLOCK`` and
 keeps slip 0. With marks but no training pattern the search ends after
 its compare window with every data line in ``NOLOCK`` and their slips at 0,
-and the frame's slip and ``PHASE`` set from the marks. With no marks at all it
-gives up after 1,008 cycles with every line in ``NOLOCK``, all slips and
-``PHASE`` at 0, and ``TRAINED`` set. ``NOLOCK`` is updated at the end of each search. The search
-starts over after any break in the word stream.
+and the frame's slip and ``PHASE`` set from the marks. The search starts over
+after any break in the word stream.
+
+A search that has not finished 1,008 cycles after the write gives up. It then
+sets ``NOLOCK`` and ``TRAINED`` and writes every slip, the frame's included,
+and ``PHASE`` as 0, whatever it has compared so far. This happens with no marks
+at all, and also when the training pattern is present but the compare window
+that began at the last mark is still open at that time, for example because
+marks were missing or the word stream broke. The lines that matched up to then
+are not kept. ``NOLOCK`` is updated at the end of each search.
 
 With ``CTRL.CHECK`` set, every UI in which an aligned data line differs from the
 locked generator increments that line's ``ERRCNT`` (saturating at 0xFFFF).
@@ -476,6 +482,16 @@ held at 0 and the read side delivers nothing. Each side's reset reaches the
 other through a synchronizer, and the write side does not clear its pointer
 until the read side has stopped, so no pointer jumps while the other side is
 reading. After both resets end, the buffer starts by the normal start rule.
+
+This holds for a reset of minimum length that is asserted in any cycle of a
+restart, including the cycles in which the first pointer values cross between
+the clocks. Every such restart leaves the lane's delay within one cycle of its
+earlier value and sets neither ``OVERFLOW`` nor ``UNDERFLOW``. A link whose
+clock runs slow sets ``UNDERFLOW`` once its buffer has drained, and never
+``OVERFLOW``, also across restarts. The testbench's ``rx_reset`` run checks
+this. After its fixed restarts it gives ``rx_rst_n<k>`` alone (each k), all
+four together, ``core_rst_n`` alone and ``core_rst_n`` with all four, each
+twice, with the second reset 0 to 15 cycles after the first has ended.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``cmd_ready`` is low while the core side is in reset and rises within 8

@@ -460,6 +460,15 @@ package tsb_model;
       lane[k][LANE_PHASE] = phase;
     endfunction
 
+    // A search that times out writes every slip and the phase as 0, whatever
+    // it compared before the time-out.
+    function void gave_up(int k);
+      /*verilator no_inline_task*/
+      for (int l = 0; l < LINES; l++)
+        lane[k][LANE_SLIP0 + l] = 0;
+      lane[k][LANE_PHASE] = 0;
+    endfunction
+
     function bit predict(int target, int index, output logic [31:0] value);
       /*verilator no_inline_task*/
       value = '0;

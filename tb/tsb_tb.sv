@@ -1,9 +1,23 @@
 `timescale 1ps/1ps
 
+// Lane output ports, filled by the probe in tsb_lane_probe.sv when a build
+// adds it. The sign-off bench leaves the probe out, because it must not reach
+// inside the design.
+package tsb_probe;
+  localparam int DEPTH = 2048;
+
+  int          now = -1;                   // the bench's cycle
+  bit          bound [4];
+  int          stamp [4][DEPTH];
+  logic [47:0] data [4][DEPTH];
+  logic [15:0] level [4][DEPTH];
+  logic        valid [4][DEPTH];
+endpackage
+
 module tsb_tb;
   import tsb_model::*;
 
-  localparam int WORDS       = 32768;       // channel words the links can send
+  localparam int WORDS       = 65536;       // channel words the links can send
   localparam int HISTORY     = 4096;
   localparam int NEVER       = 32'h3FFF_FFFF;
   localparam int MAX_BRANCH  = 256;
@@ -56,8 +70,10 @@ module tsb_tb;
     end
   end
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     cycle = cycle + 1;
+    tsb_probe::now = cycle;
+  end
 
   // DUT
   tsb dut (
@@ -371,6 +387,9 @@ module tsb_tb;
         fail($sformatf("record for the trigger in cycle %0d: got %s, expected %s", e.x,
                        format_record(got), format_record(e.alternatives[0])));
       records_matched++;
+      trace_trigger(e.x, got);
+      trace_x_q.push_back(e.x);
+      trace_record_q.push_back(got);
       matched_x.push_back(e.x);
       matched_edge.push_back(received_cycle_q[0]);
       void'(expected_q.pop_front());
@@ -749,6 +768,8 @@ module tsb_tb;
             fail($sformatf("trigger in cycle %0d before a core reset that the bench cannot check", x));
       end
     end
+    trace_x_q.delete();
+    trace_record_q.delete();
     branches.delete();
     branches.push_back('0);
     locked = 0;
@@ -769,6 +790,273 @@ module tsb_tb;
     cfg.reset();
   endfunction
 
+  // LATENCY TRACES
+  // Each trigger is traced back, by its record, to the word that gave it: the
+  // fire level of its engine at its position, and its fraction from the
+  // samples. Each word on smp_data is traced back to the lanes by its
+  // samples. A figure counts only when exactly one cycle in the window fits,
+  // so flat data and configuration changes leave words and triggers untraced
+  // rather than wrong. The lanes' side needs the probe of tsb_lane_probe.sv.
+  // Without it only trig_out against smp_data is traced, from the ports.
+  localparam int TRACE_WINDOW = 8;
+
+  typedef struct {
+    int least;
+    int most;
+    int traced;
+    int untraced;
+    int ambiguous;
+  } trace_t;
+
+  int           trig_expected = TRIG_LATENCY;
+  int           smp_expected = SMP_LATENCY;
+  trace_t       lane_trig = '{least: NEVER, most: -1, traced: 0, untraced: 0, ambiguous: 0};
+  trace_t       port_trig = '{least: NEVER, most: -1, traced: 0, untraced: 0, ambiguous: 0};
+  trace_t       lane_smp = '{least: NEVER, most: -1, traced: 0, untraced: 0, ambiguous: 0};
+  int           trig_by_lane [LANES];
+  int           smp_valid_seen = 0;
+  logic [191:0] smp_hist [HISTORY];
+  int           smp_hist_cycle [HISTORY];
+  int           trace_x_q[$];            // triggers waiting for their word on smp_data
+  logic [127:0] trace_record_q[$];
+
+  function automatic bit probed();
+    foreach (tsb_probe::bound[k])
+      if (tsb_probe::bound[k])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void count_trace(ref trace_t trace, input int fits, input int latency, input int expected,
+                                      input string what);
+    if (fits > 1)
+      trace.ambiguous++;
+    if (fits != 1) begin
+      trace.untraced++;
+      return;
+    end
+    trace.traced++;
+    if (latency < trace.least)
+      trace.least = latency;
+    if (latency > trace.most)
+      trace.most = latency;
+    if (latency != expected)
+      fail($sformatf("%s, %0d cycles, expected %0d", what, latency, expected));
+  endfunction
+
+  // With any_valid set, words that a lane marks invalid count too.
+  function automatic bit lane_outputs(int c, output logic [47:0] data [LANES], output logic [15:0] level [LANES],
+                                      input bit any_valid = 0);
+    int slot = c % tsb_probe::DEPTH;
+    if (c < 0 || c >= cycle || cycle - c >= tsb_probe::DEPTH)
+      return 0;
+    for (int k = 0; k < LANES; k++) begin
+      if (tsb_probe::stamp[k][slot] != c || (tsb_probe::valid[k][slot] !== 1'b1 && !any_valid))
+        return 0;
+      if ($isunknown({tsb_probe::data[k][slot], tsb_probe::level[k][slot]}))
+        return 0;
+      data[k] = tsb_probe::data[k][slot];
+      level[k] = tsb_probe::level[k][slot];
+    end
+    return 1;
+  endfunction
+
+  function automatic logic [191:0] reordered(logic [47:0] data [LANES], logic [7:0] map);
+    logic [191:0] s;
+    for (int m = 0; m < 16; m++)
+      s[12*m +: 12] = data[map[2*(m % 4) +: 2]][12*(m / 4) +: 12];
+    return s;
+  endfunction
+
+  function automatic bit smp_at(int t, output logic [191:0] s);
+    s = smp_hist[t % HISTORY];
+    return t >= 0 && t < cycle && smp_hist_cycle[t % HISTORY] == t && !$isunknown(s);
+  endfunction
+
+  function automatic void trace_word(int t);
+    logic [47:0] data [LANES];
+    logic [15:0] level [LANES];
+    logic [7:0]  maps[$];
+    int          fits = 0;
+    int          latency = 0;
+    if (!probed() || core_in_reset || checker_frozen || t - smp_expected - TRACE_WINDOW < check_from)
+      return;
+    // Invalid words count here, since the lanes' data register loads them too
+    // and a held lane would otherwise leave only the wrong cycles to match.
+    for (int d = smp_expected - TRACE_WINDOW; d <= smp_expected + TRACE_WINDOW; d++)
+      if (lane_outputs(t - d, data, level, 1)) begin
+        bit fit = 0;
+        cfg.map.options(t - d, maps);
+        foreach (maps[o])
+          if (reordered(data, maps[o]) === smp_data)
+            fit = 1;
+        if (fit) begin
+          fits++;
+          latency = d;
+        end
+      end
+    if (lane_outputs(t - smp_expected, data, level))
+      smp_valid_seen++;
+    if (fits == 0)
+      return;
+    count_trace(lane_smp, fits, latency, smp_expected,
+                $sformatf("smp_data in cycle %0d carries the lanes' word of cycle %0d", t, t - latency));
+  endfunction
+
+  // One configuration in force over the window, so that the lanes' and the
+  // top's thresholds agree.
+  function automatic bit settled(int from, int to, output trig_cfg_t setting, output logic [7:0] map);
+    trig_cfg_t   tops[$];
+    thresholds_t levels[$];
+    logic [7:0]  maps[$];
+    for (int e = from; e <= to; e++) begin
+      cfg.top.options(e, tops);
+      cfg.level.options(e, levels);
+      cfg.map.options(e, maps);
+      if (tops.size() != 1 || levels.size() != 1 || maps.size() != 1 || tops[0].top != levels[0])
+        return 0;
+    end
+    setting = tops[0];
+    map = maps[0];
+    return 1;
+  endfunction
+
+  // Does word s, with previous sample before, give the record's trigger?
+  function automatic bit fits_record(logic [191:0] s, logic [11:0] previous, logic [127:0] record,
+                                     trig_cfg_t setting, logic [15:0] fire_levels [2]);
+    logic [1:0] engines = record[77:76];
+    int         i = record[75:72];
+    thresh_t    fire = engines[0] ? setting.top[1] : setting.top[3];
+    int         n, d;
+    for (int e = 0; e < 2; e++)
+      if (engines[e] && !fire_levels[e][i])
+        return 0;
+    if (i > 0)
+      previous = s[12*(i-1) +: 12];
+    if (fire.sense) begin
+      n = int'(previous) - int'(fire.value);
+      d = int'(previous) - int'(s[12*i +: 12]);
+    end else begin
+      n = int'(fire.value) - int'(previous);
+      d = int'(s[12*i +: 12]) - int'(previous);
+    end
+    return fraction(n, d) == record[71:64];
+  endfunction
+
+  // From the lanes' output registers to trig_out.
+  function automatic void trace_trigger(int x, logic [127:0] record);
+    int          i = record[75:72];
+    int          fits = 0;
+    int          latency = 0;
+    trig_cfg_t   setting;
+    logic [7:0]  map;
+    if (!probed())
+      return;
+    if (x - 2 * TRACE_WINDOW - 1 < check_from || record[77:76] == 0
+        || !settled(x - 2 * TRACE_WINDOW - 1, x, setting, map)) begin
+      lane_trig.untraced++;
+      return;
+    end
+    for (int d = 0; d <= 2 * TRACE_WINDOW; d++) begin
+      logic [47:0]  data [LANES];
+      logic [15:0]  level [LANES];
+      logic [47:0]  earlier [LANES];
+      logic [15:0]  earlier_level [LANES];
+      logic [15:0]  fire_levels [2];
+      logic [11:0]  previous = '0;
+      if (!lane_outputs(x - d, data, level))
+        continue;
+      if (lane_outputs(x - d - 1, earlier, earlier_level))
+        previous = reordered(earlier, map)[12*15 +: 12];
+      for (int m = 0; m < 16; m++)
+        for (int e = 0; e < 2; e++)
+          fire_levels[e][m] = level[map[2*(m % 4) +: 2]][4*(m / 4) + (e ? 3 : 1)];
+      if (fits_record(reordered(data, map), previous, record, setting, fire_levels)) begin
+        fits++;
+        latency = d;
+      end
+    end
+    if (fits == 1)
+      trig_by_lane[map[2*(i % 4) +: 2]]++;
+    count_trace(lane_trig, fits, latency, trig_expected,
+                $sformatf("trig_out in cycle %0d comes from the lanes' word of cycle %0d", x, x - latency));
+  endfunction
+
+  // From trig_out to smp_data, with the levels taken from the samples.
+  function automatic void trace_trigger_ports(int x, logic [127:0] record);
+    int          expected = smp_expected - trig_expected;
+    int          fits = 0;
+    int          latency = 0;
+    trig_cfg_t   setting;
+    logic [7:0]  map;
+    if (x - 2 * TRACE_WINDOW - 1 < check_from || record[77:76] == 0
+        || !settled(x - 2 * TRACE_WINDOW - 1, x, setting, map)) begin
+      port_trig.untraced++;
+      return;
+    end
+    for (int d = expected - TRACE_WINDOW; d <= expected + TRACE_WINDOW; d++) begin
+      logic [191:0] s;
+      logic [191:0] earlier;
+      logic [15:0]  fire_levels [2];
+      logic [11:0]  previous = '0;
+      if (!smp_at(x + d, s))
+        continue;
+      if (smp_at(x + d - 1, earlier))
+        previous = earlier[12*15 +: 12];
+      for (int m = 0; m < 16; m++)
+        for (int e = 0; e < 2; e++)
+          fire_levels[e][m] = level(s[12*m +: 12], setting.top[e ? 3 : 1]);
+      if (fits_record(s, previous, record, setting, fire_levels)) begin
+        fits++;
+        latency = d;
+      end
+    end
+    count_trace(port_trig, fits, latency, expected,
+                $sformatf("the word of the trigger in cycle %0d is on smp_data in cycle %0d", x, x + latency));
+  endfunction
+
+  function automatic void trace_cycle(int t);
+    smp_hist[t % HISTORY] = smp_data;
+    smp_hist_cycle[t % HISTORY] = t;
+    trace_word(t);
+    while (trace_x_q.size() > 0 && trace_x_q[0] + smp_expected - trig_expected + TRACE_WINDOW < t) begin
+      trace_trigger_ports(trace_x_q.pop_front(), trace_record_q.pop_front());
+    end
+  endfunction
+
+  function automatic void report_latency();
+    string lanes = "";
+    if (probed()) begin
+      for (int k = 0; k < LANES; k++)
+        if (!tsb_probe::bound[k])
+          fail($sformatf("no probe on the sample outputs of lane %0d", k));
+      for (int k = 0; k < LANES; k++)
+        if (trig_by_lane[k] > 0)
+          lanes = {lanes, lanes == "" ? "" : ",", $sformatf("%0d", k)};
+      if (lane_trig.traced > 0)
+        $display("trigger latency: min %0d max %0d cycles over %0d triggers, lanes %s (%0d/%0d/%0d/%0d), %0d not traced",
+                 lane_trig.least, lane_trig.most, lane_trig.traced, lanes, trig_by_lane[0], trig_by_lane[1],
+                 trig_by_lane[2], trig_by_lane[3], lane_trig.untraced);
+      else
+        $display("trigger latency: no trigger traced, %0d not traced", lane_trig.untraced);
+      if (lane_smp.traced > 0)
+        $display("smp_data latency: min %0d max %0d cycles over %0d words, %0d ambiguous",
+                 lane_smp.least, lane_smp.most, lane_smp.traced, lane_smp.ambiguous);
+      else
+        $display("smp_data latency: no word traced, %0d ambiguous", lane_smp.ambiguous);
+      if (smp_valid_seen > 0 && lane_smp.traced == 0 && lane_smp.ambiguous == 0)
+        fail($sformatf("none of %0d valid lane words was found on smp_data within %0d cycles of %0d",
+                       smp_valid_seen, TRACE_WINDOW, smp_expected));
+    end else begin
+      $display("lane output latencies: not traced, the lanes are not probed in this build");
+    end
+    if (port_trig.traced > 0)
+      $display("trig_out to smp_data: min %0d max %0d cycles over %0d triggers, %0d not traced",
+               port_trig.least, port_trig.most, port_trig.traced, port_trig.untraced);
+    else
+      $display("trig_out to smp_data: no trigger traced, %0d not traced", port_trig.untraced);
+  endfunction
+
   // MONITOR
   bit          core_in_reset = 0;
   int          reset_from = NEVER;
@@ -783,6 +1071,7 @@ module tsb_tb;
       take_record();
       drive_command();
       check_word(cycle);
+      trace_cycle(cycle);
     end
   end
 
@@ -891,6 +1180,10 @@ module tsb_tb;
     if ($value$plusargs("test=%s", test_name))
       ;
     verbose = $test$plusargs("verbose");
+    if ($value$plusargs("trig_latency=%d", trig_expected))
+      ;
+    if ($value$plusargs("smp_latency=%d", smp_expected))
+      ;
     if ($value$plusargs("period_ns=%f", period_ns))
       period_ps = int'(period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
@@ -916,6 +1209,10 @@ module tsb_tb;
     end
     foreach (trig_hist[i])
       trig_hist[i] = 0;
+    foreach (trig_by_lane[k])
+      trig_by_lane[k] = 0;
+    foreach (smp_hist_cycle[i])
+      smp_hist_cycle[i] = -1;
 
     failures = selftest();
     if (failures != 0)
@@ -939,6 +1236,7 @@ module tsb_tb;
   end
 
   task automatic finish();
+    report_latency();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");

@@ -322,7 +322,8 @@
   `TSB_TEST("fraction", test_fraction())
   `TSB_TEST("timestamp", test_timestamp())
   `TSB_TEST("records", test_records())
-  `TSB_TEST("rx_reset", test_rx_reset())
+  `TSB_TEST("rx_reset", begin test_rx_reset(); test_reset_sweep(); end)
+  `TSB_TEST("reset_sweep", test_reset_sweep())
   `TSB_TEST("core_reset", test_core_reset())
   `TSB_TEST("phase", test_phase())
   `TSB_TEST("elastic", test_elastic())
@@ -1205,6 +1206,165 @@
     require(triggers_seen, 40, "triggers");
   endtask
 
+  // RESET SWEEP
+  // Each reset at its minimum length comes twice, the second time d cycles
+  // after the first one ends (d = 0 to 15, at a sub-cycle phase that moves with
+  // d and the lane). The second reset therefore lands in every cycle of the
+  // restart's first pointer transfers: the ready handshake, the first write
+  // pointer change, its two synchronizer stages, the first read and the read
+  // pointer's way back. Each restart must then follow the start rule, so the
+  // lane's delay stays within one cycle and no flag is set.
+  localparam int SWEEP_STEPS = 16;
+
+  int sweep_reference [LANES];
+
+  // A mark that reaches a lane while it restarts is lost, so the marks that
+  // set DESKEW are taken from 40 cycles after the release on.
+  localparam int SWEEP_SETTLE = 40;
+
+  function automatic int sweep_phase(int d, int k);
+    return ((5 * d + 3 * k + 1) % 16) * period_ps / 16;
+  endfunction
+
+  // Two resets of the chosen kind, the second d cycles and phase ps after the
+  // end of the first.
+  task automatic pulse_twice(bit core, bit [3:0] rx, int d, int phase, int length);
+    int r;
+    @(negedge core_clk);
+    for (int pass = 0; pass < 2; pass++) begin
+      if (core) begin
+        checker_frozen = pass == 0;
+        core_rst_n = 1'b0;
+        core_in_reset = 1;
+        reset_from = cycle;
+      end
+      foreach (rx_rst_n[k])
+        if (rx[k])
+          rx_rst_n[k] = 1'b0;
+      r = cycle;
+      #(period_ps * 12);
+      if (core && pass == 0) begin
+        end_epoch(r, 0);
+        reset_config();
+        reads_accepted -= pending_reads.size();
+        pending_reads.delete();
+        expected_q.delete();
+        received_q.delete();
+        received_cycle_q.delete();
+        checker_frozen = 0;
+      end
+      #(period_ps * (length - 12));
+      if (core) begin
+        command_q.delete();
+        gap_left = 0;
+        core_rst_n = 1'b1;
+      end
+      foreach (rx_rst_n[k])
+        if (rx[k]) begin
+          rx_rst_n[k] = 1'b1;
+          rx_release[k] = rx_cycle[k];
+        end
+      if (core)
+        core_in_reset = 0;
+      if (pass == 0)
+        #(period_ps * d + phase);
+    end
+    if (core)
+      release_cycle = cycle;
+  endtask
+
+  // Receive-side restarts, with the lanes' marks checked against the
+  // reference and the lanes brought out of hold.
+  task automatic sweep_links(bit together, int d);
+    int          loose = open_span(loose_spans, cycle);
+    int          hold;
+    hold_words.push_back('{from: now_word() + 6, to: NEVER});
+    hold = hold_words.size() - 1;
+    if (together)
+      pulse_twice(0, 4'hF, d, sweep_phase(d, 0), 32);
+    else
+      for (int k = 0; k < LANES; k++) begin
+        pulse_twice(0, 4'(1 << k), d, sweep_phase(d, k), 32);
+        wait_cycles(16);
+        check_read(k + 1, LANE_STATUS, 32'h66, 32'h60,
+                   $sformatf("STATUS after the rx resets of lane %0d, %0d cycles apart", k, d));
+      end
+    wait_cycles(SWEEP_SETTLE);
+    wait_mark();
+    read_marks();
+    for (int k = 0; k < LANES; k++) begin
+      int distance = mark_distance(mark_value[k], sweep_reference[k]);
+      if (distance > 1 || distance < -1)
+        fail($sformatf("lane %0d mark %0d after rx resets %0d cycles apart, %0d before", k, mark_value[k], d,
+                       sweep_reference[k]));
+    end
+    write_deskew(4'hF, 0);
+    hold_words[hold].to = deskew_edge;
+    close_span(loose_spans, loose, deskew_edge + 64);
+    wait_cycles(40);
+    for (int k = 0; k < LANES; k++) begin
+      check_read(k + 1, LANE_STATUS, 32'h76, 32'h50, $sformatf("STATUS after rx resets %0d cycles apart", d));
+      write(k + 1, LANE_STATUS, 32'h40);
+    end
+  endtask
+
+  task automatic sweep_core(bit [3:0] rx, int d);
+    pulse_twice(1, rx, d, sweep_phase(d, 2), 32);
+    wait_cycles(SWEEP_SETTLE);
+    bring_up(0, 0, 0);
+    wait_cycles(40);
+    for (int k = 0; k < LANES; k++)
+      check_read(k + 1, LANE_STATUS, 32'h36, 32'h10,
+                 $sformatf("STATUS after core resets %0d cycles apart%s", d, rx != 0 ? " with the rx resets" : ""));
+  endtask
+
+  // A link whose clock runs a third slow restarts. Its buffer drains, so
+  // UNDERFLOW must rise, and OVERFLOW never.
+  task automatic sweep_slow_link(int k);
+    int loose = open_span(loose_spans, cycle);
+    hold_words.push_back('{from: now_word() + 6, to: NEVER});
+    rx_trim_ps[k] = period_ps / 3;
+    for (int d = 0; d < 8; d++) begin
+      pulse_twice(0, 4'(1 << k), d, sweep_phase(d, k), 48);
+      wait_cycles(30);
+      check_read(k + 1, LANE_STATUS, 32'h02, 32'h00,
+                 $sformatf("OVERFLOW after a restart of a slow link, resets %0d cycles apart", d));
+    end
+    check_read(k + 1, LANE_STATUS, 32'h06, 32'h04, "UNDERFLOW of a slow link");
+    rx_trim_ps[k] = 0;
+  endtask
+
+  task automatic test_reset_sweep();
+    watchdog = cycle + 40000;
+    if (cycle < 0) begin
+      links_delays(1, 3, 0, 2);
+      links_phases(0, 230, 450, 670);
+    end
+    pulse_resets(1, 4'hF, 32, 0, 0, -1);
+    wait_cycles(SWEEP_SETTLE);
+    bring_up(0, 0, 0);
+    load_stamp(64'h0000_0000_2000_0000);
+    set_engines(1000, 2200, 0, 3000, 1800, 1);
+    set_holdoff(1);
+    src.fill_random(now_word() + 5, WORDS, 0, 4095);
+    set_ctrl(1, 2);
+    sweep_reference = mark_value;
+    clear_lane_faults();
+
+    for (int d = 0; d < SWEEP_STEPS; d++)
+      sweep_links(0, d);
+    for (int d = 0; d < SWEEP_STEPS; d++)
+      sweep_links(1, d);
+    set_ctrl(0, 2);
+    for (int d = 0; d < SWEEP_STEPS; d++)
+      sweep_core(4'h0, d);
+    for (int d = 0; d < SWEEP_STEPS; d++)
+      sweep_core(4'hF, d);
+    sweep_slow_link(2);
+    end_run();
+    require(triggers_seen, 100, "triggers");
+  endtask
+
   // CORE RESET
   task automatic test_core_reset();
     int w;
@@ -1605,6 +1765,24 @@
       note({"the failed reads were of ", what});
   endtask
 
+  // A search that runs out of time leaves every slip and the phase at 0.
+  task automatic check_search_gave_up(bit [3:0] lanes, string what);
+    int          last = 0;
+    int          errors_before = errors;
+    logic [31:0] data;
+    for (int k = 0; k < LANES; k++) begin
+      if (!lanes[k])
+        continue;
+      regs.gave_up(k);
+      for (int l = 0; l < LINES; l++)
+        last = push_read(k + 1, LANE_SLIP0 + l);
+      last = push_read(k + 1, LANE_PHASE);
+    end
+    wait_read(last, data);
+    if (errors != errors_before)
+      note({"the failed reads were of ", what});
+  endtask
+
   task automatic clear_frame_errors();
     for (int k = 0; k < LANES; k++)
       write(k + 1, LANE_STATUS, 32'h08);
@@ -1661,6 +1839,29 @@
     pulse_resets(0, 4'b0101, 34, 0, 0, -1);
     wait_trained(train_edge, 4'hF, 4'h0);
     check_search_result(4'hF, "the restarted search");
+
+    // The pattern without marks until late in the search: the compare starts
+    // about 60 words before the time-out and is cut short by it. No data line
+    // is later than the frame line, so every line has matched by then.
+    for (int k = 0; k < LANES; k++) begin
+      src.skew[k][FRAME_LINE] = 7;
+      for (int l = 0; l < 24; l++)
+        src.skew[k][l] = (l + 2 * k) % 8;
+    end
+    w = ((now_word() + 1000 + MARK_PERIOD - 1) / MARK_PERIOD) * MARK_PERIOD;
+    for (int k = 0; k < LANES; k++)
+      for (int m = w - 9 * MARK_PERIOD; m < w; m += MARK_PERIOD)
+        src.dropped[m * 4 + k] = 1;
+    wait_word(w - 950);
+    write_reg(TARGET_ALL, LANE_CTRL, 32'h1, train_edge);
+    wait_until(train_edge + 950);
+    for (int k = 0; k < LANES; k++)
+      check_read(k + 1, LANE_STATUS, 32'h01, 32'h00, "TRAINED before the time-out");
+    wait_until(train_edge + 1020);
+    for (int k = 0; k < LANES; k++)
+      check_read(k + 1, LANE_STATUS, 32'h81, 32'h81, "TRAINED and NOLOCK after the time-out");
+    check_search_gave_up(4'hF, "a search cut short by its time-out");
+    clear_frame_errors();
 
     // no pattern and no marks: the search gives up
     w = now_word() + 10;
