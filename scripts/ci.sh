@@ -53,6 +53,7 @@ for step_name in ${CI_STEPS:-function flow}; do
     function)
         signoff_step signoff-tsb_lane run signoff/tsb_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/tsb_lane
         signoff_step signoff-tsb run signoff/tsb.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/tsb
+        step latency-rtl make check-latency CHECK_LATENCY_BUILDS=rtl
         ;;
     flow)
         step lane-flow make ci-lane

@@ -50,7 +50,7 @@ check_session = if $(CHECKS_CODE)/fresh.sh $(1) $(2); then echo "up to date: $(1
   $(CHECKS_CODE)/fresh.sh --write $(1) $(2); fi
 
 .PHONY: checks check-flat-timing check-clocks check-capture check-gray-skew check-vt-utilization \
-        check-xprop check-shift-timing check-scan check-clock-slew check-die-bounds check-always
+        check-xprop check-shift-timing check-scan check-clock-slew check-die-bounds check-latency check-always
 check-always: ;
 
 # FLAT TIMING
@@ -200,10 +200,41 @@ check-die-bounds:
 	done; \
 	echo; [ $$failed -eq 0 ] && echo "DIE BOUNDS PASS" || { echo "DIE BOUNDS FAIL"; exit 1; }
 
+# TRIGGER LATENCY
+# The bench with the lane probe bound into every tsb_lane, which follows each
+# word from the lanes' sample outputs to trig_out and smp_data. It runs on
+# the RTL and on both levels' netlists, from synthesis and from the layout.
+# CHECK_LATENCY_FLAGS adds plusargs to every run, as the bad inputs in
+# tests/cases/bench do.
+CHECK_LATENCY_BUILDS ?= rtl synth final
+CHECK_LATENCY_FLAGS  ?=
+CHECK_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tsb.json'))['bench']['plusargs']))")
+check_latency_bench = macros/fakeram_256x64.v macros/fakeregfile_64x64.v model/tsb_model.sv tb/tsb_tb.sv tb/tsb_lane_probe.sv
+check_latency_rtl   = $(CHECK_MODELS) $(call design_files,tsb) $(check_latency_bench)
+check_latency_synth = $(CHECK_MODELS) build/tsb_lane/synth/tsb_lane.v build/tsb/synth/tsb.v $(check_latency_bench)
+check_latency_final = $(CHECK_MODELS) $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(check_latency_bench)
+
+check-latency: $(CHECK_MODELS)
+	@failed=0; \
+	for build in $(CHECK_LATENCY_BUILDS); do \
+	  folder=$(CHECKS_DIR)/latency/$$build; \
+	  case $$build in rtl) files="$(check_latency_rtl)";; synth) files="$(check_latency_synth)";; \
+	    final) files="$(check_latency_final)";; *) echo "unknown build $$build"; exit 1;; esac; \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  if ! $(call check_bench,$$folder/obj,$$files) > $$folder/build.txt 2>&1; then \
+	    echo "$$build: the bench did not build"; tail -20 $$folder/build.txt; failed=1; continue; fi; \
+	  for run in $(CHECK_BENCH_RUNS); do \
+	    name=$${run#+test=}; \
+	    timeout 600 $(call check_bench_run,$$folder/obj,$$run $(CHECK_LATENCY_FLAGS)) > $$folder/$$name.log 2>&1; \
+	  done; \
+	  python3 $(CHECKS_CODE)/latency.py $$build $$folder/*.log || failed=1; \
+	done; \
+	echo; [ $$failed -eq 0 ] && echo "LATENCY PASS" || { echo "LATENCY FAIL"; exit 1; }
+
 # ALL CHECKS
 CHECK_TARGETS = check-flat-timing check-clocks check-capture check-gray-skew check-shift-timing \
                 check-clock-slew check-vt-utilization check-xprop check-scan check-die-bounds \
-                check-abstracts handoff-check check-models
+                check-abstracts handoff-check check-models check-latency
 
 checks:
 	@mkdir -p $(CHECKS_DIR)
