@@ -7,7 +7,10 @@ option draws another sample of the same layout. We drew five more samples of
 the lane of run 4 (commit 06073b2), to see whether a window outside the
 release sample breaks a rule that stock blocks do not. Every draw read the
 same GDS (sha256 ``d691186a55fb...``), the one that sign-off judged in run 4.
-The top was not drawn, since its layout will change.
+The lane's layout did not change after run 4 (its DEF is byte for byte the
+same in runs 5 to 7), so these draws hold for the release. The top was drawn
+three more times on its closing layout, that of run 6, whose DEF is the
+release's too.
 
 No draw found a marker outside the rules that stock blocks break too, and 62
 of the lane's 63 windows have now been checked at least once.
@@ -129,8 +132,33 @@ markers and no other marker, in 374 s. All of its windows are among the 62
 above, so 0/8 is still unchecked. The target no longer calls make, and
 ``make -n`` now only prints the draws.
 
+The top
+-------
+
+We drew the top of run 6 with seeds 21, 22 and 23, five cores each, one after
+another (``make drc-draws LEVEL=tsb SEEDS="21 22 23" DRAWS_CORES=5``). Every
+draw passed with 32,259 to 32,882 stock markers and no other marker. With the
+sign-off's own draw the four samples covered 185 of the top's 450 windows.
+``drc_draws_tsb.rst``, written by the table script, lists the windows of each
+draw and how often each window was checked. The windows that no draw reached
+lie mostly in the lane rows and over the SRAMs, where the top itself draws
+little beyond its straps.
+
+=======  =======  =============  =============  ====
+Seed     Windows  Stock markers  Other markers  drc
+=======  =======  =============  =============  ====
+default  90       32,625         0              pass
+21       90       32,882         0              pass
+22       90       32,320         0              pass
+23       90       32,259         0              pass
+=======  =======  =============  =============  ====
+
+The table script first failed on the top: a window over an SRAM has no V1 or
+V2 vias, which it placed windows by. It now places them by the vias of V1 to
+V6.
+
 What is left open
 -----------------
 
 - Window 0/8 of the lane has not been checked in any draw.
-- The top has not been drawn again.
+- 265 of the top's 450 windows have not been checked in any draw.

@@ -15,10 +15,11 @@ if not folders:
 # WINDOW GRID
 # The sign-off command cuts the die into a grid of windows of at most
 # 10 um and checks a sample of them, each window cut out with a margin of
-# about 0.6 um. The window is found again from the vias of its cut-out,
+# about 0.6 um. The window is found again from the vias of its cut-out (V1
+# to V6, as a window over an SRAM has only the grid's upper vias),
 # which keep to the window and its margin.
 WINDOW = 10.0
-VIA_LAYERS = [(21, 0), (25, 0)]
+VIA_LAYERS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0)]
 BOUNDARY = (235, 0)
 
 
