@@ -44,7 +44,7 @@ through the lane's models.
        ``tsb/tsb_shift_slow.lib`` to ``tsb_shift_fast.lib``
      - top
      - timing models of each mode at each corner, written from the mode's
-       own constraints, where the views of each mode are made
+       own constraints (see "Timing models")
    * - ``tsb/tsb.v``, ``tsb/tsb.spef``
      - top
      - routed netlist, with ``u_lane0`` to ``u_lane3`` and the SRAMs as
@@ -66,7 +66,7 @@ through the lane's models.
        the top's timing read
    * - ``tsb_lane/tsb_lane_func_slow.lib`` to ``tsb_lane_shift_fast.lib``
      - lane
-     - timing models of each mode at each corner, where they are made
+     - timing models of each mode at each corner
    * - ``tsb_lane/tsb_lane_modes_slow.lib`` to ``tsb_lane_modes_fast.lib``
      - lane
      - **Placeholder, to be confirmed:** one model of both modes at each
@@ -82,12 +82,9 @@ through the lane's models.
      - both
      - checksums of all the files above
 
-The views of each mode and the merged lane model come from the rules for
-them in ``flow/views.mk``. Where those rules are defined, ``make handoff``
-makes any of these views that is missing from the routed databases and
-copies it, and without them the hand-off holds none of these files. A file
-of an earlier hand-off that the current one no longer holds is removed
-before the checksums are written.
+The views of each mode and the merged lane model are made by the rules in
+``flow/views.mk``. A file of an earlier hand-off that the current one no
+longer holds is removed before the checksums are written.
 
 The functional timing models have ``scan_en`` held low. The clock ports have
 no driving cell in them, and each model starts at the block's clock pins and
@@ -103,7 +100,425 @@ corner. Every figure that depends on them is an estimate.
 ``make handoff`` depends on ``make check-capture``, which times the routed
 hierarchy flat at SS and FF (four sessions of about ten seconds) and writes
 ``build/checks/capture_table.rst``. The hand-off then copies that table, so
-it always belongs to the layout that is handed off.
+it always belongs to the layout that is handed off. ``make signoff`` takes
+the hand-off once more after the sign-off runs, so that the table is then
+timed on sign-off's own netlists and parasitics.
+
+Timing models
+-------------
+
+Each level has a timing model of each mode at the SS, TT and FF corners. A
+model is written from the level's routed database and parasitics, in one
+session for each mode and corner. It uses the mode's own constraints without
+the driving cell on the clock ports (``tsb.views.sdc`` and
+``tsb.shift_views.sdc`` for the top, ``tsb_lane.views.sdc`` and
+``tsb_lane.shift_views.sdc`` for the lane). The top's model of a mode reads
+the lane's model of the same mode and corner. Every model starts at the
+block's clock pins and carries the clock trees inside as clock tree paths.
+The functional models also keep their plain names (``tsb_slow.lib``), equal
+to ``tsb_func_slow.lib`` but for the library name.
+
+The sign-off command reads one model of the lane at each corner for both
+modes. The merged model ``tsb_lane_modes_<corner>.lib`` therefore holds the
+arcs of both. Where the two modes give the same arcs between two pins, those
+arcs are kept once and hold in either mode. Where they differ, the functional
+arcs carry the condition ``!scan_en`` and the shift arcs ``scan_en``, and the
+case analysis on ``scan_en`` in each mode's constraints selects them. Note
+that the timer drops an arc without a condition wherever an arc with a true
+condition joins the same two pins, so every arc between such a pair carries a
+condition. On the current layout the modes differ only in the checks at
+``core_rst_n`` and ``rx_rst_n``, the minimum period and pulse width of both
+clocks, and the clock tree paths of ``core_clk``.
+
+``make check-models`` checks this in two steps. A small block in
+``tests/cases/models`` shows that the timer disables a delay arc and a
+setup and hold check whose condition is false under case analysis, and the
+same block without the conditions is seen to fail. Then the routed top is
+timed in each mode at SS and FF once with the merged model and once with the
+lane's model of that mode, and every endpoint must have the same slack. A
+merged model with the modes swapped (``tests/cases/models/swapped_modes.sh``)
+fails it.
+
+Because the shift constraints hold ``core_rst_n`` inactive, the lane's shift
+model has no check at that pin, and the top's path from its reset tree into
+the lanes is timed in functional mode only.
+
+The lane's shift model still has the capture checks of the link lines. The
+kit's scan flop has a data check without a condition beside those under
+``!SE``, and the timer keeps it with ``scan_en`` high. The top's shift
+constraints therefore take the lines as asynchronous inputs with a 2,000 ps
+bound and no hold check, because the ADC does not drive them during test.
+
+Models against layouts
+~~~~~~~~~~~~~~~~~~~~~~
+
+We compared each model with its routed layout at the block boundary. Each
+level and mode was timed twice with the same views constraints. One session
+read the model as a single cell. The other read the routed database and
+parasitics, with the top reading the lane's model of the same mode. Both
+sessions count the port delays from the clock edge at the clock pin, where
+the model's arcs start, and not from the mean register arrival as sign-off
+does. The hold slacks of the core-side ports are negative for that reason
+and say nothing about sign-off. For inputs the tables give the worst setup
+and hold slack of the group. For outputs they give the latest and earliest
+arrival, which is the clock-to-output from the clock pin.
+
+Every model agrees with its layout within 1.1 ps. The figures were made by
+``make model-figures`` on the routed databases of the release (commit 32449dd).
+
+.. The tables below are generated by scripts/models/boundary_table.py (make model-figures).
+
+Lane, func mode
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 20 20 12
+
+   * - Ports
+     - Figure (ps)
+     - SS, view / layout
+     - FF, view / layout
+     - Largest difference
+   * - configuration bus
+     - setup slack
+     - 177.1 / 177.2
+     - 181.2 / 181.2
+     - -0.1
+   * - configuration bus
+     - hold slack
+     - -112.8 / -112.8
+     - -82.6 / -82.6
+     - +0.0
+   * - link lines
+     - setup slack
+     - 66.8 / 66.8
+     - 85.3 / 85.3
+     - +0.0
+   * - link lines
+     - hold slack
+     - 97.7 / 97.6
+     - 103.7 / 103.6
+     - +0.1
+   * - scan chains
+     - setup slack
+     - 687.2 / 687.2
+     - 705.4 / 705.4
+     - +0.0
+   * - scan chains
+     - hold slack
+     - -91.3 / -91.3
+     - -69.0 / -69.0
+     - +0.0
+   * - samples
+     - clock to output, late
+     - 285.5 / 285.3
+     - 162.3 / 162.1
+     - +0.2
+   * - samples
+     - clock to output, early
+     - 231.7 / 231.7
+     - 130.4 / 130.4
+     - +0.0
+   * - read data
+     - clock to output, late
+     - 283.3 / 283.0
+     - 160.9 / 160.7
+     - +0.3
+   * - read data
+     - clock to output, early
+     - 234.8 / 234.8
+     - 132.6 / 132.6
+     - +0.0
+   * - scan chains
+     - clock to output, late
+     - 294.9 / 294.6
+     - 165.7 / 165.6
+     - +0.3
+   * - scan chains
+     - clock to output, early
+     - 238.0 / 238.2
+     - 132.7 / 132.7
+     - -0.2
+
+Lane, shift mode
+^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 20 20 12
+
+   * - Ports
+     - Figure (ps)
+     - SS, view / layout
+     - FF, view / layout
+     - Largest difference
+   * - configuration bus
+     - setup slack
+     - 8002.2 / 8002.3
+     - 8006.3 / 8006.3
+     - -0.1
+   * - configuration bus
+     - hold slack
+     - -112.8 / -112.8
+     - -82.6 / -82.6
+     - +0.0
+   * - link lines
+     - setup slack
+     - 2940.3 / 2940.4
+     - 2958.8 / 2958.9
+     - -0.1
+   * - link lines
+     - hold slack
+     - -10.7 / -10.7
+     - -17.5 / -17.5
+     - +0.0
+   * - scan chains
+     - setup slack
+     - 7976.0 / 7976.1
+     - 7994.2 / 7994.3
+     - -0.1
+   * - scan chains
+     - hold slack
+     - -91.3 / -91.3
+     - -69.0 / -69.0
+     - +0.0
+   * - samples
+     - clock to output, late
+     - 285.5 / 285.3
+     - 162.3 / 162.1
+     - +0.2
+   * - samples
+     - clock to output, early
+     - 231.7 / 231.7
+     - 130.4 / 130.4
+     - +0.0
+   * - read data
+     - clock to output, late
+     - 283.3 / 283.0
+     - 160.9 / 160.7
+     - +0.3
+   * - read data
+     - clock to output, early
+     - 234.8 / 234.8
+     - 132.6 / 132.6
+     - +0.0
+   * - scan chains
+     - clock to output, late
+     - 294.9 / 294.6
+     - 165.7 / 165.6
+     - +0.3
+   * - scan chains
+     - clock to output, early
+     - 238.0 / 238.2
+     - 132.7 / 132.7
+     - -0.2
+
+Top, func mode
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 20 20 12
+
+   * - Ports
+     - Figure (ps)
+     - SS, view / layout
+     - FF, view / layout
+     - Largest difference
+   * - command stream
+     - setup slack
+     - 465.4 / 466.5
+     - 491.1 / 491.8
+     - -1.1
+   * - command stream
+     - hold slack
+     - -150.8 / -151.0
+     - -109.2 / -109.3
+     - +0.2
+   * - rec_ready
+     - setup slack
+     - 375.2 / 375.7
+     - 433.1 / 433.5
+     - -0.5
+   * - rec_ready
+     - hold slack
+     - -170.1 / -170.6
+     - -111.1 / -111.4
+     - +0.5
+   * - link lines
+     - setup slack
+     - 33.4 / 33.5
+     - 66.6 / 67.1
+     - -0.5
+   * - link lines
+     - hold slack
+     - 122.3 / 122.2
+     - 117.8 / 117.7
+     - +0.1
+   * - scan chains
+     - setup slack
+     - 747.2 / 747.4
+     - 738.8 / 739.3
+     - -0.5
+   * - scan chains
+     - hold slack
+     - -176.5 / -176.7
+     - -118.0 / -118.2
+     - +0.2
+   * - cmd_ready
+     - clock to output, late
+     - 494.5 / 493.9
+     - 277.2 / 277.0
+     - +0.6
+   * - cmd_ready
+     - clock to output, early
+     - 427.8 / 428.2
+     - 241.3 / 241.3
+     - -0.4
+   * - record stream
+     - clock to output, late
+     - 408.1 / 407.9
+     - 226.0 / 225.6
+     - +0.4
+   * - record stream
+     - clock to output, early
+     - 320.9 / 320.9
+     - 179.8 / 179.9
+     - -0.1
+   * - samples
+     - clock to output, late
+     - 442.7 / 442.2
+     - 247.3 / 247.0
+     - +0.5
+   * - samples
+     - clock to output, early
+     - 321.4 / 321.4
+     - 182.1 / 182.3
+     - -0.2
+   * - trig_out
+     - clock to output, late
+     - 404.6 / 404.4
+     - 223.4 / 223.1
+     - +0.3
+   * - trig_out
+     - clock to output, early
+     - 343.6 / 343.7
+     - 193.5 / 193.6
+     - -0.1
+   * - scan chains
+     - clock to output, late
+     - 518.2 / 517.9
+     - 285.1 / 284.7
+     - +0.4
+   * - scan chains
+     - clock to output, early
+     - 335.4 / 335.5
+     - 187.6 / 187.6
+     - -0.1
+
+Top, shift mode
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 20 20 12
+
+   * - Ports
+     - Figure (ps)
+     - SS, view / layout
+     - FF, view / layout
+     - Largest difference
+   * - command stream
+     - setup slack
+     - 7976.5 / 7977.6
+     - 8002.2 / 8002.9
+     - -1.1
+   * - command stream
+     - hold slack
+     - -150.8 / -151.0
+     - -109.2 / -109.3
+     - +0.2
+   * - rec_ready
+     - setup slack
+     - 7886.3 / 7886.8
+     - 7944.2 / 7944.6
+     - -0.5
+   * - rec_ready
+     - hold slack
+     - -170.1 / -170.6
+     - -111.1 / -111.4
+     - +0.5
+   * - link lines
+     - setup slack
+     - 1906.9 / 1907.1
+     - 1940.2 / 1940.7
+     - -0.5
+   * - link lines
+     - hold slack
+     - no path
+     - no path
+     - none
+   * - scan chains
+     - setup slack
+     - 8036.1 / 8036.3
+     - 8027.7 / 8028.1
+     - -0.4
+   * - scan chains
+     - hold slack
+     - -176.5 / -176.7
+     - -118.0 / -118.2
+     - +0.2
+   * - cmd_ready
+     - clock to output, late
+     - 494.5 / 493.9
+     - 277.2 / 277.0
+     - +0.6
+   * - cmd_ready
+     - clock to output, early
+     - 427.8 / 428.2
+     - 241.3 / 241.3
+     - -0.4
+   * - record stream
+     - clock to output, late
+     - 408.1 / 407.9
+     - 226.0 / 225.6
+     - +0.4
+   * - record stream
+     - clock to output, early
+     - 320.9 / 320.9
+     - 179.8 / 179.9
+     - -0.1
+   * - samples
+     - clock to output, late
+     - 442.7 / 442.2
+     - 247.3 / 247.0
+     - +0.5
+   * - samples
+     - clock to output, early
+     - 321.4 / 321.4
+     - 182.1 / 182.3
+     - -0.2
+   * - trig_out
+     - clock to output, late
+     - 404.6 / 404.4
+     - 223.4 / 223.1
+     - +0.3
+   * - trig_out
+     - clock to output, early
+     - 343.6 / 343.7
+     - 193.5 / 193.6
+     - -0.1
+   * - scan chains
+     - clock to output, late
+     - 518.2 / 517.9
+     - 285.1 / 284.7
+     - +0.4
+   * - scan chains
+     - clock to output, early
+     - 335.4 / 335.5
+     - 187.6 / 187.6
+     - -0.1
 
 Outline and pins
 ----------------
@@ -162,8 +577,8 @@ The block has one supply pair, ``VDD`` and ``VSS``. Both pins are vertical
 M7 straps, 0.288 µm wide, 28 of each at a pitch of 10.8 µm, running over the
 whole height of the core. M7 is the top layer of the block. The abstract
 blocks M1 to M7 over the whole outline, so the chip reaches the straps from
-M8 and can route over the block on M8 and M9. Note that the straps start
-9 nm below the south edge, and the abstract's obstructions 23 nm below it.
+M8 and can route over the block on M8 and M9. No shape of either level lies
+outside its die (``make check-die-bounds``).
 
 Inside, each lane has its own grid with its supply pins on M5 straps, which
 the top's M6 straps join.
@@ -189,12 +604,13 @@ checks it against the placed pins and the plan.
 - ``SIZE`` is the DEF's die, with the origin at its south-west corner, and
   no pin or obstruction shape reaches outside the die.
 
-On the layout of release 06073b2 the lane's abstract passes (180 signal pins,
-two supply pins). The top's fails on the shapes outside the die and on
-nothing else. 23 of the 28 ``VDD`` straps and 23 of the 28 ``VSS`` straps
-reach 9 nm below the south edge, and every obstruction starts 23 nm below it.
-The top is to be laid out again with its rows one row up, which removes
-these shapes, so the check stays failing on the top until then.
+On the release layout (commit 32449dd) both abstracts pass: the lane with 180
+signal pins, two supply pins and 11 obstruction shapes, the top with 517
+signal pins, two supply pins and 13 obstruction shapes. On the layout of
+06073b2 the top's abstract failed on the shapes outside the die and on
+nothing else: 23 of its 28 ``VDD`` straps and 23 of its 28 ``VSS`` straps
+reached 9 nm below the south edge, and every obstruction started 23 nm below
+it. The core now starts one row up, which removed them.
 ``tests/cases/handoff/spoil_lef.py`` writes a copy of the lane's abstract with
 ``rx_clk`` on M4, ``sample_valid`` left out, no M3 obstruction and ``SIZE``
 one row too high. Given that copy (``HANDOFF_ABSTRACTS=tsb_lane
@@ -483,11 +899,10 @@ report's ``setup_slack_<mode>_<corner>_ns`` and ``hold_slack_...``) to
 ``build/handoff-work/plain/slack_table.rst``. Every session takes a few
 seconds.
 
-The table below comes from the ``make handoff-check`` run in
-``build/handoff-dev`` on the layout of release 06073b2, against the sign-off
-run of the same layout in ``build/signoff/tsb`` and
-``build/signoff/tsb_lane``. The target compares each level's DEF with the
-checksum in its sign-off report, and both matched.
+The table below comes from the ``make handoff-check`` run of the release
+(``make signoff`` at commit 32449dd), against the sign-off run of the same
+layout. The target compares each level's DEF with the checksum in its
+sign-off report, and both matched.
 
 .. list-table::
    :header-rows: 1
@@ -542,53 +957,59 @@ checksum in its sign-off report, and both matched.
      - func
      - SS
      - 52.5
-     - 51.9
-     - +0.6
-     - 21.5
-     - 20.1
-     - +1.3
+     - 52.0
+     - +0.5
+     - 15.2
+     - 19.7
+     - -4.4
    * - top
      - func
      - FF
-     - 76.6
-     - 75.8
-     - +0.8
-     - 8.5
-     - 7.9
-     - +0.6
+     - 77.3
+     - 76.9
+     - +0.5
+     - 4.8
+     - 7.2
+     - -2.4
    * - top
      - shift
      - SS
      - 1926.0
      - 1925.5
-     - +0.6
-     - 21.5
-     - 20.1
-     - +1.3
+     - +0.5
+     - 15.2
+     - 19.7
+     - -4.4
    * - top
      - shift
      - FF
-     - 1950.2
-     - 1949.4
-     - +0.8
-     - 8.5
-     - 7.9
-     - +0.6
+     - 1950.9
+     - 1950.4
+     - +0.5
+     - 4.8
+     - 7.2
+     - -2.4
 
 Every file read cleanly. The differences are those of the two sessions, not
 of the numbers in the files.
 
 - Sign-off extracts its own parasitics and times in its own timer, while the
-  check reads the hand-off SPEF in the router's timer. The lane's largest
-  difference (shift, SS) is on an elastic buffer crossing that only
-  ``set_max_delay 400 -ignore_clock_latency`` bounds, so no resolved number
-  touches it. The worst such path, to ``u_elastic.word[21]``, has 77.0 ps
-  of slack in the check and 85.6 ps at sign-off.
+  check reads the hand-off SPEF, which the layout flow extracted, in the
+  router's timer. The lane's largest difference (shift, SS) is on an elastic
+  buffer crossing that only ``set_max_delay 400 -ignore_clock_latency``
+  bounds, so no resolved number touches it. The worst such path, to
+  ``u_elastic.word[21]``, has 77.0 ps of slack in the check and 85.6 ps at
+  sign-off.
+- The top's hold slack is 2.4 ps lower at FF and 4.4 ps lower at SS in the
+  check. The layout flow's own timing of the top on the same SPEF reads the
+  same 4.8 ps at FF, so the hand-off SPEF, not the constraints, gives the
+  difference. A chip team that times the block on the hand-off SPEF sees the
+  lower figure.
 - In one-off sessions of the check with sign-off's own netlist and
-  parasitics (``build/signoff/tsb_lane/layout`` and ``parasitics``), the
-  lane's files gave 8.2, 79.4, 79.2 and 242.2 ps of setup and 23.3 and
-  1.9 ps of hold (same order as the table), so most of what remains is the
-  timers' delay calculation.
+  parasitics (``build/signoff/tsb_lane/layout`` and ``parasitics``) on the
+  layout of 06073b2, which the release keeps for the lane, the lane's files
+  gave 8.2, 79.4, 79.2 and 242.2 ps of setup and 23.3 and 1.9 ps of hold, so
+  most of what remains there is the timers' delay calculation.
 - The two timers pick different registers nearest the mean (at the lane at
   SS, ``u_deskew.g_entry[30].value[42]`` at sign-off, 158.9 ps midway, and
   ``u_deskew.g_entry[18].value[4]`` here, 160.0 ps), which moves a port

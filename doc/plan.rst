@@ -284,8 +284,8 @@ SRAM timing
   624 ps for the wire and the register's setup.
 - The macro inputs need 50 ps of hold, 55 ps after the derate, at all corners.
   The 12 x 74 + 2 x 142 = 1,172 inputs were estimated at about five hold
-  buffers each, some 5,860 cells or 340 µm². The routed top has 1,219 hold
-  buffers ahead of SRAM inputs, in chains on 308 of the 1,172 inputs (see
+  buffers each, some 5,860 cells or 340 µm². The routed top has 942 hold
+  buffers ahead of SRAM inputs, in chains on 257 of the 1,172 inputs (see
   "Measured cell counts").
 
 Clocks, resets and modes
@@ -405,13 +405,13 @@ same utilizations and the same 2:1 shape.
      - 291.6 x 149.04
 
 The estimate leaves out the SRAM hold buffers (about 340 µm² as estimated,
-some 100 µm² as built). In cells the design was planned at 4 x 22,000 + 14,000 =
+some 80 µm² as built). In cells the design was planned at 4 x 22,000 + 14,000 =
 102,000 placed cells before hold repair, and about 108,000 after it.
 
 The measured row comes from the floorplan of the release run. The lane has
 17,240 cells at synthesis with ``DESKEW_DEPTH`` at 40, the largest accepted
 value, and 20,540 once placed and routed with its scan, clock and hold
-buffers. The top's own logic has 9,508 and 17,883. So the die holds 100,043
+buffers. The top's own logic has 9,508 and 17,612. So the die holds 99,772
 placed cells, close to the planned 102,000, although the lane's synthesized
 logic is smaller than its 22,000 estimate. The width is set by the SRAM row
 (six pairs of 41.44 µm and the record pair of 24.72 µm), which needs 286.3 µm,
@@ -421,22 +421,21 @@ and the height by the top's area at 52% beside the lanes. The lanes sit 8.208
 Measured cell counts
 ~~~~~~~~~~~~~~~~~~~~
 
-The routed databases hold 3,300 more cells than synthesis gives in each lane
-and 8,375 more at the top, and the repair steps of the layout account for all
-of them. In the lane, 541 of the 17,240 cells of synthesis are removed or
-rebuilt and 3,841 are added, most of them hold buffers (1,718) and setup
-repair (268 buffers and 841 rebuilt gates). At the top, timing-driven
-placement and design repair add 5,862 buffers against the limits of slew,
-load, fanout and wire length, next to 1,631 hold buffers and 495 port
-buffers.
+The routed databases of the release run hold 3,300 more cells than synthesis
+gives in each lane and 8,104 more at the top, and the repair steps of the
+layout account for all of them. In the lane, 541 of the 17,240 cells of
+synthesis are removed or rebuilt and 3,841 are added, most of them hold
+buffers (1,718) and setup repair (268 buffers and 841 rebuilt gates). At the
+top, timing-driven placement and design repair add 5,922 buffers against the
+limits of slew, load, fanout and wire length, next to 1,305 hold buffers and
+495 port buffers.
 
 The SRAM inputs need far fewer hold buffers than the five an input of "SRAM
-timing". Of the top's 1,631 hold buffers, 1,219 lie on paths into SRAM
-inputs, in chains of about four on 308 of the 1,172 inputs, and all 1,631
-take 137 µm². The larger hold
-cost is in the lanes, where 1,612 of each lane's 1,718 hold buffers sit on
-scan paths between neighbouring flops, 6,448 on the die. The counts below
-are those of ``runs/cell_breakdown.rst``, which ``make cell-breakdown`` writes
+timing". Of the top's 1,305 hold buffers, 942 lie on paths into SRAM inputs,
+in chains on 257 of the 1,172 inputs, and all 1,305 take 112 µm². The larger
+hold cost is in the lanes, where 1,612 of each lane's 1,718 hold buffers sit
+on scan paths between neighbouring flops, 6,448 on the die. The counts below
+are those of ``runs/cell_breakdown.rst``, which ``make cell-breakdown`` wrote
 from the routed databases of the release run. No level has latches.
 
 .. list-table::
@@ -455,14 +454,14 @@ from the routed databases of the release run. No level has latches.
      -
    * - Combinational logic
      - 12,094
-     - 6,155
-     - 54,531
-     - 5,821.0
+     - 6,161
+     - 54,537
+     - 5,821.3
    * - Flops, scan flops and synchronizers
      - 4,565
      - 3,339
      - 21,599
-     - 7,889.0
+     - 7,889.2
    * - Clock gates
      - 40
      - 0
@@ -472,37 +471,37 @@ from the routed databases of the release run. No level has latches.
      - 271
      - 158
      - 1,242
-     - 228.6
+     - 230.8
    * - Port buffers
      - 148
      - 495
      - 1,087
-     - 86.5
+     - 88.0
    * - Placement repair buffers
      - 575
-     - 3,739
-     - 6,039
-     - 554.8
+     - 3,748
+     - 6,048
+     - 551.7
    * - Design repair buffers
      - 0
-     - 2,123
-     - 2,123
-     - 176.9
+     - 2,174
+     - 2,174
+     - 180.7
    * - Setup repair buffers
      - 268
-     - 1
-     - 1,073
+     - 0
+     - 1,072
      - 73.7
    * - Setup repair, rebuilt gates
      - 841
-     - 12
-     - 3,376
-     - 288.8
+     - 2
+     - 3,366
+     - 288.0
    * - Hold buffers
      - 1,718
-     - 1,631
-     - 8,503
-     - 651.4
+     - 1,305
+     - 8,177
+     - 627.1
    * - Tie cells
      - 20
      - 230
@@ -510,9 +509,9 @@ from the routed databases of the release run. No level has latches.
      - 13.6
    * - Placed
      - 20,540
-     - 17,883
-     - 100,043
-     - 15,826.4
+     - 17,612
+     - 99,772
+     - 15,805.9
    * - Taps
      - 920
      - 6,570
@@ -853,7 +852,7 @@ own current over the short distance to its M5 straps.
 - The SRAMs are taken at 4 mW (256x64) and 2 mW (64x64), 12 x 4 + 2 x 2 =
   52 mW in all.
 - Cell power comes from the activity of the sustained-workload run.
-- The lanes hold 82,160 of the 100,043 placed cells. In the top's IR analysis
+- The lanes hold 82,160 of the 99,772 placed cells. In the top's IR analysis
   each lane's supply pins are loaded with the power measured in the lane's
   sustained-workload run, which the analysis takes from the lane's own
   sign-off report.
