@@ -17,7 +17,7 @@ check_simulation = poppy sim -nospecify --threads $(CHECK_THREADS) --build-threa
 check_bench = poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
   -DFUNCTIONAL -DUNIT_DELAY= --top-module tsb_tb -o bench --Mdir $(1) -j $(CHECK_THREADS) \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Itb -Imacros -Imodel $(2)
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -I$(CHECK_SOURCE_ROOT)tb -I$(CHECK_SOURCE_ROOT)macros -I$(CHECK_SOURCE_ROOT)model $(2)
 
 # $(call check_bench_run,build folder,plusargs)
 check_bench_run = $(1)/bench $(2) +period_ns=0.8889 +verilator+seed+$(CHECK_SEED) +verilator+rand+reset+2

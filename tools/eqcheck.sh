@@ -16,7 +16,13 @@ for lib in $EQ_LIBS; do
   lib_list+=("'$lib'")
 done
 
-gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
+# Hardened blocks and SRAMs stay boxes, compared at their pins.
+box_args=()
+for box in ${EQ_BLACKBOXES:-}; do
+  box_args+=(--blackbox "$box")
+done
+
+gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
   --findings "$work/reference.found" -o "$work/in/reference.v" "$@" > "$work/reference.log" 2>&1
 touch "$work/in/reference.v.boxes"
 
