@@ -276,6 +276,14 @@ A word gives at most one trigger, at its earliest candidate, when
 ``HOLDOFF`` = h blocks triggers in words n+1 to n+h, invalid words included. Engines keep running
 through the holdoff.
 
+``HOLDOFF`` holds h in 32 bits, so a holdoff can last up to 2\ :sup:`32` - 1
+words (3.82 s), which covers the slowest time bases. Release 1.0 had a 16-bit
+field, ``HOLDOFF[15:0]`` (up to 65,535 words, 58.3 us), whose bits 31:16 read
+as 0 and were ignored on a write. Release 1.1 widened it to ``HOLDOFF[31:0]``.
+Every other rule for the field is unchanged, and a read returns the whole
+field. The holdoff after word n uses the value of h in force for word n, so a
+write while a holdoff runs sets only the holdoffs of later triggers.
+
 Trigger timing
 ~~~~~~~~~~~~~~
 
@@ -385,7 +393,7 @@ Index  Name        Access  Reset         Fields
 =====  ==========  ======  ============  ==================================================
 0x00   ID          RO      0x0054_5342   block identifier
 0x01   CTRL        RW      0             [0] ENABLE, [2:1] MODE
-0x02   HOLDOFF     RW      0             [15:0] holdoff in words
+0x02   HOLDOFF     RW      0             [31:0] holdoff in words (16 bits in release 1.0)
 0x03   REORDER     RW      0xE4          [7:0] map[3..0], two bits each
 0x04   THRESH0     RW      0             [11:0] value, [16] sense; A arm
 0x05   THRESH1     RW      0             as THRESH0; A fire

@@ -910,3 +910,104 @@ Vt
    * - RVT
      - hold buffers
      - none
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 widens ``HOLDOFF`` from 16 to 32 bits. The lanes do not change,
+and the top is changed as an ECO on the routed 1.0 database, so that every
+other cell, wire and clock branch stays as signed off.
+
+The 1.0 RTL, constraints and scripts stay in place. The change is the patch in
+``eco/``, which ``make`` applies to a copy of the tree and synthesizes with the
+same script. ``flow/eco/patch_cones.py`` then compares the two synthesized
+netlists register by register: a register has changed when its next-state
+logic reads a new register, or when random values on the shared registers and
+ports (64 rounds of 64 patterns, half of them biased to ones or zeros) give it
+another value. The final equivalence proofs decide the matter, so a register
+that the comparison misses makes those proofs fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Why
+   * - ``u_command.holdoff[31:16]``
+     - 16 new
+     - the field's new bits
+   * - ``u_trigger.holdoff_reg[31:16]``
+     - 16 new
+     - the copy beside the trigger logic
+   * - ``u_trigger.remaining[31:16]``
+     - 16 new
+     - the holdoff count
+   * - ``u_command.response_data[31:16]``
+     - 16 changed
+     - a read of index 0x02 returns bits 31:16
+   * - ``u_trigger.blocked``
+     - 1 changed
+     - the count is 32 bits wide
+
+Estimate
+~~~~~~~~
+
+We estimate the ECO's size from the cone analysis and from what the layout
+added to the top's own logic in release 1.0.
+
+- The new netlist's fan-in cones of the 65 registers hold 343 cells. With the
+  48 new flops, 391 cells are copied into the database.
+- The old cones of the 17 changed registers hold 185 cells, and 84 of them
+  feed no other register, port or macro, so they go.
+- In release 1.0 the layout added 7,724 cells (hold, setup, placement,
+  design and port repair) to the 9,508 of synthesis, 0.81 for each
+  (runs/cell_breakdown.rst). We take the same share for the new cells and for
+  the repair cells that stood on the removed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal (bound)
+     - Reasoning
+   * - ``cells_added``
+     - 710
+     - at most 890
+     - 391 copied cells and 0.81 repair cells for each
+   * - ``cells_removed``
+     - 150
+     - at most 225
+     - 84 dead cells and 0.81 repair cells for each
+   * - ``cells_moved``
+     - 0
+     - 0
+     - every 1.0 cell is locked while the new ones are placed
+   * - ``nets_rerouted``
+     - 2,100
+     - at most 3,200
+     - about 1,050 nets whose pins change (one output net a new cell, about
+       200 register outputs that gain loads, and the nets of removed cells),
+       and as many neighbours that the router moves aside
+
+The bounds give 25% over the estimate for the cells added and 50% for the
+other figures, since the repair share is the least certain part.
+
+Placement
+~~~~~~~~~
+
+Each new cell starts at the mean place of the placed cells that share its
+nets, in passes, so that a cone gathers between the registers that it joins.
+Only the new cells are then legalized, with every 1.0 cell locked and the fill
+cells within 3 µm of a new cell taken out.
+
+- The new ``holdoff[31:16]`` bits and the changed ``response_data`` cones sit
+  in ``u_command``'s part of the band at y = 86 to 99 µm, between its staging
+  registers and the response registers (x = 188 to 242 µm), east of
+  ``holdoff[15:0]``.
+- The new ``holdoff_reg`` and ``remaining`` bits sit in the same band beside
+  their lower bits in ``u_trigger`` (x = 140 to 190 µm), where the decrement
+  and the comparison for ``blocked`` read them.
+- Each new flop takes the nearest leaf of the register tree that clocks no
+  SRAM, the scan enable of the nearest scan flop, and a place in the chain
+  just ahead of the nearest chain flop.
