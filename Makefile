@@ -340,3 +340,4 @@ ci:
 # HAND-OFF
 include flow/views.mk
 include flow/handoff.mk
+include flow/eco.mk

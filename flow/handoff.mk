@@ -139,7 +139,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
   $(eval $(call handoff_plain,$(level),$(mode),$(corner))))))
 
 handoff-check: $(HANDOFF_PLAIN)
-	@python3 $(HANDOFF_CODE)/slack_table.py $(HANDOFF_SIGNOFF) $(HANDOFF_PLAIN) > $(HANDOFF_WORK)/plain/slack_table.rst
+	@HANDOFF_DEF_tsb=$(handoff_def_tsb) HANDOFF_DEF_tsb_lane=$(handoff_def_tsb_lane) \
+	  python3 $(HANDOFF_CODE)/slack_table.py $(HANDOFF_SIGNOFF) $(HANDOFF_PLAIN) > $(HANDOFF_WORK)/plain/slack_table.rst
 	@cat $(HANDOFF_WORK)/plain/slack_table.rst
 
 # ABSTRACTS

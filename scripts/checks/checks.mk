@@ -209,9 +209,12 @@ check-die-bounds:
 CHECK_LATENCY_BUILDS ?= rtl synth final
 CHECK_LATENCY_FLAGS  ?=
 CHECK_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tsb.json'))['bench']['plusargs']))")
-check_latency_bench = macros/fakeram_256x64.v macros/fakeregfile_64x64.v model/tsb_model.sv tb/tsb_tb.sv tb/tsb_lane_probe.sv
-check_latency_rtl   = $(CHECK_MODELS) $(call design_files,tsb) $(check_latency_bench)
-check_latency_synth = $(CHECK_MODELS) build/tsb_lane/synth/tsb_lane.v build/tsb/synth/tsb.v $(check_latency_bench)
+CHECK_SOURCE_ROOT   ?=
+CHECK_TOP_SYNTH     ?= build/tsb/synth/tsb.v
+check_latency_bench = $(addprefix $(CHECK_SOURCE_ROOT),macros/fakeram_256x64.v macros/fakeregfile_64x64.v \
+  model/tsb_model.sv tb/tsb_tb.sv tb/tsb_lane_probe.sv)
+check_latency_rtl   = $(CHECK_MODELS) $(addprefix $(CHECK_SOURCE_ROOT),$(call design_files,tsb)) $(check_latency_bench)
+check_latency_synth = $(CHECK_MODELS) build/tsb_lane/synth/tsb_lane.v $(CHECK_TOP_SYNTH) $(check_latency_bench)
 check_latency_final = $(CHECK_MODELS) $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(check_latency_bench)
 
 check-latency: $(CHECK_MODELS)

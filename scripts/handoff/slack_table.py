@@ -28,7 +28,7 @@ for level in sorted({os.path.basename(path).split(".")[0] for path in result_fil
         report = json.load(handle)
     reports[level] = report["figures"]
     # The DEF tells the layout, since a GDS written again carries a new date.
-    layout = f"build/{level}/final/{level}.def"
+    layout = os.environ.get(f"HANDOFF_DEF_{level}", f"build/{level}/final/{level}.def")
     signed = report.get("inputs", {}).get(layout)
     if signed is None or not os.path.exists(layout):
         same = "unknown, since the report or the build holds no DEF of that name"
