@@ -152,3 +152,35 @@ eco-signoff-links:
 	@mkdir -p build/handoff_eco-signoff
 	@ln -sfn $(abspath build/signoff/tsb_lane) build/handoff_eco-signoff/tsb_lane
 	@ln -sfn $(abspath $(ECO_SIGNOFF)) build/handoff_eco-signoff/tsb
+
+# PATHS THROUGH THE CHANGE
+# The worst setup and hold slacks that sign-off gives at the endpoints of
+# the change: the registers that the patch made or rewrote, and the paths
+# that start at a new register. Each mode at SS and FF.
+ECO_PATH_SESSIONS = func_SS func_FF shift_SS shift_FF
+
+.PHONY: eco-paths
+eco-paths:
+	@python3 flow/eco/change_slacks.py $(ECO_DIR)/patch/summary.txt $(ECO_SIGNOFF) $(ECO_PATH_SESSIONS)
+
+# NEW CELLS
+ECO_NEW_CELLS = $(ECO_DIR)/patch/new_cells.txt
+
+$(ECO_NEW_CELLS): $(ECO_FINAL)/tsb.def flow/eco/new_cells.py
+	@python3 flow/eco/new_cells.py $(TOP_FINAL)/tsb.def $(ECO_FINAL)/tsb.def > $@
+
+# PICTURES
+# The ECO'd die and the region of the change, with the new cells in red.
+ECO_PICTURES = runs/tsb_eco.png runs/tsb_eco_region.png
+
+.PHONY: eco-images
+eco-images: $(ECO_PICTURES)
+
+$(ECO_PICTURES) &: $(ECO_FINAL)/tsb.def $(ECO_NEW_CELLS) flow/eco/save_images.tcl flow/eco/save_images.sh
+	@mkdir -p $(ECO_DIR)/pictures
+	@IMAGE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEFS) $(abspath $(LANE_VIEWS))/tsb_lane.lef" \
+	  IMAGE_DEF=$(ECO_FINAL)/tsb.def IMAGE_NEW_CELLS=$(ECO_NEW_CELLS) IMAGE_MARGIN_UM=3 \
+	  IMAGE_RESOLUTION=0.2 IMAGE_REGION_RESOLUTION=0.05 IMAGE_WORK_DIR=$(ECO_DIR)/pictures \
+	  IMAGE_PNG=runs/tsb_eco.png IMAGE_REGION_PNG=runs/tsb_eco_region.png \
+	  flow/eco/save_images.sh > $(ECO_DIR)/pictures/pictures.log 2>&1 || { tail -20 $(ECO_DIR)/pictures/pictures.log; exit 1; }
+	@ls -s $(ECO_PICTURES)
