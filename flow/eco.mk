@@ -100,21 +100,28 @@ $(ECO_FINAL)/tsb.def: $(ECO_RESULTS)/6_final.gds flow/report_area.tcl
 eco-except: $(ECO_RESULTS)/6_1_fill.odb
 	@python3 flow/eco/frozen_except.py $(ECO_DIR)/patch/applied.txt signoff/tsb_eco.except.toml
 
+# ECO_EXCEPT names another file to compare, as the case in tests/cases/eco
+# does.
+ECO_EXCEPT ?= signoff/tsb_eco.except.toml
+
 check-eco-except: $(ECO_RESULTS)/6_1_fill.odb
 	@python3 flow/eco/frozen_except.py $(ECO_DIR)/patch/applied.txt $(ECO_DIR)/patch/except.toml
-	@if diff -q signoff/tsb_eco.except.toml $(ECO_DIR)/patch/except.toml > /dev/null; then \
+	@if diff -q $(ECO_EXCEPT) $(ECO_DIR)/patch/except.toml > /dev/null; then \
 	  echo "PASS  eco-except  the committed exceptions name the rebuilt ECO's cells"; \
-	else diff signoff/tsb_eco.except.toml $(ECO_DIR)/patch/except.toml | head -20; \
+	else diff $(ECO_EXCEPT) $(ECO_DIR)/patch/except.toml | head -20; \
 	  echo "FAIL  eco-except  the committed exceptions differ from the rebuilt ECO"; exit 1; fi
 
 # EQUIVALENCE
 # The ECO's routed netlist against the patched RTL, with the lanes and the
 # SRAMs compared at their pins.
+# ECO_PROVED names another database, such as the 1.0 top, which must fail.
+ECO_PROVED ?= $(ECO_RESULTS)/6_final.odb
+
 .PHONY: equivalence-eco
 equivalence-eco: $(ECO_FINAL)/tsb.def
-	@echo "equivalence: tsb after the ECO against the patched RTL"
+	@echo "equivalence: $(ECO_PROVED) against the patched RTL"
 	@EQ_BLACKBOXES="tsb_lane $(SRAM_MACROS)" \
-	  $(call prove_equal,tsb,$(ECO_DIR)/equivalence,$(ECO_RESULTS)/6_final.odb,$(ECO_DIR)/synth/stages,core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3,$(ECO_FILES) $(addprefix $(ECO_TREE)/,$(CHECK_MACRO_MODELS)))
+	  $(call prove_equal,tsb,$(ECO_DIR)/equivalence,$(ECO_PROVED),$(ECO_DIR)/synth/stages,core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3,$(ECO_FILES) $(addprefix $(ECO_TREE)/,$(CHECK_MACRO_MODELS)))
 
 # CHECKS AND HAND-OFF OF RELEASE 1.1
 # The project's checks and the hand-off run on the ECO'd top as on release
@@ -126,7 +133,7 @@ ECO_SIGNOFF = build/signoff/tsb_eco
 eco_signoff_file = $(if $(wildcard $(ECO_SIGNOFF)/layout/final.v),$(ECO_SIGNOFF)/$(1),$(2))
 
 ECO_SETTINGS = TOP_DIR=$(ECO_DIR) TOP_RESULTS=$(ECO_RESULTS) TOP_FINAL=$(ECO_FINAL) \
-  TOP_VIEWS=$(ECO_DIR)/views TOP_NETLIST=$(ECO_NETLIST) CHECKS_DIR=build/checks_eco \
+  TOP_VIEWS=$(ECO_DIR)/views CHECKS_DIR=build/checks_eco \
   HANDOFF_DIR=build/handoff_eco HANDOFF_SIGNOFF=build/handoff_eco-signoff \
   MODEL_FIGURES=build/models_eco/figures MODEL_CHECKS=build/models_eco/checks \
   CHECK_TOP_NETLIST=$(call eco_signoff_file,layout/final.v,$(ECO_FINAL)/6_final.v) \
