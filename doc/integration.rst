@@ -15,8 +15,12 @@ derived in the *Ayagoz-TSB plan*.
 Hand-off
 --------
 
-``make handoff`` collects the hand-off in ``build/handoff/``. It takes the
-routed layouts as they stand in ``build/`` and builds only what is missing.
+``make handoff`` collects the hand-off of release 1.0 in ``build/handoff/``,
+and ``make handoff-eco`` that of release 1.1 in ``build/handoff_eco/``, with
+the same files. In release 1.1 the top's files come from the ECO'd top, and
+the lane's are those of release 1.0, since the lanes did not change. Each
+takes the routed layouts as they stand in ``build/`` and builds only what is
+missing.
 The block's own abstract and timing models are written from the routed top,
 in one session a corner, with the lanes read through their views. The lane's
 files are handed off too, so that the chip can time the block flat or
@@ -69,9 +73,9 @@ through the lane's models.
      - timing models of each mode at each corner
    * - ``tsb_lane/tsb_lane_modes_slow.lib`` to ``tsb_lane_modes_fast.lib``
      - lane
-     - **Placeholder, to be confirmed:** one model of both modes at each
-       corner, each arc that differs between them under a condition on
-       ``scan_en``
+     - one model of both modes at each corner, each arc that differs
+       between them under a condition on ``scan_en``, which the top's
+       sign-off reads
    * - ``tsb_lane/tsb_lane.func.slow.sdc`` to ``tsb_lane.shift.fast.sdc``
      - lane
      - plain constraints of each mode at each corner
