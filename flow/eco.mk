@@ -23,7 +23,10 @@ $(ECO_TREE)/designs/tsb.json: $(call stamp,eco_tree)
 	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_TREE) < $$patch || exit 1; done
 	@touch $@
 
-$(eval $(call content_stamp,eco_synthesis,$(ECO_PATCHES) $(ECO_SOURCES) $(TOP_SDC_FILES) tools/synth.tcl flow/kit.mk))
+# Synthesis counts the patched RTL alone, so a change to the bench or the
+# model in the patch starts no layout. The copy is made first.
+$(eval $(call content_stamp,eco_synthesis,$(ECO_FILES) $(TOP_SDC_FILES) tools/synth.tcl flow/kit.mk))
+$(call stamp,eco_synthesis): $(ECO_TREE)/designs/tsb.json
 
 synth-eco: $(ECO_NETLIST)
 
