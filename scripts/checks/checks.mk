@@ -208,6 +208,10 @@ check-die-bounds:
 # tests/cases/bench do.
 CHECK_LATENCY_BUILDS ?= rtl synth final
 CHECK_LATENCY_FLAGS  ?=
+# The twelve runs of a build go side by side. The longest run of the
+# release 1.1 bench (modes, about 137,000 cycles) takes about 10 minutes on
+# the final netlists, at some 230 cycles a second.
+CHECK_LATENCY_TIMEOUT ?= 1800
 CHECK_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tsb.json'))['bench']['plusargs']))")
 CHECK_SOURCE_ROOT   ?=
 CHECK_TOP_SYNTH     ?= build/tsb/synth/tsb.v
@@ -228,8 +232,9 @@ check-latency: $(CHECK_MODELS)
 	    echo "$$build: the bench did not build"; tail -20 $$folder/build.txt; failed=1; continue; fi; \
 	  for run in $(CHECK_BENCH_RUNS); do \
 	    name=$${run#+test=}; \
-	    timeout 600 $(call check_bench_run,$$folder/obj,$$run $(CHECK_LATENCY_FLAGS)) > $$folder/$$name.log 2>&1; \
+	    timeout $(CHECK_LATENCY_TIMEOUT) $(call check_bench_run,$$folder/obj,$$run $(CHECK_LATENCY_FLAGS)) > $$folder/$$name.log 2>&1 & \
 	  done; \
+	  wait; \
 	  python3 $(CHECKS_CODE)/latency.py $$build $$folder/*.log || failed=1; \
 	done; \
 	echo; [ $$failed -eq 0 ] && echo "LATENCY PASS" || { echo "LATENCY FAIL"; exit 1; }
