@@ -16,6 +16,23 @@ tsb,setup_slack_ns,0.051954
 tsb,synth_cells,9508
 tsb,timed_endpoints,16407
 tsb,wire_length_um,182036
+tsb_eco,bench_cycles,3631
+tsb_eco,bench_samples_per_cycle,16
+tsb_eco,bench_workload_from_ns,236
+tsb_eco,bench_workload_to_ns,2306
+tsb_eco,cell_area_um2,2506.67
+tsb_eco,core_area_um2,42985.3
+tsb_eco,die_area_um2,43460.1
+tsb_eco,excepted_endpoints,210
+tsb_eco,exceptions,9
+tsb_eco,hold_slack_ns,0.007248
+tsb_eco,max_delays_ns,2.4
+tsb_eco,period_ns,0.8889
+tsb_eco,power_mw,157.003
+tsb_eco,setup_slack_ns,0.051954
+tsb_eco,synth_cells,9689
+tsb_eco,timed_endpoints,16599
+tsb_eco,wire_length_um,194952
 tsb_lane,bench_cycles,3633
 tsb_lane,bench_samples_per_cycle,16
 tsb_lane,bench_workload_from_ns,236

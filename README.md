@@ -9,7 +9,7 @@ delays it by 1,024 cycles in twelve SRAMs, and runs two hysteresis trigger
 engines that give a trigger pulse and a time-stamped record for each trigger.
 Configuration arrives as packets on the command stream.
 
-![Routed top with its four lanes and 14 SRAMs](runs/tsb.png)
+![Routed top of release 1.1 with its four lanes and 14 SRAMs, the ECO's cells in red](runs/tsb_eco.png)
 
 The specification is in `doc/interface.rst`, the plan with its floorplan,
 clocking and budgets in `doc/plan.rst`, the review of the plan in
@@ -18,50 +18,81 @@ clocking and budgets in `doc/plan.rst`, the review of the plan in
 
 ## Status
 
-**Release 1.0 is commit `32449dd`.** From a clean checkout of that commit,
-`make signoff` rebuilt both levels from synthesis to GDS and the hand-off, ran
-the sign-off command on each level, the project's 14 checks, and then the
-sign-off command with `--release` on each level. Every sign-off run gave
-**SIGNOFF PASS** (lane 27 checks, top 29; with the release bars lane 28, top
-30), nothing is pending, and every project check passed. The figures below
-come from that run (`runs/07-release.rst`). The RTL is frozen at commit
-`2e6af2f`; later RTL changes need a reason from a report, a review finding
-or a failing test in their commit message.
+**Release 1.1 is commit `7379a5e`, with the latency check's fix at
+`96c61f7`.** It widens `HOLDOFF` to 32 bits, so that a holdoff reaches
+2^32 - 1 words (3.82 s), by an ECO on the routed top of release 1.0. From a
+clean checkout of 7379a5e, `make signoff` (run 8) rebuilt both levels of
+release 1.0, signed them off, applied the ECO to the rebuilt top, signed off
+the ECO'd top (`tsb_eco`), built the 1.1 hand-off, ran the project's 14 checks
+on it, and ended with `--release` on `tsb_lane` and `tsb_eco`. Every sign-off
+run gave **SIGNOFF PASS** (lane 27 checks, `tsb` 29, `tsb_eco` 30; with the
+release bars lane 28, `tsb_eco` 31) and nothing is pending. 13 of the 14
+project checks passed: the latency check cut the longest run of the new bench
+on the final netlists with its own 600 s time-out. The check now allows
+1,800 s (96c61f7), and a second clean run of `make signoff` at that commit
+(run 9) was not finished when these figures were written. The figures below
+come from run 8 (`runs/08-eco.rst`).
 
-| Target (specification) | Limit | Measured | Where |
+**Release 1.0 is commit `32449dd`** (`runs/07-release.rst`). Its RTL,
+constraints and layout scripts are unchanged in release 1.1, and `make`
+still rebuilds its databases; the ECO starts from them.
+
+### What changed since release 1.0
+
+- `HOLDOFF` (top register 0x02) is `[31:0]`; every other rule for it is as
+  before. `doc/interface.rst` says which release widened it.
+- The RTL, reference-model and testbench changes are the patch
+  `eco/holdoff32.patch`, which `make` applies to a copy of the tree in
+  `build/eco/tree`. The 1.0 bench still passes on the 1.0 RTL.
+- The ECO (`flow/eco/`) copies the patched netlist's cones of the 65 changed
+  registers (48 new, 17 rewritten) into the routed 1.0 top with every 1.0
+  cell locked: 635 cells added, 175 removed, none moved or resized, 2,279
+  nets rerouted, against goals of at most 890, 225, 0 and 3,200 set from the
+  plan's estimate (`doc/plan.rst`, "Release 1.1 ECO").
+- The lanes did not change.
+- `signoff/tsb_eco.toml` holds the pins, pin order, outline, placement and
+  clock tree to the 1.0 layout, with the exceptions that the ECO's record
+  writes (`signoff/tsb_eco.except.toml`).
+
+![ECO region, new cells in red](runs/tsb_eco_region.png)
+
+| Target (specification) | Limit | Measured, release 1.1 | Where |
 |---|---|---|---|
-| Setup, functional mode, SS | >= 0 | lane +10.2 ps, top +52.0 ps, flat +29.2 ps | sign-off, check-flat-timing |
-| Hold, functional mode, FF | >= 0 | lane +1.4 ps, top +7.2 ps, flat +8.0 ps | sign-off, check-flat-timing |
-| Setup / hold, shift mode | >= 0 | lane +85.3 / +1.4 ps, top +1,925 / +7.2 ps, flat +79.2 / +8.0 ps | sign-off, check-flat-timing |
-| core_clk insertion, SS | <= 595 ps | 287.3 ps | check-clocks |
-| core_clk skew over partitions and top | <= 100 ps | 25.8 ps (SS), 25.1 ps (FF) | check-clocks |
+| Setup, functional mode, SS | >= 0 | lane +10.2 ps, top +52.0 ps, flat +29.2 ps; through the change +52.6 ps | sign-off, check-flat-timing, eco-paths |
+| Hold, functional mode, FF | >= 0 | lane +1.4 ps, top +7.2 ps, flat +7.7 ps; through the change +11.5 ps | sign-off, check-flat-timing, eco-paths |
+| Setup / hold, shift mode | >= 0 | lane +85.3 / +1.4 ps, top +1,925 / +7.2 ps, flat +79.2 / +7.7 ps | sign-off, check-flat-timing |
+| core_clk insertion, SS | <= 595 ps | 287.9 ps | check-clocks |
+| core_clk skew over partitions and top | <= 100 ps | 25.8 ps (SS), 25.3 ps (FF) | check-clocks |
 | rx_clk skew, 50 capture flops | <= 30 ps | 1.6 ps (SS), 1.9 ps (FF) | check-clocks |
 | rx_clk skew, rest of the domain | <= 80 ps | 2.4 ps (SS), 3.4 ps (FF) | check-clocks |
 | Clock-pin slew, TT | <= 60 ps | lane 26.7 ps, top 52.5 ps | sign-off clocks |
-| Clock-path slew, every tree pin (plan, "Clock-path slew") | <= 80 ps | top 72.7 (SS), 64.1 (TT), 60.6 (FF); lane 41.1 (SS) | check-clock-slew |
+| Clock-path slew, every tree pin (plan, "Clock-path slew") | <= 80 ps | top 73.1 (SS), 64.4 (TT), 60.8 (FF); lane 41.1 (SS) | check-clock-slew |
 | Capture window slack, every line, both corners | >= 25 ps | setup 76.8 ps, hold 116.8 ps (SS) | check-capture, `runs/capture_table.rst` |
-| Gray pointer skew | <= 400 ps | 56.4 ps | check-gray-skew |
-| Trigger out after the lane's output register | <= 8 cycles | 4 cycles, on RTL and on both levels' synthesis and final netlists (8,163 triggers) | check-latency |
-| smp_data after the lane's output register | 1,028 cycles | 1,028 cycles (65,357 words) on the same builds | check-latency |
+| Gray pointer skew | <= 400 ps | 56.6 ps | check-gray-skew |
+| Trigger out after the lane's output register | <= 8 cycles | 4 cycles on the patched RTL and both levels' synthesis netlists (8,156 triggers); 4 cycles on the final netlists in 11 of 12 runs (run 8) | check-latency |
+| smp_data after the lane's output register | 1,028 cycles | 1,028 cycles on the same builds (165,516 words) | check-latency |
 | Throughput | 16 samples a cycle | 16 | sign-off goals, bench run workload |
 | Die area (outline at RTL freeze) | tsb <= 43,461 um2, lane <= 5,531 um2 | 43,460 and 5,530 um2 | sign-off goals |
-| SLVT share | <= 28% | lane 1.0%, top 3.8%, die 1.5% | check-vt-utilization |
+| SLVT share | <= 28% | lane 1.0%, top 4.5%, die 1.7% | check-vt-utilization |
 | Static IR drop | lane <= 1.0%, top <= 2.0% (3% in all) | lane 0.30%, top 1.52% | sign-off ir |
-| Starting utilization | 58% lane, 52% top | 57.9% and 51.9% at the floorplan (63.5% and 55.3% routed) | flow reports, check-vt-utilization |
+| Starting utilization | 58% lane, 52% top | 57.9% and 51.9% at the 1.0 floorplan (63.5% and 55.6% routed) | flow reports, check-vt-utilization |
 | Channels between partitions | <= 10 um | 8.208 um | floorplan |
-| DRC / LVS, router violations | clean | 0 / pass, 0 at both levels; 3 further DRC draws of the top and 5 of the lane found no marker outside the stock rules | sign-off, `runs/drc_draws.rst` |
-| Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 29 and 20 | sign-off mutants |
-| Coverage, lines and branches | >= 90% | lane 99.6% / 99.5%, top 99.8% / 99.7% | sign-off coverage |
+| DRC / LVS, router violations | clean | 0 / pass, 0 at both levels | sign-off, `runs/drc_draws.rst` |
+| Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top (patched) 29 and 20 | sign-off mutants |
+| Coverage, lines and branches | >= 90% | lane 99.6% / 99.5%, top (patched) 99.8% / 99.7% | sign-off coverage |
+| ECO size (plan's estimate) | added <= 890, removed <= 225, moved 0, rerouted <= 3,200 | 635, 175, 0, 2,279 | sign-off goals, frozen |
 
 The outline is 291.6 x 149.04 um, with lanes of 65.232 x 84.78 um. The lane
-has 17,240 cells after synthesis and 20,540 placed; the top's own logic has
-9,508 and 17,612. The die holds 99,772 placed cells and 14 SRAMs.
-`runs/cell_breakdown.rst` counts them by class.
+has 17,240 cells after synthesis and 20,540 placed; the ECO'd top's own logic
+has 9,689 and 18,072 (9,508 and 17,612 in release 1.0). `runs/cell_breakdown.rst`
+counts the 1.0 cells by class.
 
-The hand-off is in `build/handoff/` after `make handoff` or `make signoff`:
-GDS, LEF, netlist and SPEF of each level, timing models of each mode at SS,
-TT and FF, plain constraints of each level, mode and corner, and the capture
-table. `doc/integration.rst` lists every file and what it is for.
+The hand-off of release 1.1 is in `build/handoff_eco/` after
+`make handoff-eco` or `make signoff`: GDS, LEF, netlist and SPEF of each
+level, timing models of each mode at SS, TT and FF, plain constraints of each
+level, mode and corner, and the capture table. `make handoff` still builds
+that of release 1.0 in `build/handoff/`. `doc/integration.rst` lists every
+file and what it is for.
 
 ### What is not checked
 
@@ -70,7 +101,8 @@ table. `doc/integration.rst` lists every file and what it is for.
   IR drop) is an estimate. DRC and LVS treat them as black boxes.
 - The kit has no antenna rules, so no antenna check was made.
 - DRC runs on a sample of windows: with the further draws, 62 of the lane's
-  63 windows and 185 of the top's 450 have been checked.
+  63 windows and 185 of the 1.0 top's 450 have been checked. The ECO'd top
+  has had sign-off's own draw only.
 
 ### Open items and caveats
 
@@ -90,9 +122,20 @@ table. `doc/integration.rst` lists every file and what it is for.
   refuses a bench that looks inside the design. The latency traces from the
   lanes run in `make check-latency`; the sign-off bench checks `trig_out`
   against `smp_data` (1,024 cycles) from the ports.
-- The top's plain constraints read 2.4 ps less hold slack at FF in the
+- The top's plain constraints read 3.0 ps less hold slack at FF in the
   router's timer on the flow's parasitics than the sign-off reads
-  (`doc/integration.rst`, "Reading them alone").
+  (`doc/integration.rst`, "Reading them alone"); in release 1.1 they read
+  3.7 ps less setup at SS too.
+- The ECO copies each changed register's cone whole, so some gates that the
+  1.0 logic already had are built twice, and the top's wire length grew by
+  7% (182,036 to 194,952 um) for 3% more cells.
+- The patched bench runs the long holdoffs for about 300,000 more cycles, so
+  all twelve runs take 11.6 s in RTL simulation (4.0 s in release 1.0),
+  within sign-off's 40 s.
+- The default mutant draw passes, but a draw with another seed (2) leaves six
+  survivors in code that release 1.1 does not touch (the pre-trigger access,
+  the lane correction, the time stamp, the `LOST` count and the elastic
+  buffer), in release 1.0 as in 1.1. They have no better test yet.
 
 ## Building and testing
 
@@ -104,11 +147,13 @@ that each runs are listed in `tools/README.rst`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage at both levels, the latency traces on RTL, the lane's flow through global placement with its checks, equivalence, early sign-off of both levels and the floorplan check |
-| `make signoff` | both levels from synthesis to GDS and the hand-off, the sign-off command on each, the project's checks, the cell breakdown, and the sign-off command with `--release` on each level |
+| `make signoff` | release 1.0 from synthesis to GDS with the sign-off command on both levels, the release 1.1 ECO with its proof, sign-off of `tsb_eco`, the 1.1 hand-off and the project's checks on it, and `--release` on `tsb_lane` and `tsb_eco` |
+| `make layout-eco`, `make equivalence-eco` | the release 1.1 ECO on the routed 1.0 top, and its proof against the patched RTL |
+| `make checks-eco`, `make handoff-eco`, `make eco-paths`, `make eco-images` | the project's checks and the hand-off on the ECO'd top, sign-off's slacks through the change, and the pictures of the ECO |
 | `make layout-lane`, `make layout-top` | one level to GDS |
 | `make views`, `make top-views` | timing models of each mode and corner, the merged lane model, and the abstracts |
 | `make handoff` | the hand-off in `build/handoff/` |
-| `make checks` | flat timing, clocks, capture table, Gray skew, shift timing, clock slew, Vt and utilization, four-state run, scan shift, die bounds, abstracts, plain constraints, timing models, latency |
+| `make checks` | on release 1.0: flat timing, clocks, capture table, Gray skew, shift timing, clock slew, Vt and utilization, four-state run, scan shift, die bounds, abstracts, plain constraints, timing models, latency |
 | `make cell-breakdown` | placed cells of each level by class, into `runs/cell_breakdown.rst` |
 | `make drc-draws LEVEL=... SEEDS=...` | further samples of the sign-off's DRC windows |
 | `make model-figures` | boundary figures of each timing model against its layout |
@@ -121,10 +166,11 @@ its inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `rtl/`, `macros/` | Verilog of both levels, and own models of the two SRAM macros |
+| `rtl/`, `macros/` | Verilog of both levels (release 1.0), and own models of the two SRAM macros |
+| `eco/` | the release 1.1 patch of the RTL, reference model and testbench |
 | `model/`, `tb/` | reference model and self-checking testbench (12 runs) |
 | `constraints/` | SDC by level, mode and interface |
-| `flow/`, `tools/` | layout scripts and settings, and the tool layer |
+| `flow/`, `tools/` | layout and ECO scripts and settings, and the tool layer |
 | `scripts/` | CI, sign-off and the project's own checks |
 | `signoff/` | sign-off configurations, with the locked limits |
 | `designs/` | design descriptions for the sign-off command |
