@@ -9,7 +9,7 @@ commit 96c61f7 (run 9), with
 off ``tsb_lane`` and ``tsb``, applied the ECO to the rebuilt top, proved it
 against the patched RTL, signed off ``tsb_eco``, built the 1.1 hand-off and
 ran the project's 14 checks on it, and ended with ``--release`` on
-``tsb_lane`` and ``tsb_eco``. Run 8 took about 100 minutes, of which the ECO
+``tsb_lane`` and ``tsb_eco``. Each run took about 100 minutes, of which the ECO
 itself (patch, placement, routing, extraction and GDS) took about 2.
 
 Run 8 gave SIGNOFF PASS on every level, and 13 of the 14 project checks
@@ -38,7 +38,20 @@ empty log. The check now runs the twelve runs of a build side by side with a
 limit of 1,800 s each (commit 96c61f7), and run 9 repeated the whole
 ``make signoff`` with it.
 
-Run 9 was not finished when this record was written.
+Run 9 gave SIGNOFF PASS on every level and all 14 project checks passed::
+
+    SIGNOFF PASS tsb_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tsb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS tsb_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    14 passed, 0 failed
+    SIGNOFF PASS tsb_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tsb_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The latency check gave 4 cycles from the lanes to ``trig_out`` and 1,028 to
+``smp_data`` on the patched RTL and on both levels' synthesis and final
+netlists. The ECO's DEF, the capture table, the slacks of the change and the
+recorded sign-off figures were the same as in run 8. The figures below are
+those of run 9.
 
 The scripts were first tried on a scratch build while they were written; the
 plan's estimate comes from the cone analysis and the 1.0 cell counts, not from
@@ -67,27 +80,29 @@ Sign-off's frozen check compares the final layout with the rebuilt 1.0 DEF.
 The pins, pin order, outline, placement and clock tree pass, with the 175
 removed cells and the 48 new clock sinks as the listed exceptions.
 
-=================  ===========  ============  ===========================
-Figure             Estimate     Goal          Measured (sign-off)
-=================  ===========  ============  ===========================
-``cells_added``    710          at most 890   635
-``cells_removed``  150          at most 225   175
-``cells_resized``  -            -             0
-``cells_moved``    0            0             0
-``nets_rerouted``  2,100        at most 3,200 2,279
-=================  ===========  ============  ===========================
+=================  ========  ===============  ========
+Figure             Estimate  Goal             Measured
+=================  ========  ===============  ========
+``cells_added``    710       at most 890      635
+``cells_removed``  150       at most 225      175
+``cells_resized``  -         -                0
+``cells_moved``    0         0                0
+``nets_rerouted``  2,100     at most 3,200    2,279
+=================  ========  ===============  ========
 
 - Of the 635 cells added, 48 are the new flops and 318 the copied gates
   that remain: setup repair rebuilt 19 cones of copied logic, which put 19
   gates in the place of 25. The other 250 came from repair on the new nets,
   which reach registers as far apart as ``u_interp`` and ``u_records``: 139
   buffers for slew, 3 for long wires, 107 for setup and 1 for hold.
-- The 175 cells removed are 84 gates of the old cones and the buffers that
-  stood on their nets, more than the estimate of 150 because the old
-  response cones carried more buffers than the top's average.
-- Every new cell was legalized within 7.3 µm of its first place. The fill
-  cells within 3 µm of a new cell were taken out first and put back after
-  routing, so 844 fill and decap cells stand where 902 stood.
+- The 175 cells removed are 84 gates of the old cones and the 91 buffers
+  that stood on their nets, more than the estimate of 150 because the old
+  response cones carried 1.08 buffers for each gate, against the top's 0.81.
+- The legalizer moved 39 new cells more than 12 rows from their first
+  places, ``u_trigger.remaining[21]`` by 7.1 µm, since no nearer site was
+  free. The 7,678 fill and decap cells within 3 µm of a new cell were taken
+  out first and filled again after routing: against the 1.0 layout, 857 fill
+  cells are gone, 798 are new and 361 changed size.
 
 Placement
 ---------
@@ -116,18 +131,18 @@ Worst paths through the change
 the 65 registers that the patch made or rewrote, and the paths that start at
 a new flop.
 
-=====  ======  =====  ========  ======================================================
-Mode   Corner  Check  Slack     Endpoint, from
-=====  ======  =====  ========  ======================================================
-func   SS      setup  +52.6 ps  ``response_data[21]`` D, from ``stage_read``
-func   SS      hold   +34.1 ps  ``response_data[27]`` SI, from ``response_address[2]``
-func   FF      setup  +406.7 ps ``response_data[21]`` D, from ``stage_read``
-func   FF      hold   +11.5 ps  ``response_data[27]`` SI, from ``response_address[2]``
-shift  SS      setup  +9,164 ps ``response_data[21]`` D, from ``stage_read``
-shift  SS      hold   +34.1 ps  ``response_data[27]`` SI, from ``response_address[2]``
-shift  FF      setup  +9,518 ps ``response_data[21]`` D, from ``stage_read``
-shift  FF      hold   +11.5 ps  ``response_data[27]`` SI, from ``response_address[2]``
-=====  ======  =====  ========  ======================================================
+=====  ======  =====  ==========  ======================================================
+Mode   Corner  Check  Slack       Endpoint, from
+=====  ======  =====  ==========  ======================================================
+func   SS      setup  +52.6 ps    ``response_data[21]`` D, from ``stage_read``
+func   SS      hold   +34.1 ps    ``response_data[27]`` SI, from ``response_address[2]``
+func   FF      setup  +406.7 ps   ``response_data[21]`` D, from ``stage_read``
+func   FF      hold   +11.5 ps    ``response_data[27]`` SI, from ``response_address[2]``
+shift  SS      setup  +9,164 ps   ``response_data[21]`` D, from ``stage_read``
+shift  SS      hold   +34.1 ps    ``response_data[27]`` SI, from ``response_address[2]``
+shift  FF      setup  +9,518 ps   ``response_data[21]`` D, from ``stage_read``
+shift  FF      hold   +11.5 ps    ``response_data[27]`` SI, from ``response_address[2]``
+=====  ======  =====  ==========  ======================================================
 
 All registers named are in ``u_command``. The next holds are the scan hops
 into the new flops ``u_trigger.holdoff_reg[24]`` (+12.8 ps at FF) and
@@ -164,7 +179,7 @@ Top scan chains                    4 of 835               838, 863, 840, 846
 DRC, router violations             0, 0                   0, 0
 Mutants, all / control             29 of 30, 20/20        29 of 30, 20/20
 Coverage, lines / branches         99.8% / 99.7%          99.8% / 99.7%
-RTL simulation of the bench        4.0 s                  11.6 s
+RTL simulation of the bench        3.7 s                  11.0 s
 =================================  =====================  =====================
 
 The lane is the same in both releases.
@@ -191,6 +206,6 @@ What was not checked
 
 - The cones are copied whole, so gates that the 1.0 logic already had are
   built twice; no attempt was made to share them.
-- The new cells' places follow their neighbours, and the legalizer had no
-  free site closer than 7.3 µm for 39 of them.
+- The new cells' places follow their neighbours, and the legalizer found
+  no free site within 12 rows for 39 of them.
 - The SRAM views are typical only, as in release 1.0.
