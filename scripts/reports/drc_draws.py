@@ -8,7 +8,17 @@ import sys
 
 import klayout.db as kdb
 
-level, table, *folders = sys.argv[1:]
+# With --cells FILE (lines of name, master, x and y in um) the table also
+# says which windows hold those cells and which of them the draws checked.
+arguments = sys.argv[1:]
+cells_path = None
+if "--cells" in arguments:
+    at = arguments.index("--cells")
+    if at + 1 >= len(arguments):
+        sys.exit("drc_draws: --cells needs a file")
+    cells_path = arguments[at + 1]
+    del arguments[at:at + 2]
+level, table, *folders = arguments
 if not folders:
     sys.exit("drc_draws: no draw folders given")
 
@@ -193,6 +203,30 @@ lines += [
 ]
 for row in reversed(range(rows)):
     lines.append(f"   {row:>2} " + " ".join(f"{covered[(column, row)]:>2}" for column in range(columns)))
+cells_unchecked = []
+if cells_path is not None:
+    cell_tiles = collections.Counter()
+    with open(cells_path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 4:
+                sys.exit(f"drc_draws: {cells_path}:{number}: unread line: {line.strip()}")
+            cell_tiles[tile_at(float(fields[2]), float(fields[3]), grid)] += 1
+    if not cell_tiles:
+        sys.exit(f"drc_draws: {cells_path} lists no cell")
+    checked = sorted(tile for tile in cell_tiles if covered[tile])
+    cells_unchecked = sorted(tile for tile in cell_tiles if not covered[tile])
+    lines += [
+        "",
+        "Windows with the listed cells",
+        "-----------------------------",
+        "",
+        f"``{cells_path}`` lists {sum(cell_tiles.values())} cells in {len(cell_tiles)} windows, "
+        f"of which the draws checked {len(checked)}.",
+        "",
+        "- checked: " + (", ".join(f"{name(tile)} ({cell_tiles[tile]})" for tile in checked) or "none"),
+        "- not checked: " + (", ".join(f"{name(tile)} ({cell_tiles[tile]})" for tile in cells_unchecked) or "none"),
+    ]
 lines += ["", "Markers by rule", "---------------", ""]
 rules = sorted(set(rule for draw in draws for rule in draw["markers"]))
 lines += [".. list-table::", "   :header-rows: 1", "", "   * - Rule"]
@@ -220,5 +254,7 @@ with open(table, "w") as handle:
     handle.write("\n".join(lines))
 print(f"drc draws of {level}: {len(draws)} draws, {len(covered)} of {columns * rows} windows, "
       f"{sum(draw['non_stock'] for draw in draws)} markers of non-stock rules; table in {table}")
+if cells_path is not None:
+    print(f"listed cells: windows not checked: {len(cells_unchecked)}")
 if failed_anywhere:
     sys.exit(1)

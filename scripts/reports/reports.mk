@@ -68,10 +68,11 @@ DRAWS_DIR       ?= build/drc-draws
 DRAWS_CORES     ?= 4
 DRAWS_REFERENCE ?= $(wildcard build/signoff/$(LEVEL))
 REPORTS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+DRAWS_CELLS     ?=
 draw_folders     = $(DRAWS_REFERENCE) $(foreach seed,$(SEEDS),$(DRAWS_DIR)/$(LEVEL)-seed$(seed))
 
 # Recursive make is avoided here, as make -n would then run the draws.
-draw_table = $(REPORTS_PYTHON) $(REPORTS_CODE)/drc_draws.py $(LEVEL) $(DRAWS_DIR)/$(LEVEL)-draws.rst $(draw_folders)
+draw_table = $(REPORTS_PYTHON) $(REPORTS_CODE)/drc_draws.py $(if $(DRAWS_CELLS),--cells $(DRAWS_CELLS)) $(LEVEL) $(DRAWS_DIR)/$(LEVEL)-draws.rst $(draw_folders)
 
 drc-draws:
 	@failed=0; \
@@ -88,6 +89,14 @@ drc-draws:
 
 drc-draws-table:
 	@$(draw_table)
+
+# The ECO's cells and their places, for DRAWS_CELLS on the ECO'd top.
+ECO_CELLS_LIST ?= build/tsb_eco/patch/eco_cells.txt
+
+.PHONY: eco-cells
+eco-cells:
+	@$(REPORTS_PYTHON) $(REPORTS_CODE)/eco_cells.py build/tsb/final/tsb.def build/tsb_eco/final/tsb.def > $(ECO_CELLS_LIST)
+	@echo "eco cells: $$(wc -l < $(ECO_CELLS_LIST)) in $(ECO_CELLS_LIST)"
 
 # A draw rewritten so that one stock rule counts as broken. The table must
 # fail on it and give the places of that rule's markers.
