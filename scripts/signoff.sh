@@ -45,6 +45,12 @@ fi
 grep -E "^(registers|cells|repair|nets|fill|PASS|FAIL)" build/release/eco.log
 grep "Verdict" build/tsb_eco/equivalence/run.log | sed 's/.*Verdict: //' | cut -c1-60
 
+# Checksums of the final layouts, to compare with other builds.
+if ! make --no-print-directory layout-sums > build/release/layout_sums.txt 2>&1; then
+    cat build/release/layout_sums.txt
+    status=1
+fi
+
 echo "sign-off: tsb_eco"
 run_signoff tsb_eco build/release/tsb_eco.log $record
 
