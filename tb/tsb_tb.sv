@@ -303,6 +303,7 @@ module tsb_tb;
     wait_accepted(id);
     edge_index = accepted_edge.exists(id) ? accepted_edge[id] : cycle;
     cfg.commit(edge_index);
+    deskew_written(target, index, edge_index);
   endtask
 
   // Plain writes go through one process, so that the code behind them is

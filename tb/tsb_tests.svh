@@ -180,6 +180,7 @@
     if (!deskew_from_marks(mark_value, deskew_value))
       fail($sformatf("marks %0d %0d %0d %0d are not within the deskew range",
                      mark_value[0], mark_value[1], mark_value[2], mark_value[3]));
+    check_mark_phase();
   endtask
 
   task automatic write_deskew(int lanes_mask, int over);
@@ -651,6 +652,7 @@
     end
     src.fill_random(w0 + 1040, w0 + 1200, 0, 4095);
     wait_word(w0 + 1200);
+    deskew_above_depth();
     set_ctrl(0, 2);
     check_lanes_clean("lane STATUS at the end");
     end_run();
@@ -917,6 +919,9 @@
     src.fill_sine(w, w + 300, 2048.0, 1950.0, 41.3, 250);
     src.fill_flat(w + 300, w + 340, 2048);
     wait_word(w + 340);
+    w = w + 340;
+    refire_sweep(w);
+    correction_sweep(w);
     set_ctrl(0, 2);
     check_lanes_clean("lane STATUS at the end");
     end_run();
@@ -1000,6 +1005,7 @@
     links_delays(0, 2, 1, 0);
     links_phases(80, 380, 680, 180);
     start(0, 0);
+    commands_behind_read();
     load_stamp(64'h0000_0007_0000_0000);
     set_engines(1000, 2000, 0, 4095, 4095, 0);
     set_holdoff(0);
@@ -1080,6 +1086,10 @@
     if (kept < QUEUE_DEPTH)
       fail($sformatf("only %0d records were kept before the first drop", kept));
     note($sformatf("full queue: %0d kept, %0d dropped", kept, dropped));
+    lost_counts();
+    end_run();
+    first_record_after_reset();
+    end_run();
     require(records_matched, 500, "records");
   endtask
 
@@ -1891,3 +1901,7 @@
     check_search_result(4'hF, "a search that gave up");
     end_run();
   endtask
+
+  `include "tsb_tests_arith.svh"
+  `include "tsb_tests_deskew.svh"
+  `include "tsb_tests_records.svh"
