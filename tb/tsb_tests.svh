@@ -573,6 +573,7 @@
     end
     wait_cycles(200);
     set_ctrl(0, 2);
+    check_error_saturation();
     end_run();
     require(triggers_seen, 10, "triggers");
   endtask
@@ -923,6 +924,7 @@
     refire_sweep(w);
     correction_sweep(w);
     set_ctrl(0, 2);
+    check_frame_start(0);
     check_lanes_clean("lane STATUS at the end");
     end_run();
 
@@ -1420,6 +1422,7 @@
 
     // reset values and field masks while the lanes are held
     registers_after_reset();
+    check_lane_registers();
     bring_up(1, 1, 0);
     load_stamp(64'h0000_0000_0000_0000);
     set_engines(1300, 2500, 0, 2800, 1600, 1);
@@ -1610,6 +1613,7 @@
     end
     wait_cycles(30);
     set_ctrl(0, 2);
+    check_frame_start(1);
     end_run();
     require(triggers_seen, 60, "triggers");
   endtask
@@ -1677,6 +1681,8 @@
       write(k + 1, LANE_STATUS, 32'hB9);
       check_read(k + 1, LANE_STATUS, 32'h06, k % 2 ? 32'h04 : 32'h02, "sticky bit after writes of 0");
     end
+    drift_back(4'hF);
+    check_flags_cleared();
 
     // the core reset alone restarts every buffer
     pulse_resets(1, 4'h0, 32, 0, 0, -1);
@@ -1703,6 +1709,8 @@
       check_read(k + 1, LANE_STATUS, 32'h06, 32'h04, "UNDERFLOW after a clear of OVERFLOW");
       write(k + 1, LANE_STATUS, 32'h04);
     end
+    drift_back(4'hF);
+    check_flags_cleared();
     pulse_resets(0, 4'b1010, 40, 0, 0, -1);
     wait_cycles(60);
     for (int k = 1; k < LANES; k += 2) begin
@@ -1713,6 +1721,7 @@
     wait_cycles(100);
     for (int k = 0; k < LANES; k++)
       check_read(k + 1, LANE_STATUS, 32'h4E, 32'h00, "STATUS after the clears");
+    elastic_restarts();
     end_run();
   endtask
 
@@ -1899,9 +1908,13 @@
       for (int l = 0; l < LINES; l++)
         src.skew[k][l] = 0;
     check_search_result(4'hF, "a search that gave up");
+    align_cases();
     end_run();
   endtask
 
   `include "tsb_tests_arith.svh"
   `include "tsb_tests_deskew.svh"
   `include "tsb_tests_records.svh"
+  `include "tsb_tests_align.svh"
+  `include "tsb_tests_registers.svh"
+  `include "tsb_tests_elastic.svh"
