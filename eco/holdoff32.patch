@@ -225,7 +225,7 @@ index 5053e11..096c5ff 100644
  -----------
  
 diff --git a/tb/tsb_tb.sv b/tb/tsb_tb.sv
-index acf2886..264c9c0 100644
+index b1e59a3..d3c7550 100644
 --- a/tb/tsb_tb.sv
 +++ b/tb/tsb_tb.sv
 @@ -17,7 +17,7 @@ endpackage
@@ -237,7 +237,7 @@ index acf2886..264c9c0 100644
    localparam int HISTORY     = 4096;
    localparam int NEVER       = 32'h3FFF_FFFF;
    localparam int MAX_BRANCH  = 256;
-@@ -420,6 +420,12 @@ module tsb_tb;
+@@ -421,6 +421,12 @@ module tsb_tb;
    int      measured = 0;
    int      measured_valid = 0;
  
@@ -250,7 +250,7 @@ index acf2886..264c9c0 100644
    // coverage of the trigger stimulus
    int cover_mode [4];
    int cover_position0 = 0;
-@@ -611,6 +617,15 @@ module tsb_tb;
+@@ -612,6 +618,15 @@ module tsb_tb;
  
      if (shown_set)
        note_coverage(shown, top_options[0], dut);
@@ -266,7 +266,7 @@ index acf2886..264c9c0 100644
    endfunction
  
    function automatic string describe(logic [191:0] s, int validity);
-@@ -1064,6 +1079,8 @@ module tsb_tb;
+@@ -1065,6 +1080,8 @@ module tsb_tb;
    always @(negedge core_clk) begin
      if (cycle >= 0) begin
        trig_hist[cycle % HISTORY] = trig_out === 1'b1;
@@ -276,10 +276,10 @@ index acf2886..264c9c0 100644
          fail($sformatf("trig_out %b and smp_trig %b differ", trig_out, smp_trig));
        check_control_outputs();
 diff --git a/tb/tsb_tests.svh b/tb/tsb_tests.svh
-index 04a5e24..829bec7 100644
+index ac8e263..5d8e6ac 100644
 --- a/tb/tsb_tests.svh
 +++ b/tb/tsb_tests.svh
-@@ -278,6 +278,82 @@
+@@ -279,6 +279,82 @@
               triggers_seen, records_matched, dropped, responses, valid_words);
    endtask
  
@@ -362,7 +362,7 @@ index 04a5e24..829bec7 100644
    // LINK PRESETS
    task automatic links_same_skew();
      for (int k = 0; k < LANES; k++)
-@@ -660,6 +736,7 @@
+@@ -663,6 +739,7 @@
    // TRIGGER MODES
    task automatic test_modes();
      int w;
@@ -370,7 +370,7 @@ index 04a5e24..829bec7 100644
      links_delays(2, 0, 1, 3);
      links_phases(0, 222, 444, 666);
      start(0, 1);
-@@ -728,9 +805,21 @@
+@@ -731,9 +808,21 @@
      src.put_samples(w + 200, 0, '{3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 1900});
      src.fill_flat(w + 201, w + 260, 1900);
      probe_levels(w + 260);
@@ -392,7 +392,7 @@ index 04a5e24..829bec7 100644
  
      require(cover_mode[0], 5, "triggers in mode A");
      require(cover_mode[1], 2, "triggers in mode B");
-@@ -934,6 +1023,7 @@
+@@ -941,6 +1030,7 @@
    task automatic test_timestamp();
      longint loads[$];
      logic [31:0] low, high;
@@ -400,7 +400,7 @@ index 04a5e24..829bec7 100644
  
      links_delays(1, 1, 0, 0);
      links_phases(50, 250, 450, 650);
-@@ -981,9 +1071,18 @@
+@@ -988,9 +1078,18 @@
      wait_cycles(2);
      check_stamp_pair(40);
      wait_cycles(50);
@@ -419,7 +419,7 @@ index 04a5e24..829bec7 100644
      require(triggers_seen, 300, "triggers");
    endtask
  
-@@ -1370,6 +1469,7 @@
+@@ -1382,6 +1481,7 @@
      int w;
      int id;
      logic [31:0] data;
@@ -427,7 +427,7 @@ index 04a5e24..829bec7 100644
  
      links_same_skew();
      links_delays(1, 3, 0, 2);
-@@ -1413,10 +1513,31 @@
+@@ -1426,10 +1526,31 @@
      bring_up(1, 1, 0);
      load_stamp(64'h0000_0000_0000_0000);
      set_engines(1300, 2500, 0, 2800, 1600, 1);
@@ -459,7 +459,7 @@ index 04a5e24..829bec7 100644
      ready_mode = READY_RANDOM;
      ready_percent = 70;
  
-@@ -1456,6 +1577,7 @@
+@@ -1469,6 +1590,7 @@
      wait_cycles(300);
      set_ctrl(0, 2);
      end_run();
@@ -467,7 +467,7 @@ index 04a5e24..829bec7 100644
      require(triggers_seen, 20, "triggers");
    endtask
  
-@@ -1468,6 +1590,8 @@
+@@ -1481,6 +1603,8 @@
    task automatic registers_after_reset();
      int lane_index [$] = '{LANE_CTRL, LANE_DESKEW, LANE_GAIN, LANE_OFFSET, 8'h06, 8'h07,
                             LANE_PHASE, 8'h2E, 8'h48, 8'hFF};
@@ -476,7 +476,7 @@ index 04a5e24..829bec7 100644
      for (int i = 0; i < 16; i++)
        probe(TARGET_TOP, i);
      check_read(TARGET_TOP, TOP_STATUS, 32'hFFFF_FFFF, 32'h10, "top STATUS after reset");
-@@ -1503,6 +1627,11 @@
+@@ -1516,6 +1640,11 @@
      write(6, 8'h01, 32'hFFFF_FFFF);
      command_q.push_back('{word: 32'h0000_0101, id: 0, is_read: 0});
      command_q.push_back('{word: 32'hC000_0102, id: 0, is_read: 0});
