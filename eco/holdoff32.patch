@@ -141,7 +141,7 @@ index 3e05d71..c2b929d 100644
    end
  
 diff --git a/tb/README.rst b/tb/README.rst
-index 5053e11..096c5ff 100644
+index df3fed9..d48afb0 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -14,9 +14,61 @@ Runs
@@ -209,9 +209,9 @@ index 5053e11..096c5ff 100644
  
  Latency traces
  --------------
-@@ -89,6 +141,14 @@ Each new check was seen to fail once:
- 
- The two patches are the sign-off's lane mutants 28 and 104, applied by hand.
+@@ -92,6 +144,14 @@ The two patches are the sign-off's lane mutants 28 and 104, applied by hand.
+ The bad inputs of the checks added for the further draws are listed with
+ those checks below.
  
 +The long holdoffs and the read-backs were run against the release 1.0 RTL,
 +whose ``HOLDOFF`` has 16 bits. The ``modes`` run fails on the holdoff of
