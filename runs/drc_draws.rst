@@ -157,8 +157,45 @@ The table script first failed on the top: a window over an SRAM has no V1 or
 V2 vias, which it placed windows by. It now places them by the vias of V1 to
 V6.
 
+The ECO'd top and the lane again
+--------------------------------
+
+Release 1.1 changed the top's layout by an ECO, and its first sign-off had
+only the command's own draw of 90 windows. We drew the ECO'd top of run 9
+(commit 96c61f7) seven more times, with seeds 21 to 27 and four cores each,
+one after another, and the lane of the same build ten more times, with seeds
+16 to 19 and 31 to 36 and three cores each::
+
+    make drc-draws LEVEL=tsb_eco SEEDS="21 22 23 24" DRAWS_DIR=build/analysis/drc-draws DRAWS_CORES=4
+    make drc-draws LEVEL=tsb_lane SEEDS="16 17 18 19" DRAWS_DIR=build/analysis/drc-draws DRAWS_CORES=3
+
+Seeds 25 to 27 of the top and 31 to 36 of the lane ran the same command
+(``signoff run ... --only drc --seed N``) until the windows below were
+reached. ``make eco-cells`` lists the 635 cells that the ECO added, with
+their places, and ``DRAWS_CELLS`` gives that list to the table script, which
+then says which windows hold them and which of those were checked.
+``drc_draws_tsb_eco.rst`` and ``drc_draws_tsb_lane.rst`` are the tables.
+
+* Every draw passed, with no marker outside the rules that stock blocks
+  break too (32,686 to 35,104 stock markers at the top).
+* The top's eight samples checked 252 of its 450 windows, against 185 on the
+  1.0 top.
+* The 635 added cells lie in 42 windows, and 41 of them were checked. The
+  sign-off's own draw already held 32. Window 9/9, with 3 of the cells, was
+  in none of the eight samples.
+* The lane's window 0/8, the one that no earlier draw had reached, was
+  checked by seed 32. The eleven samples of this build checked 62 of the 63
+  windows, all but 0/7, which the draws of run 4 checked. The lane's DEF is
+  the same in every build since run 4, so every window of its layout has now
+  been checked at least once.
+
+Release 1.2 keeps both layouts (``runs/09-tests.rst`` compares their
+checksums), so these draws hold for it too.
+
 What is left open
 -----------------
 
-- Window 0/8 of the lane has not been checked in any draw.
-- 265 of the top's 450 windows have not been checked in any draw.
+- Window 9/9 of the ECO'd top, which holds 3 of the ECO's cells, has not
+  been checked in any draw.
+- 198 of the ECO'd top's 450 windows have not been checked in any draw,
+  mostly in the lane rows and over the SRAMs.
