@@ -90,6 +90,24 @@
     drift_back(4'hF);
   endtask
 
+  // CORE RESET OF DRIFTED LINKS
+  // The core reset restarts every buffer from the links' present phase, so
+  // the flags of a drift read clear after it and stay clear.
+  task automatic core_reset_after_drift();
+    restart_links();
+    drift_links(4'b1010, 4'b0101);
+    pulse_resets(1, 4'h0, 32, 0, 0, -1);
+    wait_command_ready();
+    for (int k = 0; k < LANES; k++)
+      check_read(k + 1, LANE_STATUS, 32'h06, 32'h00, "STATUS after a core reset of drifted links");
+    bring_up(0, 0, 0);
+    for (int pass = 0; pass < 2; pass++) begin
+      wait_cycles(MARK_PERIOD);
+      for (int k = 0; k < LANES; k++)
+        check_read(k + 1, LANE_STATUS, 32'h16, 32'h10, "OVERFLOW and UNDERFLOW after a core reset of drifted links");
+    end
+  endtask
+
   // Both flags rise again after every restart, and only on their own lane.
   task automatic elastic_restarts();
     restart_links();
@@ -102,4 +120,5 @@
     check_flags_cleared();
     restart_links();
     check_flag_window();
+    core_reset_after_drift();
   endtask
