@@ -1,0 +1,156 @@
+Release 1.2: further mutant draws and DRC draws
+===============================================
+
+Release 1.2 keeps the design of release 1.1 and changes its testbench. The
+sign-off's mutant check with seeds 2 to 6 left 47 survivors on the bench of
+release 1.1. We added checks to the existing runs until every draw passed
+its bars, and drew more DRC windows of the ECO'd top and of the lane.
+``tb/README.rst`` ("Further mutant draws") tables every survivor and gives
+the argument for each one that no port can show.
+
+Run 10 is ``make signoff`` on a clean clone of commit ``d63b2e4``, in an
+empty build folder, with ``SIGNOFF_RECORD=--record``. Run 11 repeats the
+sign-off's bench, coverage, mutant and gate-level checks at commit
+``c7af257``, which adds one check to the ``elastic`` run (below), on the
+layouts of run 10.
+
+Mutant draws
+------------
+
+Each draw ran ``signoff run signoff/LEVEL.toml --only mutants --seed N -j 3``
+in a folder of its own, five side by side, on the RTL of release 1.1 (the
+patched copy for ``tsb_eco``). The "before" draws read the bench of
+``1e6056f`` and the "after" draws that of ``d63b2e4``.
+
+========  ====  ===============  ===============  ==============  ==============
+Level     Seed  Before, all      Before, control  After, all      After, control
+========  ====  ===============  ===============  ==============  ==============
+tsb_lane  2     30 of 30         20 of 20         30 of 30        20 of 20
+tsb_lane  3     25 of 30, FAIL   16 of 20         28 of 30        18 of 20
+tsb_lane  4     28 of 30         19 of 20         29 of 30        19 of 20
+tsb_lane  5     28 of 30         16 of 20         30 of 30        18 of 20
+tsb_lane  6     29 of 30         17 of 20         30 of 30        19 of 20
+tsb_eco   2     25 of 30, FAIL   19 of 20         27 of 30        19 of 20
+tsb_eco   3     27 of 30         19 of 20         30 of 30        20 of 20
+tsb_eco   4     27 of 30         18 of 20         28 of 30        18 of 20
+tsb_eco   5     26 of 30         19 of 20         30 of 30        20 of 20
+tsb_eco   6     26 of 30         19 of 20         28 of 30        20 of 20
+========  ====  ===============  ===============  ==============  ==============
+
+A mutant proved equivalent or set aside by the command counts as caught
+here, as the command counts it. The bars are 26 of 30 and 14 of 20. Of the
+47 survivors, 28 are now caught and 19 remain: 15 change no output at the
+ports, 2 need counts of 2\ :sup:`23` and 2\ :sup:`32` cycles, 1 stays within
+the specification's wording of the elastic buffer's flags, and 1 (the top's
+seed 4 mutant 94, ``NOLOCK`` when a ``TRAIN`` write meets the end of a
+search) has no test yet.
+
+A regression in the default draw
+--------------------------------
+
+Run 10 passed every bar, but the default draw of the top (``tsb`` and
+``tsb_eco``) caught 19 of its 20 control mutants, against 20 in release
+1.1::
+
+    note: survivor 98 (control): rtl/tsb_lane.v:93: u_lane2.rst_elastic stuck at 0
+
+With this mutant the core reset leaves lane 2's elastic buffer running. The
+``elastic`` run of release 1.1 caught it, because its core reset came right
+after a drift and lane 2's flags stayed set through it. The new bench trims
+every link back to its start phase and clears the flags before that reset,
+so the buffer that kept running looked the same as a restarted one. Commit
+``c7af257`` adds a drift of all four links, a core reset and the flags and
+marks after it to the end of the ``elastic`` run. The mutant then fails the
+run on lane 2's ``MARK``, 1.6 cycles off the count from the reset.
+
+Sign-off
+--------
+
+=================  ==================  ===================  ===================
+Configuration      Run 10, sign-off    Run 10, --release    Run 11 (c7af257)
+=================  ==================  ===================  ===================
+tsb_lane           PASS, 27 passed     PASS, 28 passed      PASS, 4 of 4
+tsb                PASS, 29 passed     not asked            PASS, 4 of 4
+tsb_eco            PASS, 30 passed     PASS, 31 passed      PASS, 4 of 4
+=================  ==================  ===================  ===================
+
+All 14 project checks passed on the ECO'd top in run 10. The latency check
+now traces 9,554 triggers and 194,610 words on the RTL (8,156 and 165,516 in
+release 1.1), since the runs are longer, with every latency as before: 4
+cycles to ``trig_out``, 1,028 to ``smp_data``. ``runs/signoff.csv`` was
+written by run 10's ``--record`` and came out the same as run 9's, since no
+recorded figure moved.
+
+=================================  =================  =================  =================
+Figure                             Release 1.1        Run 10             Run 11
+=================================  =================  =================  =================
+Coverage, lines / branches, lane   99.6% / 99.5%      100% / 100%        100% / 100%
+Coverage, lines / branches, top    99.8% / 99.7%      100% / 100%        100% / 100%
+Default draw, lane                 30/30, 20/20       30/30, 20/20       30/30, 20/20
+Default draw, tsb and tsb_eco      29/30, 20/20       29/30, 19/20       29/30, 20/20
+RTL simulation, all runs, lane     3.8 s              6.9 s              7.7 s
+RTL simulation, all runs, tsb_eco  11.0 s             14.7 s             19.9 s
+Longest run, release 1.0 RTL       37,300 cycles      43,946 cycles      43,946 cycles
+=================================  =================  =================  =================
+
+The one survivor of the default draw's 30 at the top is mutant 6, which
+``tb/README.rst`` shows no output can see. Run 11 ran the three levels side
+by side with 4, 4 and 6 cores on a loaded machine, so its simulation times
+are longer than run 10's for the same runs and the one added check (the
+``elastic`` run grew by about 900 cycles).
+
+Run 11 ran, at commit ``c7af257``::
+
+    signoff run signoff/LEVEL.toml --only bench,coverage,mutants,gatesim -j N --out build/run11/LEVEL
+
+with the layouts and netlists of run 10 in ``build/``.
+
+The layouts are those of release 1.1
+------------------------------------
+
+No input of the layout changed after ``96c61f7``::
+
+    git diff --stat 96c61f7 d63b2e4 -- rtl macros constraints flow tools designs model
+
+prints nothing. The ECO's patch changed only in the line numbers and context
+of its bench hunks, and its RTL and model hunks are the same line for line,
+so ``make eco-tree`` gives the same patched RTL. ``make layout-sums``
+(``scripts/reports/layout_sums.py``) gave the same checksums in run 10 as in
+a build of ``96c61f7`` (run 9). The GDS writer stamps the time into each
+library and structure header, so the GDS is also summed with those dates set
+to zero.
+
+=========  ====  ==================  ==================
+Level      File  Run 9 (96c61f7)     Run 10 (d63b2e4)
+=========  ====  ==================  ==================
+tsb_lane   DEF   ``d3414718afac``    ``d3414718afac``
+tsb_lane   GDS   ``3ff3053b6f6c``    ``3ff3053b6f6c``
+tsb        DEF   ``0831943803b3``    ``0831943803b3``
+tsb        GDS   ``06af52bfb586``    ``06af52bfb586``
+tsb_eco    DEF   ``4e66c240162d``    ``4e66c240162d``
+tsb_eco    GDS   ``5ae9ac0a876a``    ``5ae9ac0a876a``
+=========  ====  ==================  ==================
+
+The GDS sums are those without the dates. With the dates the files differ,
+as they did between runs 8 and 9.
+
+DRC draws
+---------
+
+``drc_draws.rst`` ("The ECO'd top and the lane again") records seven more
+draws of the ECO'd top and ten of the lane, on the build of run 9, all with
+no marker outside the stock rules. The top's samples now cover 252 of its
+450 windows and 41 of the 42 windows that hold the ECO's cells, and the
+lane's last unchecked window (0/8) was checked.
+
+What was not checked
+--------------------
+
+- Run 11 repeats only the sign-off checks that read the bench. A full
+  ``make signoff`` of ``c7af257`` was not run, though no other input
+  changed.
+- Window 9/9 of the ECO'd top, with 3 of the ECO's cells, was in no DRC
+  draw.
+- The survivors of the further draws that change no output are argued in
+  ``tb/README.rst``, not proved. The command itself proved the others that
+  it lists as equivalent.
