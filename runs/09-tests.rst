@@ -143,6 +143,13 @@ no marker outside the stock rules. The top's samples now cover 252 of its
 450 windows and 41 of the 42 windows that hold the ECO's cells, and the
 lane's last unchecked window (0/8) was checked.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of ``6501c50`` with an empty ``HOME`` passed
+its 10 steps in 10 min 36 s (11 min 21 s at ``d17e68f``), within the
+20-minute aim.
+
 What was not checked
 --------------------
 
