@@ -153,7 +153,8 @@ and ``PHASE`` as 0, whatever it has compared so far. This happens with no marks
 at all, and also when the training pattern is present but the compare window
 that began at the last mark is still open at that time, for example because
 marks were missing or the word stream broke. The lines that matched up to then
-are not kept. ``NOLOCK`` is updated at the end of each search.
+are not kept. ``NOLOCK`` is updated at the end of each search, unless a
+``TRAIN`` write meets it (see `Changes while running`_).
 
 With ``CTRL.CHECK`` set, every UI in which an aligned data line differs from the
 locked generator increments that line's ``ERRCNT`` (saturating at 0xFFFF).
@@ -458,6 +459,9 @@ armed                                     cycles. A crossing that results is rep
                                           rules above, so a divisor of 0 or less gives 0.
 Write to ``SLIP`` or ``PHASE`` during a   The search's result overwrites it.
 search
+``TRAIN`` write in the cycle in which a   A new search starts. The slips and ``PHASE`` take the result,
+search writes its result                  ``TRAINED`` is cleared, and ``NOLOCK`` keeps its earlier value
+                                          until the new search ends.
 Write to ``DESKEW`` while running         Words of the lane are lost or repeated for up to
                                           ``DESKEW_DEPTH`` cycles, and ``sample_valid`` may drop.
 Write to ``TS_HI``                        Exact, as in `Time stamp`_.
