@@ -131,12 +131,18 @@
 
   // TRAIN WRITE AT THE END OF A SEARCH
   // A search with no marks gives up 1,008 cycles or so after its TRAIN
-  // write. Each lane then takes a second TRAIN write at its own offset, and
-  // two passes one cycle apart give eight offsets around that end. The first
-  // offset at which a lane's slip reads 0 is the cycle of the result. A write
-  // in that cycle must leave NOLOCK at 0, and any later one must show the
-  // given-up search's NOLOCK.
+  // write, and a second TRAIN write then comes at a chosen offset. Two passes
+  // with a write to each lane, two cycles apart, give eight offsets, and the
+  // first one at which a lane's slip reads 0 is the cycle of the result. Two
+  // more passes write all lanes one cycle before the result and in its cycle.
+  // A write in that cycle must leave NOLOCK at 0, and any later one must
+  // show the given-up search's NOLOCK.
   localparam int ALIGN_END_FIRST = 1006;
+
+  int  align_end_probe [LANES];
+  int  align_end_offset [$];
+  bit  align_end_taken [$];
+  bit  align_end_nolock [$];
 
   function automatic int align_read_free(int target, int index);
     int id = push_read(target, index);
@@ -144,11 +150,63 @@
     return id;
   endfunction
 
+  // One pass: a search that gives up, and a second TRAIN write to each lane
+  // at the given offset plus twice its number, or to all lanes at once.
+  task automatic align_end_pass(int first_offset, bit together);
+    int          ids [LANES];
+    int          status_ids [LANES];
+    int          slip_ids [LANES];
+    int          edges [LANES];
+    int          last_edge = 0;
+    int          first_mark;
+    int          train_edge;
+    logic [31:0] data;
+
+    // no marks until the first search has given up
+    first_mark = align_next_mark(8);
+    for (int i = 0; i < 9; i++)
+      for (int k = 0; k < LANES; k++)
+        src.dropped[(first_mark + i * MARK_PERIOD) * 4 + k] = 1;
+    wait_word(first_mark - MARK_PERIOD + 40);
+    write_reg(TARGET_ALL, LANE_CTRL, 32'h1, train_edge);
+    wait_until(train_edge + first_offset - 2);
+    if (together) begin
+      int id = push_write(TARGET_ALL, LANE_CTRL, 32'h1);
+      wait_accepted(id);
+      foreach (edges[k])
+        edges[k] = accepted_edge[id];
+    end else begin
+      for (int k = 0; k < LANES; k++)
+        ids[k] = push_write(k + 1, LANE_CTRL, 32'h1);
+      for (int k = 0; k < LANES; k++) begin
+        wait_accepted(ids[k]);
+        edges[k] = accepted_edge[ids[k]];
+      end
+    end
+
+    for (int k = 0; k < LANES; k++) begin
+      status_ids[k] = push_read(k + 1, LANE_STATUS);
+      if (align_end_probe[k] >= 0)
+        slip_ids[k] = align_read_free(k + 1, LANE_SLIP0 + align_end_probe[k]);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      last_edge = edges[k] > last_edge ? edges[k] : last_edge;
+      align_end_offset.push_back(edges[k] - train_edge);
+      wait_read(status_ids[k], data);
+      if (data[ST_TRAINED])
+        fail($sformatf("lane %0d TRAINED reads 1 during the search started %0d cycles after the last",
+                       k, edges[k] - train_edge));
+      align_end_nolock.push_back(data[ST_NOLOCK]);
+      data = '1;
+      if (align_end_probe[k] >= 0)
+        wait_read(slip_ids[k], data);
+      align_end_taken.push_back(data[2:0] == 3'd0);
+    end
+    wait_trained(last_edge, 4'hF, 4'h0);
+    check_search_result(4'hF, "a search started at the end of the one before");
+  endtask
+
   task automatic align_train_at_end();
-    int  probe [LANES];
-    int  offset [$];
-    bit  taken [$];
-    bit  nolock [$];
     int  result = NEVER;
     bit  missed = 0;
     bit  met = 0;
@@ -163,85 +221,47 @@
       int slip [LINES];
       int phase;
       src.rule(k, slip, phase);
-      probe[k] = -1;
+      align_end_probe[k] = -1;
       for (int l = 0; l < 24; l++)
-        if (probe[k] < 0 && slip[l] != 0)
-          probe[k] = l;
-      if (probe[k] < 0)
+        if (align_end_probe[k] < 0 && slip[l] != 0)
+          align_end_probe[k] = l;
+      if (align_end_probe[k] < 0)
         fail($sformatf("lane %0d: the rule gives no slip above 0", k));
     end
+    align_end_offset.delete();
+    align_end_taken.delete();
+    align_end_nolock.delete();
 
-    for (int pass = 0; pass < 2; pass++) begin
-      int          ids [LANES];
-      int          status_ids [LANES];
-      int          slip_ids [LANES];
-      int          last_edge = 0;
-      int          first_mark;
-      logic [31:0] data;
-
-      // no marks until the first search has given up
-      first_mark = align_next_mark(8);
-      for (int i = 0; i < 9; i++)
-        for (int k = 0; k < LANES; k++)
-          src.dropped[(first_mark + i * MARK_PERIOD) * 4 + k] = 1;
-      wait_word(first_mark - MARK_PERIOD + 40);
-      write_reg(TARGET_ALL, LANE_CTRL, 32'h1, train_edge);
-      wait_until(train_edge + ALIGN_END_FIRST + pass - 2);
-      for (int k = 0; k < LANES; k++)
-        ids[k] = push_write(k + 1, LANE_CTRL, 32'h1);
-      for (int k = 0; k < LANES; k++) begin
-        wait_accepted(ids[k]);
-        last_edge = accepted_edge[ids[k]];
-        offset.push_back(last_edge - train_edge);
-      end
-      for (int k = 0; k < LANES; k++) begin
-        status_ids[k] = push_read(k + 1, LANE_STATUS);
-        if (probe[k] >= 0)
-          slip_ids[k] = align_read_free(k + 1, LANE_SLIP0 + probe[k]);
-      end
-      for (int k = 0; k < LANES; k++) begin
-        wait_read(status_ids[k], data);
-        if (data[ST_TRAINED])
-          fail($sformatf("lane %0d TRAINED reads 1 during the search started %0d cycles after the last",
-                         k, offset[offset.size() - LANES + k]));
-        nolock.push_back(data[ST_NOLOCK]);
-        data = '1;
-        if (probe[k] >= 0)
-          wait_read(slip_ids[k], data);
-        taken.push_back(data[2:0] == 3'd0);
-      end
-      wait_trained(last_edge, 4'hF, 4'h0);
-      check_search_result(4'hF, "a search started at the end of the one before");
-    end
-
-    foreach (offset[i])
-      if (taken[i] && offset[i] < result)
-        result = offset[i];
-    foreach (offset[i]) begin
-      if (offset[i] == result - 1 && !taken[i])
+    // the result's cycle
+    align_end_pass(ALIGN_END_FIRST, 0);
+    align_end_pass(ALIGN_END_FIRST + 1, 0);
+    foreach (align_end_offset[i])
+      if (align_end_taken[i] && align_end_offset[i] < result)
+        result = align_end_offset[i];
+    foreach (align_end_offset[i]) begin
+      if (align_end_offset[i] == result - 1 && !align_end_taken[i])
         missed = 1;
-      if (offset[i] == result + 1 && taken[i])
+      if (align_end_offset[i] == result + 1 && align_end_taken[i])
         met = 1;
     end
     if (!missed || !met) begin
-      int low = NEVER;
-      int high = 0;
-      foreach (offset[i]) begin
-        low = offset[i] < low ? offset[i] : low;
-        high = offset[i] > high ? offset[i] : high;
-      end
       fail($sformatf("TRAIN writes %0d to %0d cycles after the last did not find the end of its search (first result at %0d)",
-                     low, high, result));
+                     ALIGN_END_FIRST, ALIGN_END_FIRST + 7, result));
       return;
     end
     note($sformatf("a search that gave up wrote its result %0d cycles after its TRAIN write", result));
-    foreach (offset[i]) begin
-      if (taken[i] != (offset[i] >= result))
+
+    // every lane in the cycle before the result and in its cycle
+    align_end_pass(result - 1, 1);
+    align_end_pass(result, 1);
+    foreach (align_end_offset[i]) begin
+      if (align_end_taken[i] != (align_end_offset[i] >= result))
         fail($sformatf("lane %0d: the slips %s a TRAIN write %0d cycles after the last, and the first result came at %0d",
-                       i % LANES, taken[i] ? "were written before" : "kept their value after", offset[i], result));
-      if (nolock[i] != (offset[i] > result))
+                       i % LANES, align_end_taken[i] ? "were written before" : "kept their value after",
+                       align_end_offset[i], result));
+      if (align_end_nolock[i] != (align_end_offset[i] > result))
         fail($sformatf("lane %0d: NOLOCK reads %0d after a TRAIN write %0d cycles after the last, %0d after its result",
-                       i % LANES, nolock[i], offset[i], offset[i] - result));
+                       i % LANES, align_end_nolock[i], align_end_offset[i], align_end_offset[i] - result));
     end
   endtask
 
