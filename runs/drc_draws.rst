@@ -189,13 +189,23 @@ then says which windows hold them and which of those were checked.
   the same in every build since run 4, so every window of its layout has now
   been checked at least once.
 
+Four more draws of the same ECO'd top, with seeds 28 to 31, went after the
+one window with ECO cells that no draw had reached::
+
+    make drc-draws LEVEL=tsb_eco SEEDS="28 29 30 31" DRAWS_DIR=build/analysis/drc-draws DRAWS_CORES=4 DRAWS_CELLS=build/tsb_eco/patch/eco_cells.txt
+
+* All four passed, with no marker outside the stock rules (31,862 to 34,258
+  stock markers).
+* Seeds 29 and 31 checked window 9/9, so all 42 windows that hold the ECO's
+  cells have now been checked.
+* The twelve samples of the ECO'd top checked 295 of its 450 windows.
+
 Release 1.2 keeps both layouts (``runs/09-tests.rst`` compares their
 checksums), so these draws hold for it too.
 
 What is left open
 -----------------
 
-- Window 9/9 of the ECO'd top, which holds 3 of the ECO's cells, has not
-  been checked in any draw.
-- 198 of the ECO'd top's 450 windows have not been checked in any draw,
-  mostly in the lane rows and over the SRAMs.
+- 155 of the ECO'd top's 450 windows have not been checked in any draw,
+  mostly in the lane rows and over the SRAMs. None of them holds a cell of
+  the ECO.
