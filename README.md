@@ -18,28 +18,24 @@ clocking and budgets in `doc/plan.rst`, the review of the plan in
 
 ## Status
 
-**Release 1.2 is commit `c7af257`.** It keeps the design and layouts of
+**Release 1.2 is commit `a8deb64`.** It keeps the design and layouts of
 release 1.1 and strengthens the testbench. The sign-off's mutant check with
 seeds 2 to 6 left 47 survivors at the two levels on the release 1.1 bench.
-28 of them are now caught, every one of those ten draws passes its bars,
+29 of them are now caught, every one of those ten draws passes its bars,
 and `tb/README.rst` ("Further mutant draws") gives each survivor and the
 argument for each one that no port shows.
 
-From a clean checkout of `d63b2e4`, `make signoff` (run 10) rebuilt both
+From a clean checkout of `a8deb64`, `make signoff` (run 12) rebuilt both
 levels of release 1.0, applied the ECO, and gave **SIGNOFF PASS** on
 `tsb_lane` (27 checks), `tsb` (29) and `tsb_eco` (30), and with the release
 bars on `tsb_lane` (28) and `tsb_eco` (31). All 14 project checks passed on
-the ECO'd top. Its default mutant draw at the top then caught 19 of 20
-control mutants, one fewer than release 1.1's bench, and `c7af257` adds the
-check that catches the missed one again. Run 11 repeated the sign-off's
-bench, coverage, mutant and gate-level checks of `c7af257` at every level on
-the layouts of run 10: all four passed at every level, and the default draw at the top again caught 29 of 30 and 20 of 20. **A full `make signoff` of `c7af257`
-has not been run.** The figures below come from run 10 unless marked
-(`runs/09-tests.rst`).
+the ECO'd top, and the default mutant draw caught 30 of 30 and 20 of 20 in
+the lane and 29 of 30 and 20 of 20 at the top. The figures below come from
+run 12 unless marked (`runs/09-tests.rst`).
 
 The final DEF and the GDS (with its header dates set aside) of every level
-are the same in run 10 as in a build of release 1.1, and no input of the
-layout changed after `96c61f7`.
+are the same in runs 10 and 12 as in a build of release 1.1, and no input of
+the layout changed after `96c61f7`.
 
 **Release 1.1 is commit `96c61f7`** (`runs/08-eco.rst`). It widens `HOLDOFF`
 to 32 bits, so that a holdoff reaches 2^32 - 1 words (3.82 s), by an ECO on
@@ -56,11 +52,15 @@ still rebuilds its databases; the ECO starts from them.
   its fire level, outputs while their valid is low, resets and restarts in
   the middle of an operation, and the command skid buffer's spare entry.
   The new tasks are in `tb/tsb_tests_*.svh`, called from the twelve runs.
+- The specification gives the outcome of a `TRAIN` write in the cycle in
+  which a search writes its result (`doc/interface.rst`, "Changes while
+  running"), and the `search` run checks it in every lane. The RTL did not
+  change.
 - The release 1.1 patch was regenerated where the bench's line numbers and
   the notes' context moved. Its RTL and model hunks are unchanged.
-- Further DRC draws checked 252 of the ECO'd top's 450 windows, 41 of the 42
-  that hold the ECO's cells, and the lane's one window that no draw had
-  reached (`runs/drc_draws.rst`).
+- Further DRC draws checked 295 of the ECO'd top's 450 windows, all 42 that
+  hold the ECO's cells, and the lane's one window that no draw had reached
+  (`runs/drc_draws.rst`).
 - `make layout-sums` and `make eco-cells` give the layouts' checksums and the
   ECO's cells with their places.
 
@@ -83,7 +83,7 @@ still rebuilds its databases; the ECO starts from them.
 
 ![ECO region, new cells in red](runs/tsb_eco_region.png)
 
-| Target (specification) | Limit | Measured, release 1.2 (run 10) | Where |
+| Target (specification) | Limit | Measured, release 1.2 (run 12) | Where |
 |---|---|---|---|
 | Setup, functional mode, SS | >= 0 | lane +10.2 ps, top +52.0 ps, flat +29.2 ps; through the change +52.6 ps | sign-off, check-flat-timing, eco-paths |
 | Hold, functional mode, FF | >= 0 | lane +1.4 ps, top +7.2 ps, flat +7.7 ps; through the change +11.5 ps | sign-off, check-flat-timing, eco-paths |
@@ -97,7 +97,7 @@ still rebuilds its databases; the ECO starts from them.
 | Capture window slack, every line, both corners | >= 25 ps | setup 76.8 ps, hold 116.8 ps (SS) | check-capture, `runs/capture_table.rst` |
 | Gray pointer skew | <= 400 ps | 56.6 ps | check-gray-skew |
 | Trigger out after the lane's output register | <= 8 cycles | 4 cycles, on the patched RTL and on both levels' synthesis and final netlists (9,554 triggers) | check-latency |
-| smp_data after the lane's output register | 1,028 cycles | 1,028 cycles (194,610 words on RTL) on the same builds | check-latency |
+| smp_data after the lane's output register | 1,028 cycles | 1,028 cycles (204,986 words on RTL) on the same builds | check-latency |
 | Throughput | 16 samples a cycle | 16 | sign-off goals, bench run workload |
 | Die area (outline at RTL freeze) | tsb <= 43,461 um2, lane <= 5,531 um2 | 43,460 and 5,530 um2 | sign-off goals |
 | SLVT share | <= 28% | lane 1.0%, top 4.5%, die 1.7% | check-vt-utilization |
@@ -105,7 +105,7 @@ still rebuilds its databases; the ECO starts from them.
 | Starting utilization | 58% lane, 52% top | 57.9% and 51.9% at the 1.0 floorplan (63.5% and 55.6% routed) | flow reports, check-vt-utilization |
 | Channels between partitions | <= 10 um | 8.208 um | floorplan |
 | DRC / LVS, router violations | clean | 0 / pass, 0 at both levels, in every further draw too | sign-off, `runs/drc_draws.rst` |
-| Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top (patched) 29 and 19 in run 10, 29 and 20 in run 11 (`c7af257`); seeds 2 to 6, 27 to 30 and 18 to 20 at both levels | sign-off mutants, `runs/09-tests.rst` |
+| Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top (patched) 29 and 20; seeds 2 to 6, 27 to 30 and 18 to 20 at both levels | sign-off mutants, `runs/09-tests.rst` |
 | Coverage, lines and branches | >= 90% | 100% / 100% at both levels | sign-off coverage |
 | ECO size (plan's estimate) | added <= 890, removed <= 225, moved 0, rerouted <= 3,200 | 635, 175, 0, 2,279 | sign-off goals, frozen |
 
@@ -128,9 +128,8 @@ file and what it is for.
   IR drop) is an estimate. DRC and LVS treat them as black boxes.
 - The kit has no antenna rules, so no antenna check was made.
 - DRC runs on a sample of windows. With the further draws every one of the
-  lane's 63 windows, 185 of the 1.0 top's 450 and 252 of the ECO'd top's 450
-  have been checked. Window 9/9 of the ECO'd top, which holds 3 of the ECO's
-  cells, was in no draw.
+  lane's 63 windows, 185 of the 1.0 top's 450 and 295 of the ECO'd top's 450
+  have been checked, and among them every window that holds an ECO cell.
 
 ### Open items and caveats
 
@@ -157,20 +156,13 @@ file and what it is for.
 - The ECO copies each changed register's cone whole, so some gates that the
   1.0 logic already had are built twice, and the top's wire length grew by
   7% (182,036 to 194,952 um) for 3% more cells.
-- All twelve runs take 14.7 s in RTL simulation on the patched top (6.9 s on
-  release 1.0's RTL), within sign-off's 40 s (run 10).
-- Of the 47 survivors of the draws with seeds 2 to 6, 19 remain. 15 change
+- All twelve runs take 15.0 s in RTL simulation on the patched top (7.2 s on
+  release 1.0's RTL), within sign-off's 40 s (run 12).
+- Of the 47 survivors of the draws with seeds 2 to 6, 18 remain. 15 change
   no output at the ports (argued in `tb/README.rst`, not proved), the
   `LOST` count's bit 23 and the time stamp's segment carry need 2^23 and
   2^32 cycles, and one elastic-buffer mutant raises `OVERFLOW` about one
   entry early, which the specification's "about 2 entries" allows.
-- The top's seed 4 mutant 94 lets a search's result write `NOLOCK` in the
-  cycle of a `TRAIN` write. No test times a `TRAIN` write onto the end of a
-  search yet, and the specification does not say which `NOLOCK` a read then
-  returns.
-- The full `make signoff` of release 1.2 ran one commit before it
-  (`d63b2e4`). `c7af257` adds one check to the `elastic` run, and only the
-  sign-off checks that read the bench were repeated on it (run 11).
 
 ## Building and testing
 
