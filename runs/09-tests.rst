@@ -181,9 +181,10 @@ was checked.
 Continuous integration
 ----------------------
 
-``.ci/run`` on a clean clone of ``6501c50`` with an empty ``HOME`` passed
-its 10 steps in 10 min 36 s (11 min 21 s at ``d17e68f``), within the
-20-minute aim.
+``.ci/run`` on a clean clone of ``b240bab`` with an empty ``HOME`` passed
+its 10 steps in 10 min 49 s (10 min 36 s at ``6501c50`` and 11 min 21 s at
+``d17e68f``), within the 20-minute aim. ``b240bab`` holds the bench of the
+release and this record up to this section.
 
 What was not checked
 --------------------
