@@ -68,7 +68,7 @@ package tsb_model;
   typedef struct packed {
     logic          enable;
     logic [1:0]    mode;
-    logic [15:0]   holdoff;
+    logic [31:0]   holdoff;
     thresh_t [3:0] lane;         // copies used by the level compares
     thresh_t [3:0] top;          // copies used by the interpolation
   } trig_cfg_t;
@@ -77,7 +77,7 @@ package tsb_model;
     logic        armed_a;
     logic        armed_b;
     logic        qualified;
-    logic [16:0] holdoff_left;
+    logic [32:0] holdoff_left;
     logic [11:0] last;           // last sample of the previous valid word
   } engine_t;
 
@@ -405,7 +405,7 @@ package tsb_model;
       /*verilator no_inline_task*/
       case (index)
         TOP_CTRL:    return 32'h0000_0007;
-        TOP_HOLDOFF: return 32'h0000_FFFF;
+        TOP_HOLDOFF: return 32'hFFFF_FFFF;
         TOP_REORDER: return 32'h0000_00FF;
         TOP_THRESH0, TOP_THRESH0 + 1, TOP_THRESH0 + 2, TOP_THRESH0 + 3: return 32'h0001_0FFF;
         default:     return 32'h0;
@@ -779,7 +779,7 @@ package tsb_model;
             top_change = 1;
           end
           TOP_HOLDOFF: begin
-            top_value.holdoff = data[15:0];
+            top_value.holdoff = data;
             top_change = 1;
           end
           TOP_REORDER: begin

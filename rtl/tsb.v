@@ -162,7 +162,7 @@ module tsb (
   // COMMANDS AND REGISTERS
   wire        enable;
   wire [1:0]  mode;
-  wire [15:0] holdoff;
+  wire [31:0] holdoff;
   wire [7:0]  reorder_map;
   wire [11:0] threshold_a;
   wire        sense_a;

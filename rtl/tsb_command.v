@@ -11,7 +11,7 @@ module tsb_command (
   // top registers
   output reg         enable,
   output reg [1:0]   mode,
-  output reg [15:0]  holdoff,
+  output reg [31:0]  holdoff,
   output reg [7:0]   reorder_map,
   output     [11:0]  threshold_a,
   output             sense_a,
@@ -170,7 +170,7 @@ module tsb_command (
     if (rst) begin
       enable       <= 1'b0;
       mode         <= 2'd0;
-      holdoff      <= 16'd0;
+      holdoff      <= 32'd0;
       reorder_map  <= 8'hE4;
       thresh_value <= 48'd0;
       thresh_sense <= 4'd0;
@@ -179,7 +179,7 @@ module tsb_command (
     end else if (top_write) begin
       case (write_index)
         8'h01: {mode, enable} <= stage_data[2:0];
-        8'h02: holdoff <= stage_data[15:0];
+        8'h02: holdoff <= stage_data;
         8'h03: reorder_map <= stage_data[7:0];
         8'h04: {thresh_sense[0], thresh_value[11:0]} <= {stage_data[16], stage_data[11:0]};
         8'h05: {thresh_sense[1], thresh_value[23:12]} <= {stage_data[16], stage_data[11:0]};
@@ -281,7 +281,7 @@ module tsb_command (
     case (read_index)
       8'h00: top_data = 32'h0054_5342;
       8'h01: top_data = {29'd0, mode, enable};
-      8'h02: top_data = {16'd0, holdoff};
+      8'h02: top_data = holdoff;
       8'h03: top_data = {24'd0, reorder_map};
       8'h04: top_data = {15'd0, thresh_sense[0], 4'd0, thresh_value[11:0]};
       8'h05: top_data = {15'd0, thresh_sense[1], 4'd0, thresh_value[23:12]};

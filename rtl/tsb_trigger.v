@@ -7,7 +7,7 @@ module tsb_trigger (
   input  wire         word_valid,
   input  wire         enable,
   input  wire [1:0]   mode,
-  input  wire [15:0]  holdoff,
+  input  wire [31:0]  holdoff,
   input  wire [11:0]  threshold_a,
   input  wire [11:0]  threshold_b,
   input  wire         sense_a,
@@ -38,7 +38,7 @@ module tsb_trigger (
   // cycles to take effect, which leaves room for this one.
   reg        enable_reg;
   reg [1:0]  mode_reg;
-  reg [15:0] holdoff_reg;
+  reg [31:0] holdoff_reg;
 
   always @(posedge clk) begin
     enable_reg <= enable;
@@ -122,7 +122,7 @@ module tsb_trigger (
 
   reg        qualified;           // A has fired since the last trigger
   reg        blocked;             // holdoff running, equal to remaining != 0
-  reg [15:0] remaining;
+  reg [31:0] remaining;
 
   // fires at earlier samples
   wire [15:0] a_earlier;
@@ -191,14 +191,14 @@ module tsb_trigger (
   // holdoff in words, counted every cycle
   always @(posedge clk) begin
     if (rst) begin
-      remaining <= 16'd0;
+      remaining <= 32'd0;
       blocked <= 1'b0;
     end else if (fire) begin
       remaining <= holdoff_reg;
       blocked <= |holdoff_reg;
     end else if (blocked) begin
-      remaining <= remaining - 16'd1;
-      blocked <= |remaining[15:1];
+      remaining <= remaining - 32'd1;
+      blocked <= |remaining[31:1];
     end
   end
 

@@ -54,9 +54,6 @@ for step_name in ${CI_STEPS:-function flow}; do
         signoff_step signoff-tsb_lane run signoff/tsb_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/tsb_lane
         signoff_step signoff-tsb run signoff/tsb.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/tsb
         step latency-rtl make check-latency CHECK_LATENCY_BUILDS=rtl
-        # release 1.1: the bench on the patched copy of the tree
-        step eco-tree make eco-tree
-        signoff_step signoff-tsb_eco run signoff/tsb_eco.toml --only lock,design,bench --out build/ci/signoff/tsb_eco
         ;;
     flow)
         step lane-flow make ci-lane

@@ -17,7 +17,7 @@ endpackage
 module tsb_tb;
   import tsb_model::*;
 
-  localparam int WORDS       = 65536;       // channel words the links can send
+  localparam int WORDS       = 163840;      // channel words the links can send
   localparam int HISTORY     = 4096;
   localparam int NEVER       = 32'h3FFF_FFFF;
   localparam int MAX_BRANCH  = 256;
@@ -421,6 +421,12 @@ module tsb_tb;
   int      measured = 0;
   int      measured_valid = 0;
 
+  // trig_out pulses, and the model's view of chosen words
+  typedef enum {CANDIDATE_NONE, CANDIDATE_BLOCKED, CANDIDATE_FIRED} candidate_t;
+  int         trigger_cycles[$];
+  candidate_t candidate_expected [int];   // by trigger cycle
+  candidate_t candidate_seen [int];
+
   // coverage of the trigger stimulus
   int cover_mode [4];
   int cover_position0 = 0;
@@ -612,6 +618,15 @@ module tsb_tb;
 
     if (shown_set)
       note_coverage(shown, top_options[0], dut);
+    if (shown_set && candidate_expected.exists(x))
+      candidate_seen[x] = shown.fired && dut ? CANDIDATE_FIRED : shown.blocked ? CANDIDATE_BLOCKED : CANDIDATE_NONE;
+  endfunction
+
+  function automatic int trigger_after(int after);
+    int found = -1;
+    for (int i = trigger_cycles.size() - 1; i >= 0 && trigger_cycles[i] > after; i--)
+      found = trigger_cycles[i];
+    return found;
   endfunction
 
   function automatic string describe(logic [191:0] s, int validity);
@@ -1065,6 +1080,8 @@ module tsb_tb;
   always @(negedge core_clk) begin
     if (cycle >= 0) begin
       trig_hist[cycle % HISTORY] = trig_out === 1'b1;
+      if (trig_out === 1'b1)
+        trigger_cycles.push_back(cycle);
       if (trig_out !== smp_trig)
         fail($sformatf("trig_out %b and smp_trig %b differ", trig_out, smp_trig));
       check_control_outputs();

@@ -279,6 +279,82 @@
              triggers_seen, records_matched, dropped, responses, valid_words);
   endtask
 
+  // LONG HOLDOFFS
+  task automatic next_trigger(int after, int limit, output int x);
+    x = trigger_after(after);
+    while (x < 0 && cycle <= after + limit) begin
+      @(negedge core_clk);
+      x = trigger_after(after);
+    end
+    if (x < 0)
+      fail($sformatf("no trigger within %0d cycles after cycle %0d", limit, after));
+  endtask
+
+  // Triggers are disabled while HOLDOFF changes, so that the first trigger
+  // after the enable is the first with the new value. A write accepted at
+  // edge t can act on the trigger of cycle t and acts on every trigger from
+  // cycle t+24.
+  task automatic start_holdoff(logic [31:0] h, int mode, output int x);
+    int edge_index;
+    write_reg(TARGET_TOP, TOP_CTRL, {29'b0, 2'(mode), 1'b0}, edge_index);
+    wait_until(edge_index + 24);
+    write_reg(TARGET_TOP, TOP_HOLDOFF, h, edge_index);
+    wait_until(edge_index + 24);
+    write_reg(TARGET_TOP, TOP_CTRL, {29'b0, 2'(mode), 1'b1}, edge_index);
+    next_trigger(edge_index - 1, 400, x);
+  endtask
+
+  // Link k restarts, so that every word is invalid until its DESKEW is
+  // written again.
+  task automatic restart_link(int k);
+    int loose = open_span(loose_spans, cycle);
+    int hold;
+    hold_words.push_back('{from: now_word() + 6, to: NEVER});
+    hold = hold_words.size() - 1;
+    pulse_resets(0, 4'(1 << k), 32, 0, 0, -1);
+    wait_cycles(16);
+    check_read(TARGET_TOP, TOP_STATUS, 32'h0F, 32'h0F & ~(32'h1 << k), "lane valid bits after a link restart");
+    // a mark that meets the restart is lost
+    wait_cycles(40);
+    wait_mark();
+    read_marks();
+    write_deskew(4'hF, 0);
+    hold_words[hold].to = deskew_edge;
+    close_span(loose_spans, loose, deskew_edge + 64);
+    wait_cycles(40);
+    check_read(k + 1, LANE_STATUS, 32'h76, 32'h50, "STATUS after DESKEW");
+    write(k + 1, LANE_STATUS, 32'h40);
+  endtask
+
+  // The trigger in cycle x0 holds off h words. Every word of the stimulus
+  // has a candidate, so the next trigger must come in cycle x0 + h + 1 and
+  // the model must find the candidate of cycle x0 + h blocked. Link k
+  // restarts inside the holdoff, and HOLDOFF is then written with the value
+  // for later triggers.
+  task automatic hold_off(int x0, int h, int k, logic [31:0] later, output int x1);
+    candidate_expected[x0 + h] = CANDIDATE_BLOCKED;
+    candidate_expected[x0 + h + 1] = CANDIDATE_FIRED;
+    if (watchdog < x0 + h + 14000)
+      watchdog = x0 + h + 14000;
+    wait_until(x0 + 200);
+    restart_link(k);
+    set_holdoff(later);
+    next_trigger(x0, h + 200, x1);
+    if (x1 != x0 + h + 1)
+      fail($sformatf("the holdoff of %0d words from the trigger in cycle %0d ended in cycle %0d, expected %0d",
+                     h, x0, x1, x0 + h + 1));
+    note($sformatf("holdoff of %0d words from cycle %0d to %0d", h, x0, x1));
+  endtask
+
+  // Run after end_run, once the model has seen every word.
+  task automatic check_candidates();
+    foreach (candidate_expected[x])
+      if (!candidate_seen.exists(x) || candidate_seen[x] != candidate_expected[x])
+        fail($sformatf("the model gives %s for the word of cycle %0d, the test expects %s",
+                       candidate_seen.exists(x) ? candidate_seen[x].name() : "no check",
+                       x, candidate_expected[x].name()));
+  endtask
+
   // LINK PRESETS
   task automatic links_same_skew();
     for (int k = 0; k < LANES; k++)
@@ -663,6 +739,7 @@
   // TRIGGER MODES
   task automatic test_modes();
     int w;
+    int x, x_next;
     links_delays(2, 0, 1, 3);
     links_phases(0, 222, 444, 666);
     start(0, 1);
@@ -731,9 +808,21 @@
     src.put_samples(w + 200, 0, '{3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 3500, 1900});
     src.fill_flat(w + 201, w + 260, 1900);
     probe_levels(w + 260);
+
+    // holdoffs of 65,535 and 65,536 words, each changed while it runs
+    set_engines(1000, 2000, 0, 4095, 4095, 0);
+    src.fill_square(now_word() + 10, WORDS, 500, 3500, 16, 8);
+    start_holdoff(65535, 0, x);
+    hold_off(x, 65535, 0, 65536, x);
+    hold_off(x, 65536, 3, 0, x);
+    next_trigger(x, 40, x_next);
+    if (x_next != x + 1)
+      fail($sformatf("trigger in cycle %0d after HOLDOFF 0, expected %0d", x_next, x + 1));
+
     set_ctrl(0, 0);
     check_lanes_clean("lane STATUS at the end");
     end_run();
+    check_candidates();
 
     require(cover_mode[0], 5, "triggers in mode A");
     require(cover_mode[1], 2, "triggers in mode B");
@@ -941,6 +1030,7 @@
   task automatic test_timestamp();
     longint loads[$];
     logic [31:0] low, high;
+    int x, x_next;
 
     links_delays(1, 1, 0, 0);
     links_phases(50, 250, 450, 650);
@@ -988,9 +1078,18 @@
     wait_cycles(2);
     check_stamp_pair(40);
     wait_cycles(50);
+
+    // a holdoff of 100,000 words, shortened to 2 for later triggers
+    start_holdoff(100000, 0, x);
+    hold_off(x, 100000, 1, 2, x);
+    next_trigger(x, 40, x_next);
+    if (x_next != x + 3)
+      fail($sformatf("trigger in cycle %0d after HOLDOFF 2, expected %0d", x_next, x + 3));
+
     set_ctrl(0, 0);
     check_lanes_clean("lane STATUS at the end");
     end_run();
+    check_candidates();
     require(triggers_seen, 300, "triggers");
   endtask
 
@@ -1382,6 +1481,7 @@
     int w;
     int id;
     logic [31:0] data;
+    int x, x_next;
 
     links_same_skew();
     links_delays(1, 3, 0, 2);
@@ -1426,10 +1526,31 @@
     bring_up(1, 1, 0);
     load_stamp(64'h0000_0000_0000_0000);
     set_engines(1300, 2500, 0, 2800, 1600, 1);
+
+    // a holdoff of 65,537 words, shortened to 5 for later triggers
+    src.fill_square(now_word() + 10, WORDS, 500, 3500, 16, 8);
+    start_holdoff(65537, 2, x);
+    hold_off(x, 65537, 2, 5, x);
+    next_trigger(x, 40, x_next);
+    if (x_next != x + 6)
+      fail($sformatf("trigger in cycle %0d after HOLDOFF 5, expected %0d", x_next, x + 6));
+
+    // a core reset ends a holdoff of 196,608 words
+    start_holdoff(32'h0003_0000, 2, x);
+    wait_cycles(100);
+    pulse_resets(1, 4'h0, 32, 0, TARGET_TOP, TOP_HOLDOFF);
+    id = first_id;
+    wait_read(id, data);
+    if (data != 0)
+      fail($sformatf("HOLDOFF after the core reset reads 0x%08h", data));
+    bring_up(1, 1, 0);
+    load_stamp(64'h0000_0000_0000_0000);
+    set_engines(1300, 2500, 0, 2800, 1600, 1);
     set_holdoff(5);
     w = now_word() + 20;
     src.fill_sine(w, WORDS, 2048.0, 1800.0, 57.1, 80);
     set_ctrl(1, 2);
+    next_trigger(cycle, 200, x);
     ready_mode = READY_RANDOM;
     ready_percent = 70;
 
@@ -1469,6 +1590,7 @@
     wait_cycles(300);
     set_ctrl(0, 2);
     end_run();
+    check_candidates();
     require(triggers_seen, 20, "triggers");
   endtask
 
@@ -1481,6 +1603,8 @@
   task automatic registers_after_reset();
     int lane_index [$] = '{LANE_CTRL, LANE_DESKEW, LANE_GAIN, LANE_OFFSET, 8'h06, 8'h07,
                            LANE_PHASE, 8'h2E, 8'h48, 8'hFF};
+    logic [31:0] holdoff_values [$] = '{32'h5A5A_0000, 32'hA5A5_1234, 32'h0001_0000, 32'h8000_FFFF,
+                                        32'hFFFF_0000};
     for (int i = 0; i < 16; i++)
       probe(TARGET_TOP, i);
     check_read(TARGET_TOP, TOP_STATUS, 32'hFFFF_FFFF, 32'h10, "top STATUS after reset");
@@ -1516,6 +1640,11 @@
     write(6, 8'h01, 32'hFFFF_FFFF);
     command_q.push_back('{word: 32'h0000_0101, id: 0, is_read: 0});
     command_q.push_back('{word: 32'hC000_0102, id: 0, is_read: 0});
+    check_read(TARGET_TOP, TOP_HOLDOFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "HOLDOFF after a write of all ones");
+    foreach (holdoff_values[i]) begin
+      write(TARGET_TOP, TOP_HOLDOFF, holdoff_values[i]);
+      check_read(TARGET_TOP, TOP_HOLDOFF, 32'hFFFF_FFFF, holdoff_values[i], "HOLDOFF");
+    end
     for (int i = 0; i < 12; i++)
       probe(TARGET_TOP, i);
     for (int k = 0; k < LANES; k++) begin

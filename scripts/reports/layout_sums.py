@@ -10,7 +10,6 @@ import sys
 LEVELS = [
     ("tsb_lane", "tsb_lane/final/tsb_lane.def", "tsb_lane/final/6_final.gds"),
     ("tsb", "tsb/final/tsb.def", "tsb/final/6_final.gds"),
-    ("tsb_eco", "tsb_eco/final/tsb.def", "tsb_eco/final/6_final.gds"),
 ]
 DATED_RECORDS = {0x0102, 0x0502}   # BGNLIB, BGNSTR
 

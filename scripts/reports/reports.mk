@@ -11,7 +11,7 @@ REPORTS_CODE  = scripts/reports
 REPORTS_DIR  ?= build/reports
 level_results = build/$(1)/results/asap7/$(1)/base
 
-.PHONY: cell-breakdown cell-breakdown-faults drc-draws drc-draws-table drc-draws-faults layout-sums eco-cells
+.PHONY: cell-breakdown cell-breakdown-faults drc-draws drc-draws-table drc-draws-faults layout-sums
 
 # CELLS BY CLASS
 # Each level's routed database, with its synthesis and placement databases
@@ -93,13 +93,6 @@ drc-draws-table:
 # Checksums of the final DEF and GDS of each level, to compare two builds.
 layout-sums:
 	@$(REPORTS_PYTHON) $(REPORTS_CODE)/layout_sums.py build
-
-# The ECO's cells and their places, for DRAWS_CELLS on the ECO'd top.
-ECO_CELLS_LIST ?= build/tsb_eco/patch/eco_cells.txt
-
-eco-cells:
-	@$(REPORTS_PYTHON) $(REPORTS_CODE)/eco_cells.py build/tsb/final/tsb.def build/tsb_eco/final/tsb.def > $(ECO_CELLS_LIST)
-	@echo "eco cells: $$(wc -l < $(ECO_CELLS_LIST)) in $(ECO_CELLS_LIST)"
 
 # A draw rewritten so that one stock rule counts as broken. The table must
 # fail on it and give the places of that rule's markers.
