@@ -45,6 +45,9 @@ export MAX_ROUTING_LAYER  = M7
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/tsb/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
+export SPARE_GROUPS = 40
+export SCAN_LEAF_CHANGE_UM = 4
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREES

@@ -36,6 +36,9 @@ export MAX_ROUTING_LAYER  = M5
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/tsb_lane/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
+export SPARE_GROUPS = 48
+export SCAN_LEAF_CHANGE_UM = 4
 export PLACE_DENSITY = 0.66
 
 # CLOCK TREES

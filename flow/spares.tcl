@@ -1,0 +1,104 @@
+# SPARE CELLS
+# Groups of spare gates on an even grid over the free core, for later
+# metal-only changes. Every input of a group, the flop's clock included,
+# is tied low by the group's own tie cell, so the spares draw leakage only.
+# The gates are dont_touch so that repair leaves them. The flop stays free,
+# since the clock tree builder stops on a dont_touch flop.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set spare_masters {
+  nand NAND2x1_ASAP7_75t_L
+  nor  NOR2x1_ASAP7_75t_L
+  inv  INVx1_ASAP7_75t_L
+  buf  BUFx2_ASAP7_75t_L
+  ao   AO22x1_ASAP7_75t_L
+  flop SDFHx1_ASAP7_75t_L
+}
+set tie_master TIELOx1_ASAP7_75t_L
+set groups_wanted $::env(SPARE_GROUPS)
+set ::spare_halo [ord::microns_to_dbu 2.0]
+
+# FREE CORE
+# A grid point is kept when it lies clear of every macro, block and
+# placement blockage by the halo.
+set ::spare_obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::spare_obstacles [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  lappend ::spare_obstacles [$blockage getBBox]
+}
+
+proc is_free {x y} {
+  foreach box $::spare_obstacles {
+    if {$x > [$box xMin] - $::spare_halo && $x < [$box xMax] + $::spare_halo
+        && $y > [$box yMin] - $::spare_halo && $y < [$box yMax] + $::spare_halo} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Free area counted on a 1 um raster sets the pitch of the grid.
+set step [ord::microns_to_dbu 1.0]
+set free_points 0
+for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
+  for {set y [$core yMin]} {$y < [$core yMax]} {incr y $step} {
+    incr free_points [is_free $x $y]
+  }
+}
+set pitch [expr {int(sqrt(double($free_points) / $groups_wanted)) * $step}]
+
+proc grid_points {core pitch} {
+  set points {}
+  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+      if {[is_free $x $y]} {
+        lappend points [list $x $y]
+      }
+    }
+  }
+  return $points
+}
+
+# The pitch shrinks until the grid holds the groups wanted.
+set points [grid_points $core $pitch]
+while {[llength $points] < $groups_wanted} {
+  set pitch [expr {$pitch - $step / 4}]
+  set points [grid_points $core $pitch]
+}
+
+# GROUPS
+set db [ord::get_db]
+set group 0
+foreach point $points {
+  lassign $point x y
+  set tie [odb::dbInst_create $block [$db findMaster $tie_master] spare_${group}_tie]
+  set tie_net [odb::dbNet_create $block spare_${group}_low]
+  [$tie findITerm L] connect $tie_net
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  set offset 0
+  foreach {kind master_name} $spare_masters {
+    set master [$db findMaster $master_name]
+    set inst [odb::dbInst_create $block $master spare_${group}_$kind]
+    foreach pin [$master getMTerms] {
+      if {[$pin getIoType] eq "INPUT" && [$pin getSigType] eq "SIGNAL"} {
+        [$inst findITerm [$pin getName]] connect $tie_net
+      }
+    }
+    $inst setLocation [expr {$x + $offset}] $y
+    $inst setPlacementStatus PLACED
+    set offset [expr {$offset + [$master getWidth]}]
+    if {$kind ne "flop"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  $tie setDoNotTouch 1
+  $tie_net setDoNotTouch 1
+  incr group
+}
+puts "Spares: $group groups of [expr {[llength $spare_masters] / 2}] cells and a tie cell,\
+  pitch [ord::dbu_to_microns $pitch] um"
