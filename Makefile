@@ -8,9 +8,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 design_files = $(if $(wildcard designs/$(1).json),$(shell python3 flow/design_files.py designs/$(1).json),$(error designs/$(1).json is missing))
 
-LAYOUT_COMMON = flow/kit.mk flow/tapcell.tcl flow/scan_swap.tcl flow/scan_chains.tcl flow/spares.tcl
+LAYOUT_COMMON = flow/kit.mk flow/tapcell.tcl flow/scan_swap.tcl flow/scan_chains.tcl flow/spares.tcl flow/placed.tcl \
+                tools/layout_settings.tcl
 CLOCK_COMMON  = flow/post_cts.tcl flow/scan_reorder.tcl flow/scan_chains.tcl
-ROUTE_COMMON  = flow/route_estimates.tcl
+ROUTE_COMMON  = flow/route_estimates.tcl tools/routed_repair.tcl
 
 # LANE SETTINGS
 LANE_DIR        ?= build/tsb_lane

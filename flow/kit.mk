@@ -30,9 +30,11 @@ SRAM_LEFS   = $(foreach m,$(SRAM_MACROS),$(KIT_DIR)/lef/$(m).lef)
 # DFFHQx4 and DFFLQx4 have no scan twin. The full adder is barred, as an
 # empty adder map would, because its carry chains are too slow for this
 # clock. Flops stay LVT, and synthesis makes no scan flops of its own.
-KIT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* FAx1* \
+KIT_DONT_USE = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLERxp*_ASAP7* HAxp*_ASAP7* \
+               INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* \
+               OAI*xp*_ASAP7* XNOR2xp*_ASAP7* XOR2xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* FAx1* \
                DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
-SYNTH_DONT_USE = $(KIT_DONT_USE) SDF*
+SYNTH_DONT_USE = $(KIT_DONT_USE) HB* SDF*
 
 # CLOCK CELLS
 # The trees are built from LVT buffers alone, so that the tree delay tracks

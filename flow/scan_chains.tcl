@@ -1,12 +1,3 @@
-# PLACEMENT FOR STITCHING
-# The pins are placed already, so the flow skips its own first placement.
-# This one gives the chains their order and is thrown away afterwards.
-proc scan_place_cells {} {
-  global_placement -density [place_density_with_lb_addon] \
-    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
-}
-
 proc cell_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] \
@@ -148,7 +139,8 @@ proc settle_tail {chain clock async_ports} {
 
 # WIRING
 # The ports exist in the RTL with the outputs tied low: the tie cell goes
-# and the last flop drives the port.
+# and the last flop drives the port. Stitched after the flow has buffered
+# its ports, each scan port gets a buffer of its own where it has none.
 proc output_net {inst} {
   set pin [$inst findITerm QN]
   set net [$pin getNet]
@@ -159,9 +151,47 @@ proc output_net {inst} {
   return $net
 }
 
+proc port_buffer {port} {
+  set block [ord::get_db_block]
+  set name [string map {[ _ ] ""} $port]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc buffer_pin {buffer direction} {
+  foreach pin [$buffer getITerms] {
+    if {($direction eq "in" && [$pin isInputSignal]) || ($direction eq "out" && [$pin isOutputSignal])} {
+      return $pin
+    }
+  }
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
 proc stitch_chain {chain in_port out_port} {
   set block [ord::get_db_block]
-  set previous [[$block findBTerm $in_port] getNet]
+  set port_net [[$block findBTerm $in_port] getNet]
+  set previous ""
+  foreach pin [$port_net getITerms] {
+    if {[$pin isInputSignal] && [is_buffer [$pin getInst]]} {
+      set previous [[buffer_pin [$pin getInst] out] getNet]
+    }
+  }
+  if {$previous eq ""} {
+    set buffer [port_buffer $in_port]
+    [buffer_pin $buffer in] connect $port_net
+    set previous [odb::dbNet_create $block "[$buffer getName]_out"]
+    [buffer_pin $buffer out] connect $previous
+  }
   foreach inst $chain {
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
@@ -169,14 +199,28 @@ proc stitch_chain {chain in_port out_port} {
 
   set out_term [$block findBTerm $out_port]
   set tied [$out_term getNet]
+  set driver ""
   foreach pin [$tied getITerms] {
-    set driver [$pin getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
     }
   }
-  $out_term disconnect
-  $out_term connect $previous
+  if {$driver ne "" && [is_buffer $driver]} {
+    set input [buffer_pin $driver in]
+    set tied [$input getNet]
+    $input disconnect
+    $input connect $previous
+  } else {
+    set buffer [port_buffer $out_port]
+    [buffer_pin $buffer in] connect $previous
+    [buffer_pin $buffer out] connect $tied
+  }
+  foreach pin [$tied getITerms] {
+    set tie [$pin getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+    }
+  }
   if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
     odb::dbNet_destroy $tied
   }

@@ -131,8 +131,9 @@ proc leaf_changes {chain} {
 }
 
 # RESTITCH
-# Every SI pin leaves its net, and the chain is wired again from the net
-# that fed its first flop. Repeaters and QN nets left without a load go.
+# Every SI pin of the chains leaves its net first, since a flop may change
+# chains, and each chain is wired again from the net that fed its first
+# flop. Repeaters and QN nets left without a load go.
 proc drop_unloaded {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set driver ""
@@ -166,63 +167,124 @@ proc drop_unloaded {net} {
   }
 }
 
-proc restitch {chain head end} {
-  set old_nets {}
-  foreach inst $chain {
-    set pin [$inst findITerm SI]
-    lappend old_nets [[$pin getNet] getName]
-    $pin disconnect
-  }
+proc stitch {chain head end} {
   set previous $head
   foreach inst $chain {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  lappend old_nets [[$end getNet] getName]
   $end disconnect
   $end connect $previous
-  foreach name [lsort -unique $old_nets] {
-    drop_unloaded [[ord::get_db_block] findNet $name]
-  }
 }
 
+# CHAINS
+# Each leaf goes whole to the chain that held most of its flops, so that no
+# leaf is split between chains, and the chains keep their ports.
 proc reorder_chains {async_ports report_path} {
   set block [ord::get_db_block]
-  set report [open $report_path w]
-  foreach bterm [lsort [lmap term [$block getBTerms] {$term getName}]] {
+  set chains {}
+  foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] {
     if {![regexp {^scan_in\[(\d+)\]$} $bterm -> index]} {
       continue
     }
-    set out_port "scan_out\[$index\]"
     set old [chain_from $bterm]
     if {[llength $old] == 0} {
       continue
     }
+    set out_port "scan_out\[$index\]"
+    set end [chain_end $out_port]
+    if {[$end getNet] ne [[[lindex $old end] findITerm QN] getNet]} {
+      utl::error FLW 942 "$bterm: the walk from the input stops at [[lindex $old end] getName], short of $out_port"
+    }
+    dict set chains $bterm [dict create old $old head [[[lindex $old 0] findITerm SI] getNet] \
+      end $end clock [clock_of [lindex $old 0]]]
+  }
+
+  set votes [dict create]
+  dict for {bterm chain} $chains {
+    foreach inst [dict get $chain old] {
+      dict incr votes "[clock_leaf $inst] $bterm"
+    }
+  }
+  set owner [dict create]
+  set best [dict create]
+  dict for {key count} $votes {
+    lassign $key leaf bterm
+    if {![dict exists $best $leaf] || $count > [dict get $best $leaf]} {
+      dict set best $leaf $count
+      dict set owner $leaf $bterm
+    }
+  }
+  set members [dict create]
+  set total 0
+  dict for {bterm chain} $chains {
+    foreach inst [dict get $chain old] {
+      dict lappend members [dict get $owner [clock_leaf $inst]] $inst
+      incr total
+    }
+  }
+
+  set old_nets {}
+  dict for {bterm chain} $chains {
+    foreach inst [dict get $chain old] {
+      set pin [$inst findITerm SI]
+      lappend old_nets [[$pin getNet] getName]
+      $pin disconnect
+    }
+    lappend old_nets [[[dict get $chain end] getNet] getName]
+  }
+
+  set report [open $report_path w]
+  set stitched 0
+  dict for {bterm chain} $chains {
     set falling {}
     set rising {}
-    foreach inst $old {
+    set flops [expr {[dict exists $members $bterm] ? [dict get $members $bterm] : {}}]
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
       if {[string match SDFL* [[$inst getMaster] getName]]} {
         lappend falling $inst
       } else {
         lappend rising $inst
       }
     }
-    set clock [clock_of [lindex $old 0]]
-    set new [settle_tail [concat [by_leaf $falling] [by_leaf $rising]] $clock $async_ports]
-    set head [[[lindex $old 0] findITerm SI] getNet]
-    set end [chain_end $out_port]
-    if {[$end getNet] ne [[[lindex $old end] findITerm QN] getNet]} {
-      utl::error FLW 942 "$bterm: the walk from the input stops at [[lindex $old end] getName], short of $out_port"
-    }
-    restitch $new $head $end
-    if {[llength [chain_from $bterm]] != [llength $old]} {
-      utl::error FLW 941 "$bterm: the chain lost flops in reordering"
-    }
-    set line [format "%-12s %6d flops  leaf changes %5d -> %5d  length %8.1f -> %8.1f um" \
-      $bterm [llength $old] [leaf_changes $old] [leaf_changes $new] \
+    set old [dict get $chain old]
+    set first [lindex $old 0]
+    set new [concat [by_leaf [start_with $first $falling]] [by_leaf [start_with $first $rising]]]
+    set new [settle_tail $new [dict get $chain clock] $async_ports]
+    stitch $new [dict get $chain head] [dict get $chain end]
+    incr stitched [llength [chain_from $bterm]]
+    set line [format "%-12s %5d -> %5d flops  leaf changes %5d -> %5d  length %8.1f -> %8.1f um" \
+      $bterm [llength $old] [llength $new] [leaf_changes $old] [leaf_changes $new] \
       [chain_length_um $old] [chain_length_um $new]]
     puts "Scan order: $line"
     puts $report $line
   }
   close $report
+  if {$stitched != $total} {
+    utl::error FLW 941 "$stitched of $total scan flops are on a chain after reordering"
+  }
+  foreach name [lsort -unique $old_nets] {
+    drop_unloaded [$block findNet $name]
+  }
+}
+
+# The walk of a chain starts at the flop nearest its old first flop.
+proc start_with {first flops} {
+  if {[llength $flops] < 2} {
+    return $flops
+  }
+  lassign [cell_centre $first] x y
+  set best 0
+  set best_distance ""
+  set index 0
+  foreach inst $flops {
+    lassign [cell_centre $inst] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return [concat [list [lindex $flops $best]] [lreplace $flops $best $best]]
 }

@@ -1,3 +1,8 @@
+# LAYOUT TOOL SETTINGS
+if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
+  source $::env(LAYOUT_TOOL_SETTINGS)
+}
+
 # Every flop with a scan twin takes it here: DFFHQN to SDFH and DFFLQN to
 # SDFL, same size, with SE on scan_en. SI stays open until the chains are
 # stitched after the first placement. The twin has more pins, so the flop

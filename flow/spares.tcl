@@ -1,8 +1,10 @@
 # SPARE CELLS
 # Groups of spare gates on an even grid over the free core, for later
-# metal-only changes. Every input of a group, the flop's clock included,
-# is tied low by the group's own tie cell, so the spares draw leakage only.
-# The gates are dont_touch so that repair leaves them. The flop stays free,
+# metal-only changes. Every data input of a group is tied low by the group's
+# own tie cell, so the gates draw leakage only. The flop's clock joins
+# core_clk before the tree is built, because the sign-off wants every
+# register clocked, and so the flop draws its clock pin's power too. The
+# gates are dont_touch so that repair leaves them. The flop stays free,
 # since the clock tree builder stops on a dont_touch flop.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -41,7 +43,9 @@ proc is_free {x y} {
   return 1
 }
 
-# Free area counted on a 1 um raster sets the pitch of the grid.
+# Free area counted on a 1 um raster sets the pitch of the grid, which is
+# then widened while it holds more groups than wanted, and narrowed while it
+# holds fewer, so that it ends on the fewest groups that reach the count.
 set step [ord::microns_to_dbu 1.0]
 set free_points 0
 for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
@@ -63,8 +67,15 @@ proc grid_points {core pitch} {
   return $points
 }
 
-# The pitch shrinks until the grid holds the groups wanted.
 set points [grid_points $core $pitch]
+while {[llength $points] > $groups_wanted} {
+  set wider [grid_points $core [expr {$pitch + $step / 4}]]
+  if {[llength $wider] < $groups_wanted} {
+    break
+  }
+  set pitch [expr {$pitch + $step / 4}]
+  set points $wider
+}
 while {[llength $points] < $groups_wanted} {
   set pitch [expr {$pitch - $step / 4}]
   set points [grid_points $core $pitch]
@@ -72,6 +83,7 @@ while {[llength $points] < $groups_wanted} {
 
 # GROUPS
 set db [ord::get_db]
+set clock_net [[$block findBTerm core_clk] getNet]
 set group 0
 foreach point $points {
   lassign $point x y
@@ -85,7 +97,12 @@ foreach point $points {
     set master [$db findMaster $master_name]
     set inst [odb::dbInst_create $block $master spare_${group}_$kind]
     foreach pin [$master getMTerms] {
-      if {[$pin getIoType] eq "INPUT" && [$pin getSigType] eq "SIGNAL"} {
+      if {[$pin getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[$pin getSigType] eq "CLOCK"} {
+        [$inst findITerm [$pin getName]] connect $clock_net
+      } elseif {[$pin getSigType] eq "SIGNAL"} {
         [$inst findITerm [$pin getName]] connect $tie_net
       }
     }

@@ -44,8 +44,10 @@ export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/tsb/scan.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
+# Global placement sees no scan wires: the chains are stitched by place
+# after it, and the spare groups are laid on their grid.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/placed.tcl
+export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/tsb/scan.tcl
 export SPARE_GROUPS = 40
 export SCAN_LEAF_CHANGE_UM = 4
 export PLACE_DENSITY = 0.60
@@ -65,8 +67,10 @@ export LAYOUT_SDC             = $(SDC_FILE)
 
 # REPAIR
 # Every SRAM input needs 50 ps of hold at every corner, and gets it from
-# repair against the SRAM's view, 10% derated.
-export HOLD_SLACK_MARGIN = 10
+# repair against the SRAM's view, 10% derated. Hold is repaired again on
+# the extracted routes, as in the lane.
+export HOLD_SLACK_MARGIN  = 4
+export ROUTED_HOLD_MARGIN = 2
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/tsb/route_layers.tcl

@@ -18,7 +18,8 @@ foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[get_name [get_property [get_pins [$inst getName]/CLK] clocks]] eq "core_clk"} {
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  if {[llength $clocks] == 1 && [get_name $clocks] eq "core_clk"} {
     lappend flops [list {*}[centre [$inst getBBox]] [[$inst findITerm CLK] getNet]]
   }
 }

@@ -35,8 +35,10 @@ export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M5
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/tsb_lane/scan.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
+# Global placement sees no scan wires: the chains are stitched by place
+# after it, and the spare groups are laid on their grid.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/placed.tcl
+export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/tsb_lane/scan.tcl
 export SPARE_GROUPS = 48
 export SCAN_LEAF_CHANGE_UM = 4
 export PLACE_DENSITY = 0.66
@@ -54,9 +56,11 @@ export CLOCK_FINISH_TCL       = $(PROJECT_DIR)/flow/tsb_lane/capture_clock.tcl
 export LAYOUT_SDC             = $(SDC_FILE)
 
 # REPAIR
-# Hold inside the lane reads a few ps worse in flat timing of the whole
-# hierarchy than at the lane alone, so the lane keeps a margin.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired before routing with room for the routes to come, and
+# again on the extracted routes, whose timer read within 0.5 ps of the
+# sign-off in release 1.2.
+export HOLD_SLACK_MARGIN  = 4
+export ROUTED_HOLD_MARGIN = 2
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_estimates.tcl

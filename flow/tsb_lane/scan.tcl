@@ -1,5 +1,4 @@
 source $::env(PROJECT_DIR)/flow/scan_chains.tcl
-scan_place_cells
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 
 # LINK CLOCK, CHAIN 0

@@ -1,0 +1,3 @@
+# AFTER GLOBAL PLACEMENT
+source $::env(SCAN_STITCH_TCL)
+source $::env(PROJECT_DIR)/flow/spares.tcl
