@@ -408,7 +408,7 @@ foreach {chain clock async_ports} $chains {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -418,6 +418,103 @@ if {$stitched != $scan_flops} {
 set enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 if {$enable_loads > 64} {
   fault "chains: scan_en drives $enable_loads pins without a buffer tree"
+}
+
+# SPARE CELLS
+# Every group is whole, each data input of its cells sits on the group's
+# tie net, and no point of the free core lies further from a group than one and
+# a half pitches of an even grid.
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set spare_kinds {nand NAND2x1 nor NOR2x1 inv INVx1 buf BUFx2 ao AO22x1 flop SDFHx1}
+set groups_wanted [setting SPARE_GROUPS]
+set groups {}
+set spare_cells 0
+set placed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set type [[$inst getMaster] getType]
+  if {[regexp {^spare_(\d+)_tie$} $name -> group]} {
+    lappend groups $group
+  }
+  if {[string match spare_* $name]} {
+    incr spare_cells
+  }
+  if {$type in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    incr placed_cells
+  }
+}
+if {$groups_wanted eq "" || [llength $groups] < $groups_wanted} {
+  fault "spares: [llength $groups] groups, the configuration asks for '$groups_wanted'"
+}
+set centres {}
+foreach group $groups {
+  set tie [$block findInst spare_${group}_tie]
+  set low [[$tie findITerm L] getNet]
+  lappend centres [cell_centre $tie]
+  foreach {kind master} $spare_kinds {
+    set inst [$block findInst spare_${group}_$kind]
+    if {$inst eq "NULL" || ![string match ${master}_ASAP7_75t_* [[$inst getMaster] getName]]} {
+      fault "spares: group $group has no $master ($kind)"
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [[$pin getMTerm] getSigType] ne "CLOCK" && [$pin getNet] ne $low} {
+        fault "spares: [$inst getName]/[[$pin getMTerm] getName] is not tied low by spare_${group}_tie"
+      }
+    }
+  }
+}
+set share [expr {100.0 * $spare_cells / max($placed_cells, 1)}]
+if {$share < 1.0 || $share > 2.5} {
+  fault [format "spares: %d spare cells are %.2f%% of %d placed cells, not 1 to 2.5%%" $spare_cells $share $placed_cells]
+}
+
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend obstacles [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  lappend obstacles [$blockage getBBox]
+}
+set step [ord::microns_to_dbu 2.0]
+set free_points 0
+set farthest 0
+for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
+  for {set y [$core yMin]} {$y < [$core yMax]} {incr y $step} {
+    set free 1
+    foreach box $obstacles {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} {
+      continue
+    }
+    incr free_points
+    set nearest ""
+    foreach centre $centres {
+      set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne "" && $nearest > $farthest} {
+      set farthest $nearest
+    }
+  }
+}
+set pitch [expr {[llength $centres] ? sqrt(4.0 * $free_points / [llength $centres]) : 0}]
+puts [format "Spares: %d groups, %d cells (%.2f%% of placed cells), pitch %.1f um, farthest free point %.1f um from a group" \
+  [llength $groups] $spare_cells $share $pitch [um $farthest]]
+if {[um $farthest] > 1.5 * $pitch} {
+  fault [format "spares: a free point lies %.1f um from the nearest group, over 1.5 pitches of %.1f um" [um $farthest] $pitch]
 }
 
 # VERDICT

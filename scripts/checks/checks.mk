@@ -242,7 +242,7 @@ check-latency: $(CHECK_MODELS)
 # ALL CHECKS
 CHECK_TARGETS = check-flat-timing check-clocks check-capture check-gray-skew check-shift-timing \
                 check-clock-slew check-vt-utilization check-xprop check-scan check-die-bounds \
-                check-abstracts handoff-check check-models check-latency
+                check-abstracts handoff-check check-models check-latency check-cell-classes
 
 checks:
 	@mkdir -p $(CHECKS_DIR)

@@ -30,7 +30,7 @@ proc um2 {master} {
 }
 
 # CLASSES
-# In table order. The first twelve are the placed cells. Taps and fill come
+# In table order. The first thirteen are the placed cells. Taps and fill come
 # with the rows, and macros and partitions are instantiated whole.
 set classes {
   logic         "combinational logic"
@@ -45,13 +45,14 @@ set classes {
   setup_logic   "setup repair logic"
   hold          "hold buffers"
   ties          "tie cells"
+  spares        "spare cells"
   taps          "taps"
   fill          "fill and decap"
   srams         "SRAM macros"
   partitions    "partitions"
 }
 set placed_classes {logic flops latches clock_gates clock_buffers ports placement design
-  setup_buffers setup_logic hold ties}
+  setup_buffers setup_logic hold ties spares}
 foreach {key label} $classes {
   dict set cells $key 0
   dict set area $key 0.0
@@ -59,7 +60,7 @@ foreach {key label} $classes {
 
 # Kit masters by function, from the cell names of ASAP7.
 set logic_masters {^(A2O1A1|O2A1O1|AND|AO|BUF|CKINV|FA|HA|HB|INV|MAJ|NAND|NOR|OA|OR|XNOR|XOR)[0-9A-Z]*x[0-9p]+[a-zA-Z]*_ASAP7_75t_(L|R|SL)$}
-set buffer_masters {^(BUF|CKINV|HB|INV)[0-9]*x[0-9p]+[a-zA-Z]*_ASAP7_75t_(L|R|SL)$}
+set buffer_masters {^(BUF|CKINVDC|CKINV|HB|INV)[0-9]*x[0-9p]+[a-zA-Z]*_ASAP7_75t_(L|R|SL)$}
 set flop_masters {^(S?DFF|SDF|ASYNC_DFF)[A-Z]*x[0-9p]+_ASAP7_75t_(L|R|SL)$}
 set latch_masters {^(DHL|DLL)x[0-9p]+_ASAP7_75t_(L|R|SL)$}
 
@@ -103,7 +104,9 @@ foreach inst [$block getInsts] {
   set type [$master getType]
   set class ""
   set kind ""
-  if {$type eq "CORE_SPACER"} {
+  if {[string match spare_* $name]} {
+    set class spares
+  } elseif {$type eq "CORE_SPACER"} {
     set class fill
   } elseif {$type eq "CORE_WELLTAP"} {
     set class taps

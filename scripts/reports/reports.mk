@@ -11,7 +11,7 @@ REPORTS_CODE  = scripts/reports
 REPORTS_DIR  ?= build/reports
 level_results = build/$(1)/results/asap7/$(1)/base
 
-.PHONY: cell-breakdown cell-breakdown-faults drc-draws drc-draws-table drc-draws-faults layout-sums
+.PHONY: check-cell-classes cell-breakdown cell-breakdown-faults drc-draws drc-draws-table drc-draws-faults layout-sums
 
 # CELLS BY CLASS
 # Each level's routed database, with its synthesis and placement databases
@@ -35,6 +35,16 @@ cell-breakdown:
 	  || { tail -20 $(REPORTS_DIR)/cells_$$level.log; exit 1; }; \
 	done
 	@BREAKDOWN_RUN="$(BREAKDOWN_RUN)" tclsh $(REPORTS_CODE)/cell_table.tcl $(BREAKDOWN_TABLE) $(foreach level,$(BREAKDOWN_LEVELS),$(REPORTS_DIR)/cells_$(level).tsv)
+
+# CLASS GOALS
+# The breakdown of both levels into the build folder, held to the goals.
+# CELL_GOALS names another file, as tests/cases/reports/cell_goals_none.txt
+# does, which must fail.
+CELL_GOALS ?= $(REPORTS_CODE)/cell_goals.txt
+
+check-cell-classes:
+	@$(MAKE) --no-print-directory cell-breakdown BREAKDOWN_TABLE=$(REPORTS_DIR)/cell_breakdown.rst
+	@tclsh $(REPORTS_CODE)/cell_goals.tcl $(CELL_GOALS) $(foreach level,tsb_lane tsb,$(REPORTS_DIR)/cells_$(level).tsv)
 
 # BAD INPUTS
 # Each case spoils the lane's routed database in memory, and the breakdown

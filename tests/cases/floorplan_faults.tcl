@@ -1,6 +1,6 @@
 # Edits to a placed database that the floorplan check must reject: an SRAM
-# turned away from its partner, a lane lifted off the south edge and a scan
-# chain cut open.
+# turned away from its partner, a lane lifted off the south edge, a scan
+# chain cut open, a spare group short of its NAND and a spare input untied.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$inst getOrient] eq "MY"} {
@@ -20,4 +20,12 @@ foreach inst [$block getInsts] {
     [$inst findITerm SI] disconnect
     break
   }
+}
+set spare [$block findInst spare_0_nand]
+if {$spare ne "NULL"} {
+  odb::dbInst_destroy $spare
+}
+set spare [$block findInst spare_1_nor]
+if {$spare ne "NULL"} {
+  [$spare findITerm A] disconnect
 }
