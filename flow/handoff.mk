@@ -103,6 +103,16 @@ $(HANDOFF_DIR)/capture_table.rst: check-capture
 	@cp $(CHECKS_DIR)/capture_table.rst $@
 HANDOFF_FILES += $(HANDOFF_DIR)/capture_table.rst
 
+# SPARE CELLS
+# Each level's spare cells with their places, from the final DEF.
+define handoff_spares
+$(HANDOFF_DIR)/$(1)/$(1).spares.tsv: $(handoff_final_$(1))/$(1).def $(HANDOFF_CODE)/spare_cells.py
+	@mkdir -p $$(@D)
+	@python3 $(HANDOFF_CODE)/spare_cells.py $(1) $$< > $$@ || { rm -f $$@; exit 1; }
+HANDOFF_FILES += $(HANDOFF_DIR)/$(1)/$(1).spares.tsv
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spares,$(level))))
+
 # HAND-OFF
 # A file of an earlier hand-off that this one no longer holds is removed, so
 # that the checksums cover this hand-off alone.

@@ -43,9 +43,10 @@ proc is_free {x y} {
   return 1
 }
 
-# Free area counted on a 1 um raster sets the pitch of the grid, which is
-# then widened while it holds more groups than wanted, and narrowed while it
-# holds fewer, so that it ends on the fewest groups that reach the count.
+# Free area counted on a 1 um raster gives a first pitch. Pitches from
+# half to three times that are then tried in steps of a quarter micron, and
+# the grid with the fewest groups that still reach the count wins, the
+# nearest to the first pitch among equals.
 set step [ord::microns_to_dbu 1.0]
 set free_points 0
 for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
@@ -53,7 +54,7 @@ for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
     incr free_points [is_free $x $y]
   }
 }
-set pitch [expr {int(sqrt(double($free_points) / $groups_wanted)) * $step}]
+set first_pitch [expr {int(sqrt(double($free_points) / $groups_wanted)) * $step}]
 
 proc grid_points {core pitch} {
   set points {}
@@ -67,19 +68,23 @@ proc grid_points {core pitch} {
   return $points
 }
 
-set points [grid_points $core $pitch]
-while {[llength $points] > $groups_wanted} {
-  set wider [grid_points $core [expr {$pitch + $step / 4}]]
-  if {[llength $wider] < $groups_wanted} {
-    break
+set points {}
+for {set pitch [expr {$first_pitch / 2}]} {$pitch <= 3 * $first_pitch} {incr pitch [expr {$step / 4}]} {
+  set trial [grid_points $core $pitch]
+  set count [llength $trial]
+  if {$count < $groups_wanted} {
+    continue
   }
-  set pitch [expr {$pitch + $step / 4}]
-  set points $wider
+  if {$points eq "" || $count < [llength $points] || ($count == [llength $points]
+      && abs($pitch - $first_pitch) < abs($best_pitch - $first_pitch))} {
+    set points $trial
+    set best_pitch $pitch
+  }
 }
-while {[llength $points] < $groups_wanted} {
-  set pitch [expr {$pitch - $step / 4}]
-  set points [grid_points $core $pitch]
+if {$points eq ""} {
+  utl::error FLW 952 "no grid over the free core holds $groups_wanted spare groups"
 }
+set pitch $best_pitch
 
 # GROUPS
 set db [ord::get_db]
