@@ -10,13 +10,7 @@ set_propagated_clock [all_clocks]
 
 # SCAN ORDER
 source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
-set reset_ports {}
-foreach port {core_rst_n rx_rst_n} {
-  if {[[ord::get_db_block] findBTerm $port] ne "NULL"} {
-    lappend reset_ports $port
-  }
-}
-reorder_chains $reset_ports $::env(REPORTS_DIR)/scan_order.rpt
+reorder_chains $::env(REPORTS_DIR)/scan_order.rpt
 estimate_parasitics -placement
 
 # REPAIR

@@ -167,20 +167,20 @@ proc drop_unloaded {net} {
   }
 }
 
-proc stitch {chain head end} {
+proc stitch {chain head} {
   set previous $head
   foreach inst $chain {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  $end disconnect
-  $end connect $previous
 }
 
 # CHAINS
 # Each leaf goes whole to the chain that held most of its flops, so that no
-# leaf is split between chains, and the chains keep their ports.
-proc reorder_chains {async_ports report_path} {
+# leaf is split between chains. A chain keeps its ports and the flops at
+# both ends, whose input and output may be shared with logic, and its
+# falling-edge flops, which must lead.
+proc reorder_chains {report_path} {
   set block [ord::get_db_block]
   set chains {}
   foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] {
@@ -196,14 +196,20 @@ proc reorder_chains {async_ports report_path} {
     if {[$end getNet] ne [[[lindex $old end] findITerm QN] getNet]} {
       utl::error FLW 942 "$bterm: the walk from the input stops at [[lindex $old end] getName], short of $out_port"
     }
-    dict set chains $bterm [dict create old $old head [[[lindex $old 0] findITerm SI] getNet] \
-      end $end clock [clock_of [lindex $old 0]]]
+    dict set chains $bterm [dict create old $old head [[[lindex $old 0] findITerm SI] getNet]]
   }
 
   set votes [dict create]
+  set fixed [dict create]
   dict for {bterm chain} $chains {
-    foreach inst [dict get $chain old] {
+    set old [dict get $chain old]
+    dict set fixed [lindex $old 0] $bterm
+    dict set fixed [lindex $old end] $bterm
+    foreach inst $old {
       dict incr votes "[clock_leaf $inst] $bterm"
+      if {[string match SDFL* [[$inst getMaster] getName]]} {
+        dict set fixed $inst $bterm
+      }
     }
   }
   set owner [dict create]
@@ -219,7 +225,11 @@ proc reorder_chains {async_ports report_path} {
   set total 0
   dict for {bterm chain} $chains {
     foreach inst [dict get $chain old] {
-      dict lappend members [dict get $owner [clock_leaf $inst]] $inst
+      if {[dict exists $fixed $inst]} {
+        dict lappend members [dict get $fixed $inst] $inst
+      } else {
+        dict lappend members [dict get $owner [clock_leaf $inst]] $inst
+      }
       incr total
     }
   }
@@ -231,27 +241,29 @@ proc reorder_chains {async_ports report_path} {
       lappend old_nets [[$pin getNet] getName]
       $pin disconnect
     }
-    lappend old_nets [[[dict get $chain end] getNet] getName]
   }
 
   set report [open $report_path w]
   set stitched 0
   dict for {bterm chain} $chains {
+    set old [dict get $chain old]
+    set first [lindex $old 0]
+    set last [lindex $old end]
     set falling {}
     set rising {}
-    set flops [expr {[dict exists $members $bterm] ? [dict get $members $bterm] : {}}]
-    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $members $bterm]] {
+      if {$inst eq $first || $inst eq $last} {
+        continue
+      }
       if {[string match SDFL* [[$inst getMaster] getName]]} {
         lappend falling $inst
       } else {
         lappend rising $inst
       }
     }
-    set old [dict get $chain old]
-    set first [lindex $old 0]
-    set new [concat [by_leaf [start_with $first $falling]] [by_leaf [start_with $first $rising]]]
-    set new [settle_tail $new [dict get $chain clock] $async_ports]
-    stitch $new [dict get $chain head] [dict get $chain end]
+    set new [by_leaf [concat [list $first] $falling]]
+    set new [concat $new [lrange [by_leaf [concat [list [lindex $new end]] $rising]] 1 end] [list $last]]
+    stitch $new [dict get $chain head]
     incr stitched [llength [chain_from $bterm]]
     set line [format "%-12s %5d -> %5d flops  leaf changes %5d -> %5d  length %8.1f -> %8.1f um" \
       $bterm [llength $old] [llength $new] [leaf_changes $old] [leaf_changes $new] \
@@ -266,25 +278,4 @@ proc reorder_chains {async_ports report_path} {
   foreach name [lsort -unique $old_nets] {
     drop_unloaded [$block findNet $name]
   }
-}
-
-# The walk of a chain starts at the flop nearest its old first flop.
-proc start_with {first flops} {
-  if {[llength $flops] < 2} {
-    return $flops
-  }
-  lassign [cell_centre $first] x y
-  set best 0
-  set best_distance ""
-  set index 0
-  foreach inst $flops {
-    lassign [cell_centre $inst] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  return [concat [list [lindex $flops $best]] [lreplace $flops $best $best]]
 }
