@@ -67,9 +67,13 @@ export LAYOUT_SDC             = $(SDC_FILE)
 
 # REPAIR
 # Every SRAM input needs 50 ps of hold at every corner, and gets it from
-# repair against the SRAM's view, 10% derated. Hold is repaired again on
-# the extracted routes, as in the lane.
-export HOLD_SLACK_MARGIN  = 4
+# repair against the SRAM's view, 10% derated. The smallest hold cell gives
+# so little of that that repair took two or three a pin, so it is barred
+# here. Hold is repaired again on the extracted routes, as in the lane, and
+# needs no margin before routing: the flow reads the top's hold 2.4 ps
+# worse than the sign-off.
+override DONT_USE_CELLS += HB1xp67_ASAP7*
+export HOLD_SLACK_MARGIN  = 0
 export ROUTED_HOLD_MARGIN = 2
 
 # ROUTING
