@@ -15,12 +15,10 @@ derived in the *Ayagoz-TSB plan*.
 Hand-off
 --------
 
-``make handoff`` collects the hand-off of release 1.0 in ``build/handoff/``,
-and ``make handoff-eco`` that of release 1.1 in ``build/handoff_eco/``, with
-the same files. In release 1.1 the top's files come from the ECO'd top, and
-the lane's are those of release 1.0, since the lanes did not change. Each
-takes the routed layouts as they stand in ``build/`` and builds only what is
-missing.
+``make handoff`` collects the hand-off of revision B in ``build/handoff/``.
+It takes the routed layouts as they stand in ``build/`` and builds only what
+is missing. The hand-offs of releases 1.0 to 1.2 come from their own
+checkouts (see the README).
 The block's own abstract and timing models are written from the routed top,
 in one session a corner, with the lanes read through their views. The lane's
 files are handed off too, so that the chip can time the block flat or
@@ -61,6 +59,10 @@ through the lane's models.
      - top
      - the lanes' crossing exceptions, read after the top's file where the
        block is timed flat
+   * - ``tsb/tsb.spares.tsv``, ``tsb_lane/tsb_lane.spares.tsv``
+     - both
+     - every spare cell with its master, origin, orientation and tie net,
+       for a metal-only change (see "Spare cells")
    * - ``tsb_lane/tsb_lane.gds``, ``.lef``, ``.v``, ``.spef``
      - lane
      - the same views of the lane partition
@@ -107,6 +109,20 @@ hierarchy flat at SS and FF (four sessions of about ten seconds) and writes
 it always belongs to the layout that is handed off. ``make signoff`` takes
 the hand-off once more after the sign-off runs, so that the table is then
 timed on sign-off's own netlists and parasitics.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells on an even grid over their free
+core: 48 groups in each lane and 43 at the top. A group is one each of
+``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``, ``AO22x1`` and ``SDFHx1``, all
+LVT, beside a ``TIELOx1`` that ties every data input of the group
+(``spare_N_low``). The instances are named ``spare_N_KIND``. A metal-only
+change cuts a gate's input from the tie net and wires it where it is needed.
+The spare flop's clock is on ``core_clk``, clocked by the tree like any
+other flop, and its scan input and scan enable are tied, so it is on no
+chain. The ``AO22x1`` with the group's inverter makes a multiplexer, which
+the kit does not have.
 
 Timing models
 -------------
