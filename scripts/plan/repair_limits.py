@@ -1,0 +1,47 @@
+"""Tables which limits the restored nets of repair_limits.tcl break.
+
+usage: repair_limits.py PREFIX [BUFFERS_TSV]
+(reads PREFIX_nets.tsv and PREFIX_checks.rpt; with the table of
+top_buffers.tcl, also counts its placement buffers by the limits that
+their restored net breaks, matched by the synthesis driver)
+"""
+import csv, re, statistics, sys
+from collections import Counter
+
+prefix = sys.argv[1]
+broken = {}
+section = None
+for line in open(prefix + "_checks.rpt"):
+    m = re.match(r"^max (slew|capacitance|fanout)", line)
+    if m:
+        section = m.group(1)
+    elif "VIOLATED" in line and section:
+        broken.setdefault(line.split()[0], set()).add(section)
+
+counts, lengths, by_driver = Counter(), {}, {}
+for row in csv.DictReader(open(prefix + "_nets.tsv"), delimiter="\t"):
+    limits = set()
+    for pin in row["pins"].split():
+        limits |= broken.get(pin, set())
+    key = "+".join(sorted(limits)) or "none"
+    by_driver[row["driver"]] = key
+    counts[key] += 1
+    lengths.setdefault(key, []).append((float(row["hpwl_um"]), int(row["fanout"])))
+print("limits broken\tnets\tmedian_hpwl_um\tmax_hpwl_um\tmedian_fanout\tmax_fanout")
+for key, n in counts.most_common():
+    h = [x for x, _ in lengths[key]]
+    f = [y for _, y in lengths[key]]
+    print(f"{key}\t{n}\t{statistics.median(h):.1f}\t{max(h):.1f}\t{statistics.median(f):.0f}\t{max(f)}")
+
+if len(sys.argv) > 2:
+    groups = {}
+    for row in csv.DictReader(open(sys.argv[2]), delimiter="\t"):
+        if row["class"] == "placement":
+            group = groups.setdefault(f"{row['driver_unit']} -> {row['sink_units']}", Counter())
+            group[by_driver.get(row["driver"], "not matched")] += 1
+    print("\nplacement buffers by group and limit broken")
+    total = Counter()
+    for name, group in sorted(groups.items(), key=lambda kv: -sum(kv[1].values())):
+        total.update(group)
+        print(f"{name}\t{sum(group.values())}\t" + ", ".join(f"{k} {n}" for k, n in group.most_common()))
+    print("all\t" + str(sum(total.values())) + "\t" + ", ".join(f"{k} {n}" for k, n in total.most_common()))
