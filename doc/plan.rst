@@ -920,7 +920,7 @@ other cell, wire and clock branch stays as signed off.
 
 The 1.0 RTL, constraints and scripts stay in place. The change is the patch in
 ``eco/``, which ``make`` applies to a copy of the tree and synthesizes with the
-same script. ``flow/eco/patch_cones.py`` then compares the two synthesized
+same script. ``flow/eco/patch_cones.py`` (in release 1.2's tree) then compares the two synthesized
 netlists register by register: a register has changed when its next-state
 logic reads a new register, or when random values on the shared registers and
 ports (64 rounds of 64 patterns, half of them biased to ones or zeros) give it
@@ -1011,3 +1011,329 @@ cells within 3 µm of a new cell taken out.
 - Each new flop takes the nearest leaf of the register tree that clocks no
   SRAM, the scan enable of the nearest scan flop, and a place in the chain
   just ahead of the nearest chain flop.
+
+Revision B
+----------
+
+Revision B is a new layout of both levels from the release 1.1 function,
+built to remove the overhead that the release 1.2 layouts carry, and to leave
+spare cells for metal-only changes. The RTL, the floorplan's arrangement and
+the clock structure do not change. The figures below come from the release 1.2
+build (``make signoff`` of ``a8deb64``) unless marked. The scripts in
+``scripts/plan/`` give them again from such a build (``top_overhead.sh`` for
+the top, ``scan_hops.tcl`` for the lane's scan hops and ``power_classes.tcl``
+for power by class).
+
+Top repair buffers
+~~~~~~~~~~~~~~~~~~
+
+The top's own logic is 9,689 cells after synthesis. Placement and design
+repair add 5,922 buffers (3,748 at timing-driven placement, 2,174 at global
+route), 509 µm² or a fifth of the top's placed area. We followed each buffer's
+net back to its synthesized driver and on to its sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets (driver to sinks)
+     - Placement buffers
+     - Design buffers
+     - Net length, median (µm)
+   * - pre-trigger scatter to SRAM inputs (data, some address)
+     - 739
+     - 507
+     - 92
+   * - command unit internal
+     - 449
+     - 359
+     - 67 to 82
+   * - SRAM read data to the pre-trigger gather
+     - 368
+     - 116
+     - 43
+   * - lane outputs to the command unit, reorder and other lanes' neighbours
+     - 470
+     - 629
+     - 109 to 137
+   * - pre-trigger internal
+     - 279
+     - 79
+     - 40 to 90
+   * - trigger, records, interpolator and the rest
+     - 1,443
+     - 484
+     - 19 to 27
+   * - all
+     - 3,748
+     - 2,174
+     - 67 and 77
+
+The design repair buffers are named by the limit that made them: 2,071 for
+slew and load, 100 for wire length and 3 for long wires. No fanout limit and
+no margin on slew or capacitance is set. The log of the global-route step
+gives the cause of the slew repairs: 1,714 nets "into or over blocks that need
+sharper edges", which is the router's own cure against crosstalk and answers
+no limit of the specification. At placement, we took the placement buffers out
+again and timed the restored nets. 2,261 of the 3,748 stand on nets that break
+no limit (timing-driven buffering), 1,003 on nets that break the 320 ps slew
+limit, and 53 on nets that break capacitance and slew. Placement estimates
+signal wires at the platform's mean of 32.3 Ω/µm, while the long nets routed
+mostly on M4 and M6, at about 23 Ω/µm.
+
+- **Fix.** We turn the crosstalk cures off for both levels. The sign-off still
+  holds every net to its slew, capacitance and fanout limits.
+- **Estimate.** The 2,071 slew buffers of global route go, except for about a
+  tenth on nets that break the slew limit on their own. At placement the
+  timing-driven buffering shrinks with them, since the cures' sharper edges
+  were also priced there. We keep the 1,056 buffers on nets that break a limit
+  and a third of the 2,261 timing-driven ones: about 1,800 placement buffers
+  and 200 design buffers, against 5,922.
+- The wire estimate is not changed. A lower resistance would remove more
+  timing-driven buffers, but it would also move the lane's and top's timing
+  away from the sign-off's, which now agree within 3 ps.
+
+Placing the top's units along the data flow, or duplicating registers, is
+not needed for these nets: the lane and SRAM nets are long because of the
+floorplan, which stays, and they meet their limits with a few buffers.
+
+Lane scan-hop hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1,604 of the lane's 1,718 hold buffers sit on scan hops, the QN to SI wire
+between two neighbouring flops of a chain. 1,583 of the lane's 4,560 hops
+carry one or two. We timed every hop at FF on the sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item at FF (ps)
+     - Median buffered hop
+   * - clock-to-QN of ``SDFHx1`` (LVT), early derate 0.95
+     - 30.1
+   * - hop wire
+     - 0.1
+   * - SI hold of ``SDFHx1``
+     - 6.3
+   * - hold uncertainty
+     - 8.0
+   * - capture minus launch clock arrival, after common-path credit
+     - 8.9
+   * - slack without the buffer
+     - 7.2
+   * - ``HOLD_SLACK_MARGIN``
+     - 10
+
+Every buffered hop joins two flops on different clock leaves. On the 2,156
+hops within one leaf the arrival difference is 0.4 ps, and none of them has a
+buffer. Between leaves the difference is 4 to 13 ps (10th to 90th
+percentile), most of it the 5% derate on the branches that the two flops do
+not share. The chains are stitched by place before the tree exists, so 2,404
+hops cross leaves.
+
+- **Fix.** Global placement no longer sees the chains: they are stitched by
+  place after it, so that the scan wires pull no flop along the snake. After
+  the tree is built, each leaf goes whole to the chain that held most of its
+  flops, and each chain is walked again from its first flop, nearest flop
+  next, where a hop to another leaf costs 4 µm more. Every chain keeps its
+  ports, its clock and its falling-edge flops first, so the chains of a
+  clock come out unequal by a few leaves. No lockup latch is needed: every
+  chain stays in one clock, and the skew between leaves is far below a shift
+  cycle.
+- **Estimate.** Of the 1,583 buffered hops, 1,288 need no buffer at a margin of
+  4 ps even on different leaves. With fewer hops across leaves and that
+  margin, we expect about 400 hold buffers in the lane, against 1,718.
+- Walking the chains by leaf alone, with placement still pulled along the
+  old snake, made the lane's wire 1,500 to 3,000 µm longer than the chains'
+  own growth, in trial layouts. Stitching after placement repays that.
+
+SRAM input hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+942 of the top's 1,305 hold buffers lead to SRAM inputs, and 770 reach an
+SRAM pin through buffers alone (389 on data, 303 on address, 39 each on chip
+and write enable). Both SRAM views ask for 50 ps of hold at every pin, 55 ps
+with the 10% derate, and the 8 ps uncertainty comes on top. The SRAM clock
+pins hang on the register tree beside their flops and arrive 7 to 12 ps after
+them once the common path is credited, so the requirement, not skew, is what
+the buffers pay for.
+
+- **Fix.** The kit's hold cells ``HB1xp67`` to ``HB4xp67`` were barred with all
+  ``xp`` cells. They are freed for repair (synthesis still bars them), so that
+  one cell gives the delay that took two or three buffers. At the top the
+  smallest, ``HB1xp67``, stays barred: repair took it for 1,009 of 1,365 hold
+  cells in a trial layout, two or three to a pin.
+- The crosstalk cures below also take out the 507 slew buffers on the scatter
+  nets to the SRAMs, whose delay had served hold, so those inputs need hold
+  cells of their own.
+- Clocking the SRAMs one level higher in the tree was tried, and left the top's
+  hold buffers where they were (1,249 in both trial layouts), so the clock
+  structure stays as it is.
+- **Estimate.** About 1,050 hold buffers on SRAM inputs, and 1,250 at the top in
+  all, against 1,305.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, flow SS / sign-off SS (ps)
+     - Hold, flow FF / sign-off FF (ps)
+   * - lane
+     - 8.6 / 10.2
+     - 1.6 / 1.4
+   * - top (1.0)
+     - 52.5 / 52.0
+     - 4.8 / 7.3
+
+The flow's own timing of the routed layout reads within 0.5 ps of the
+sign-off for setup, and within 0.2 ps (lane) or 2.4 ps pessimistic (top) for
+hold. Routing itself took 8 ps of the lane's 10 ps hold margin and 5 ps of
+the top's.
+
+- Hold is repaired once more on the extracted routes, after detailed routing,
+  with a margin of 2 ps (``ROUTED_HOLD_MARGIN``). That covers the 0.2 ps by
+  which the sign-off can read worse, with room for the flat timing, which read
+  hold inside the lane 6 ps better than the lane alone in release 1.2.
+- Before routing, ``HOLD_SLACK_MARGIN`` falls to 4 ps in the lane and to 0 at
+  the top. It only has to keep the routed repair small, since that repair
+  closes what routing takes back, and the flow reads the top's hold 2.4 ps
+  worse than the sign-off. In trial layouts the top's margin of 4 ps cost
+  about 240 hold cells more than none.
+- No setup margin is added: the flow reads setup as the sign-off does.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level gets a grid of spare groups over its free core, clear of macros,
+the lanes and blockages by 2 µm. A group holds one each of ``NAND2x1``,
+``NOR2x1``, ``INVx1``, ``BUFx2``, ``AO22x1`` (the kit has no multiplexer;
+``AO22`` with the group's inverter makes one) and the scan flop ``SDFHx1``, all
+LVT like the flops, and a ``TIELOx1`` that ties every input, the flop's clock
+included, so that the group draws leakage only. A typical metal-only fix needs
+a gate or two and perhaps a flop within some 10 µm, which sets the pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells (with ties)
+     - Share of placed cells
+     - Pitch (µm)
+   * - lane
+     - 48
+     - 336
+     - 1.7%
+     - 10
+   * - top
+     - 40
+     - 280
+     - about 2%
+     - about 20
+
+The gates are ``dont_touch``, so that repair leaves them. The flops are not,
+since the tree builder stops on a ``dont_touch`` flop. A flop whose clock
+is tied is a register without a clock, which the sign-off refuses, so each
+spare flop's clock joins ``core_clk`` before the tree is built. Its data
+inputs stay tied, and it draws the clock pin's power only, about 1 µW at
+the workload. The chains do not take the spare flops.
+
+Power
+~~~~~
+
+Power by class from the sign-off's workload activity at TT (release 1.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (mW)
+     - Lane
+     - Top (ECO'd)
+   * - clock tree
+     - 1.70
+     - 2.43
+   * - flops
+     - 5.54
+     - 6.00
+   * - combinational logic and setup repair
+     - 2.46
+     - 0.77
+   * - placement and design repair buffers
+     - 0.30
+     - 3.87
+   * - hold buffers
+     - 0.11
+     - 0.33
+   * - port buffers
+     - 0.09
+     - 0.38
+   * - SRAMs (views and the specification's macro power)
+     - 0
+     - 102.42
+   * - four lanes
+     - 0
+     - 40.80
+   * - total
+     - 10.20
+     - 157.00
+
+The scan-hop hold buffers follow the functional data, since a flop's QN is
+both its output and its scan output, but they draw only 0.04 mW a lane. The
+top saves most of its 3.87 mW of repair buffers, and the lanes save little
+beyond their hold buffers.
+
+- **Estimate.** The top comes to about 153 mW, with about 10.1 mW a lane.
+- Clock gating is left out of this revision. The lane's 40 clock gates
+  already hold its configuration registers, and its remaining flops take new
+  samples every cycle. At the top, gating the trigger and record registers
+  would save a fraction of the 6 mW of flops for a change of the RTL's units,
+  which the estimate does not need.
+
+Goals
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Estimate
+     - Goal
+   * - top placement and design repair buffers
+     - 5,922
+     - 2,000
+     - at most 2,100
+   * - top hold buffers
+     - 1,305
+     - 1,250
+     - at most 1,300
+   * - top ``cell_area_um2``, spares included
+     - 2,506.7
+     - 2,150
+     - at most 2,250
+   * - top ``wire_length_um``
+     - 194,952
+     - 178,000
+     - at most 180,000
+   * - lane hold buffers
+     - 1,718
+     - 400
+     - at most 500
+   * - lane ``cell_area_um2``, spares included
+     - 3,339.0
+     - 3,270
+     - at most 3,300
+   * - lane ``wire_length_um``
+     - 83,747
+     - 83,700
+     - at most 83,747
+   * - ``power_mw``, lane and top
+     - 10.20 and 157.0
+     - 10.1 and 153
+     - below 10.20 and at most 155
+   * - spare cells, lane and top
+     - none
+     - 336 and 280
+     - 1 to 2% of placed cells, on a grid

@@ -85,3 +85,17 @@ scheme = "qualified"
 from = ["u_elastic.g_entry[*].value"]
 to = ["u_elastic.word"]
 reason = "elastic buffer entries, read only after the synchronized write pointer shows them written"
+
+# REVISION B
+# Goals from the plan's estimate, section Revision B.
+[[goal]]
+figure = "cell_area_um2"
+max = 3300.0
+
+[[goal]]
+figure = "wire_length_um"
+max = 83747.0
+
+[[goal]]
+figure = "power_mw"
+max = 10.19
