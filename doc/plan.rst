@@ -1207,12 +1207,16 @@ Spare cells
 ~~~~~~~~~~~
 
 Each level gets a grid of spare groups over its free core, clear of macros,
-the lanes and blockages by 2 µm. A group holds one each of ``NAND2x1``,
+the lanes and blockages by 2 µm. A grid point that falls on a macro moves to
+the nearest free point within half a pitch, so that the narrow bands and
+channels of the top get groups too. A group holds one each of ``NAND2x1``,
 ``NOR2x1``, ``INVx1``, ``BUFx2``, ``AO22x1`` (the kit has no multiplexer;
 ``AO22`` with the group's inverter makes one) and the scan flop ``SDFHx1``, all
 LVT like the flops, and a ``TIELOx1`` that ties every input, the flop's clock
 included, so that the group draws leakage only. A typical metal-only fix needs
-a gate or two and perhaps a flop within some 10 µm, which sets the pitch.
+a gate or two and perhaps a flop within some 10 µm, which sets the lane's
+pitch. The top's free core is a few bands and channels, where a group
+stands every 29 µm along them.
 
 .. list-table::
    :header-rows: 1
@@ -1228,10 +1232,10 @@ a gate or two and perhaps a flop within some 10 µm, which sets the pitch.
      - 1.7%
      - 10
    * - top
-     - 40
-     - 280
-     - about 2%
-     - about 20
+     - 36
+     - 252
+     - 2.0%
+     - 29
 
 The gates are ``dont_touch``, so that repair leaves them. The flops are not,
 since the tree builder stops on a ``dont_touch`` flop. A flop whose clock

@@ -56,12 +56,46 @@ for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
 }
 set first_pitch [expr {int(sqrt(double($free_points) / $groups_wanted)) * $step}]
 
+# A lattice point on a macro or a blockage moves to the nearest free point
+# within half a pitch, so that the narrow bands between macros get groups
+# too, unless a group already stands within half a pitch.
+proc nearest_free {x y reach} {
+  set step [ord::microns_to_dbu 0.5]
+  set best ""
+  for {set dx [expr {-$reach}]} {$dx <= $reach} {incr dx $step} {
+    for {set dy [expr {-$reach}]} {$dy <= $reach} {incr dy $step} {
+      set distance [expr {abs($dx) + abs($dy)}]
+      if {($best eq "" || $distance < [lindex $best 0]) && [is_free [expr {$x + $dx}] [expr {$y + $dy}]]} {
+        set best [list $distance [expr {$x + $dx}] [expr {$y + $dy}]]
+      }
+    }
+  }
+  return [lrange $best 1 end]
+}
+
 proc grid_points {core pitch} {
   set points {}
+  set reach [expr {$pitch / 2}]
   for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
     for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
       if {[is_free $x $y]} {
         lappend points [list $x $y]
+        continue
+      }
+      set moved [nearest_free $x $y $reach]
+      if {$moved eq "" || [lindex $moved 0] < [$core xMin] || [lindex $moved 0] >= [$core xMax]
+          || [lindex $moved 1] < [$core yMin] || [lindex $moved 1] >= [$core yMax]} {
+        continue
+      }
+      set crowded 0
+      foreach point $points {
+        if {abs([lindex $point 0] - [lindex $moved 0]) + abs([lindex $point 1] - [lindex $moved 1]) < $reach} {
+          set crowded 1
+          break
+        }
+      }
+      if {!$crowded} {
+        lappend points $moved
       }
     }
   }

@@ -48,7 +48,7 @@ export MAX_ROUTING_LAYER  = M7
 # after it, and the spare groups are laid on their grid.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/placed.tcl
 export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/tsb/scan.tcl
-export SPARE_GROUPS = 40
+export SPARE_GROUPS = 36
 export SCAN_LEAF_CHANGE_UM = 4
 export PLACE_DENSITY = 0.60
 
