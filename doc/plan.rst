@@ -1216,7 +1216,9 @@ LVT like the flops, and a ``TIELOx1`` that ties every input, the flop's clock
 included, so that the group draws leakage only. A typical metal-only fix needs
 a gate or two and perhaps a flop within some 10 µm, which sets the lane's
 pitch. The top's free core is a few bands and channels, where a group
-stands every 29 µm along them.
+stands every 29 µm along them. The floorplan check holds every free point
+within 16 µm of a group in the lane and 40 µm at the top
+(``SPARE_REACH_UM``).
 
 .. list-table::
    :header-rows: 1

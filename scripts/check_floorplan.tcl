@@ -422,8 +422,9 @@ if {$enable_loads > 64} {
 
 # SPARE CELLS
 # Every group is whole, each data input of its cells sits on the group's
-# tie net, and no point of the free core lies further from a group than one and
-# a half pitches of an even grid.
+# tie net, and no point of the free core (2 um clear of macros and
+# blockages, as the groups keep) lies further from a group than the level's
+# SPARE_REACH_UM.
 proc cell_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -483,13 +484,15 @@ foreach blockage [$block getBlockages] {
   lappend obstacles [$blockage getBBox]
 }
 set step [ord::microns_to_dbu 2.0]
+set halo [ord::microns_to_dbu 2.0]
 set free_points 0
 set farthest 0
+set farthest_at ""
 for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
   for {set y [$core yMin]} {$y < [$core yMax]} {incr y $step} {
     set free 1
     foreach box $obstacles {
-      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
         set free 0
         break
       }
@@ -507,14 +510,15 @@ for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
     }
     if {$nearest ne "" && $nearest > $farthest} {
       set farthest $nearest
+      set farthest_at [format "(%.1f, %.1f)" [um $x] [um $y]]
     }
   }
 }
-set pitch [expr {[llength $centres] ? sqrt(4.0 * $free_points / [llength $centres]) : 0}]
-puts [format "Spares: %d groups, %d cells (%.2f%% of placed cells), pitch %.1f um, farthest free point %.1f um from a group" \
-  [llength $groups] $spare_cells $share $pitch [um $farthest]]
-if {[um $farthest] > 1.5 * $pitch} {
-  fault [format "spares: a free point lies %.1f um from the nearest group, over 1.5 pitches of %.1f um" [um $farthest] $pitch]
+set reach [setting SPARE_REACH_UM]
+puts [format "Spares: %d groups, %d cells (%.2f%% of placed cells), farthest free point %.1f um from a group" \
+  [llength $groups] $spare_cells $share [um $farthest]]
+if {![string is double -strict $reach] || [um $farthest] > $reach} {
+  fault [format "spares: the free point at %s lies %.1f um from the nearest group, against a reach of '%s' um" $farthest_at [um $farthest] $reach]
 }
 
 # VERDICT

@@ -49,6 +49,7 @@ export MAX_ROUTING_LAYER  = M7
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/placed.tcl
 export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/tsb/scan.tcl
 export SPARE_GROUPS = 36
+export SPARE_REACH_UM = 40
 export SCAN_LEAF_CHANGE_UM = 4
 export PLACE_DENSITY = 0.60
 

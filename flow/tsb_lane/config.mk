@@ -40,6 +40,7 @@ export MAX_ROUTING_LAYER  = M5
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/placed.tcl
 export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/tsb_lane/scan.tcl
 export SPARE_GROUPS = 48
+export SPARE_REACH_UM = 16
 export SCAN_LEAF_CHANGE_UM = 4
 export PLACE_DENSITY = 0.66
 

@@ -21,11 +21,19 @@ foreach inst [$block getInsts] {
     break
   }
 }
+foreach group {0 1} {
+  set low [$block findNet spare_${group}_low]
+  if {$low ne "NULL"} {
+    $low setDoNotTouch 0
+  }
+}
 set spare [$block findInst spare_0_nand]
 if {$spare ne "NULL"} {
+  $spare setDoNotTouch 0
   odb::dbInst_destroy $spare
 }
 set spare [$block findInst spare_1_nor]
 if {$spare ne "NULL"} {
+  $spare setDoNotTouch 0
   [$spare findITerm A] disconnect
 }
