@@ -211,10 +211,14 @@ if {$mode eq "func"} {
 if {$mode eq "shift"} {
   # SHIFT PATHS
   # Every scan input pin and scan output port, with whether its register
-  # sits behind a clock gate.
+  # sits behind a clock gate. The spare flops are on no chain, and their
+  # tied scan inputs carry no path.
   set rows {}
   foreach pin [get_pins -hierarchical */SI] {
     set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[string match spare_*_flop [lindex [split $cell /] end]]} {
+      continue
+    }
     lappend rows [list [get_full_name $pin] [dict exists $gated $cell] \
       [number [get_property $pin slack_max]] [number [get_property $pin slack_min]]]
   }
