@@ -1249,41 +1249,67 @@ the workload. The chains do not take the spare flops.
 Power
 ~~~~~
 
-Power by class from the sign-off's workload activity at TT (release 1.2).
+Power by class from the sign-off's workload activity at TT, in release 1.2
+(run 12) and, once built, in revision B (run 17).
 
 .. list-table::
    :header-rows: 1
 
    * - Class (mW)
-     - Lane
-     - Top (ECO'd)
+     - Lane, 1.2
+     - Lane, B
+     - Top, 1.2 (ECO'd)
+     - Top, B
    * - clock tree
      - 1.70
+     - 1.75
      - 2.43
+     - 2.36
    * - flops
      - 5.54
+     - 5.56
      - 6.00
+     - 5.95
    * - combinational logic and setup repair
      - 2.46
+     - 2.45
      - 0.77
+     - 1.48
    * - placement and design repair buffers
      - 0.30
+     - 0.26
      - 3.87
+     - 0.65
    * - hold buffers
      - 0.11
+     - 0.01
      - 0.33
+     - 0.39
    * - port buffers
      - 0.09
+     - 0.08
      - 0.38
+     - 0.33
+   * - spare cells
+     - 0
+     - 0.07
+     - 0
+     - 0.05
    * - SRAMs (views and the specification's macro power)
      - 0
+     - 0
      - 102.42
+     - 102.43
    * - four lanes
      - 0
+     - 0
      - 40.80
+     - 40.68
    * - total
      - 10.20
+     - 10.17
      - 157.00
+     - 154.32
 
 The scan-hop hold buffers follow the functional data, since a flop's QN is
 both its output and its scan output, but they draw only 0.04 mW a lane. The
@@ -1291,6 +1317,9 @@ top saves most of its 3.87 mW of repair buffers, and the lanes save little
 beyond their hold buffers.
 
 - **Estimate.** The top comes to about 153 mW, with about 10.1 mW a lane.
+  Run 17 measured 154.3 and 10.17 mW: the top's logic took 0.7 mW back in
+  driving the long nets that the buffers had split, and the spare flops'
+  clock pins cost 0.07 mW a lane.
 - Clock gating is left out of this revision. The lane's 40 clock gates
   already hold its configuration registers, and its remaining flops take new
   samples every cycle. At the top, gating the trigger and record registers
