@@ -35,6 +35,25 @@ Run    Inputs                      Level     Stage reached          WNS      TNS
                                              PASS at every level
 12     ``a8deb64``, clean clone    tsb_eco   release, PASS; checks  +52.0    0       +7.2    45 edges  0    2,507 um2, 55.6%
                                              14 of 14
+13     ``0acece4``, scratch        top       sign-off groups size,  +54.1    0       +8.8    -         -    2,503 um2, 55.6%
+       build on run 12's lane                placement, routing,
+                                             power
+14     trial layouts, scratch      both      GDS, flow reports      -        -       -       -         -    in the record
+       build
+15     ``b3d3465``, scratch        lane      sign-off, FAIL         +10.2    0       +3.4    -         0    3,246 um2
+       build
+16     ``8a71d4c``, scratch        lane      sign-off, 27 PASS,     +8.1     0       +1.4    3 edges   0    3,240 um2, 61.6%
+       build                                 record FAIL
+16     ``8a71d4c``, scratch        top       sign-off, 24 groups    +53.3    0       +8.1    -         -    2,023 um2
+       build                                 PASS, then stopped
+17     ``d72e66b``, clean clone    lane      sign-off, PASS         +8.1     0       +1.4    3 edges   0    3,240 um2, 61.6%
+17     ``d72e66b``, clean clone    top       sign-off, PASS;        +43.9    0       +5.9    2 edges   0    2,022 um2, 53.2%
+                                             checks 14 of 15,
+                                             stopped before the
+                                             release bars
+18     ``16b75df``, clean clone    lane      release, PASS          +8.1     0       +1.4    3 edges   0    3,240 um2, 61.6%
+18     ``16b75df``, clean clone    top       release, PASS; checks  +43.9    0       +5.9    2 edges   0    2,022 um2, 53.2%
+                                             15 of 15
 =====  ==========================  ========  =====================  =======  ======  ======  ========  ===  =====================
 
 In run 3, "local config" means that the sign-off configuration and constraint
@@ -71,3 +90,17 @@ excerpts ``signoff-tsb_lane.txt``, ``signoff-tsb.txt``,
 ``signoff-tsb_eco.txt`` and ``checks-eco.txt`` are now from run 12, and
 ``signoff.csv``, which the ``--record`` of runs 10 and 12 wrote, is the same
 as run 9's.
+
+Runs 13 to 18 are release 1.3, revision B, recorded in ``10-revision-b.rst``.
+Run 13 laid out the top of the release 1.1 function afresh with the release
+1.2 flow, and runs 14 to 16 tried and signed off the fixes on a scratch
+build; their slacks up to run 14 are the flow's own. Run 17 was ``make
+signoff`` of ``d72e66b`` and failed the shift timing check on the spare
+flops' scan inputs, and run 18 is ``make signoff`` of the release commit
+after that check's fix. The layouts of runs 16 to 18 have the same
+checksums. ``signoff.csv`` is now run 18's (its ``tsb_eco`` rows are still
+run 12's), and ``signoff-tsb_lane.txt``,
+``signoff-tsb.txt``, ``checks.txt`` and ``capture_table.rst`` come from run
+18, ``cell_breakdown.rst``, ``tsb_lane.png`` and ``tsb.png`` from run 17.
+``signoff-tsb_eco.txt`` and ``checks-eco.txt`` stay as run 12's, the last
+of release 1.2, and so do ``tsb_eco.png`` and ``tsb_eco_region.png``.

@@ -1,21 +1,21 @@
 name,figure,value
-tsb,bench_cycles,3633
+tsb,bench_cycles,3631
 tsb,bench_samples_per_cycle,16
 tsb,bench_workload_from_ns,236
-tsb,bench_workload_to_ns,2308
-tsb,cell_area_um2,2449.89
+tsb,bench_workload_to_ns,2306
+tsb,cell_area_um2,2021.79
 tsb,core_area_um2,42985.3
 tsb,die_area_um2,43460.1
 tsb,excepted_endpoints,210
 tsb,exceptions,9
-tsb,hold_slack_ns,0.007248
+tsb,hold_slack_ns,0.005881
 tsb,max_delays_ns,2.4
 tsb,period_ns,0.8889
-tsb,power_mw,156.803
-tsb,setup_slack_ns,0.051954
-tsb,synth_cells,9508
-tsb,timed_endpoints,16407
-tsb,wire_length_um,182036
+tsb,power_mw,154.319
+tsb,setup_slack_ns,0.043874
+tsb,synth_cells,9689
+tsb,timed_endpoints,16599
+tsb,wire_length_um,173573
 tsb_eco,bench_cycles,3631
 tsb_eco,bench_samples_per_cycle,16
 tsb_eco,bench_workload_from_ns,236
@@ -33,20 +33,20 @@ tsb_eco,setup_slack_ns,0.051954
 tsb_eco,synth_cells,9689
 tsb_eco,timed_endpoints,16599
 tsb_eco,wire_length_um,194952
-tsb_lane,bench_cycles,3633
+tsb_lane,bench_cycles,3631
 tsb_lane,bench_samples_per_cycle,16
 tsb_lane,bench_workload_from_ns,236
-tsb_lane,bench_workload_to_ns,2308
-tsb_lane,cell_area_um2,3339.01
+tsb_lane,bench_workload_to_ns,2306
+tsb_lane,cell_area_um2,3239.63
 tsb_lane,core_area_um2,5300.24
 tsb_lane,die_area_um2,5530.37
 tsb_lane,excepted_endpoints,246
 tsb_lane,exceptions,9
-tsb_lane,hold_slack_ns,0.001416
+tsb_lane,hold_slack_ns,0.001358
 tsb_lane,max_delays_ns,0.4
 tsb_lane,period_ns,0.8889
-tsb_lane,power_mw,10.1995
-tsb_lane,setup_slack_ns,0.010188
+tsb_lane,power_mw,10.1707
+tsb_lane,setup_slack_ns,0.008057
 tsb_lane,synth_cells,17240
 tsb_lane,timed_endpoints,18514
-tsb_lane,wire_length_um,83747.4
+tsb_lane,wire_length_um,82910.5
