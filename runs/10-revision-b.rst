@@ -359,3 +359,11 @@ What was not done
   power goals were met without a change of the RTL.
 - Further DRC draws were not made on revision B; run 17's own draw is the
   only one.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of ``2abf18d`` with an empty ``HOME`` passed all
+8 steps (bench, mutants and coverage at both levels, latency on RTL, the
+lane's flow check and equivalence, early sign-off of both levels and the
+floorplan check of both) in about 10 minutes.
