@@ -1119,6 +1119,48 @@ comes on top. In the top's analysis each lane's supply pins are loaded with
 the power of the lane's sustained-workload run, and the SRAMs are taken at
 4 mW (256x64) and 2 mW (64x64), 52 mW in all.
 
+Crosstalk
+---------
+
+Crosstalk is not checked at either level. The router's crosstalk cures are
+turned off in both, because no limit of the specification asks for them,
+and the sign-off's timer takes the coupling capacitance of its extraction as
+capacitance to ground. No delta delay or glitch is analysed. The hand-off
+SPEF keeps the coupling capacitance, so the chip's own analysis can use it.
+
+The top's long nets cross the lanes and SRAMs on M6 and M7, just below the
+M8 and M9 wires that the chip may route over the block. The table gives the
+longest such net in run 18's layout, which the root buffer of the
+``core_clk`` tree drives, and the longest data net, one write data bit of
+four pre-trigger SRAMs. That data net also has the most wire over the lanes and
+SRAMs of any net. The slews are at SS, with the slow libraries, the routed
+top's SPEF and the lanes' slow views (``scripts/plan/over_blocks.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 16 22 22
+
+   * - Net
+     - Routed (µm)
+     - Over lanes / SRAMs (µm)
+     - Layers over them (µm)
+     - Driver
+     - Worst slew at a sink (ps)
+   * - ``clknet_0_core_clk``
+     - 242.8
+     - 83.4 / 0
+     - M6 74.7, M7 8.7
+     - ``clkbuf_0_core_clk`` (``BUFx16f_ASAP7_75t_L``)
+     - 63.8, at ``clkbuf_leaf_0_core_clk/A``
+   * - ``_05188_``
+     - 143.7
+     - 51.4 / 60.8
+     - M6 77.5, M7 34.6
+     - ``_11486_`` (``INVx3_ASAP7_75t_R``)
+     - 180.6, at ``wd_in[8]`` of ``u_pretrig.g_bank[1].g_macro[5]``
+
+Both nets meet their slew limits at sign-off.
+
 Status
 ------
 
