@@ -1046,6 +1046,55 @@ We saw the sessions fail on bad input with the cases in
 ``func`` at SS) with make's exit status 2, the first on the unmatched port and
 the second on the unknown command.
 
+Scan chains
+-----------
+
+The block has 24 scan chains, and the tester shifts all of them together
+through ``scan_in[23:0]`` and ``scan_out[23:0]`` at 100 MHz in shift mode.
+Chain 5k+i of the block is chain i of lane k, and no flop of the top lies
+between the block's ports and the lane's. Chains 20 to 23 hold
+the top's own flops. Every chain holds one clock and starts with its
+falling-edge flops, so it shifts in as many cycles as it has flops. With the
+unload of each pattern overlapped with the load of the next, a pattern takes
+as many shift cycles as the longest chain that it shifts.
+
+The lengths below were counted on the routed databases of run 18, from each
+scan input port along the SI and QN pins (``scripts/plan/chain_lengths.tcl``).
+They agree with the scan check's walk of the final netlists. The spare flops
+(48 a lane, 36 at the top) are on no chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 34 22
+
+   * - Chains
+     - Block's chains
+     - Flops per chain
+     - Shift cycles per pattern
+   * - each lane's ``rx_clk`` chain
+     - 5k
+     - 473
+     - 473
+   * - each lane's ``core_clk`` chains
+     - 5k+1 to 5k+4
+     - 1,053, 1,065, 826, 1,148
+     - 1,148
+   * - the top's own ``core_clk`` chains
+     - 20 to 23
+     - 774, 915, 843, 855
+     - 915
+   * - the whole block at its ports
+     - 0 to 23
+     - 21,647 flops in all
+     - 1,148
+
+A pattern therefore takes 1,148 shift cycles, 11.48 µs at 100 MHz, set by
+the lanes' chain 5k+4. The chains of one clock are unequal because each clock
+leaf went whole to one chain. Equal chains would hold 1,023 flops in the lane
+and 847 at the top, and a pattern would take 1,023 cycles, 11% fewer. The
+chains do not change in this release. The *Ayagoz-TSB plan* gives the rule
+that balances them in the next full layout (section "Chain balance").
+
 Capture table
 -------------
 
