@@ -892,6 +892,44 @@ Every chain holds one clock domain.
   their pointers, close to 470 flops. The top's 3,800 flops make chains of about
   950, so one load takes about 950 shift cycles (9.5 µs).
 
+Chain balance
+~~~~~~~~~~~~~
+
+Since revision B each clock leaf goes whole to one chain after the tree is
+built, and the chains of one clock came out unequal. In run 18 the lane's
+``core_clk`` chains hold 826 to 1,148 flops against a mean of 1,023, and the
+top's chains 774 to 915 against 847. All 24 chains shift together, so a
+pattern takes 1,148 shift cycles where equal chains would take 1,023. The
+lane's chains, not the top's, set the load. The chains do not change in this
+release, and the next full layout balances them by the rule below.
+
+- Before stitching, the scan flops of each clock are counted, and each chain
+  of that clock takes the mean as its target (1,023 in the lane and 847 at
+  the top with run 18's flops). The lane's ``rx_clk`` chain is alone in its
+  clock and keeps all of its flops.
+- After the tree, each leaf still goes whole to the chain that holds most of
+  its flops. Then, while a chain is more than 20 flops over its target, it
+  gives its leaf nearest to a neighbouring chain below target to that chain.
+  Where no whole leaf fits, the leaf at the boundary is split between the
+  two chains.
+- Every chain must end within 20 flops of its target, so that a pattern
+  takes at most 1,043 shift cycles. The scan check, which walks the chains
+  of the final netlists, is given that bound.
+
+The bound is about one leaf of the lane, whose 210 ``core_clk`` leaves hold
+7 to 38 flops (19 at the median) in run 18. The top's 97 leaves hold 11 to 55
+flops (37), so splits are more likely there. A split adds one hop between two leaves, at most three
+for each clock, and such a hop may need a hold buffer.
+
+Moving leaves between chains costs wire. In the trial layouts of the release
+1.3 record (*Release 1.3: revision B*, "Trial layouts"), the lane with its
+chains walked by leaf came to 85,689 µm of wire against 81,804 µm without the
+walk, while placement still followed the old course. Stitching after
+placement brought it back to 83,608 µm in the trial and to 82,910 µm in run
+18, against the goal of 83,747 µm. Balancing run 18's lane moves about 200
+flops between neighbouring chains, and the layout is kept only if the lane's
+wire still meets its goal, which run 18 met by 837 µm.
+
 Vt
 --
 
