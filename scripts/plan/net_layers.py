@@ -1,13 +1,9 @@
-"""Routed length by layer of the nets that repair buffers drive or take in.
-
-usage: net_layers.py DEF BUFFERS_TSV [MIN_HPWL_UM]  (the table of top_buffers.tcl)
-With MIN_HPWL_UM, only buffers on original nets at least that long count.
-Each net counts once, under the class of the first buffer seen on it; the
-whole design's nets are tabled beside them.
-"""
 import csv, re, sys
 from collections import defaultdict
 
+# BUFFER CLASSES
+# With a third argument, only the buffers whose original net spans at least
+# that many um count.
 def_path, table = sys.argv[1:3]
 shortest = float(sys.argv[3]) if len(sys.argv) > 3 else 0.0
 classes = {r["buffer"]: r["class"] for r in csv.DictReader(open(table), delimiter="\t")
@@ -16,6 +12,8 @@ units = 1000
 net_class, length = {}, defaultdict(lambda: defaultdict(float))
 section, name, text = None, None, []
 
+# LENGTH BY LAYER
+# A net counts once, under the class of the first buffer among its pins.
 def finish(name, text):
     body = " ".join(text)
     cls = None
@@ -39,6 +37,7 @@ def finish(name, text):
                     length[cls][m.group(1)] += d
             last = (x, y)
 
+# DEF NETS
 for line in open(def_path):
     if line.startswith("UNITS DISTANCE MICRONS"):
         units = float(line.split()[3])
@@ -53,6 +52,8 @@ for line in open(def_path):
             name, text = line.split()[1], [line]
         else:
             text.append(line)
+
+# TABLE
 layers = sorted({l for c in length.values() for l in c}, key=lambda l: int(l[1:]))
 print("nets of\t" + "\t".join(layers) + "\ttotal_um")
 for cls, by in length.items():

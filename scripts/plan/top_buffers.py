@@ -1,17 +1,15 @@
-"""Tables the buffers of top_buffers.tcl: counts by class and reason, by
-driver unit -> sink units with net lengths, and hold buffers by the SRAM
-pin kinds they reach.
-
-usage: top_buffers.py BUFFERS_TSV [ROWS]
-"""
 import csv, statistics, sys
 from collections import Counter, defaultdict
 
 rows = list(csv.DictReader(open(sys.argv[1]), delimiter="\t"))
 top = int(sys.argv[2]) if len(sys.argv) > 2 else 15
+
+# BY CLASS AND REASON
 print("class\treason\tbuffers")
 for (cls, reason), n in sorted(Counter((r["class"], r["reason"]) for r in rows).items()):
     print(f"{cls}\t{reason}\t{n}")
+
+# BY DRIVER AND SINK UNITS
 for cls in ("placement", "design", "hold"):
     groups = defaultdict(list)
     for r in rows:
@@ -29,6 +27,8 @@ for cls in ("placement", "design", "hold"):
         print(f"{d} -> {s}\t{len(v)}\t{len({r['driver'] for r in v})}\t{statistics.median(h):.1f}\t{max(h):.1f}"
               f"\t{statistics.median(f):.1f}\t{max(f):.1f}")
     print(f"(other groups)\t{rest}")
+
+# HOLD BUFFERS BY SRAM PIN KIND
 print("\nhold buffers reaching SRAM input pins (through added buffers), by pin kind")
 kinds = Counter()
 for r in rows:

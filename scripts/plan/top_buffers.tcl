@@ -1,15 +1,4 @@
-# REPAIR BUFFERS OF A LEVEL, BY THE NET THEY SPLIT
-# For each placement repair buffer (rebuffer*, present at placement) and
-# design repair buffer (load_slew*, max_cap*, max_fanout*, max_length*,
-# wire*) of the routed database, the net it sits on is followed up and down
-# through every buffer the flow added, to the synthesis driver and the
-# synthesis sinks. Each end is given its unit: the RTL instance prefix of
-# its cell name, a lane, an SRAM pin kind or a port; a gate that synthesis
-# left unnamed takes the unit of the named cells nearest in its fan-in.
-#   PLAN_SYNTH_DB   1_synth.odb (names kept from synthesis)
-#   PLAN_PLACED_DB  3_place.odb (names of placement's buffers)
-#   PLAN_DB         the routed database (6_final.odb)
-#   PLAN_OUT        one line per repair buffer (tab separated)
+# STAGE NAMES
 proc instance_names {path pattern} {
   read_db $path
   set names [dict create]
@@ -24,6 +13,9 @@ set placed [instance_names $env(PLAN_PLACED_DB) rebuffer*]
 read_db $env(PLAN_DB)
 set block [ord::get_db_block]
 
+# NET WALK
+# A net is followed through every buffer that the flow added, up to the
+# synthesis driver and down to the synthesis sinks.
 set buffer_masters {^(BUF|CKINV|HB|INV)[0-9]*x[0-9p]+[a-zA-Z]*_ASAP7_75t_(L|R|SL)$}
 proc added_buffer {inst} {
   expr {![dict exists $::synthesized [$inst getName]] && ![[$inst getMaster] isBlock]
@@ -46,7 +38,9 @@ proc sram_kind {mterm} {
   }
   return other
 }
-# The unit of an instance: its name's prefix; lanes and SRAMs by themselves.
+# UNITS
+# An instance's unit is the prefix of its name, and each lane and SRAM is a
+# unit of its own.
 proc named_unit {inst} {
   set name [$inst getName]
   if {[[$inst getMaster] isBlock] && [regexp {^u_lane\d} $name]} { return lanes }
@@ -54,7 +48,8 @@ proc named_unit {inst} {
   if {[regexp {^(u_[a-z]+)} $name -> unit]} { return $unit }
   return ""
 }
-# An unnamed gate: the most frequent unit among named cells up to four gates back, else forward.
+# A gate that synthesis left unnamed takes the most frequent unit of the named
+# cells up to four gates back, or else forward.
 proc unit {inst} {
   global units
   set name [$inst getName]
@@ -87,7 +82,6 @@ proc unit {inst} {
   dict set units $name $found
   return $found
 }
-# The synthesis driver of a net, through added buffers upwards.
 proc driver {net} {
   foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [list port $bterm] } }
   foreach iterm [$net getITerms] {
@@ -98,7 +92,6 @@ proc driver {net} {
   }
   return [list undriven NULL]
 }
-# The synthesis sinks of a net, through added buffers downwards.
 proc sinks {net} {
   set found {}
   foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { lappend found port $bterm } }
@@ -116,6 +109,9 @@ proc sinks {net} {
   return $found
 }
 
+# ONE LINE A BUFFER
+# Placement buffers are the rebuffer cells that placement already held.
+# Design repair names its buffers by the limit that made them.
 set units [dict create]
 set out [open $env(PLAN_OUT) w]
 puts $out "buffer\tclass\treason\tdriver_unit\tsink_units\tfanout\thpwl_um\tfarthest_um\tdriver\tsink_kinds"
@@ -133,7 +129,7 @@ foreach inst [$block getInsts] {
   if {$in eq "NULL" || $output eq "NULL"} continue
   lassign [driver [$in getNet]] from source
   set ends [sinks [$output getNet]]
-  # The original net: the driver and every sink that the split nets reach.
+  # The original net spans the driver and every sink that the split nets reach.
   set xs {}; set ys {}
   if {$source ne "NULL"} { lassign [xy $source] x0 y0; lappend xs $x0; lappend ys $y0 }
   set farthest 0.0
