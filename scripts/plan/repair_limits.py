@@ -1,13 +1,7 @@
-"""Tables which limits the restored nets of repair_limits.tcl break.
-
-usage: repair_limits.py PREFIX [BUFFERS_TSV]
-(reads PREFIX_nets.tsv and PREFIX_checks.rpt; with the table of
-top_buffers.tcl, also counts its placement buffers by the limits that
-their restored net breaks, matched by the synthesis driver)
-"""
 import csv, re, statistics, sys
 from collections import Counter
 
+# BROKEN LIMITS BY PIN
 prefix = sys.argv[1]
 broken = {}
 section = None
@@ -18,6 +12,7 @@ for line in open(prefix + "_checks.rpt"):
     elif "VIOLATED" in line and section:
         broken.setdefault(line.split()[0], set()).add(section)
 
+# RESTORED NETS BY LIMIT
 counts, lengths, by_driver = Counter(), {}, {}
 for row in csv.DictReader(open(prefix + "_nets.tsv"), delimiter="\t"):
     limits = set()
@@ -33,6 +28,8 @@ for key, n in counts.most_common():
     f = [y for _, y in lengths[key]]
     print(f"{key}\t{n}\t{statistics.median(h):.1f}\t{max(h):.1f}\t{statistics.median(f):.0f}\t{max(f)}")
 
+# PLACEMENT BUFFERS BY GROUP
+# A buffer takes the limits of the restored net with its synthesis driver.
 if len(sys.argv) > 2:
     groups = {}
     for row in csv.DictReader(open(sys.argv[2]), delimiter="\t"):

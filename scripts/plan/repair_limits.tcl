@@ -1,17 +1,10 @@
-# WHICH LIMIT THE PLACEMENT REPAIR BUFFERS MEET
-# Takes the named buffers back out of a placed database (each buffer's
-# loads go back onto its input net), so that every net stands as synthesis
-# made it at the places the cells took, then estimates wires as the flow
-# did (the platform's RC script) and lists the slew, load and fanout
-# limits that those nets break, with each net's pins and length.
-#   PLAN_LIBS     the slow corner's libraries, macros' and partitions' views included
-#   PLAN_DB       a placed database (3_3_place_gp.odb)
-#   PLAN_SDC      its constraints
-#   PLAN_RC       the platform's RC script (setRC.tcl)
-#   PLAN_REMOVE   name pattern of the buffers to take out (rebuffer*)
-#   PLAN_OUT      prefix of the outputs: _nets.tsv and _checks.rpt
 foreach lib $env(PLAN_LIBS) { read_liberty $lib }
 read_db $env(PLAN_DB)
+
+# BUFFERS OUT
+# Each buffer's loads go back onto its input net, so that the nets stand as
+# synthesis made them at the places the cells took. A buffer that drives a
+# port stays.
 set block [ord::get_db_block]
 set restored [dict create]
 foreach inst [$block getInsts] {
@@ -28,11 +21,14 @@ foreach inst [$block getInsts] {
   odb::dbNet_destroy $out
   dict set restored [$in getName] 1
 }
+
+# LIMITS ON PLACEMENT ESTIMATES
 read_sdc $env(PLAN_SDC)
 source $env(PLAN_RC)
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $env(PLAN_OUT)_checks.rpt
 
+# RESTORED NETS
 set out [open $env(PLAN_OUT)_nets.tsv w]
 puts $out "net\tdriver\tfanout\thpwl_um\tpins"
 dict for {name _} $restored {
