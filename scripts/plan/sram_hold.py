@@ -1,10 +1,3 @@
-"""Tables the SRAM hold report of sram_hold.tcl by SRAM and pin kind.
-
-usage: sram_hold.py REPORT [TSV]   (the report in ns, the tables in ps)
-Per path: launching register's clock pin arrival, the SRAM clock pin's
-arrival, clock reconvergence pessimism, library hold time (derated), data
-arrival, slack and the number of hold buffers on the data path.
-"""
 import re, statistics, sys
 from collections import defaultdict
 
@@ -12,6 +5,7 @@ KINDS = [("addr_in", "address"), ("raddr_in", "address"), ("waddr_in", "address"
          ("w_mask_in", "write mask"), ("wmask_in", "write mask"), ("we_in", "write enable"),
          ("wen_in", "write enable"), ("ce_in", "chip enable"), ("ren_in", "chip enable")]
 
+# PATHS
 paths = []
 ps = lambda text: 1000 * float(text)
 for block in open(sys.argv[1]).read().split("Startpoint: ")[1:]:
@@ -30,6 +24,7 @@ for block in open(sys.argv[1]).read().split("Startpoint: ")[1:]:
     p["slack"] = ps(re.search(r"^\s*(\S+)\s+slack", capture, re.M).group(1))
     paths.append(p)
 
+# PATH TABLE
 if len(sys.argv) > 2:
     with open(sys.argv[2], "w") as out:
         keys = ["macro", "pin", "kind", "start", "launch_clk", "sram_clk", "crpr", "hold", "arrival", "slack", "holds"]
@@ -37,6 +32,7 @@ if len(sys.argv) > 2:
         for p in paths:
             out.write("\t".join(str(p[k]) for k in keys) + "\n")
 
+# BY SRAM AND PIN KIND
 med = statistics.median
 groups = defaultdict(list)
 for p in paths:
