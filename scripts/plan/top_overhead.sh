@@ -1,10 +1,4 @@
 #!/bin/bash
-# Reproduces the revision B overhead figures of a release's top
-# (top_overhead.md): repair buffers, their limits and layers, SRAM hold.
-#   LAYOUT  command that runs a script in the layout tool, e.g. "TOOL -exit -no_init -threads 1"
-#   TIMER   the same for the timer that reads sign-off's layout/final.odb
-#   REL     release build folder (tsb/, tsb_lane/, signoff/); OUT the output folder
-#   LEVEL   sign-off level for the SRAM hold run (tsb or tsb_eco)
 set -euo pipefail
 : "${LAYOUT:?}" "${TIMER:?}" "${REL:?}" "${OUT:?}"
 LEVEL=${LEVEL:-tsb}
@@ -13,12 +7,14 @@ res=$REL/tsb/results/asap7/tsb/base
 kit=$FLOW_HOME/platforms/asap7
 mkdir -p "$OUT"
 
+# REPAIR BUFFERS AND THEIR LAYERS
 PLAN_SYNTH_DB=$res/1_synth.odb PLAN_PLACED_DB=$res/3_place.odb PLAN_DB=$res/6_final.odb \
   PLAN_OUT=$OUT/buffers.tsv $LAYOUT "$here/top_buffers.tcl" > "$OUT/buffers.log" 2>&1
 python3 "$here/top_buffers.py" "$OUT/buffers.tsv" > "$OUT/buffers.txt"
 python3 "$here/net_layers.py" "$REL/tsb/final/tsb.def" "$OUT/buffers.tsv" > "$OUT/layers.txt"
 python3 "$here/net_layers.py" "$REL/tsb/final/tsb.def" "$OUT/buffers.tsv" 100 > "$OUT/layers_100um.txt"
 
+# LIMITS AT PLACEMENT
 # The slow libraries as placement read them.
 libs=$(grep -oP 'read_liberty -corner slow \K\S+' "$REL/tsb/logs/asap7/tsb/base/3_4_place_resized.log" \
   | sort -u | sed "s#^/.*/tsb_lane/views#$REL/tsb_lane/views#" | tr '\n' ' ')
@@ -26,6 +22,7 @@ PLAN_LIBS="$libs" PLAN_DB=$res/3_3_place_gp.odb PLAN_SDC=$res/3_place.sdc PLAN_R
   PLAN_REMOVE='rebuffer*' PLAN_OUT=$OUT/limits $LAYOUT "$here/repair_limits.tcl" > "$OUT/limits.log" 2>&1
 python3 "$here/repair_limits.py" "$OUT/limits" "$OUT/buffers.tsv" > "$OUT/limits.txt"
 
+# SRAM HOLD AT FF
 # Sign-off's own libraries for its FF session, with the lane views of this build.
 so=$REL/signoff/$LEVEL
 libs=$(sed -n 's/^set ::so::libs \[list \(.*\)\]$/\1/p' "$so/timing/func/FF/sta.tcl" | tr -d '"' \
