@@ -1,18 +1,8 @@
-# SCAN HOPS AND THEIR HOLD BUFFERS
-# Times every scan hop (QN of a scan flop to SI of the next, through buffers
-# only) at one corner and mode, set up as a sign-off timing session is, and
-# writes one line a hop. Run in openroad on a sign-off layout/final.odb (a
-# flow database needs the layout tool) with:
-#   HOPS_DB    routed database          HOPS_SPEF  parasitics of the corner
-#   HOPS_LIBS  liberty files, a list    HOPS_SDC   mode SDC (tsb_lane.func.sdc)
-#   HOPS_ROOT  folder the SDC's own paths start from (the repository)
-#   HOPS_CORNER, HOPS_MODE  set as SIGNOFF_CORNER and SIGNOFF_MODE
-#   HOPS_UNCERTAINTY  the SDC's hold uncertainty in ps (8)
-#   HOPS_OUT   table to write
-# Hold buffers are told as scripts/reports/cell_breakdown.tcl tells them:
-# named hold* on a buffer master. Times are in ps, from the timer as set up.
-# no_buffer_slack is the slack less the hold buffers' own delay, with the
-# routed wire kept.
+# SIGN-OFF SESSION
+# The sign-off's layout/final.odb is read in openroad. A database of the
+# flow needs the layout tool instead. The parasitics come before the mode's
+# constraints, whose port budgets count from the mean clock arrival, and
+# again after them, as sign-off reads them.
 foreach lib $env(HOPS_LIBS) { read_liberty $lib }
 read_db $env(HOPS_DB)
 proc load_spef {} {
@@ -22,6 +12,7 @@ proc load_spef {} {
 }
 load_spef
 set ::clock_tree_built 1
+# The mode's constraints read the sign-off's corner, role and mode.
 foreach {var value} [list SIGNOFF_CORNER $env(HOPS_CORNER) SIGNOFF_ROLE fast SIGNOFF_MODE $env(HOPS_MODE)] {
   set ::$var $value
   set ::env($var) $value
@@ -34,6 +25,10 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 load_spef
 
+# SCAN HOPS
+# A hop runs from the QN of a scan flop through buffers alone to the SI of
+# the next. Hold buffers are told as the cell breakdown tells them, named
+# hold* on a buffer master.
 set block [ord::get_db_block]
 set buffer_masters {^(BUF|CKINV|HB|INV)[0-9]*x[0-9p]+[a-zA-Z]*_ASAP7_75t_(L|R|SL)$}
 proc is_hold {inst} {
@@ -80,7 +75,7 @@ foreach inst [$block getInsts] {
   set hold_time [expr {[$end margin] * 1e12}]
   set crpr [expr {$capture_clk + $uncertainty + $hold_time - [$end data_required_time] * 1e12}]
   set slack [expr {[$end slack] * 1e12}]
-  # ps from here on: arrivals along the data path, from the launch clock pin on
+  # Arrivals along the data path from the launch clock pin on, in ps.
   set launch_clk [arrival [$launch getName]/CLK [edge_of $launch]]
   set qn [arrival [$launch getName]/QN $edge]
   set previous $qn
@@ -94,6 +89,7 @@ foreach inst [$block getInsts] {
     set previous $y
   }
   set wire [expr {$wire + [arrival [$inst getName]/SI $edge] - $previous}]
+  # The last column is the slack less the buffers' own delay, with the routed wire kept.
   lappend row [format %.2f $slack] [format %.2f $launch_clk] [format %.2f $capture_clk] [format %.2f $crpr] \
     [format %.2f [expr {$qn - $launch_clk}]] [format %.2f $buffer_delay] [format %.2f $wire] [format %.2f $hold_time] \
     [format %.2f [expr {$slack - $buffer_delay}]]
