@@ -1,21 +1,5 @@
-# POWER BY CELL CLASS
-# Sums a sign-off power table (power/instances.tsv: W per instance) over the
-# classes of scripts/reports/cell_breakdown.tcl, whose own rules and hold
-# buffer endpoints are read from that file and run here, so both stay alike.
-# Run in the layout tool, which reads the flow's databases:
-#   POWER_SIGNOFF   the level's sign-off folder (power/instances.tsv, report.json)
-#   POWER_RESULTS   the flow's results folder with 6_final.odb, and
-#                   1_synth.odb and 3_place.odb unless these are given:
-#   POWER_SYNTH_DB, POWER_PLACED_DB   (for an ECO'd level, those of its base)
-#   POWER_PATCH     optional ECO patch script (eco_registers, eco_cells): the
-#                   cells it adds count as cells of synthesis
-#   POWER_PARTITION optional sign-off folder of the partition (tsb_lane): its
-#                   own total is added once per instance, as the top's table
-#                   holds partitions as black boxes of no power
-#   POWER_LIMITS    optional sign-off limits file: each macro named in its
-#                   [power] macro_mw gets that many mW a copy, as sign-off adds
-#   POWER_LEVEL, POWER_OUT   a name, and the table to write
-#   POWER_BREAKDOWN optional path of cell_breakdown.tcl
+# STAGE DATABASES
+# An ECO'd level gives the synthesis and placement databases of its base.
 set here [file dirname [file normalize [info script]]]
 set rules [expr {[info exists env(POWER_BREAKDOWN)] ? $env(POWER_BREAKDOWN) : "$here/../reports/cell_breakdown.tcl"}]
 set results $env(POWER_RESULTS)
@@ -25,7 +9,10 @@ foreach {var file} {POWER_SYNTH_DB 1_synth.odb POWER_PLACED_DB 3_place.odb} key 
 set env(BREAKDOWN_DB) $results/6_final.odb
 set env(BREAKDOWN_EDITS) ""
 
-# The breakdown up to its table, recording each instance's class.
+# CLASSES
+# The cell breakdown runs here up to its table, so that both classify alike,
+# and records each instance's class as it counts it. The cells that an ECO
+# patch adds count as cells of synthesis.
 set text [read [set f [open $rules]]][close $f]
 set cut [string first "read_db \$env(BREAKDOWN_DB)" $text]
 set stop [string first "# TABLE" $text]
@@ -42,7 +29,8 @@ if {[info exists env(POWER_PATCH)] && $env(POWER_PATCH) ne ""} {
 eval [string map [list $record "$record; dict set ::class_of \[string map {\\\\ {}} \$name\] \$class"] \
   [string range $text $cut $stop-1]]
 
-# Hold buffers by the first pin kind they guard, as the breakdown counts them.
+# HOLD BUFFERS
+# By the first pin kind that they guard, as the breakdown counts them.
 foreach {name found} $reach {
   if {![string match hold* $name]} continue
   foreach kind $endpoint_kinds {
@@ -50,7 +38,7 @@ foreach {name found} $reach {
   }
 }
 
-# The power table, summed by class: cells, internal, switching, leakage, total (W).
+# POWER TABLE BY CLASS
 set f [open $env(POWER_SIGNOFF)/power/instances.tsv]
 gets $f
 set sums {}
@@ -69,7 +57,10 @@ close $f
 set json [read [set f [open $env(POWER_SIGNOFF)/report.json]]][close $f]
 regexp {"power_mw": ([0-9.eE+-]+)} $json -> reported
 proc getdef {d key default} { expr {[dict exists $d $key] ? [dict get $d $key] : $default} }
-# What sign-off adds to the table: a partition's own total, and macro_mw.
+# ADDED POWER
+# The top's table holds each partition as a black box of no power, so every
+# copy gets the partition's own total, and every macro named under macro_mw
+# in the limits gets that many mW, as sign-off adds them.
 set adders {}
 if {[info exists env(POWER_PARTITION)] && $env(POWER_PARTITION) ne ""} {
   set json [read [set f [open $env(POWER_PARTITION)/report.json]]][close $f]
@@ -89,6 +80,8 @@ foreach {name cell} $cell_of {
     if {[dict exists $adders $key]} { dict set added $class [expr {[getdef $added $class 0] + [dict get $adders $key]}]; break }
   }
 }
+
+# TABLE
 set out [open $env(POWER_OUT) w]
 puts $out "level\tclass\tinstances\ttoggling\tinternal_mw\tswitching_mw\tleakage_mw\ttable_mw\tadded_mw\ttotal_mw"
 set sum 0.0
