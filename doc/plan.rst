@@ -1410,3 +1410,137 @@ Goals
      - none
      - 336 and 280
      - 1 to 2% of placed cells, on a grid
+
+Release 1.4 ECO
+---------------
+
+Release 1.4 changes the outcome of a ``TRAIN`` write that meets the cycle in
+which a search writes its result (the specification's "Changes while
+running"). The result is dropped, so the slips, ``PHASE`` and ``NOLOCK`` keep
+their earlier values, ``TRAINED`` is cleared and the new search starts. The
+change is made in metal only, on revision B's routed lane, with its spare
+cells. The top is not touched, and all four lanes change together, since
+they are placements of one master.
+
+The change
+~~~~~~~~~~
+
+In ``lane_config.v`` the slip and ``PHASE`` registers take the search's
+result when ``result_write`` is high. Release 1.4 takes it only when
+``result_write`` is high and ``train_start`` is low. Every other register,
+``NOLOCK`` and ``TRAINED`` included, keeps its logic, since ``train_start``
+already wins over the result there.
+
+In the routed lane, synthesis decoded ``result_write`` as one ``AND3`` of the
+state register (net ``_06837_``) with one inverter (``_06838_``), and
+``train_start`` as an ``OR3`` of the three write flops' outputs followed by
+inverters (``_16849_``, ``net839`` and their complements). The loads of the
+two ``result_write`` nets feed the slip and ``PHASE`` logic, ``NOLOCK``,
+``TRAINED``, and the aligner's ``settle`` and ``frame_check_on``. The
+aligner must keep the old signal. Five pins lead only to the slip, ``PHASE``
+and ``NOLOCK`` registers, and move to the new signal:
+
+========================  =========================  ===================
+Pin                       Old net                    New net
+========================  =========================  ===================
+``_19461_/A``             ``_06837_`` (result write)  ``eco_select``
+``_29572_/A2``            ``_06837_``                 ``eco_select``
+``_19454_/B``             ``_06838_`` (inverted)      ``eco_select_n``
+``_29573_/A2``            ``_06838_``                 ``eco_select_n``
+``remap1212/B``           ``_06838_``                 ``eco_select_n``
+========================  =========================  ===================
+
+The new select is ``NOR2(_06838_, _16849_)``, which is ``result_write`` and
+not ``train_start``, and an inverter gives its complement. A ``NAND2`` of
+``_06837_`` and an inverted ``train_start`` net with the inverter after it
+gives the same logic.
+
+``flow/eco/find_change.py`` finds all of this by query rather than by name.
+It compares the routed netlist with the patched RTL's synthesis by random
+simulation (64 rounds of 64 patterns), which leaves exactly the 76 slip and
+``PHASE`` registers different. It then finds the two signals by their
+function of the named registers (``eco/train_drop.json``), and keeps every
+load whose registers are all in the lane's configuration unit. The routed
+netlist with the change made, in either mapping, then equals the patched
+netlist at every register and port.
+
+Spares within reach
+~~~~~~~~~~~~~~~~~~~
+
+The moved pins lie within 1.5 µm of each other, around (15.3, 35.4) µm in the
+lane. Spare group 11 stands at (15.66, 35.91) µm, in the middle of them, and
+the next groups are 9 to 10 µm away:
+
+=======  ================  ===================================
+Group    Gate at (µm)      Added wire by distance, best choice
+=======  ================  ===================================
+11       (15.66, 35.91)    11.4 µm (``NOR2`` with ``_16849_``)
+3        (6.48, 36.45)     69.4 µm
+12       (15.93, 45.90)    71.6 µm
+10       (16.90, 25.65)    86.3 µm
+=======  ================  ===================================
+
+The ECO script scores every free group and mapping first by the masks that
+the rerouted nets touch and then by the added wire, and takes the best. The
+``NAND2`` mapping in group 11 adds less wire (7.8 µm), but its input net
+``net291`` has ten pins and runs on M2 to M5, so rerouting it changes M5 and
+V4 as well. ``_16849_`` has two pins on M2. Two spare cells are used, the
+``NOR2`` and the inverter of group 11, and 47 groups and the rest of group 11
+stay free.
+
+Timing of the new path
+~~~~~~~~~~~~~~~~~~~~~~
+
+The select comes from the state register and from the write flops, both in
+the middle of the configuration logic, and ends at the slip and ``PHASE``
+flops. The flow's timing of a trial ECO on its own extraction gives, for the
+worst path through the spares:
+
+=====  ======  =====================  ======================  ==================
+Mode   Corner  Setup slack            Hold slack              Spares' delay
+=====  ======  =====================  ======================  ==================
+func   SS      204.3 ps               207.8 ps                48.3 ps (setup)
+=====  ======  =====================  ======================  ==================
+
+Before the change, the worst setup path through the result write had
+296.1 ps of slack at SS. The new paths from the write flops through
+``train_start`` and the spares end at the same registers with 204.3 ps, and
+the two spares add 48.3 ps to them. Hold only gains, since every path
+through the change grows. ``make eco-timing`` gives the table for both
+modes at SS and FF, and the run record gives the sign-off's figures.
+
+Layers and rerouted nets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO reroutes exactly the nets whose pins change: the two
+``result_write`` nets, which lose pins, ``_16849_``, which gains the
+``NOR2`` input, the two new nets, and the group's tie net, which loses three
+inputs. That makes six nets. The router is given the lane's own layers, M2
+to M5. With M2 to M4 only, it moved every wire that crossed M5 near the
+change, 1,612 nets in the trial.
+
+The old wires of ``_06837_`` ran up to M4, so M4 and V3 change with it. Every
+new connection to a cell pin lands a V1 via on M1. The change therefore
+needs seven masks: M1, V1, M2, V2, M3, V3 and M4. Every other layer, V4 and
+M5 up, is held by the sign-off (``[frozen] layers`` in
+``signoff/tsb_lane_eco.toml``).
+
+The four lanes
+~~~~~~~~~~~~~~
+
+The top places the four lanes in the same orientation (N), at x = 3.024,
+76.464, 149.904 and 223.344 µm. The change sits at the same place in each,
+about 19 µm, 92 µm, 166 µm and 239 µm from the die's west edge at y = 35.9 µm.
+The lane's pins, outline and LEF keep their shapes, and the top's routing
+over the lanes is on M6 and M7, above every changed layer. The top's
+database therefore stays as it is, and only its merged GDS takes the new
+lane.
+
+Goals
+~~~~~
+
+* ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``
+  are all 0.
+* ``nets_rerouted`` is at most 6.
+* The top's ``nets_rerouted`` and cell figures are all 0, and every layer is
+  held.
