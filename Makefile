@@ -341,3 +341,4 @@ ci:
 # HAND-OFF
 include flow/views.mk
 include flow/handoff.mk
+include flow/eco.mk
