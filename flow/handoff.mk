@@ -10,7 +10,7 @@ HANDOFF_LEVELS    = tsb_lane tsb
 HANDOFF_MODES     = func shift
 HANDOFF_CORNERS   = slow typical fast
 
-.PHONY: handoff handoff-check check-abstracts
+.PHONY: handoff-files handoff-check check-abstracts
 
 # LAYOUT FILES
 # These rules have no prerequisites, so they run only where a file is
@@ -116,7 +116,11 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spares,$(level))))
 # HAND-OFF
 # A file of an earlier hand-off that this one no longer holds is removed, so
 # that the checksums cover this hand-off alone.
-handoff: $(HANDOFF_FILES)
+# HANDOFF_EXTRA names further files that a caller's rules make.
+HANDOFF_EXTRA ?=
+HANDOFF_FILES += $(HANDOFF_EXTRA)
+
+handoff-files: $(HANDOFF_FILES)
 	@rm -f $(filter-out $(HANDOFF_FILES),$(shell find $(HANDOFF_DIR) -type f ! -name SHA256SUMS))
 	@find $(HANDOFF_DIR) -type d -empty -delete
 	@cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS

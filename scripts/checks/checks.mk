@@ -212,13 +212,15 @@ CHECK_LATENCY_FLAGS  ?=
 # release 1.1 bench (modes, about 137,000 cycles) takes about 10 minutes on
 # the final netlists, at some 230 cycles a second.
 CHECK_LATENCY_TIMEOUT ?= 1800
-CHECK_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tsb.json'))['bench']['plusargs']))")
+CHECK_DESIGN ?= designs/tsb.json
+CHECK_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['bench']['plusargs']))")
 CHECK_SOURCE_ROOT   ?=
 CHECK_TOP_SYNTH     ?= build/tsb/synth/tsb.v
+CHECK_LANE_SYNTH    ?= build/tsb_lane/synth/tsb_lane.v
 check_latency_bench = $(addprefix $(CHECK_SOURCE_ROOT),macros/fakeram_256x64.v macros/fakeregfile_64x64.v \
   model/tsb_model.sv tb/tsb_tb.sv tb/tsb_lane_probe.sv)
 check_latency_rtl   = $(CHECK_MODELS) $(addprefix $(CHECK_SOURCE_ROOT),$(call design_files,tsb)) $(check_latency_bench)
-check_latency_synth = $(CHECK_MODELS) build/tsb_lane/synth/tsb_lane.v $(CHECK_TOP_SYNTH) $(check_latency_bench)
+check_latency_synth = $(CHECK_MODELS) $(CHECK_LANE_SYNTH) $(CHECK_TOP_SYNTH) $(check_latency_bench)
 check_latency_final = $(CHECK_MODELS) $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(check_latency_bench)
 
 check-latency: $(CHECK_MODELS)
