@@ -48,12 +48,18 @@ signoff_step() {
     fi
 }
 
-for step_name in ${CI_STEPS:-function flow}; do
+for step_name in ${CI_STEPS:-function eco flow}; do
     case "$step_name" in
     function)
         signoff_step signoff-tsb_lane run signoff/tsb_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/tsb_lane
         signoff_step signoff-tsb run signoff/tsb.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/tsb
         step latency-rtl make check-latency CHECK_LATENCY_BUILDS=rtl
+        ;;
+    eco)
+        # the release 1.4 change: its patched copy, bench, mutants and coverage
+        step eco-tree make eco-tree
+        signoff_step signoff-tsb_lane_eco run signoff/tsb_lane_eco.toml --only design,bench,mutants,coverage --out build/ci/signoff/tsb_lane_eco
+        signoff_step signoff-tsb_eco run signoff/tsb_eco.toml --only design,bench,mutants,coverage --out build/ci/signoff/tsb_eco
         ;;
     flow)
         step lane-flow make ci-lane

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Rebuilds both levels from synthesis to GDS, and runs the sign-off command and the project's checks.
+# Rebuilds both levels from synthesis to GDS and the release 1.4 ECO, and runs the sign-off command and the project's checks.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/release
@@ -34,28 +34,40 @@ if ! make --no-print-directory layout-sums > build/release/layout_sums.txt 2>&1;
     status=1
 fi
 
-# The lane first: the top reads its report for the levels check and its power.
-for level in tsb_lane tsb; do
+# RELEASE 1.4 ECO
+# The change on revision B's routed lane, the lane's views from it, and the
+# top's GDS with the new lane.
+echo "ECO of the lane"
+if ! make layout-eco views-eco layout-top-eco > build/release/eco.log 2>&1; then
+    tail -n 20 build/release/eco.log
+    echo "SIGNOFF SCRIPT: the ECO did not finish"
+    exit 1
+fi
+sed -n '/^chosen/,/^nets touched/p' build/tsb_lane_eco/patch/applied.txt
+
+# Each lane before its top: the top reads the lane's report for the levels
+# check and its power.
+for level in tsb_lane tsb tsb_lane_eco tsb_eco; do
     echo "sign-off: $level"
     run_signoff "$level" "build/release/$level.log" $record
 done
 
-# The hand-off comes from both routed levels, and the checks read it.
-echo "project checks"
+# The hand-off comes from the ECO'd lane and the top, and the checks read it.
+echo "project checks on the ECO'd hierarchy"
 if ! make handoff > build/release/handoff.log 2>&1; then
     tail -n 20 build/release/handoff.log
     status=1
 fi
-if ! make checks > build/release/checks.log 2>&1; then
+if ! make checks-eco > build/release/checks.log 2>&1; then
     status=1
 fi
 grep -E '^(PASS|FAIL) ' build/release/checks.log
 tail -n 1 build/release/checks.log
 
 # RELEASE BARS
-# Nothing may be open. Each level gets a folder of its own, so the runs
-# above stay for the checks and the records.
-for level in tsb_lane tsb; do
+# Nothing may be open. Each configuration gets a folder of its own, so the
+# runs above stay for the checks and the records.
+for level in tsb_lane_eco tsb_eco; do
     echo "release: $level"
     run_signoff "$level" "build/release/$level.release.log" --release --out "build/release/$level"
 done
