@@ -1496,18 +1496,22 @@ the middle of the configuration logic, and ends at the slip and ``PHASE``
 flops. The flow's timing of a trial ECO on its own extraction gives, for the
 worst path through the spares:
 
-=====  ======  =====================  ======================  ==================
-Mode   Corner  Setup slack            Hold slack              Spares' delay
-=====  ======  =====================  ======================  ==================
-func   SS      204.3 ps               207.8 ps                48.3 ps (setup)
-=====  ======  =====================  ======================  ==================
+=====  ======  ===========  ==========  =====================
+Mode   Corner  Setup slack  Hold slack  Spares' delay (setup)
+=====  ======  ===========  ==========  =====================
+func   SS      204.3 ps     207.8 ps    48.3 ps
+func   FF      531.2 ps     96.6 ps     24.5 ps
+shift  SS      9,315.4 ps   207.8 ps    48.3 ps
+shift  FF      9,642.3 ps   96.6 ps     24.5 ps
+=====  ======  ===========  ==========  =====================
 
 Before the change, the worst setup path through the result write had
 296.1 ps of slack at SS. The new paths from the write flops through
 ``train_start`` and the spares end at the same registers with 204.3 ps, and
 the two spares add 48.3 ps to them. Hold only gains, since every path
-through the change grows. ``make eco-timing`` gives the table for both
-modes at SS and FF, and the run record gives the sign-off's figures.
+through the change grows. In shift mode the scan clock's period leaves the
+data paths far from their limit. ``make eco-timing`` gives the table, and
+the run record gives the sign-off's figures.
 
 Layers and rerouted nets
 ~~~~~~~~~~~~~~~~~~~~~~~~

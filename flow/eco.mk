@@ -152,6 +152,12 @@ ECO_SETTINGS = $(ECO_LANE_SETTINGS) TOP_FINAL=$(TOP_ECO_FINAL) TOP_VIEWS=$(TOP_E
 checks-eco: $(TOP_ECO_FINAL)/6_final.gds eco-signoff-links
 	@$(MAKE) --no-print-directory checks $(ECO_SETTINGS)
 
+# The boundary figures of each model against its layout, for the tables of
+# the integration notes.
+.PHONY: model-figures-eco
+model-figures-eco: $(TOP_ECO_FINAL)/6_final.gds
+	@$(MAKE) --no-print-directory model-figures $(ECO_SETTINGS)
+
 # The release's hand-off is the ECO'd hierarchy's, with the ECO's notes.
 # Revision B's goes to a folder of its own.
 handoff: $(TOP_ECO_FINAL)/6_final.gds eco-signoff-links
@@ -200,3 +206,13 @@ eco-timing: $(ECO_FINAL)/tsb_lane.def
 	done; done
 	@grep -h -A4 "^mode" $(ECO_DIR)/timing/change_*.rpt | grep -v "^mode\|^--" | sort -k1,1r -k2,2r | \
 	  sed '1i mode   corner through                check     slack    spares  endpoint' | tee $(ECO_DIR)/timing/change.txt
+
+# EQUIVALENCE
+# The ECO'd routed lane against the patched RTL. ECO_PROVED names another
+# database, such as revision B's lane, which must fail.
+ECO_PROVED ?= $(ECO_RESULTS)/6_final.odb
+
+.PHONY: equivalence-eco
+equivalence-eco: $(ECO_FINAL)/tsb_lane.def
+	@echo "equivalence: $(ECO_PROVED) against the patched RTL"
+	@$(call prove_equal,tsb_lane,$(ECO_DIR)/equivalence,$(ECO_PROVED),$(ECO_DIR)/synth/stages,core_clk rx_clk,$(ECO_FILES))

@@ -44,6 +44,11 @@ if ! make layout-eco views-eco layout-top-eco > build/release/eco.log 2>&1; then
     exit 1
 fi
 sed -n '/^chosen/,/^nets touched/p' build/tsb_lane_eco/patch/applied.txt
+if ! make equivalence-eco eco-timing > build/release/eco_checks.log 2>&1; then
+    tail -n 20 build/release/eco_checks.log
+    status=1
+fi
+tail -n 2 build/tsb_lane_eco/equivalence/run.log
 
 # Each lane before its top: the top reads the lane's report for the levels
 # check and its power.
@@ -63,6 +68,10 @@ if ! make checks-eco > build/release/checks.log 2>&1; then
 fi
 grep -E '^(PASS|FAIL) ' build/release/checks.log
 tail -n 1 build/release/checks.log
+if ! make model-figures-eco > build/release/model_figures.log 2>&1; then
+    tail -n 20 build/release/model_figures.log
+    status=1
+fi
 
 # RELEASE BARS
 # Nothing may be open. Each configuration gets a folder of its own, so the

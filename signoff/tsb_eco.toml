@@ -35,6 +35,7 @@ model = ["macros/fakeregfile_64x64.v"]
 name = "tsb_lane"
 lef = "build/tsb_lane_eco/views/tsb_lane.lef"
 gds = "build/tsb_lane_eco/final/6_final.gds"
+report = "build/signoff/tsb_lane_eco/report.json"
 lib = { slow = "build/tsb_lane_eco/views/tsb_lane_modes_slow.lib", typical = "build/tsb_lane_eco/views/tsb_lane_modes_typical.lib", fast = "build/tsb_lane_eco/views/tsb_lane_modes_fast.lib" }
 
 # SCAN
