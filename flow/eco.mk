@@ -216,3 +216,19 @@ ECO_PROVED ?= $(ECO_RESULTS)/6_final.odb
 equivalence-eco: $(ECO_FINAL)/tsb_lane.def
 	@echo "equivalence: $(ECO_PROVED) against the patched RTL"
 	@$(call prove_equal,tsb_lane,$(ECO_DIR)/equivalence,$(ECO_PROVED),$(ECO_DIR)/synth/stages,core_clk rx_clk,$(ECO_FILES))
+
+# UNCHANGED TOP
+# The top of release 1.4 is revision B's. Its DEF holds the netlist, places,
+# clock tree, pins, outline, fill and every wire, so the two DEFs must be
+# equal byte for byte. This stands in for the sign-off's frozen check,
+# which refuses a start equal to the final layout. TOP_FROZEN_DEF names
+# another DEF, as the case in tests/cases/eco does.
+TOP_FROZEN_DEF ?= $(TOP_ECO_FINAL)/tsb.def
+
+.PHONY: check-top-frozen
+check-top-frozen: $(TOP_ECO_FINAL)/6_final.gds
+	@if cmp -s $(TOP_FINAL)/tsb.def $(TOP_FROZEN_DEF); then \
+	  echo "PASS  top-frozen  $(TOP_FROZEN_DEF) equals revision B's $(TOP_FINAL)/tsb.def ($$(sha256sum < $(TOP_FINAL)/tsb.def | cut -c1-12))"; \
+	else \
+	  diff $(TOP_FINAL)/tsb.def $(TOP_FROZEN_DEF) | head -6; \
+	  echo "FAIL  top-frozen  $(TOP_FROZEN_DEF) differs from revision B's $(TOP_FINAL)/tsb.def"; exit 1; fi

@@ -44,11 +44,12 @@ if ! make layout-eco views-eco layout-top-eco > build/release/eco.log 2>&1; then
     exit 1
 fi
 sed -n '/^chosen/,/^nets touched/p' build/tsb_lane_eco/patch/applied.txt
-if ! make equivalence-eco eco-timing > build/release/eco_checks.log 2>&1; then
+if ! make equivalence-eco eco-timing check-top-frozen > build/release/eco_checks.log 2>&1; then
     tail -n 20 build/release/eco_checks.log
     status=1
 fi
 tail -n 2 build/tsb_lane_eco/equivalence/run.log
+grep -E '^(PASS|FAIL)  top-frozen' build/release/eco_checks.log
 
 # Each lane before its top: the top reads the lane's report for the levels
 # check and its power.
