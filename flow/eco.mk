@@ -232,3 +232,20 @@ check-top-frozen: $(TOP_ECO_FINAL)/6_final.gds
 	else \
 	  diff $(TOP_FINAL)/tsb.def $(TOP_FROZEN_DEF) | head -6; \
 	  echo "FAIL  top-frozen  $(TOP_FROZEN_DEF) differs from revision B's $(TOP_FINAL)/tsb.def"; exit 1; fi
+
+# PICTURES
+# The ECO'd lane and the region of the change, with the used spares in red.
+ECO_PICTURES = runs/tsb_lane_eco.png runs/tsb_lane_eco_region.png
+
+.PHONY: eco-images
+eco-images: $(ECO_PICTURES)
+
+$(ECO_PICTURES) &: $(ECO_FINAL)/tsb_lane.def flow/eco/save_images.tcl flow/eco/save_images.sh
+	@mkdir -p $(ECO_DIR)/pictures
+	@sed -n 's/^spare \([^ ]*\) .*/\1/p' $(ECO_DIR)/patch/applied.txt > $(ECO_DIR)/pictures/cells.txt
+	@IMAGE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS)" IMAGE_DEF=$(ECO_FINAL)/tsb_lane.def \
+	  IMAGE_NEW_CELLS=$(ECO_DIR)/pictures/cells.txt IMAGE_MARGIN_UM=4 \
+	  IMAGE_RESOLUTION=0.1 IMAGE_REGION_RESOLUTION=0.02 IMAGE_WORK_DIR=$(ECO_DIR)/pictures \
+	  IMAGE_PNG=runs/tsb_lane_eco.png IMAGE_REGION_PNG=runs/tsb_lane_eco_region.png \
+	  flow/eco/save_images.sh > $(ECO_DIR)/pictures/pictures.log 2>&1 || { tail -20 $(ECO_DIR)/pictures/pictures.log; exit 1; }
+	@ls -s $(ECO_PICTURES)
