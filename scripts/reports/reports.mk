@@ -11,7 +11,8 @@ REPORTS_CODE  = scripts/reports
 REPORTS_DIR  ?= build/reports
 level_results = build/$(1)/results/asap7/$(1)/base
 
-.PHONY: check-cell-classes cell-breakdown cell-breakdown-faults drc-draws drc-draws-table drc-draws-faults layout-sums
+.PHONY: check-cell-classes cell-breakdown cell-breakdown-faults drc-draws drc-draws-table drc-draws-faults layout-sums \
+        eco-points eco-points-faults
 
 # CELLS BY CLASS
 # Each level's routed database, with its synthesis and placement databases
@@ -118,3 +119,30 @@ drc-draws-faults:
 	fi; \
 	grep -q "$(DRAWS_FAULT_RULE) at" $$scratch.rst || { echo "MISSED  no place given for $(DRAWS_FAULT_RULE)"; exit 1; }; \
 	echo "caught  other rule: $$(grep -m1 '$(DRAWS_FAULT_RULE) at' $$scratch.rst | sed 's/^- //')"
+
+# POINTS OF THE ECO
+# The spares that the ECO used and every point of the wires of the nets it
+# routed again, before and after, for DRAWS_CELLS. The DEF are read as they
+# stand and are no prerequisites, so the target never starts a layout.
+ECO_POINTS_START ?= build/tsb_lane/final/tsb_lane.def
+ECO_POINTS_FINAL ?= build/tsb_lane_eco/final/tsb_lane.def
+ECO_POINTS       ?= build/tsb_lane_eco/patch/eco_points.txt
+
+eco-points:
+	@mkdir -p $(dir $(ECO_POINTS))
+	@$(REPORTS_PYTHON) $(REPORTS_CODE)/eco_points.py $(ECO_POINTS_START) $(ECO_POINTS_FINAL) > $(ECO_POINTS) \
+	  || { rm -f $(ECO_POINTS); exit 1; }
+	@echo "$$(wc -l < $(ECO_POINTS)) lines in $(ECO_POINTS)"
+
+# The start against itself must give no change, and a DEF without nets
+# must be refused.
+eco-points-faults:
+	@missed=0; \
+	for case in "$(ECO_POINTS_START) $(ECO_POINTS_START):no change" \
+	            "$(ECO_POINTS_START) tests/cases/reports/eco_no_nets.def:no NETS"; do \
+	  message=$$($(REPORTS_PYTHON) $(REPORTS_CODE)/eco_points.py $${case%%:*} 2>&1 >/dev/null) \
+	    && { echo "MISSED  $${case##*:}"; missed=1; continue; }; \
+	  echo "$$message" | grep -q "$${case##*:}" && echo "caught  $$message" \
+	    || { echo "MISSED  $${case##*:}: $$message"; missed=1; }; \
+	done; \
+	[ $$missed -eq 0 ]
