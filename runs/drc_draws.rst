@@ -203,9 +203,80 @@ one window with ECO cells that no draw had reached::
 Release 1.2 keeps both layouts (``runs/09-tests.rst`` compares their
 checksums), so these draws hold for it too.
 
+The lane of release 1.4
+-----------------------
+
+Release 1.4 changes revision B's routed lane by a metal-only ECO. The spare
+NOR2 and inverter of group 11 (``spare_11_nor`` and ``spare_11_inv``) are
+rewired, and six nets are routed again: ``_06837_``, ``_06838_``,
+``_16849_``, ``eco_select``, ``eco_select_n`` and ``spare_11_low``. The
+sign-off run of ``signoff/tsb_lane_eco.toml`` checked its own draw of 36 of
+the lane's 63 windows, and that draw held only one of the three windows that
+the change touches. We drew the ECO'd lane twice more, with seeds 11 and 12,
+four cores each, one after another, and stopped once every window of the
+change had been checked. Every draw read the same GDS (sha256
+``ca1e7984615d...``), the one that the sign-off run judged.
+
+``make eco-points`` lists the change from the start and the ECO'd DEF
+alone. It gives each spare whose pins changed at its placed origin, and every
+wire end and via of each net whose routing differs, as it was before and as
+it is after. Its script, ``scripts/reports/eco_points.py``, stops with "no
+change" on two equal DEF files and refuses a DEF without nets, as
+``make eco-points-faults`` shows::
+
+    caught  eco_points: no change between build/tsb_lane/final/tsb_lane.def and build/tsb_lane/final/tsb_lane.def
+    caught  eco_points: tests/cases/reports/eco_no_nets.def has no NETS section
+
+The list has 85 points: the two spares and 83 points of the six nets. It
+went to the table script as ``DRAWS_CELLS``::
+
+    make -f scripts/reports/reports.mk eco-points
+    make -f scripts/reports/reports.mk drc-draws LEVEL=tsb_lane_eco SEEDS=11 DRAWS_DIR=build/analysis/drc-draws DRAWS_CELLS=build/tsb_lane_eco/patch/eco_points.txt
+    make -f scripts/reports/reports.mk drc-draws LEVEL=tsb_lane_eco SEEDS=12 DRAWS_DIR=build/analysis/drc-draws DRAWS_CELLS=build/tsb_lane_eco/patch/eco_points.txt
+    make -f scripts/reports/reports.mk drc-draws-table LEVEL=tsb_lane_eco SEEDS="11 12" DRAWS_DIR=build/analysis/drc-draws DRAWS_CELLS=build/tsb_lane_eco/patch/eco_points.txt
+
+The change lies in three windows, and each was checked at least once:
+
+======  ======  ============================  ===============
+Window  Points  Nets and cells                Checked by
+======  ======  ============================  ===============
+1/3     75      both spares and all six nets  seed 12
+1/4     6       ``_16849_``                   seeds 11 and 12
+2/3     4       ``_06837_``                   default draw
+======  ======  ============================  ===============
+
+Every point also lies within the vias of a checked window's cut-out GDS. An
+XOR of the two GDS files in KLayout agrees with the list. The layouts differ
+on M2 to M4 and V1 to V3 alone, and only in these three windows, so M1 is
+the same as in revision B.
+
+=======  =======  ======  =============  =============  ====  =========
+Seed     Windows  Time    Stock markers  Other markers  drc   Rules hit
+=======  =======  ======  =============  =============  ====  =========
+default  36       861 s   12,970         0              pass  9
+11       36       358 s   12,665         0              pass  10
+12       36       483 s   12,214         0              pass  9
+=======  =======  ======  =============  =============  ====  =========
+
+The default draw is that of the sign-off run, in ``build/signoff/tsb_lane_eco``.
+
+* No draw found a marker outside the rules that stock blocks break too.
+* Seed 11 found 11 markers of GATE.S.1, a stock rule that the lane's draws
+  above never hit. They lie at x = 24.013 um, between y = 83.41 and 83.68 um,
+  in window 2/8, far from the change.
+* Within 0.1 um of the changed shapes the draws found only stock markers, of
+  LIG, M1 and V0 spacing and of the V2 and V4 AUX rules.
+* The three draws checked 57 of the 63 windows.
+
+``drc_draws_tsb_lane_eco.rst``, written by the table script, lists the
+windows of each draw, how often each window was checked and the markers by
+rule.
+
 What is left open
 -----------------
 
 - 155 of the ECO'd top's 450 windows have not been checked in any draw,
   mostly in the lane rows and over the SRAMs. None of them holds a cell of
   the ECO.
+- Six of the ECO'd lane's 63 windows (0/4, 0/5, 2/6, 4/2, 6/1 and 6/6) were
+  in none of its three draws. None of them holds the change.
