@@ -1523,11 +1523,14 @@ inputs. That makes six nets. The router is given the lane's own layers, M2
 to M5. With M2 to M4 only, it moved every wire that crossed M5 near the
 change, 1,612 nets in the trial.
 
-The old wires of ``_06837_`` ran up to M4, so M4 and V3 change with it. Every
-new connection to a cell pin lands a V1 via on M1. The change therefore
-needs seven masks: M1, V1, M2, V2, M3, V3 and M4. Every other layer, V4 and
-M5 up, is held by the sign-off (``[frozen] layers`` in
-``signoff/tsb_lane_eco.toml``).
+The old wires of ``_06837_`` ran up to M4, so M4 and V3 change with it. The
+change therefore needs six masks: V1, M2, V2, M3, V3 and M4. Every new
+connection to a cell pin lands a V1 via whose M1 landing lies inside the
+pin, so the M1 mask does not change, but the sign-off's frozen check counts
+each moved V1 via as an M1 change too. Its ``[frozen] layers`` in
+``signoff/tsb_lane_eco.toml`` therefore hold V0, V4, M5 and every layer
+above, and ``scripts/handoff/eco_masks.py`` compares the start and final GDS
+layer by layer, base layers and M1 included, for the hand-off notes.
 
 The four lanes
 ~~~~~~~~~~~~~~

@@ -171,10 +171,19 @@ handoff-revb:
 # moved, and the mask layers that change, from the start and final DEF.
 ECO_NOTES = build/handoff/tsb_lane/tsb_lane.eco.txt
 
-$(ECO_NOTES): build/handoff/tsb_lane/tsb_lane.spares.tsv $(ECO_DIR)/patch/applied.txt $(ECO_CHANGE) \
+ECO_MASKS = $(ECO_DIR)/patch/masks.tsv
+ECO_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(ECO_MASKS): $(ECO_FINAL)/6_final.gds scripts/handoff/eco_masks.py
+	@$(ECO_PYTHON) scripts/handoff/eco_masks.py build/tsb_lane/final/6_final.gds $(ECO_FINAL)/6_final.gds tsb_lane \
+	  > $@ || { rm -f $@; exit 1; }
+	@tail -1 $@
+
+$(ECO_NOTES): build/handoff/tsb_lane/tsb_lane.spares.tsv $(ECO_DIR)/patch/applied.txt $(ECO_CHANGE) $(ECO_MASKS) \
   scripts/handoff/eco_notes.py
 	@python3 scripts/handoff/eco_notes.py --start build/tsb_lane/final/tsb_lane.def --final $(ECO_FINAL)/tsb_lane.def \
-	  --applied $(ECO_DIR)/patch/applied.txt --change $(ECO_CHANGE) --spares $< > $@ || { rm -f $@; exit 1; }
+	  --applied $(ECO_DIR)/patch/applied.txt --change $(ECO_CHANGE) --spares $< --masks $(ECO_MASKS) \
+	  > $@ || { rm -f $@; exit 1; }
 
 # The hand-off's comparison with sign-off looks for each level's report by
 # the level's name.

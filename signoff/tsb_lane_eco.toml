@@ -105,8 +105,9 @@ max = 10.19
 # A metal-only change on revision B's routed lane, made with two of its
 # spare gates. The goals follow the plan's estimate, section Release 1.4 ECO.
 # The sign-off holds the layers that it names, so the list is every routing
-# and via layer but the seven masks that the change needs: M1 for the
-# landings of the new vias on cell pins, M2 to M4 and V1 to V3.
+# and via layer but those that the change needs: V1 to V3 and M2 to M4, and
+# M1, where the check counts each moved V1 via's landing although the M1
+# mask stays the same.
 [frozen]
 start = "build/tsb_lane/final/tsb_lane.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]

@@ -2,7 +2,6 @@ import argparse
 import json
 import re
 import sys
-from collections import Counter
 
 # NETS OF A DEF
 def def_nets(path):
@@ -28,33 +27,22 @@ def def_nets(path):
     return nets
 
 
-# A via counts on its own cut layer and on the metals above and below it,
-# since its landings are drawn on both.
-def layers_of(segment):
-    layers = set()
-    metal = re.search(r"(?:ROUTED|NEW) (M\d)\b", segment)
-    via = re.search(r"\bVIA(\d)(\d)", segment)
-    if via:
-        low, high = via.groups()
-        layers |= {f"M{low}", f"V{low}", f"M{high}"}
-    elif metal:
-        layers.add(metal.group(1))
-    return layers
+def changed_nets(start, final):
+    return [name for name in sorted(set(start) | set(final)) if start.get(name) != final.get(name)]
 
 
-def changed_layers(start, final):
-    counts = Counter()
-    nets = []
-    for name in sorted(set(start) | set(final)):
-        before = Counter(start.get(name, [])[1:] if start.get(name) else [])
-        after = Counter(final.get(name, [])[1:] if final.get(name) else [])
-        if start.get(name) == final.get(name):
-            continue
-        nets.append(name)
-        for segment in (before - after) + (after - before):
-            for layer in layers_of(segment):
-                counts[layer] += 1
-    return counts, nets
+def read_masks(path):
+    rows = []
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t")[:3] != ["layer", "name", "changed"] or not lines[-1].startswith("changed: "):
+        sys.exit(f"eco_notes: {path} is not a mask comparison")
+    for line in lines[1:-1]:
+        fields = line.split("\t")
+        if len(fields) != 5 or fields[2] not in ("yes", "no"):
+            sys.exit(f"eco_notes: {path}: unread line: {line}")
+        rows.append(fields)
+    return rows
 
 
 def main():
@@ -64,6 +52,7 @@ def main():
     parser.add_argument("--applied", required=True)
     parser.add_argument("--change", required=True)
     parser.add_argument("--spares", required=True)
+    parser.add_argument("--masks", required=True)
     options = parser.parse_args()
 
     with open(options.change) as handle:
@@ -88,10 +77,8 @@ def main():
     if len(left) + len(used_names) + sum(1 for n in spares if n.endswith("_tie")) != len(spares):
         sys.exit("eco_notes: a used spare is not in the spare list")
 
-    start = def_nets(options.start)
-    final = def_nets(options.final)
-    counts, nets = changed_layers(start, final)
-    order = [f"{kind}{index}" for index in range(1, 10) for kind in ("M", "V")]
+    nets = changed_nets(def_nets(options.start), def_nets(options.final))
+    masks = read_masks(options.masks)
 
     select = change["select"]["name"]
     block = change["block"]["name"]
@@ -119,11 +106,12 @@ def main():
     for name in left:
         print(f"  {name}")
     print()
-    print("Mask layers changed (shapes added or removed)")
-    for layer in order:
-        if counts[layer]:
-            print(f"  {layer}\t{counts[layer]}")
-    print("Mask layers unchanged: " + " ".join(layer for layer in order if not counts[layer]))
+    print("Mask layers changed (XOR of the start and final GDS)")
+    print("layer\tpolygons\tarea_um2")
+    for number, name, changed, polygons, area in masks:
+        if changed == "yes":
+            print(f"{name}\t{polygons}\t{area}")
+    print("Mask layers unchanged: " + " ".join(name for number, name, changed, *_ in masks if changed == "no"))
     print()
     print(f"Nets routed again: {len(nets)}: {' '.join(nets)}")
 
