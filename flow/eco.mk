@@ -4,9 +4,16 @@
 # scripts in flow/eco bring it into revision B's routed lane on its spare
 # cells, and the top takes the new lane as it stands.
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+# Revision B's files, named in full, since the sub-makes below point the
+# level settings at the ECO.
+REVB_LANE_FINAL   = build/tsb_lane/final
+REVB_LANE_RESULTS = $(abspath build/tsb_lane)/results/asap7/tsb_lane/base
+REVB_TOP_FINAL    = build/tsb/final
+REVB_TOP_RESULTS  = $(abspath build/tsb)/results/asap7/tsb/base
 ECO_TREE    = build/eco/tree
-ECO_SOURCES = $(shell git ls-files rtl model tb macros designs doc/interface.rst 2>/dev/null || \
-  find rtl model tb macros designs doc/interface.rst -type f)
+ECO_SOURCES = $(shell git ls-files rtl model tb macros doc/interface.rst 2>/dev/null || \
+  find rtl model tb macros doc/interface.rst -type f)
 ECO_DIR    ?= build/tsb_lane_eco
 ECO_FILES   = $(addprefix $(ECO_TREE)/,$(shell python3 flow/design_files.py designs/tsb_lane.json))
 ECO_TOP_FILES = $(addprefix $(ECO_TREE)/,$(shell python3 flow/design_files.py designs/tsb.json))
@@ -16,9 +23,9 @@ ECO_NETLIST = $(ECO_DIR)/synth/tsb_lane.v
 
 $(eval $(call content_stamp,eco_tree,$(ECO_PATCHES) $(ECO_SOURCES)))
 
-eco-tree: $(ECO_TREE)/designs/tsb_lane.json
+eco-tree: $(ECO_TREE)/patched
 
-$(ECO_TREE)/designs/tsb_lane.json: $(call stamp,eco_tree)
+$(ECO_TREE)/patched: $(call stamp,eco_tree)
 	@echo "patched copy: $(ECO_PATCHES)"
 	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
 	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_TREE)
@@ -29,11 +36,11 @@ $(ECO_TREE)/designs/tsb_lane.json: $(call stamp,eco_tree)
 # Synthesis counts the patched RTL alone, so a change to the bench, the
 # model or the specification in the patch starts no layout.
 $(eval $(call content_stamp,eco_synthesis,$(ECO_FILES) $(LANE_SDC_FILES) tools/synth.tcl flow/kit.mk))
-$(call stamp,eco_synthesis): $(ECO_TREE)/designs/tsb_lane.json
+$(call stamp,eco_synthesis): $(ECO_TREE)/patched
 
 synth-eco: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(ECO_TREE)/designs/tsb_lane.json $(call stamp,eco_synthesis)
+$(ECO_NETLIST): $(call stamp,eco_synthesis) | $(ECO_TREE)/patched
 	@echo "synthesis: tsb_lane with the release 1.4 change"
 	@mkdir -p $(@D)
 	@$(call synthesize,tsb_lane,$(ECO_FILES),$(LANE_SDC),,,$(@D))
@@ -47,10 +54,10 @@ ECO_PATCH   = $(ECO_DIR)/patch/patch.tcl
 ECO_RESULTS = $(abspath $(ECO_DIR))/results/asap7/tsb_lane/eco
 ECO_FINAL   = $(ECO_DIR)/final
 
-$(ECO_PATCH): $(ECO_NETLIST) $(LANE_FINAL)/tsb_lane.def $(ECO_CHANGE) flow/eco/find_change.py
+$(ECO_PATCH): $(ECO_NETLIST) $(REVB_LANE_FINAL)/tsb_lane.def $(ECO_CHANGE) flow/eco/find_change.py
 	@echo "ECO: the change in the routed lane"
 	@mkdir -p $(@D)
-	@python3 flow/eco/find_change.py --old $(LANE_FINAL)/6_final.v --new $(ECO_NETLIST) \
+	@python3 flow/eco/find_change.py --old $(REVB_LANE_FINAL)/6_final.v --new $(ECO_NETLIST) \
 	  --change $(ECO_CHANGE) --patch $@ --summary $(@D)/summary.txt $(SLOW_CELL_LIBS)
 	@sed -n '/^points changed/p;/^pins moved/p;/^mapping/p' $(@D)/summary.txt
 
@@ -65,14 +72,14 @@ ECO_FLOW = $(call layout_flow,tsb_lane,$(ECO_DIR),$(LANE_SDC)) FLOW_VARIANT=eco
 .PHONY: layout-eco
 layout-eco: $(ECO_FINAL)/tsb_lane.def
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(LANE_FINAL)/tsb_lane.def $(call stamp,eco_layout)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(REVB_LANE_FINAL)/tsb_lane.def $(call stamp,eco_layout)
 	@echo "ECO: tsb_lane from revision B, log in $(ECO_DIR)/eco.log"
 	@rm -rf $(ECO_RESULTS) $(ECO_DIR)/logs $(ECO_DIR)/reports $(ECO_DIR)/objects $(ECO_FINAL) && mkdir -p $(ECO_RESULTS)
-	@cp $(LANE_RESULTS)/5_route.sdc $(LANE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	@cp $(REVB_LANE_RESULTS)/5_route.sdc $(REVB_LANE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	@echo "source $(abspath $(LANE_SDC))" > $(ECO_RESULTS)/1_2_yosys.sdc
-	@cp $(LANE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	@ECO_START=$(LANE_RESULTS)/6_final.odb ECO_PATCH=$(ECO_PATCH) ECO_OUT=$@ \
-	  ECO_SDC=$(LANE_RESULTS)/6_1_fill.sdc ECO_REPORT=$(ECO_DIR)/patch/applied.txt \
+	@cp $(REVB_LANE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	@ECO_START=$(REVB_LANE_RESULTS)/6_final.odb ECO_PATCH=$(ECO_PATCH) ECO_OUT=$@ \
+	  ECO_SDC=$(REVB_LANE_RESULTS)/6_1_fill.sdc ECO_REPORT=$(ECO_DIR)/patch/applied.txt \
 	  ECO_DRC_REPORT=$(ECO_DIR)/patch/route_drc.rpt \
 	  ECO_SLOW_LIBS="$(SLOW_CELL_LIBS)" ECO_FAST_LIBS="$(FAST_CELL_LIBS)" \
 	  $(layout_shell) flow/eco/apply.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
@@ -98,7 +105,8 @@ $(ECO_FINAL)/tsb_lane.def: $(ECO_RESULTS)/6_final.gds flow/report_area.tcl
 ECO_VIEWS = $(ECO_DIR)/views
 ECO_LANE_SETTINGS = LANE_DIR=$(ECO_DIR) LANE_RESULTS=$(ECO_RESULTS) LANE_FINAL=$(ECO_FINAL) \
   LANE_VIEWS=$(ECO_VIEWS) -o $(ECO_RESULTS)/6_final.gds -o $(ECO_RESULTS)/6_final.odb \
-  -o $(ECO_RESULTS)/6_final.spef -o $(ECO_FINAL)/tsb_lane.def
+  -o $(ECO_RESULTS)/6_final.spef -o $(ECO_FINAL)/tsb_lane.def -o $(ECO_RESULTS)/6_1_fill.odb \
+  -o $(ECO_PATCH) -o $(ECO_NETLIST)
 
 .PHONY: views-eco
 views-eco: $(ECO_FINAL)/tsb_lane.def
@@ -114,15 +122,15 @@ TOP_ECO_FINAL   = $(TOP_ECO_DIR)/final
 .PHONY: layout-top-eco
 layout-top-eco: $(TOP_ECO_FINAL)/6_final.gds
 
-$(TOP_ECO_FINAL)/6_final.gds: $(TOP_FINAL)/tsb.def $(ECO_FINAL)/tsb_lane.def | views-eco
+$(TOP_ECO_FINAL)/6_final.gds: $(REVB_TOP_FINAL)/tsb.def $(ECO_FINAL)/tsb_lane.def | views-eco
 	@echo "ECO: tsb with the ECO'd lanes, GDS"
 	@rm -rf $(TOP_ECO_DIR)/results $(TOP_ECO_DIR)/logs $(TOP_ECO_DIR)/objects $(TOP_ECO_FINAL)
 	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_DIR)/logs/asap7/tsb/eco $(@D)
-	@cp $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef) $(TOP_ECO_RESULTS)/
+	@cp $(addprefix $(REVB_TOP_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef) $(TOP_ECO_RESULTS)/
 	@$(call top_flow,$(TOP_ECO_DIR),$(ECO_VIEWS)) FLOW_VARIANT=eco LANE_GDS=$(abspath $(ECO_FINAL))/6_final.gds \
 	  do-gds > $(TOP_ECO_DIR)/flow.log 2>&1 || { tail -20 $(TOP_ECO_DIR)/flow.log; exit 1; }
 	@cp $(TOP_ECO_RESULTS)/6_final.gds $@
-	@cp $(addprefix $(TOP_FINAL)/,tsb.def 6_final.v 6_final.spef area.rpt) $(@D)
+	@cp $(addprefix $(REVB_TOP_FINAL)/,tsb.def 6_final.v 6_final.spef area.rpt) $(@D)
 	@ls -s $@
 
 # CHECKS AND HAND-OFF OF RELEASE 1.4
@@ -145,7 +153,7 @@ ECO_SETTINGS = $(ECO_LANE_SETTINGS) TOP_FINAL=$(TOP_ECO_FINAL) TOP_VIEWS=$(TOP_E
   CHECK_LANE_DB=$(ECO_RESULTS)/6_final.odb CHECK_LANE_VIEWS=$(ECO_VIEWS) \
   CHECK_LANE_GDS=$(ECO_FINAL)/6_final.gds CHECK_TOP_GDS=$(TOP_ECO_FINAL)/6_final.gds \
   CHECK_SOURCE_ROOT=$(ECO_TREE)/ CHECK_LANE_SYNTH=$(ECO_NETLIST) CHECK_DESIGN=designs/tsb_eco.json \
-  -o $(TOP_ECO_FINAL)/6_final.gds -o $(TOP_ECO_FINAL)/tsb.def -o $(TOP_FINAL)/tsb.def
+  -o $(TOP_ECO_FINAL)/6_final.gds -o $(TOP_ECO_FINAL)/tsb.def -o $(REVB_TOP_FINAL)/tsb.def
 
 .PHONY: checks-eco handoff handoff-revb
 
@@ -175,13 +183,13 @@ ECO_MASKS = $(ECO_DIR)/patch/masks.tsv
 ECO_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(ECO_MASKS): $(ECO_FINAL)/6_final.gds scripts/handoff/eco_masks.py
-	@$(ECO_PYTHON) scripts/handoff/eco_masks.py build/tsb_lane/final/6_final.gds $(ECO_FINAL)/6_final.gds tsb_lane \
+	@$(ECO_PYTHON) scripts/handoff/eco_masks.py $(REVB_LANE_FINAL)/6_final.gds $(ECO_FINAL)/6_final.gds tsb_lane \
 	  > $@ || { rm -f $@; exit 1; }
 	@tail -1 $@
 
 $(ECO_NOTES): build/handoff/tsb_lane/tsb_lane.spares.tsv $(ECO_DIR)/patch/applied.txt $(ECO_CHANGE) $(ECO_MASKS) \
   scripts/handoff/eco_notes.py
-	@python3 scripts/handoff/eco_notes.py --start build/tsb_lane/final/tsb_lane.def --final $(ECO_FINAL)/tsb_lane.def \
+	@python3 scripts/handoff/eco_notes.py --start $(REVB_LANE_FINAL)/tsb_lane.def --final $(ECO_FINAL)/tsb_lane.def \
 	  --applied $(ECO_DIR)/patch/applied.txt --change $(ECO_CHANGE) --spares $< --masks $(ECO_MASKS) \
 	  > $@ || { rm -f $@; exit 1; }
 
@@ -236,11 +244,11 @@ TOP_FROZEN_DEF ?= $(TOP_ECO_FINAL)/tsb.def
 
 .PHONY: check-top-frozen
 check-top-frozen: $(TOP_ECO_FINAL)/6_final.gds
-	@if cmp -s $(TOP_FINAL)/tsb.def $(TOP_FROZEN_DEF); then \
-	  echo "PASS  top-frozen  $(TOP_FROZEN_DEF) equals revision B's $(TOP_FINAL)/tsb.def ($$(sha256sum < $(TOP_FINAL)/tsb.def | cut -c1-12))"; \
+	@if cmp -s $(REVB_TOP_FINAL)/tsb.def $(TOP_FROZEN_DEF); then \
+	  echo "PASS  top-frozen  $(TOP_FROZEN_DEF) equals revision B's $(REVB_TOP_FINAL)/tsb.def ($$(sha256sum < $(REVB_TOP_FINAL)/tsb.def | cut -c1-12))"; \
 	else \
-	  diff $(TOP_FINAL)/tsb.def $(TOP_FROZEN_DEF) | head -6; \
-	  echo "FAIL  top-frozen  $(TOP_FROZEN_DEF) differs from revision B's $(TOP_FINAL)/tsb.def"; exit 1; fi
+	  diff $(REVB_TOP_FINAL)/tsb.def $(TOP_FROZEN_DEF) | head -6; \
+	  echo "FAIL  top-frozen  $(TOP_FROZEN_DEF) differs from revision B's $(REVB_TOP_FINAL)/tsb.def"; exit 1; fi
 
 # PICTURES
 # The ECO'd lane and the region of the change, with the used spares in red.
@@ -258,3 +266,7 @@ $(ECO_PICTURES) &: $(ECO_FINAL)/tsb_lane.def flow/eco/save_images.tcl flow/eco/s
 	  IMAGE_PNG=runs/tsb_lane_eco.png IMAGE_REGION_PNG=runs/tsb_lane_eco_region.png \
 	  flow/eco/save_images.sh > $(ECO_DIR)/pictures/pictures.log 2>&1 || { tail -20 $(ECO_DIR)/pictures/pictures.log; exit 1; }
 	@ls -s $(ECO_PICTURES)
+
+# Any other target on the ECO'd hierarchy, as in make eco-check-clocks.
+eco-%: $(TOP_ECO_FINAL)/6_final.gds eco-signoff-links
+	@$(MAKE) --no-print-directory $* $(ECO_SETTINGS)
