@@ -15,10 +15,12 @@ derived in the *Ayagoz-TSB plan*.
 Hand-off
 --------
 
-``make handoff`` collects the hand-off of revision B in ``build/handoff/``.
-It takes the routed layouts as they stand in ``build/`` and builds only what
-is missing. The hand-offs of releases 1.0 to 1.2 come from their own
-checkouts (see the README).
+``make handoff`` collects the hand-off of release 1.4 in ``build/handoff/``:
+revision B's top with four lanes of the release 1.4 ECO. It takes the routed
+layouts as they stand in ``build/`` and builds only what is missing.
+``make handoff-revb`` collects revision B's own hand-off (release 1.3) in
+``build/handoff_revb/``, and the hand-offs of releases 1.0 to 1.2 come from
+their own checkouts (see the README).
 The block's own abstract and timing models are written from the routed top,
 in one session a corner, with the lanes read through their views. The lane's
 files are handed off too, so that the chip can time the block flat or
@@ -63,6 +65,11 @@ through the lane's models.
      - both
      - every spare cell with its master, origin, orientation and tie net,
        for a metal-only change (see "Spare cells")
+   * - ``tsb_lane/tsb_lane.eco.txt``
+     - lane
+     - the release 1.4 ECO: the spares used with their places and new
+       functions, the pins moved, the spares left, the mask layers that
+       change and the nets routed again
    * - ``tsb_lane/tsb_lane.gds``, ``.lef``, ``.v``, ``.spef``
      - lane
      - the same views of the lane partition
@@ -114,7 +121,7 @@ Spare cells
 -----------
 
 Both levels carry groups of spare cells on an even grid over their free
-core: 48 groups in each lane and 43 at the top. A group is one each of
+core: 48 groups in each lane and 36 at the top. A group is one each of
 ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``, ``AO22x1`` and ``SDFHx1``, all
 LVT, beside a ``TIELOx1`` that ties every data input of the group
 (``spare_N_low``). The instances are named ``spare_N_KIND``. A metal-only
@@ -123,6 +130,13 @@ The spare flop's clock is on ``core_clk``, clocked by the tree like any
 other flop, and its scan input and scan enable are tied, so it is on no
 chain. The ``AO22x1`` with the group's inverter makes a multiplexer, which
 the kit does not have.
+
+Release 1.4 uses the ``NOR2x1`` and the ``INVx1`` of group 11 in the lane
+(``spare_11_nor`` and ``spare_11_inv``), so each copy of the lane in the
+block has those two in use. ``tsb_lane.spares.tsv`` still lists every spare
+with its place, and ``tsb_lane.eco.txt`` names the two in use and the 286
+left. The change needs new masks for V1 to V3 and M2 to M4 of the lane
+only. The top's layout and every other layer are those of revision B.
 
 Timing models
 -------------
