@@ -270,3 +270,9 @@ $(ECO_PICTURES) &: $(ECO_FINAL)/tsb_lane.def flow/eco/save_images.tcl flow/eco/s
 # Any other target on the ECO'd hierarchy, as in make eco-check-clocks.
 eco-%: $(TOP_ECO_FINAL)/6_final.gds eco-signoff-links
 	@$(MAKE) --no-print-directory $* $(ECO_SETTINGS)
+
+# The sign-off's figures of revision B's lane and of the ECO'd lane side by
+# side, for the run record.
+.PHONY: eco-table
+eco-table:
+	@python3 scripts/reports/eco_table.py build/signoff/tsb_lane/report.json $(ECO_SIGNOFF)/report.json
