@@ -56,9 +56,10 @@ for step_name in ${CI_STEPS:-function eco flow}; do
         step latency-rtl make check-latency CHECK_LATENCY_BUILDS=rtl
         ;;
     eco)
-        # the release 1.4 change: its patched copy, bench, mutants and coverage
+        # the release 1.4 change: its patched copy, the bench at both levels,
+        # and the top's mutants and coverage, whose RTL holds the lanes too
         step eco-tree make eco-tree
-        signoff_step signoff-tsb_lane_eco run signoff/tsb_lane_eco.toml --only design,bench,mutants,coverage --out build/ci/signoff/tsb_lane_eco
+        signoff_step signoff-tsb_lane_eco run signoff/tsb_lane_eco.toml --only design,bench --out build/ci/signoff/tsb_lane_eco
         signoff_step signoff-tsb_eco run signoff/tsb_eco.toml --only design,bench,mutants,coverage --out build/ci/signoff/tsb_eco
         ;;
     flow)
