@@ -103,10 +103,13 @@ $(ECO_FINAL)/tsb_lane.def: $(ECO_RESULTS)/6_final.gds flow/report_area.tcl
 # A sub-make points the lane's settings at the ECO and takes its layout as
 # it stands.
 ECO_VIEWS = $(ECO_DIR)/views
+# Make passes no -o to nested makes, so LAYOUT_KEEP carries the list to
+# those of the checks, views and hand-off.
+ECO_KEEP = $(addprefix -o ,$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
+  $(ECO_FINAL)/tsb_lane.def $(ECO_FINAL)/6_final.gds $(ECO_FINAL)/6_final.v $(ECO_FINAL)/6_final.spef \
+  $(ECO_RESULTS)/6_1_fill.odb $(ECO_PATCH) $(ECO_NETLIST))
 ECO_LANE_SETTINGS = LANE_DIR=$(ECO_DIR) LANE_RESULTS=$(ECO_RESULTS) LANE_FINAL=$(ECO_FINAL) \
-  LANE_VIEWS=$(ECO_VIEWS) -o $(ECO_RESULTS)/6_final.gds -o $(ECO_RESULTS)/6_final.odb \
-  -o $(ECO_RESULTS)/6_final.spef -o $(ECO_FINAL)/tsb_lane.def -o $(ECO_RESULTS)/6_1_fill.odb \
-  -o $(ECO_PATCH) -o $(ECO_NETLIST)
+  LANE_VIEWS=$(ECO_VIEWS) $(ECO_KEEP) LAYOUT_KEEP="$(ECO_KEEP)"
 
 .PHONY: views-eco
 views-eco: $(ECO_FINAL)/tsb_lane.def
@@ -153,7 +156,8 @@ ECO_SETTINGS = $(ECO_LANE_SETTINGS) TOP_FINAL=$(TOP_ECO_FINAL) TOP_VIEWS=$(TOP_E
   CHECK_LANE_DB=$(ECO_RESULTS)/6_final.odb CHECK_LANE_VIEWS=$(ECO_VIEWS) \
   CHECK_LANE_GDS=$(ECO_FINAL)/6_final.gds CHECK_TOP_GDS=$(TOP_ECO_FINAL)/6_final.gds \
   CHECK_SOURCE_ROOT=$(ECO_TREE)/ CHECK_LANE_SYNTH=$(ECO_NETLIST) CHECK_DESIGN=designs/tsb_eco.json \
-  -o $(TOP_ECO_FINAL)/6_final.gds -o $(TOP_ECO_FINAL)/tsb.def -o $(REVB_TOP_FINAL)/tsb.def
+  -o $(TOP_ECO_FINAL)/6_final.gds -o $(TOP_ECO_FINAL)/tsb.def -o $(REVB_TOP_FINAL)/tsb.def \
+  LAYOUT_KEEP="$(ECO_KEEP) -o $(TOP_ECO_FINAL)/6_final.gds -o $(TOP_ECO_FINAL)/tsb.def -o $(REVB_TOP_FINAL)/tsb.def"
 
 .PHONY: checks-eco handoff handoff-revb
 

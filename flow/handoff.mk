@@ -18,17 +18,17 @@ HANDOFF_CORNERS   = slow typical fast
 # flow again because a stamp has moved since.
 $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef &:
 	@rm -f $(TOP_FINAL)/tsb.def
-	@$(MAKE) --no-print-directory $(TOP_FINAL)/tsb.def
+	@$(MAKE) --no-print-directory $(TOP_FINAL)/tsb.def $(LAYOUT_KEEP)
 
 $(LANE_FINAL)/6_final.gds $(LANE_FINAL)/6_final.v $(LANE_FINAL)/6_final.spef &:
 	@rm -f $(LANE_FINAL)/tsb_lane.def
-	@$(MAKE) --no-print-directory $(LANE_FINAL)/tsb_lane.def
+	@$(MAKE) --no-print-directory $(LANE_FINAL)/tsb_lane.def $(LAYOUT_KEEP)
 
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef &:
-	@$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.gds $(LAYOUT_KEEP)
 
 $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef &:
-	@$(MAKE) --no-print-directory $(LANE_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory $(LANE_RESULTS)/6_final.gds $(LAYOUT_KEEP)
 
 # COPIES
 # Every file takes the name of its level, as the chip's own flow reads it.

@@ -32,7 +32,7 @@ $(LANE_VIEWS)/tsb_lane_slow.lib: $(LANE_RESULTS)/6_final.gds $(call stamp,views)
 LANE_VIEW_FILES = $(LANE_VIEWS)/tsb_lane.lef $(LANE_VIEWS)/tsb_lane_typical.lib $(LANE_VIEWS)/tsb_lane_fast.lib
 
 $(LANE_VIEW_FILES) &:
-	@$(MAKE) --no-print-directory views
+	@$(MAKE) --no-print-directory views $(LAYOUT_KEEP)
 
 # TOP VIEWS
 # The top as one block, written from the routed top in one session a corner,

@@ -2,6 +2,9 @@
 include tools/checks.mk
 
 CHECKS_DIR   ?= build/checks
+# Make options, such as -o FILE, that every nested make of the checks takes
+# too, since make passes no -o down by itself.
+LAYOUT_KEEP  ?=
 CHECK_EDITS  ?=
 CHECK_FAULTS ?=
 CHECK_CORNERS = SS FF
@@ -250,7 +253,7 @@ checks:
 	@mkdir -p $(CHECKS_DIR)
 	@passed=0; failed=0; \
 	for target in $(CHECK_TARGETS); do \
-	  if $(MAKE) --no-print-directory $$target > $(CHECKS_DIR)/$$target.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$target $(LAYOUT_KEEP) > $(CHECKS_DIR)/$$target.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "PASS  $$target"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL  $$target  (log in $(CHECKS_DIR)/$$target.log)"; \
