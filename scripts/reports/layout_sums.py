@@ -47,8 +47,15 @@ def gds_sum(path):
     return digest.hexdigest()
 
 
-root = sys.argv[1] if len(sys.argv) > 1 else "build"
-for level, def_path, gds_path in LEVELS:
+# With --eco, the release 1.4 ECO's lane and the top's GDS with it.
+ECO_LEVELS = [
+    ("tsb_lane_eco", "tsb_lane_eco/final/tsb_lane.def", "tsb_lane_eco/final/6_final.gds"),
+    ("tsb_eco", "tsb_eco/final/tsb.def", "tsb_eco/final/6_final.gds"),
+]
+
+arguments = [argument for argument in sys.argv[1:] if argument != "--eco"]
+root = arguments[0] if arguments else "build"
+for level, def_path, gds_path in ECO_LEVELS if "--eco" in sys.argv else LEVELS:
     def_path = os.path.join(root, def_path)
     gds_path = os.path.join(root, gds_path)
     for path in (def_path, gds_path):

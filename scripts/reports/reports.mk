@@ -11,7 +11,7 @@ REPORTS_CODE  = scripts/reports
 REPORTS_DIR  ?= build/reports
 level_results = build/$(1)/results/asap7/$(1)/base
 
-.PHONY: check-cell-classes cell-breakdown cell-breakdown-faults drc-draws drc-draws-table drc-draws-faults layout-sums \
+.PHONY: check-cell-classes cell-breakdown cell-breakdown-faults drc-draws drc-draws-table drc-draws-faults layout-sums eco-sums \
         eco-points eco-points-faults
 
 # CELLS BY CLASS
@@ -104,6 +104,9 @@ drc-draws-table:
 # Checksums of the final DEF and GDS of each level, to compare two builds.
 layout-sums:
 	@$(REPORTS_PYTHON) $(REPORTS_CODE)/layout_sums.py build
+
+eco-sums:
+	@$(REPORTS_PYTHON) $(REPORTS_CODE)/layout_sums.py --eco build
 
 # A draw rewritten so that one stock rule counts as broken. The table must
 # fail on it and give the places of that rule's markers.
