@@ -1440,15 +1440,15 @@ two ``result_write`` nets feed the slip and ``PHASE`` logic, ``NOLOCK``,
 aligner must keep the old signal. Five pins lead only to the slip, ``PHASE``
 and ``NOLOCK`` registers, and move to the new signal:
 
-========================  =========================  ===================
-Pin                       Old net                    New net
-========================  =========================  ===================
+========================  ==========================  ===================
+Pin                       Old net                     New net
+========================  ==========================  ===================
 ``_19461_/A``             ``_06837_`` (result write)  ``eco_select``
 ``_29572_/A2``            ``_06837_``                 ``eco_select``
 ``_19454_/B``             ``_06838_`` (inverted)      ``eco_select_n``
 ``_29573_/A2``            ``_06838_``                 ``eco_select_n``
 ``remap1212/B``           ``_06838_``                 ``eco_select_n``
-========================  =========================  ===================
+========================  ==========================  ===================
 
 The new select is ``NOR2(_06838_, _16849_)``, which is ``result_write`` and
 not ``train_start``, and an inverter gives its complement. A ``NAND2`` of
