@@ -13,7 +13,7 @@ the SDC slack carries them. Every window slack must be at least 25 ps. The
 clock arrival is the latency of the capturing edge at the flop, early and
 late with the 5% OCV derates.
 
-Timed on build/signoff/tsb/layout/final.v and build/signoff/tsb_lane/layout/final.v, with their parasitics.
+Timed on build/signoff/tsb/layout/final.v and build/signoff/tsb_lane_eco/layout/final.v, with their parasitics.
 
 u_lane0 at SS
 -------------
