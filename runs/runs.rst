@@ -54,6 +54,22 @@ Run    Inputs                      Level     Stage reached          WNS      TNS
 18     ``16b75df``, clean clone    lane      release, PASS          +8.1     0       +1.4    3 edges   0    3,240 um2, 61.6%
 18     ``16b75df``, clean clone    top       release, PASS; checks  +43.9    0       +5.9    2 edges   0    2,022 um2, 53.2%
                                              15 of 15
+19     working tree, scratch copy  lane ECO  sign-off, FAIL on the  +8.1     0       +1.3    -         0    3,240 um2, 61.6%
+       of run 18's build                     unpatched bench
+20     ``7ada668``, clean clone    lane      sign-off, PASS         +8.1     0       +1.4    3 edges   0    3,240 um2, 61.6%
+20     same                        top       sign-off, PASS         +43.9    0       +5.9    2 edges   0    2,022 um2, 53.2%
+20     same                        lane ECO  sign-off, PASS         +8.1     0       +1.3    -         0    3,240 um2, 61.6%
+20     same                        top ECO   sign-off, OPEN         +43.9    0       +5.9    -         0    2,022 um2, 53.2%
+                                             (frozen, tool)
+21     ``d0df7a4``, run 20's       lane ECO  release, PASS; checks  +8.1     0       +1.3    -         0    3,240 um2, 61.6%
+       build                                 15 of 15
+21     same                        top ECO   release, FAIL (files   -        -       -       -         -    -
+                                             rewritten meanwhile)
+22     ``d0df7a4``, run 20's       lane ECO  sign-off, PASS         +8.1     0       +1.3    -         0    3,240 um2, 61.6%
+       build
+22     same                        top ECO   sign-off, OPEN;        +43.9    0       +5.9    -         0    2,022 um2, 53.2%
+                                             release, FAIL on
+                                             frozen (tool)
 =====  ==========================  ========  =====================  =======  ======  ======  ========  ===  =====================
 
 In run 3, "local config" means that the sign-off configuration and constraint
@@ -104,3 +120,18 @@ run 12's), and ``signoff-tsb_lane.txt``,
 18, ``cell_breakdown.rst``, ``tsb_lane.png`` and ``tsb.png`` from run 17.
 ``signoff-tsb_eco.txt`` and ``checks-eco.txt`` stay as run 12's, the last
 of release 1.2, and so do ``tsb_eco.png`` and ``tsb_eco_region.png``.
+
+Runs 19 to 22 are release 1.4, recorded in ``11-release-1.4.rst``. Run 19
+made and tried the lane's ECO on a scratch copy of run 18's build. Run 20 is
+``make signoff`` from a clean clone, brought from ``9cbe89d`` to ``7ada668``
+before its ECO sign-offs, and stopped in the project checks on a make
+fault. Run 21 finished the checks and the release bars on its build after
+the fix, and run 22 signed off the ECO'd lane and the top again after run
+21 had rewritten their GDS. ``signoff.csv`` is now run 20's, which added
+the ``tsb_lane_eco`` rows and replaced the ``tsb_eco`` rows of release 1.2.
+``signoff-tsb_lane.txt`` and ``signoff-tsb.txt`` come from run 20,
+``signoff-tsb_lane_eco.txt`` and ``signoff-tsb_eco.txt`` from run 22, and
+``checks-eco.txt`` and ``capture_table.rst`` from run 21.
+``tsb_lane_eco.png`` and ``tsb_lane_eco_region.png`` show the ECO'd lane
+of run 21. ``tsb_eco.png`` and ``tsb_eco_region.png`` stay as release 1.1's
+top ECO.

@@ -9,7 +9,7 @@ delays it by 1,024 cycles in twelve SRAMs, and runs two hysteresis trigger
 engines that give a trigger pulse and a time-stamped record for each trigger.
 Configuration arrives as packets on the command stream.
 
-![Routed top of release 1.3 with its four lanes and 14 SRAMs](runs/tsb.png)
+![Routed top of revision B (releases 1.3 and 1.4) with its four lanes and 14 SRAMs](runs/tsb.png)
 
 The specification is in `doc/interface.rst`, the plan with its floorplan,
 clocking and budgets in `doc/plan.rst`, the review of the plan in
@@ -18,14 +18,46 @@ clocking and budgets in `doc/plan.rst`, the review of the plan in
 
 ## Status
 
-**Release 1.3 (revision B) is commit `16b75df`.** It lays out both levels
-afresh from the release 1.1 function and removes the overhead that the
-release 1.2 layouts carried, and both levels carry spare cells for a
-metal-only change. `make signoff` from a clean checkout of `16b75df` (run 18)
-gave **SIGNOFF PASS** on `tsb_lane` (27 checks) and `tsb`
-(29 checks), and with the release bars on both (28 and 30). All 15
-project checks passed. The figures below come from run 18 unless
-marked (`runs/10-revision-b.rst`).
+**Release 1.4 is commit `d0df7a4`.** It changes one rule of the lane: a
+`TRAIN` write that meets a search's result now drops the result. The change
+is a metal-only ECO of revision B's routed lane on two of its spare cells,
+and the top is revision B's, with four of the new lane. The commits after
+`d0df7a4` add a checksum target and change only the text of README,
+runs/, doc/ and the tool notes. The sign-off gave **SIGNOFF PASS** on `tsb_lane` (27 checks), `tsb`
+(29) and `tsb_lane_eco` (28, and 29 with the release bar), and all 15
+project checks passed on the ECO'd hierarchy. `tsb_eco` ends **SIGNOFF
+OPEN** (30 checks passed in run 22, mutants 29 of 30 and 20 of 20): the frozen check stands open with a `tool:` reason,
+since it refuses a top that is the same file as revision B's, which is
+what the release asks (see "Open items"), so its release bar fails. These
+come from runs 20 to 22 (`runs/11-release-1.4.rst`) on one build. A single
+`make signoff` of `d0df7a4` from a clean clone was not run: run 20 stopped
+in the project checks on a make fault, and runs 21 and 22 finished the
+checks and sign-offs on its build after the fix.
+
+| Figure (sign-off unless marked) | Revision B (run 18) | Goal | Release 1.4 (runs 20 to 22) |
+|---|---|---|---|
+| spare cells used in the lane | none | the fewest in reach | 2 of 288 (`spare_11_nor`, `spare_11_inv`) |
+| cells added, removed, moved, resized | - | 0 | 0, 0, 0, 0 |
+| `nets_rerouted` | - | at most 6 (plan) | 6 |
+| mask layers changed (GDS comparison) | - | as few as the change needs | 6: V1, M2, V2, M3, V3, M4 |
+| lane setup, func / shift, SS | +8.06 / +83.97 ps | >= 0 | +8.06 / +83.97 ps |
+| lane hold, func / shift, FF | +1.36 / +1.36 ps | >= 0 | +1.28 / +1.28 ps |
+| worst path through the spares, SS setup / FF hold (flow) | - | >= 0 | +204.3 / +96.6 ps |
+| flat setup SS / hold FF (check-flat-timing) | +26.9 / +4.4 ps | >= 0 | +26.9 / +4.1 ps |
+| lane `wire_length_um` | 82,910.5 | at most 83,747 | 82,920.0 |
+| lane `power_mw` | 10.171 | at most 10.19 | 10.171 |
+| lane `cell_area_um2` | 3,239.6 | at most 3,300 | 3,239.6 |
+| top DEF | `9e92534fb992` | unchanged | `9e92534fb992` (check-top-frozen) |
+
+![The lane of release 1.4, with the two used spares in red](runs/tsb_lane_eco.png)
+
+**Release 1.3 (revision B) is commit `16b75df`.** It laid out both levels
+afresh from the release 1.1 function, removed the overhead that the release
+1.2 layouts carried, and left spare cells on both levels. `make signoff` of
+`16b75df` (run 18) gave SIGNOFF PASS on `tsb_lane` and `tsb`, with the
+release bars on both, and 15 of 15 project checks (`runs/10-revision-b.rst`).
+`make signoff` and `make handoff-revb` on head rebuild its layouts and
+hand-off: run 20 rebuilt both levels with run 18's checksums.
 
 | Figure (sign-off unless marked) | Release 1.2 (run 12) | Goal | Release 1.3 (run 18) |
 |---|---|---|---|
@@ -40,7 +72,7 @@ marked (`runs/10-revision-b.rst`).
 | lane `power_mw` | 10.20 | at most 10.19 | 10.17 |
 | spare cells, lane / top | none | 1 to 2% of placed cells, on a grid | 336 / 252 |
 
-The goals are the plan's (`doc/plan.rst`, "Revision B"), no looser than the
+Revision B's goals are the plan's (`doc/plan.rst`, "Revision B"), no looser than the
 release's targets. Sign-off holds the area, wire and power goals
 (`signoff/tsb_lane.toml`, `signoff/tsb.toml`), and `make check-cell-classes`
 the buffer counts (`scripts/reports/cell_goals.txt`).
@@ -54,11 +86,11 @@ same, with the ECO and its hand-off. **Release 1.0 is commit `32449dd`**
 (`runs/07-release.rst`), and `make signoff` from a checkout of it rebuilds
 that release. `runs/` keeps the records of all of them.
 
-| Target (specification) | Limit | Measured, release 1.3 (run 18) | Where |
+| Target (specification) | Limit | Measured, release 1.4 (runs 20 and 21, the ECO'd hierarchy) | Where |
 |---|---|---|---|
 | Setup, functional mode, SS | >= 0 | lane +8.1 ps, top +43.9 ps, flat +26.9 ps | sign-off, check-flat-timing |
-| Hold, functional mode, FF | >= 0 | lane +1.4 ps, top +5.9 ps, flat +4.4 ps | sign-off, check-flat-timing |
-| Setup / hold, shift mode | >= 0 | lane +84.0 / +1.4 ps, top +1,917 / +5.9 ps, flat +77.9 / +4.4 ps | sign-off, check-flat-timing, check-shift-timing |
+| Hold, functional mode, FF | >= 0 | lane +1.3 ps, top +5.9 ps, flat +4.1 ps | sign-off, check-flat-timing |
+| Setup / hold, shift mode | >= 0 | lane +84.0 / +1.3 ps, top +1,917 / +5.9 ps, flat +77.9 / +4.1 ps | sign-off, check-flat-timing, check-shift-timing |
 | core_clk insertion, SS | <= 595 ps | 293.0 ps | check-clocks |
 | core_clk skew over partitions and top | <= 100 ps | 29.9 ps (SS), 22.1 ps (FF) | check-clocks |
 | rx_clk skew, 50 capture flops | <= 30 ps | 2.1 ps (SS), 2.1 ps (FF) | check-clocks |
@@ -67,8 +99,8 @@ that release. `runs/` keeps the records of all of them.
 | Clock-path slew, every tree pin (plan, "Clock-path slew") | <= 80 ps | 73.8 (SS), 66.3 (TT), 63.3 (FF), over the whole die | check-clock-slew |
 | Capture window slack, every line, both corners | >= 25 ps | setup 68.3 ps, hold 122.4 ps (SS) | check-capture, `runs/capture_table.rst` |
 | Gray pointer skew | <= 400 ps | 56.2 ps | check-gray-skew |
-| Trigger out after the lane's output register | <= 8 cycles | 4 cycles on RTL and on both levels' synthesis and final netlists (9,555 triggers on the final netlists) | check-latency |
-| smp_data after the lane's output register | 1,028 cycles | 1,028 cycles (204,986 words) on the same builds | check-latency |
+| Trigger out after the lane's output register | <= 8 cycles | 4 cycles on RTL and on both levels' synthesis and final netlists (16,381 triggers on the final netlists) | check-latency |
+| smp_data after the lane's output register | 1,028 cycles | 1,028 cycles (223,129 words on the final netlists) on the same builds | check-latency |
 | Throughput | 16 samples a cycle | 16 | sign-off goals, bench run workload |
 | Die area (outline at RTL freeze) | tsb <= 43,461 um2, lane <= 5,531 um2 | 43,460 and 5,530 um2 | sign-off goals |
 | SLVT share | <= 28% | lane 1.2%, top 2.1%, die 1.3% | check-vt-utilization |
@@ -76,69 +108,87 @@ that release. `runs/` keeps the records of all of them.
 | Starting utilization | 58% lane, 52% top | 57.9% and 52.1% at the floorplan (61.6% and 53.2% routed) | floorplan check, check-vt-utilization |
 | Channels between partitions | <= 10 um | 8.208 um | floorplan |
 | DRC / LVS, router violations | clean | 0 / pass, 0 at both levels | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 29 and 20 (survivor: mutant 6, as in every release) | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 29 and 20 on the patched RTL (survivor: mutant 6, as in every release) | sign-off mutants |
 | Coverage, lines and branches | >= 90% | 100% / 100% at both levels | sign-off coverage |
 
 The outline is 291.6 x 149.04 um, with lanes of 65.232 x 84.78 um. The lane
 has 17,240 cells after synthesis and 18,996 placed; the top's own logic has
 9,689 and 12,750. `runs/cell_breakdown.rst` counts the cells of run 18 by
-class.
+class (revision B, unchanged by the ECO).
 
-### What changed since release 1.2
+### What changed since release 1.3
 
-- The release 1.1 change is folded into the sources: `rtl/`, `model/` and
-  `tb/` are the patched tree, and the bench and model equal their locked
-  copies. The ECO stage, its patch and the `tsb_eco` configuration left
-  head, and `signoff/tsb.toml` signs off the top of revision B.
-- The router's crosstalk cures are off (`tools/layout_settings.tcl`). They
-  had buffered 1,702 nets into or over the lanes and SRAMs, which no limit
-  of the specification asks for.
-- The kit's hold cells (`HB2xp67` to `HB4xp67` at the top, from `HB1xp67`
-  in the lanes) are free for repair, and hold is repaired once more on the
-  extracted routes after detailed routing (`tools/routed_repair.tcl`), to
-  2 ps. Before routing the hold margin is 4 ps in the lane and 0 at the
-  top.
-- Scan chains are stitched after global placement, and after the clock tree
-  each leaf goes whole to one chain, which is walked nearest flop next
-  (`flow/scan_reorder.tcl`). Each chain keeps its ports and end flops.
-- Spare groups (NAND2, NOR2, INV, BUF, AO22, scan flop and a tie cell) stand
-  on a grid over the free core, 48 in the lane and 36 at the top
-  (`flow/spares.tcl`). The floorplan check counts them and their spread, the
-  cell breakdown gives them a class, and `make handoff` lists each with its
-  place.
-- The RTL did not change. Equivalence and the sign-off's `equiv` prove both
-  levels against it.
+- A `TRAIN` write that meets a search's result now drops the result: the
+  slips, `PHASE` and `NOLOCK` keep their earlier values (the specification's
+  "Changes while running"). Head keeps revision B's sources, so that `make`
+  rebuilds release 1.3's layouts, and `eco/train_drop.patch` carries the
+  change to the RTL, the model, the bench, its notes and the specification.
+  `make` applies it to a copy in `build/eco/tree`.
+- The ECO stage (`flow/eco.mk`, `flow/eco/`) finds the logic to change by
+  function in revision B's routed lane, makes the change on the spare
+  `NOR2x1` and `INVx1` of group 11, and routes again only the six nets whose
+  pins change. No cell is added, removed, moved or resized. Six masks
+  change (V1 to V3 and M2 to M4). The top's database is revision B's, and
+  only its merged GDS takes the new lane.
+- `signoff/tsb_lane_eco.toml` and `signoff/tsb_eco.toml` sign off the ECO'd
+  lane and the top with four of them. `make handoff` gives the release 1.4
+  hand-off with the ECO's notes (`tsb_lane/tsb_lane.eco.txt`), and `make
+  checks-eco` runs every project check on the ECO'd hierarchy.
+- The bench checks the new outcome at seven offsets around a search's
+  result in every lane, resets the core shortly after `REORDER` and wiring
+  changes (its rebuild of pending triggers was wrong there, and is fixed),
+  and holds both elastic-buffer flags to the ranges now given in the
+  specification, 0.9 to 2.1 entries for `UNDERFLOW` and 1.9 to 3.1 for
+  `OVERFLOW`, with no word lost or repeated before a flag.
+- `doc/integration.rst` gives the shift cycles per pattern of every chain
+  set and the longest top nets over the lanes and SRAMs with their slew,
+  and `doc/plan.rst` the rule that would balance the chains.
 
 ### What is not checked
 
+- Crosstalk is not checked at either level. The router's crosstalk cures
+  are off at both, and the sign-off analyses no delta delay or glitch; it
+  takes coupling capacitance as capacitance to ground. The longest top nets
+  over the lanes and SRAMs, with their slew at SS in run 18, are in
+  `doc/integration.rst`, "Crosstalk".
 - Both SRAM macros have a typical timing view only and no layout. They are
   derated by 10%, and every figure that depends on them (SRAM paths, power,
   IR drop) is an estimate. DRC and LVS treat them as black boxes.
 - The kit has no antenna rules, so no antenna check was made.
-- DRC runs on a sample of windows. The sign-off's own draw in runs 16 to 18
-  is the only one made on the layouts of revision B; the further draws of
-  `runs/drc_draws.rst` were made on the layouts of releases 1.0 to 1.2.
+- DRC runs on a sample of windows. The ECO'd lane had two further draws, so
+  that each of the three windows that hold the change was checked
+  (`runs/drc_draws.rst`). The top's own layout is revision B's, with the
+  sign-off's own draws only.
+- The bench drives all four links in phase with `core_clk` in every run but
+  `phase` and the elastic flag checks, because its link clocks read their
+  phase before a run sets it. Applying the phases made the runs 1.4 to 2.1
+  times slower, over the sign-off's 40 s at the lane, so it was not done.
 - The plan's figures for revision B come from trial layouts and the release
   1.2 build. The power breakdown after the change (`runs/10-revision-b.rst`)
   is from run 17, whose layouts are those of run 18.
 
 ### Open items and caveats
 
+- The sign-off's frozen check refuses to compare the top of release 1.4
+  with revision B's, since the two DEFs are the same file byte for byte, as
+  the release asks. It stands open in `signoff/pending` with a `tool:`
+  reason, so `tsb_eco` ends SIGNOFF OPEN and its release bar cannot pass.
+  `make check-top-frozen` compares the two DEFs in its place.
+- The frozen check counts a moved V1 via as an M1 change, so the ECO'd
+  lane's configuration holds V0, V4, M5 and every layer above, and not M1.
+  The GDS comparison of the hand-off notes shows M1 unchanged.
 - The lane comes to 17,240 cells at synthesis with `DESKEW_DEPTH` at 40, the
   largest value the specification accepts, against the planned 22,000. The
   top's own logic is 9,508 against 14,000. No logic was added to reach a size.
-- The lane's hold slack at FF is thin (+1.4 ps alone), as in every
-  release. Its setup slack at SS is +8.1 ps.
+- The lane's hold slack at FF is thin, as in every release.
 - The spare flops are clocked: the sign-off refuses a register without a
   clock, so each spare flop's clock is on `core_clk` and draws the clock
   pin's power (0.07 mW a lane in run 16's sign-off). The spare gates draw
   leakage only.
-- The lane's routed wire stands within 837 um of its goal. Walking
-  the chains by clock leaf costs wire, and only stitching them after
-  placement repaid it (`runs/10-revision-b.rst`).
-- The scan chains of one clock are no longer of equal length: each keeps
-  whole clock leaves (the lane's core chains run from 826 to
-  1,148 flops).
+- The scan chains of one clock are not of equal length, since each keeps
+  whole clock leaves (the lane's core chains run from 826 to 1,148 flops,
+  1,148 shift cycles a pattern against 1,023 for balanced chains). The plan
+  gives the rule for the next full layout.
 - In shift mode the top bounds the link lines as asynchronous inputs. The
   lane's shift model still carries their capture checks, since the kit's
   scan flop keeps an unconditioned data check with scan_en high.
@@ -150,17 +200,13 @@ class.
   refuses a bench that looks inside the design. The latency traces from the
   lanes run in `make check-latency`; the sign-off bench checks `trig_out`
   against `smp_data` (1,024 cycles) from the ports.
-- The top's plain constraints read 3.0 ps less hold slack at FF in the
-  router's timer on the flow's parasitics than the sign-off reads
-  (`doc/integration.rst`, "Reading them alone"); in release 1.1 they read
-  3.7 ps less setup at SS too.
-- All twelve runs took 15.0 s in RTL simulation on the release 1.1 top,
-  within sign-off's 40 s (run 12).
-- Of the 47 survivors of the draws with seeds 2 to 6, 18 remain. 15 change
-  no output at the ports (argued in `tb/README.rst`, not proved), the
-  `LOST` count's bit 23 and the time stamp's segment carry need 2^23 and
-  2^32 cycles, and one elastic-buffer mutant raises `OVERFLOW` about one
-  entry early, which the specification's "about 2 entries" allows.
+- Of the 47 survivors of the draws with seeds 2 to 6 made on release 1.1,
+  18 remained in release 1.3. 15 change no output at the ports (argued in
+  `tb/README.rst`, not proved), and the `LOST` count's bit 23 and the time
+  stamp's segment carry need 2^23 and 2^32 cycles. The last, an
+  elastic-buffer mutant that raises `OVERFLOW` about one entry early, now
+  fails the flag range check (its copy in `tests/cases/bench` fails the
+  `elastic` run), but those draws were not made again.
 
 ## Building and testing
 
@@ -171,16 +217,19 @@ that each runs are listed in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage at both levels, the latency traces on RTL, the lane's flow through global placement with its checks, equivalence, early sign-off of both levels and the floorplan check |
-| `make signoff` | both levels from synthesis to GDS, the sign-off command on each, the hand-off and the project's checks on it, and `--release` on `tsb_lane` and `tsb` |
+| `make ci` | the test command: bench, mutants and coverage at both levels, and on the patched tree the bench at both levels and the top's mutants and coverage, the latency traces on RTL, the lane's flow through global placement with its checks, equivalence, early sign-off of both levels and the floorplan check |
+| `make signoff` | both levels from synthesis to GDS, the release 1.4 ECO, the sign-off command on `tsb_lane`, `tsb`, `tsb_lane_eco` and `tsb_eco`, the hand-off and the project's checks on the ECO'd hierarchy, and `--release` on `tsb_lane_eco` and `tsb_eco` |
 | `make layout-lane`, `make layout-top` | one level to GDS |
 | `make views`, `make top-views` | timing models of each mode and corner, the merged lane model, and the abstracts |
-| `make handoff` | the hand-off in `build/handoff/`, spare-cell lists included |
+| `make layout-eco`, `make views-eco`, `make layout-top-eco` | the ECO of the routed lane, its views, and the top's GDS with the ECO'd lane |
+| `make equivalence-eco`, `make eco-timing`, `make check-top-frozen` | the ECO'd lane against the patched RTL, the paths through the used spares, and the top's DEF against revision B's |
+| `make handoff` | the release 1.4 hand-off in `build/handoff/`, spare-cell lists and the ECO's notes included (`make handoff-revb` for revision B's) |
+| `make checks-eco`, `make eco-TARGET` | every project check, or one target, on the ECO'd hierarchy |
 | `make checks` | flat timing, clocks, capture table, Gray skew, shift timing, clock slew, Vt and utilization, four-state run, scan shift, die bounds, abstracts, plain constraints, timing models, latency, cell classes |
 | `make check-floorplan` | utilization, keep-outs, pins, macros, chains and spare cells of both placed levels |
 | `make check-cell-classes` | the cell breakdown of both levels against the class goals |
 | `make cell-breakdown` | placed cells of each level by class, into `runs/cell_breakdown.rst` |
-| `make drc-draws LEVEL=... SEEDS=...` | further samples of the sign-off's DRC windows |
+| `make drc-draws LEVEL=... SEEDS=...` | further samples of the sign-off's DRC windows (`DRAWS_CELLS` from `make eco-points` names the ECO's places) |
 | `make layout-sums` | the checksums of every level's final DEF and GDS |
 | `make model-figures` | boundary figures of each timing model against its layout |
 
@@ -192,8 +241,9 @@ its inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `rtl/`, `macros/` | Verilog of both levels (the release 1.1 function), and own models of the two SRAM macros |
-| `model/`, `tb/` | reference model and self-checking testbench (12 runs) |
+| `rtl/`, `macros/` | Verilog of both levels (revision B, the release 1.1 function), and own models of the two SRAM macros |
+| `model/`, `tb/` | reference model and self-checking testbench (12 runs) of revision B |
+| `eco/` | the release 1.4 change as a patch to `rtl/`, `model/`, `tb/` and the specification, and the signals that the ECO looks for |
 | `constraints/` | SDC by level, mode and interface |
 | `flow/`, `tools/` | layout scripts and settings, and the tool layer |
 | `scripts/` | CI, sign-off, the project's own checks, and the plan's figures (`scripts/plan/`) |
