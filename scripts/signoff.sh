@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Rebuilds both levels from synthesis to GDS and the release 1.4 ECO, and runs the sign-off command and the project's checks.
+# Rebuilds both levels from synthesis to GDS and the release 1.4 ECO, and runs the sign-off command with its release bars and the project's checks.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/release
@@ -28,12 +28,6 @@ if ! make layout-lane views layout-top > build/release/layout.log 2>&1; then
     exit 1
 fi
 
-# Checksums of the final layouts, to compare with other builds.
-if ! make --no-print-directory layout-sums > build/release/layout_sums.txt 2>&1; then
-    cat build/release/layout_sums.txt
-    status=1
-fi
-
 # RELEASE 1.4 ECO
 # The change on revision B's routed lane, the lane's views from it, and the
 # top's GDS with the new lane.
@@ -51,11 +45,19 @@ fi
 tail -n 2 build/tsb_lane_eco/equivalence/run.log
 grep -E '^(PASS|FAIL)  top-frozen' build/release/eco_checks.log
 
+# Checksums of the final layouts against the release build's.
+if ! make --no-print-directory check-sums > build/release/layout_sums.txt 2>&1; then
+    status=1
+fi
+grep -E '^(SUMS|DIFFERENT)' build/release/layout_sums.txt
+
+# SIGN-OFF WITH THE RELEASE BARS
 # Each lane before its top: the top reads the lane's report for the levels
-# check and its power.
+# check and its power. A release run is a whole sign-off run in which
+# nothing may be open.
 for level in tsb_lane tsb tsb_lane_eco tsb_eco; do
     echo "sign-off: $level"
-    run_signoff "$level" "build/release/$level.log" $record
+    run_signoff "$level" "build/release/$level.log" --release $record
 done
 
 # The hand-off comes from the ECO'd lane and the top, and the checks read it.
@@ -73,12 +75,5 @@ if ! make model-figures-eco > build/release/model_figures.log 2>&1; then
     tail -n 20 build/release/model_figures.log
     status=1
 fi
-
-# RELEASE BARS
-# Nothing may be open. Each configuration gets a folder of its own, so the
-# runs above stay for the checks and the records.
-for level in tsb_lane_eco tsb_eco; do
-    echo "release: $level"
-    run_signoff "$level" "build/release/$level.release.log" --release --out "build/release/$level"
-done
+echo "finished in $((SECONDS / 60)) min"
 exit $status

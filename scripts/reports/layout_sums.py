@@ -53,14 +53,65 @@ ECO_LEVELS = [
     ("tsb_eco", "tsb_eco/final/tsb.def", "tsb_eco/final/6_final.gds"),
 ]
 
-arguments = [argument for argument in sys.argv[1:] if argument != "--eco"]
+# With --expect FILE, every DEF and undated GDS line of FILE must match.
+arguments = sys.argv[1:]
+expect = None
+if "--expect" in arguments:
+    at = arguments.index("--expect")
+    if at + 1 >= len(arguments):
+        sys.exit("layout_sums: --expect needs a file")
+    expect = arguments[at + 1]
+    del arguments[at:at + 2]
+eco = "--eco" in arguments
+arguments = [argument for argument in arguments if argument != "--eco"]
 root = arguments[0] if arguments else "build"
-for level, def_path, gds_path in ECO_LEVELS if "--eco" in sys.argv else LEVELS:
+
+lines = []
+for level, def_path, gds_path in ECO_LEVELS if eco else LEVELS:
     def_path = os.path.join(root, def_path)
     gds_path = os.path.join(root, gds_path)
     for path in (def_path, gds_path):
         if not os.path.exists(path):
             sys.exit(f"layout_sums: {path} is missing")
-    print(f"{level:9} def {file_sum(def_path)}")
-    print(f"{level:9} gds {file_sum(gds_path)}")
-    print(f"{level:9} gds-undated {gds_sum(gds_path)}")
+    lines.append((level, "def", file_sum(def_path)))
+    lines.append((level, "gds", file_sum(gds_path)))
+    lines.append((level, "gds-undated", gds_sum(gds_path)))
+for level, kind, value in lines:
+    print(f"{level:9} {kind} {value}")
+if expect is None:
+    sys.exit(0)
+
+# COMPARE
+wanted = {}
+with open(expect) as handle:
+    for number, line in enumerate(handle, 1):
+        fields = line.split()
+        if not fields or line.startswith("#"):
+            continue
+        if len(fields) != 3 or fields[1] not in ("def", "gds-undated"):
+            sys.exit(f"layout_sums: {expect} line {number} is not 'LEVEL def|gds-undated SUM'")
+        wanted[(fields[0], fields[1])] = fields[2]
+levels = {level for level, _, _ in lines}
+compared = 0
+differ = 0
+for level, kind, value in lines:
+    if kind == "gds":
+        continue
+    if (level, kind) not in wanted:
+        print(f"DIFFERENT {level} {kind}: {expect} has no sum for it")
+        differ += 1
+        compared += 1
+        continue
+    compared += 1
+    if wanted[(level, kind)] != value:
+        print(f"DIFFERENT {level} {kind}: {value[:12]}, expected {wanted[(level, kind)][:12]}")
+        differ += 1
+for level, kind in wanted:
+    if level in levels and (level, kind) not in {(l, k) for l, k, _ in lines}:
+        print(f"DIFFERENT {level} {kind}: not measured")
+        differ += 1
+        compared += 1
+if differ or compared == 0:
+    print(f"SUMS FAIL: {differ} of {compared} differ")
+    sys.exit(1)
+print(f"SUMS PASS: {compared} of {compared} as in {expect}")

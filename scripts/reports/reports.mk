@@ -11,7 +11,7 @@ REPORTS_CODE  = scripts/reports
 REPORTS_DIR  ?= build/reports
 level_results = build/$(1)/results/asap7/$(1)/base
 
-.PHONY: check-cell-classes cell-breakdown cell-breakdown-faults drc-draws drc-draws-table drc-draws-faults layout-sums eco-sums \
+.PHONY: check-cell-classes cell-breakdown cell-breakdown-faults drc-draws drc-draws-table drc-draws-faults layout-sums eco-sums check-sums check-sums-faults \
         eco-points eco-points-faults
 
 # CELLS BY CLASS
@@ -107,6 +107,22 @@ layout-sums:
 
 eco-sums:
 	@$(REPORTS_PYTHON) $(REPORTS_CODE)/layout_sums.py --eco build
+
+# The final DEF and undated GDS of both levels and of the ECO against the
+# release build's sums in runs/layout_sums.txt. The bad input changes one
+# sum, and the comparison must fail on it.
+SUMS_EXPECTED ?= runs/layout_sums.txt
+
+check-sums:
+	@failed=0; \
+	$(REPORTS_PYTHON) $(REPORTS_CODE)/layout_sums.py --expect $(SUMS_EXPECTED) build || failed=1; \
+	$(REPORTS_PYTHON) $(REPORTS_CODE)/layout_sums.py --eco --expect $(SUMS_EXPECTED) build || failed=1; \
+	[ $$failed -eq 0 ]
+
+check-sums-faults:
+	@if $(MAKE) --no-print-directory check-sums SUMS_EXPECTED=tests/cases/reports/layout_sums_changed.txt; then \
+	  echo "FAULT MISSED: a changed sum passed"; exit 1; \
+	else echo "FAULT SEEN: the changed sum failed"; fi
 
 # A draw rewritten so that one stock rule counts as broken. The table must
 # fail on it and give the places of that rule's markers.
