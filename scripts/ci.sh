@@ -1,25 +1,29 @@
 #!/usr/bin/env bash
-# Runs each CI step in turn, keeps going after a failure, and ends with a count.
+# Runs the CI groups side by side, each step in turn within its group, and ends with a count.
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+rm -rf build/ci/results
+mkdir -p build/ci/results
+start_all=$SECONDS
 
+# Three groups run at once, so each sign-off run gets a third of the cores.
+cores=$(nproc)
+threads=$(( cores / 3 ))
+[ "$threads" -ge 2 ] || threads=2
+
+# $1 group, $2 step, then the command
 step() {
-    local name="$1"
-    shift
+    local group="$1" name="$2"
+    shift 2
     local log="build/ci/$name.log"
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name  $((SECONDS - start)) s"
+        echo "PASS  $name  $((SECONDS - start)) s" >> "build/ci/results/$group.txt"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL  $name  $((SECONDS - start)) s"
-        tail -n 25 "$log" | sed 's/^/    /'
+        {
+            echo "FAIL  $name  $((SECONDS - start)) s"
+            tail -n 25 "$log" | sed 's/^/    /'
+        } >> "build/ci/results/$group.txt"
     fi
 }
 
@@ -30,47 +34,68 @@ verdict() {
 }
 
 signoff_step() {
-    local name="$1"
-    shift
+    local group="$1" name="$2"
+    shift 2
     local log="build/ci/$name.log"
     local start=$SECONDS
-    signoff "$@" >"$log" 2>&1
+    signoff "$@" -j "$threads" >"$log" 2>&1
     local status=$?
     if [ $status -eq 0 ] && verdict "$log"; then
-        passed=$((passed + 1))
-        echo "PASS  $name  $((SECONDS - start)) s  $(tail -n 1 "$log")"
+        echo "PASS  $name  $((SECONDS - start)) s  $(tail -n 1 "$log")" >> "build/ci/results/$group.txt"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL  $name  $((SECONDS - start)) s"
-        grep -E '^(FAIL|ERROR|OPEN)' "$log" | head -n 20 | sed 's/^/    /'
-        tail -n 3 "$log" | sed 's/^/    /'
+        {
+            echo "FAIL  $name  $((SECONDS - start)) s"
+            grep -E '^(FAIL|ERROR|OPEN)' "$log" | head -n 20 | sed 's/^/    /'
+            tail -n 3 "$log" | sed 's/^/    /'
+        } >> "build/ci/results/$group.txt"
     fi
 }
 
-for step_name in ${CI_STEPS:-function eco flow}; do
-    case "$step_name" in
+run_group() {
+    case "$1" in
     function)
-        signoff_step signoff-tsb_lane run signoff/tsb_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/tsb_lane
-        signoff_step signoff-tsb run signoff/tsb.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/tsb
-        step latency-rtl make check-latency CHECK_LATENCY_BUILDS=rtl
+        signoff_step function signoff-tsb_lane run signoff/tsb_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/tsb_lane
+        signoff_step function signoff-tsb run signoff/tsb.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/tsb
+        step function latency-rtl make check-latency CHECK_LATENCY_BUILDS=rtl
         ;;
     eco)
         # the release 1.4 change: its patched copy, the bench at both levels,
         # and the top's mutants and coverage, whose RTL holds the lanes too
-        step eco-tree make eco-tree
-        signoff_step signoff-tsb_lane_eco run signoff/tsb_lane_eco.toml --only design,bench --out build/ci/signoff/tsb_lane_eco
-        signoff_step signoff-tsb_eco run signoff/tsb_eco.toml --only design,bench,mutants,coverage --out build/ci/signoff/tsb_eco
+        step eco eco-tree make eco-tree
+        signoff_step eco signoff-tsb_lane_eco run signoff/tsb_lane_eco.toml --only design,bench --out build/ci/signoff/tsb_lane_eco
+        signoff_step eco signoff-tsb_eco run signoff/tsb_eco.toml --only design,bench,mutants,coverage --out build/ci/signoff/tsb_eco
         ;;
     flow)
-        step lane-flow make ci-lane
-        step lane-equivalence make equivalence-lane
-        signoff_step early-tsb_lane run signoff/tsb_lane.toml --early build/tsb_lane/ci/placed.def --out build/ci/signoff/tsb_lane.early
-        step floorplan-check make check-floorplan
-        signoff_step early-tsb run signoff/tsb.toml --early build/tsb/synth/tsb.v --out build/ci/signoff/tsb.early
+        step flow lane-flow make ci-lane
+        step flow lane-equivalence make equivalence-lane
+        signoff_step flow early-tsb_lane run signoff/tsb_lane.toml --early build/tsb_lane/ci/placed.def --out build/ci/signoff/tsb_lane.early
+        step flow floorplan-check make check-floorplan
+        signoff_step flow early-tsb run signoff/tsb.toml --early build/tsb/synth/tsb.v --out build/ci/signoff/tsb.early
+        ;;
+    *)
+        echo "FAIL  $1  no such group" >> "build/ci/results/$1.txt"
         ;;
     esac
-done
+}
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+groups="${CI_GROUPS:-function eco flow}"
+for group in $groups; do
+    run_group "$group" &
+done
+wait
+
+# RESULTS
+passed=0
+failed=0
+for group in $groups; do
+    if [ ! -s "build/ci/results/$group.txt" ]; then
+        echo "FAIL  $group  the group left no result"
+        failed=$((failed + 1))
+        continue
+    fi
+    cat "build/ci/results/$group.txt"
+    passed=$((passed + $(grep -c '^PASS ' "build/ci/results/$group.txt")))
+    failed=$((failed + $(grep -c '^FAIL ' "build/ci/results/$group.txt")))
+done
+echo "$passed passed, $failed failed in $(( (SECONDS - start_all) / 60 )) min, $threads threads a sign-off run"
+[ $failed -eq 0 ] && [ $passed -gt 0 ]
