@@ -12,7 +12,7 @@ REPORTS_DIR  ?= build/reports
 level_results = build/$(1)/results/asap7/$(1)/base
 
 .PHONY: check-cell-classes cell-breakdown cell-breakdown-faults drc-draws drc-draws-table drc-draws-faults layout-sums eco-sums check-sums check-sums-faults \
-        eco-points eco-points-faults
+        eco-points eco-points-faults mutant-draws mutant-draws-table mutant-draws-faults
 
 # CELLS BY CLASS
 # Each level's routed database, with its synthesis and placement databases
@@ -165,3 +165,32 @@ eco-points-faults:
 	    || { echo "MISSED  $${case##*:}: $$message"; missed=1; }; \
 	done; \
 	[ $$missed -eq 0 ]
+
+# MUTANT DRAWS
+# The sign-off's mutant check with further seeds, each draw in a folder of
+# its own, on the patched tree of the release 1.4 change. DRAW_JOBS draws
+# run at once. The table lists every draw's score and survivors.
+DRAW_LEVELS  ?= tsb_lane_eco tsb_eco
+DRAW_SEEDS   ?= 2 3 4 5 6
+DRAW_JOBS    ?= 2
+DRAW_THREADS ?= 4
+DRAW_DIR     ?= build/draws
+DRAW_TABLE   ?= runs/mutant_draws.rst
+
+mutant-draws: eco-tree
+	@mkdir -p $(DRAW_DIR)
+	@for level in $(DRAW_LEVELS); do for seed in $(DRAW_SEEDS); do echo "$$level $$seed"; done; done | \
+	  xargs -P $(DRAW_JOBS) -L 1 sh -c 'signoff run signoff/$$0.toml --only mutants --seed $$1 -j $(DRAW_THREADS) \
+	    --out $(DRAW_DIR)/$$0-seed$$1 > $(DRAW_DIR)/$$0-seed$$1.log 2>&1; echo "$$0 seed $$1: $$(tail -n 1 $(DRAW_DIR)/$$0-seed$$1.log)"'
+	@$(MAKE) --no-print-directory mutant-draws-table
+
+mutant-draws-table:
+	@python3 $(REPORTS_CODE)/mutant_draws.py --out $(DRAW_TABLE) \
+	  $(foreach level,$(DRAW_LEVELS),$(foreach seed,$(DRAW_SEEDS),$(level):$(seed):$(DRAW_DIR)/$(level)-seed$(seed)))
+
+mutant-draws-faults:
+	@rm -rf $(DRAW_DIR)/faults && mkdir -p $(DRAW_DIR)/faults/bad/mutants
+	@cp tests/cases/reports/mutants_bad_verdict.csv $(DRAW_DIR)/faults/bad/mutants/mutants.csv
+	@if python3 $(REPORTS_CODE)/mutant_draws.py --out $(DRAW_DIR)/faults/table.rst tsb_eco:9:$(DRAW_DIR)/faults/bad; then \
+	  echo "FAULT MISSED: an unknown verdict passed"; exit 1; \
+	else echo "FAULT SEEN: the unknown verdict failed"; fi
