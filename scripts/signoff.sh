@@ -1,21 +1,28 @@
 #!/usr/bin/env bash
-# Rebuilds both levels from synthesis to GDS and the release 1.4 ECO, and runs the sign-off command with its release bars and the project's checks.
+# Rebuilds both levels from synthesis to GDS and the release 1.4 ECO, runs the sign-off command on every configuration and again with the release bars, and the project's checks.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/release
-threads="${SIGNOFF_THREADS:-8}"
+threads="${SIGNOFF_THREADS:-6}"
 record="${SIGNOFF_RECORD:-}"
 status=0
 
+# Two sign-off runs go side by side. Each writes its exit code beside its log.
 # $1 configuration, $2 log, then any further options
-run_signoff() {
+start_signoff() {
     local level="$1" log="$2"
     shift 2
-    signoff run "signoff/$level.toml" -j "$threads" "$@" > "$log" 2>&1
-    local code=$?
+    rm -f "$log.code"
+    ( signoff run "signoff/$level.toml" -j "$threads" "$@" > "$log" 2>&1; echo $? > "$log.code" ) &
+}
+
+# $1 configuration, $2 log
+judge_signoff() {
+    local level="$1" log="$2"
+    echo "sign-off: $level"
     grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) ' "$log"
     tail -n 1 "$log"
-    if [ $code -ne 0 ] || ! tail -n 1 "$log" | grep -q "SIGNOFF PASS"; then
+    if [ "$(cat "$log.code" 2>/dev/null)" != 0 ] || ! tail -n 1 "$log" | grep -q "SIGNOFF PASS"; then
         status=1
     fi
 }
@@ -51,13 +58,31 @@ if ! make --no-print-directory check-sums > build/release/layout_sums.txt 2>&1; 
 fi
 grep -E '^(SUMS|DIFFERENT)' build/release/layout_sums.txt
 
-# SIGN-OFF WITH THE RELEASE BARS
+# SIGN-OFF
 # Each lane before its top: the top reads the lane's report for the levels
-# check and its power. A release run is a whole sign-off run in which
-# nothing may be open.
-for level in tsb_lane tsb tsb_lane_eco tsb_eco; do
-    echo "sign-off: $level"
-    run_signoff "$level" "build/release/$level.log" --release $record
+# check and its power. SIGNOFF_RECORD=--record renews runs/signoff.csv.
+start_signoff tsb_lane build/release/tsb_lane.log $record
+start_signoff tsb_lane_eco build/release/tsb_lane_eco.log $record
+wait
+judge_signoff tsb_lane build/release/tsb_lane.log
+judge_signoff tsb_lane_eco build/release/tsb_lane_eco.log
+start_signoff tsb build/release/tsb.log $record
+start_signoff tsb_eco build/release/tsb_eco.log $record
+wait
+judge_signoff tsb build/release/tsb.log
+judge_signoff tsb_eco build/release/tsb_eco.log
+
+# RELEASE BARS
+# A release run compares its figures with the record, so it comes after the
+# runs above, each in a folder of its own.
+for pair in "tsb_lane tsb_lane_eco" "tsb tsb_eco"; do
+    for level in $pair; do
+        start_signoff "$level" "build/release/$level.release.log" --release --out "build/release/$level"
+    done
+    wait
+    for level in $pair; do
+        judge_signoff "$level (release)" "build/release/$level.release.log"
+    done
 done
 
 # The hand-off comes from the ECO'd lane and the top, and the checks read it.
