@@ -125,23 +125,37 @@ module tsb_tb;
     $display("NOTE cycle %0d: %s", cycle, message);
   endfunction
 
+  function automatic int modulo(int value, int divisor);
+    return ((value % divisor) + divisor) % divisor;
+  endfunction
+
+  function automatic void set_link_phase(int k, int phase_ps);
+    int stretch = modulo(phase_ps - rx_offset_ps[k], period_ps);
+    rx_stretch_ps[k] += stretch;
+    rx_offset_ps[k] += stretch;
+  endfunction
+
   for (genvar k = 0; k < LANES; k++) begin : link
     logic        clk = 1'b0;
     logic [23:0] data = '0;
     logic        frame = 1'b0;
 
+    // A phase change, the runs' first one at time 0 included, lengthens one
+    // low phase, so the edges only move later and no pulse gets shorter than
+    // half a period. A trim counts from the next low phase.
     initial begin
+      int trim;
       wait (clocks_running);
-      #(low_ps + rx_offset_ps[k]);
       forever begin
-        clk = 1'b1;
-        #(high_ps) clk = 1'b0;
-        #(low_ps + rx_trim_ps[k]);
-        rx_offset_ps[k] += rx_trim_ps[k];
+        trim = rx_trim_ps[k];
+        #(low_ps + trim);
+        rx_offset_ps[k] += trim;
         if (rx_stretch_ps[k] != 0) begin
           #(rx_stretch_ps[k]);
           rx_stretch_ps[k] = 0;
         end
+        clk = 1'b1;
+        #(high_ps) clk = 1'b0;
       end
     end
 
