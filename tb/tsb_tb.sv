@@ -58,6 +58,10 @@ module tsb_tb;
   int           rx_stretch_ps [LANES];
   int           rx_trim_ps [LANES];         // added to every low phase while nonzero
   int           rx_cycle [LANES];           // rising edges so far
+  int           phase_requests [LANES];     // edge checks asked for
+  int           phase_taken [LANES];        // requests that a check has taken
+  int           phase_checked [LANES];      // edge checks made
+  int           phase_seen [LANES];         // last measured rising-edge offset
 
   // CLOCKS AND CYCLES
   int cycle = -1;
@@ -135,6 +139,11 @@ module tsb_tb;
     rx_offset_ps[k] += stretch;
   endfunction
 
+  function automatic void check_link_phases();
+    for (int k = 0; k < LANES; k++)
+      phase_requests[k]++;
+  endfunction
+
   for (genvar k = 0; k < LANES; k++) begin : link
     logic        clk = 1'b0;
     logic [23:0] data = '0;
@@ -156,6 +165,44 @@ module tsb_tb;
         end
         clk = 1'b1;
         #(high_ps) clk = 1'b0;
+      end
+    end
+
+    // EDGE CHECK
+    // The core edge is taken after the link's, so two edges at the same time
+    // give an offset of 0 in either order.
+    initial begin
+      real rise, fall, next_rise, core_rise;
+      int  offset, next_offset, measured;
+      forever begin
+        wait (phase_requests[k] > phase_taken[k]);
+        phase_taken[k] = phase_requests[k];
+        wait (rx_stretch_ps[k] == 0);
+        @(posedge clk);
+        rise = $realtime;
+        offset = rx_offset_ps[k];
+        fork
+          begin
+            @(posedge core_clk);
+            core_rise = $realtime;
+          end
+          begin
+            @(negedge clk);
+            fall = $realtime;
+            @(posedge clk);
+            next_rise = $realtime;
+            next_offset = rx_offset_ps[k];
+          end
+        join
+        measured = modulo(int'(rise - core_rise), period_ps);
+        if (measured != modulo(offset, period_ps))
+          fail($sformatf("link %0d rises %0d ps after core_clk, the bench set %0d ps", k, measured,
+                         modulo(offset, period_ps)));
+        if (int'(fall - rise) != high_ps || int'(next_rise - rise) != period_ps + next_offset - offset)
+          fail($sformatf("link %0d high for %0d ps and a period of %0d ps after its phase change, %0d and %0d expected",
+                         k, int'(fall - rise), int'(next_rise - rise), high_ps, period_ps + next_offset - offset));
+        phase_checked[k]++;
+        phase_seen[k] = measured;
       end
     end
 
@@ -1230,6 +1277,10 @@ module tsb_tb;
       rx_stretch_ps[k] = 0;
       rx_trim_ps[k] = 0;
       rx_cycle[k] = 0;
+      phase_requests[k] = 0;
+      phase_taken[k] = 0;
+      phase_checked[k] = 0;
+      phase_seen[k] = -1;
     end
     foreach (cover_mode[i])
       cover_mode[i] = 0;
@@ -1269,6 +1320,11 @@ module tsb_tb;
 
   task automatic finish();
     report_latency();
+    for (int k = 0; k < LANES; k++)
+      if (phase_requests[k] > 0 && phase_checked[k] == 0)
+        fail($sformatf("the phase of link %0d was set and never measured", k));
+    $display("link phases: %0d %0d %0d %0d ps at the last of %0d edge checks", phase_seen[0], phase_seen[1],
+             phase_seen[2], phase_seen[3], phase_checked[0] + phase_checked[1] + phase_checked[2] + phase_checked[3]);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");

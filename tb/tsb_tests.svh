@@ -374,6 +374,7 @@
     set_link_phase(1, p1);
     set_link_phase(2, p2);
     set_link_phase(3, p3);
+    check_link_phases();
   endtask
 
   // One process for each test keeps each compiled body small.
@@ -1715,7 +1716,8 @@
       wait_cycles(4);
       for (int k = 0; k < LANES; k++)
         set_link_phase(k, ((s + 4 * k) % 16) * period_ps / 16);
-        wait_cycles(34);
+      check_link_phases();
+      wait_cycles(34);
       for (int k = 0; k < LANES; k++) begin
         rx_rst_n[k] = 1'b1;
         rx_release[k] = rx_cycle[k];
