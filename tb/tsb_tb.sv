@@ -144,6 +144,30 @@ module tsb_tb;
       phase_requests[k]++;
   endfunction
 
+  // DDR LINES
+  // Each UI changes at an edge of core_clk or of another link that falls
+  // inside the half period before its capture edge, at least DATA_MARGIN_PS
+  // clear of the link's own edges, or a quarter period after the link's last
+  // edge where there is none. Without delays any of these is safe, and a
+  // change at another clock's edge adds no time step to the run.
+  localparam int DATA_MARGIN_PS = 30;
+
+  longint link_edge_ps [LANES];             // next edge of each link
+
+  function automatic int data_step(int k, int window_ps);
+    longint now = $time;
+    longint into = now % period_ps;
+    longint step = (into < low_ps ? low_ps : period_ps) - into;
+    if (step >= DATA_MARGIN_PS && step <= window_ps - DATA_MARGIN_PS)
+      return int'(step);
+    for (int j = 0; j < LANES; j++) begin
+      step = link_edge_ps[j] - now;
+      if (j != k && step >= DATA_MARGIN_PS && step <= window_ps - DATA_MARGIN_PS)
+        return int'(step);
+    end
+    return quarter_ps;
+  endfunction
+
   for (genvar k = 0; k < LANES; k++) begin : link
     logic        clk = 1'b0;
     logic [23:0] data = '0;
@@ -153,18 +177,37 @@ module tsb_tb;
     // low phase, so the edges only move later and no pulse gets shorter than
     // half a period. A trim counts from the next low phase.
     initial begin
+      int n = 0;
+      bit started = 0;
       int trim;
+      int step;
       wait (clocks_running);
+      {frame, data} = src.bits(k, 0);
       forever begin
         trim = rx_trim_ps[k];
-        #(low_ps + trim);
+        if (started) begin
+          step = data_step(k, low_ps + trim);
+          #(step);
+          n = n + 1;
+          {frame, data} = src.bits(k, 2*n);
+          link_edge_ps[k] = $time + low_ps + trim - step + rx_stretch_ps[k];
+          #(low_ps + trim - step);
+        end else begin
+          #(low_ps + trim);
+        end
         rx_offset_ps[k] += trim;
         if (rx_stretch_ps[k] != 0) begin
           #(rx_stretch_ps[k]);
           rx_stretch_ps[k] = 0;
         end
         clk = 1'b1;
-        #(high_ps) clk = 1'b0;
+        started = 1;
+        rx_cycle[k] = n;
+        link_edge_ps[k] = $time + high_ps;
+        step = data_step(k, high_ps);
+        #(step);
+        {frame, data} = src.bits(k, 2*n + 1);
+        #(high_ps - step) clk = 1'b0;
       end
     end
 
@@ -206,23 +249,6 @@ module tsb_tb;
       end
     end
 
-    // Center-aligned DDR: each UI changes a quarter period before its edge.
-    initial begin
-      int n;
-      wait (clocks_running);
-      n = 0;
-      {frame, data} = src.bits(k, 0);
-      forever begin
-        @(posedge clk);
-        rx_cycle[k] = n;
-        #(quarter_ps);
-        {frame, data} = src.bits(k, 2*n + 1);
-        @(negedge clk);
-        #(quarter_ps);
-        n = n + 1;
-        {frame, data} = src.bits(k, 2*n);
-      end
-    end
   end
 
   task automatic rx_edge(int k, bit rising);
@@ -1281,6 +1307,7 @@ module tsb_tb;
       phase_taken[k] = 0;
       phase_checked[k] = 0;
       phase_seen[k] = -1;
+      link_edge_ps[k] = 0;
     end
     foreach (cover_mode[i])
       cover_mode[i] = 0;
