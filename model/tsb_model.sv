@@ -505,6 +505,8 @@ package tsb_model;
     int           delay [LANES];      // core cycles
     logic [24:0]  stuck [LANES];      // lines held at 0
     logic [24:0]  flips [int];        // by stream UI * 4 + link
+    int           flip_first [LANES]; // stream UIs of link k's first and last flip
+    int           flip_last [LANES];
     bit           dropped [int];      // marks left out, by word * 4 + link
     logic [126:0] prbs;
     int           cache_tag [LANES][8];
@@ -519,6 +521,8 @@ package tsb_model;
       for (int k = 0; k < LANES; k++) begin
         delay[k] = 0;
         stuck[k] = '0;
+        flip_first[k] = 0;
+        flip_last[k] = -1;
         for (int l = 0; l < LINES; l++)
           skew[k][l] = 0;
       end
@@ -563,12 +567,29 @@ package tsb_model;
 
     // Lines of link k in pin UI u: the stream delayed by each line's skew and
     // by the link's delay.
+    // The data lines of one skew share a word, so each word is looked up
+    // once a UI, not once a line.
     function logic [24:0] bits(int k, int u);
       logic [24:0] b;
+      logic [47:0] word [8];
+      bit          known [8] = '{default: 0};
+      bit          trains [8];
       for (int l = 0; l < LINES; l++) begin
-        int v = u - skew[k][l] - 2 * delay[k];
-        b[l] = (v < 0) ? 1'b0 : stream_bit(k, l, v);
-        if (v >= 0 && flips.size() != 0 && flips.exists(v * 4 + k))
+        int d = skew[k][l];
+        int v = u - d - 2 * delay[k];
+        if (v < 0 || v >= 2 * words) begin
+          b[l] = 1'b0;
+        end else if (l == FRAME_LINE || d < 0 || d > 7) begin
+          b[l] = stream_bit(k, l, v);
+        end else begin
+          if (!known[d]) begin
+            known[d] = 1;
+            trains[d] = training[k * words + (v >>> 1)];
+            word[d] = trains[d] ? '0 : link_word(k, v >>> 1);
+          end
+          b[l] = trains[d] ? prbs[v % MARK_PERIOD] : word[d][2*l + (v & 1)];
+        end
+        if (v >= flip_first[k] && v <= flip_last[k] && v >= 0 && flips.exists(v * 4 + k))
           b[l] = b[l] ^ flips[v * 4 + k][l];
       end
       return b & ~stuck[k];
@@ -587,34 +608,50 @@ package tsb_model;
       wave[w] = word;
     endfunction
 
+    // The fills write whole words, one store each, since a run fills up to
+    // all 163,840 words at its start.
+    function void set_word(int w, logic [191:0] word);
+      if (w >= 0 && w < words)
+        wave[w] = word;
+    endfunction
+
     function void fill_flat(int w0, int w1, int value);
+      logic [191:0] word = {16{12'(clamp12(value))}};
       for (int w = w0; w < w1; w++)
-        for (int m = 0; m < 16; m++)
-          set_sample(w, m, value);
+        set_word(w, word);
       clear_cache();
     endfunction
 
     function void fill_random(int w0, int w1, int low, int high);
-      for (int w = w0; w < w1; w++)
+      for (int w = w0; w < w1; w++) begin
+        logic [191:0] word;
         for (int m = 0; m < 16; m++)
-          set_sample(w, m, low + int'($urandom % (high - low + 1)));
+          word[12*m +: 12] = 12'(clamp12(low + int'($urandom % (high - low + 1))));
+        set_word(w, word);
+      end
       clear_cache();
     endfunction
 
     function void fill_sine(int w0, int w1, real middle, real amplitude, real period, int noise);
-      for (int w = w0; w < w1; w++)
+      for (int w = w0; w < w1; w++) begin
+        logic [191:0] word;
         for (int m = 0; m < 16; m++) begin
           real phase = 6.283185307 * real'(16 * w + m) / period;
           int  jitter = noise > 0 ? int'($urandom % (2 * noise + 1)) - noise : 0;
-          set_sample(w, m, int'(middle + amplitude * $sin(phase)) + jitter);
+          word[12*m +: 12] = 12'(clamp12(int'(middle + amplitude * $sin(phase)) + jitter));
         end
+        set_word(w, word);
+      end
       clear_cache();
     endfunction
 
     function void fill_square(int w0, int w1, int low, int high, int period, int high_samples);
-      for (int w = w0; w < w1; w++)
+      for (int w = w0; w < w1; w++) begin
+        logic [191:0] word;
         for (int m = 0; m < 16; m++)
-          set_sample(w, m, ((16 * w + m) % period) < high_samples ? high : low);
+          word[12*m +: 12] = 12'(clamp12(((16 * w + m) % period) < high_samples ? high : low));
+        set_word(w, word);
+      end
       clear_cache();
     endfunction
 
@@ -642,6 +679,10 @@ package tsb_model;
       logic [24:0] mask = flips.exists(v * 4 + k) ? flips[v * 4 + k] : '0;
       mask[line] = 1'b1;
       flips[v * 4 + k] = mask;
+      if (flip_last[k] < flip_first[k] || v < flip_first[k])
+        flip_first[k] = v;
+      if (v > flip_last[k])
+        flip_last[k] = v;
     endfunction
 
     // Slips and word phase that training must find on link k.
@@ -689,6 +730,15 @@ package tsb_model;
     function void add(int edge_index, T value);
       edge_q.push_back(edge_index);
       value_q.push_back(value);
+    endfunction
+
+    // A write in force for every cycle from c on becomes the base value, so
+    // that the lists stay short. No query of cycle c or later can tell.
+    function void forget(int c);
+      while (edge_q.size() > 0 && edge_q[0] + late <= c) begin
+        base = value_q.pop_front();
+        void'(edge_q.pop_front());
+      end
     endfunction
 
     function void options(int c, ref T list[$]);
@@ -758,6 +808,14 @@ package tsb_model;
       stamp_cycle.delete();
       stamp_value.delete();
       staged_low = '0;
+    endfunction
+
+    function void forget(int c);
+      top.forget(c);
+      level.forget(c);
+      map.forget(c);
+      foreach (correction[k])
+        correction[k].forget(c);
     endfunction
 
     function void prepare(int target, int index, logic [31:0] data);

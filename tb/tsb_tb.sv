@@ -1166,6 +1166,8 @@ module tsb_tb;
 
   always @(negedge core_clk) begin
     if (cycle >= 0) begin
+      if (cycle % 64 == 0)
+        forget_config();
       trig_hist[cycle % HISTORY] = trig_out === 1'b1;
       if (trig_out === 1'b1)
         trigger_cycles.push_back(cycle);
@@ -1179,6 +1181,20 @@ module tsb_tb;
       trace_cycle(cycle);
     end
   end
+
+  // The configuration model keeps only the writes that a check may still
+  // ask about: those of the words still to reach smp_data, of the end of an
+  // epoch and of the triggers whose records have not come.
+  function automatic void forget_config();
+    int oldest = cycle - smp_expected - 2 * TRACE_WINDOW - 16;
+    if (checked_to - TRIG_LATENCY - 16 < oldest)
+      oldest = checked_to - TRIG_LATENCY - 16;
+    if (expected_q.size() > 0 && expected_q[0].x - 2 * TRACE_WINDOW - 8 < oldest)
+      oldest = expected_q[0].x - 2 * TRACE_WINDOW - 8;
+    if (trace_x_q.size() > 0 && trace_x_q[0] - 2 * TRACE_WINDOW - 8 < oldest)
+      oldest = trace_x_q[0] - 2 * TRACE_WINDOW - 8;
+    cfg.forget(oldest);
+  endfunction
 
   function automatic void check_control_outputs();
     bit in_reset = core_in_reset && cycle >= reset_from + 8;
