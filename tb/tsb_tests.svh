@@ -1080,9 +1080,9 @@
     check_stamp_pair(40);
     wait_cycles(50);
 
-    // a holdoff of 100,000 words, shortened to 2 for later triggers
-    start_holdoff(100000, 0, x);
-    hold_off(x, 100000, 1, 2, x);
+    // a holdoff of 65,701 words (0x1_00A5), shortened to 2 for later triggers
+    start_holdoff(65701, 0, x);
+    hold_off(x, 65701, 1, 2, x);
     next_trigger(x, 40, x_next);
     if (x_next != x + 3)
       fail($sformatf("trigger in cycle %0d after HOLDOFF 2, expected %0d", x_next, x + 3));
