@@ -159,10 +159,12 @@ class (revision B, unchanged by the ECO).
   that each of the three windows that hold the change was checked
   (`runs/drc_draws.rst`). The top's own layout is revision B's, with the
   sign-off's own draws only.
-- The bench drives all four links in phase with `core_clk` in every run but
-  `phase` and the elastic flag checks, because its link clocks read their
-  phase before a run sets it. Applying the phases made the runs 1.4 to 2.1
-  times slower, over the sign-off's 40 s at the lane, so it was not done.
+- Up to release 1.4 the bench drove all four links in phase with `core_clk`
+  in every run but `phase` and the elastic flag checks, because its link
+  clocks read their phase before a run set it. The clocks now take every
+  phase, an edge check measures it, and the bench stays within the
+  sign-off's 40 s (17.1 s a level in the sign-off's bench check, against
+  14.8 s and 15.1 s before). `tb/README.rst` has the details.
 - The plan's figures for revision B come from trial layouts and the release
   1.2 build. The power breakdown after the change (`runs/10-revision-b.rst`)
   is from run 17, whose layouts are those of run 18.
