@@ -2,6 +2,7 @@ include flow/kit.mk
 include tools/tools.mk
 include scripts/checks/checks.mk
 include scripts/reports/reports.mk
+include scripts/proofs/proofs.mk
 
 THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
