@@ -1849,6 +1849,7 @@
       check_read(k + 1, LANE_STATUS, 32'h4E, 32'h00, "STATUS after the clears");
     elastic_restarts();
     end_run();
+    flag_windows_closed();
   endtask
 
   // SLIP SEARCH
@@ -2044,3 +2045,4 @@
   `include "tsb_tests_align.svh"
   `include "tsb_tests_registers.svh"
   `include "tsb_tests_elastic.svh"
+  `include "tsb_tests_flags.svh"

@@ -92,8 +92,14 @@
 
   // CORE RESET OF DRIFTED LINKS
   // The core reset restarts every buffer from the links' present phase, so
-  // the flags of a drift read clear after it and stay clear.
+  // the flags of a drift read clear after it and stay clear, and a slow
+  // drift raises UNDERFLOW where it would after a link restart at that phase.
+  localparam real RESTART_MATCH = 0.5;  // entries
+
   task automatic core_reset_after_drift();
+    int  phases [LANES];
+    real after_reset [LANES];
+
     restart_links();
     drift_links(4'b1010, 4'b0101);
     pulse_resets(1, 4'h0, 32, 0, 0, -1);
@@ -106,6 +112,21 @@
       for (int k = 0; k < LANES; k++)
         check_read(k + 1, LANE_STATUS, 32'h16, 32'h10, "OVERFLOW and UNDERFLOW after a core reset of drifted links");
     end
+
+    // A buffer that the reset left running sits about one entry nearer the
+    // flag of its drift. The phase marks tolerate that, the flag does not.
+    // The flag's own range is left unchecked, since no range is specified.
+    void'(open_span(loose_spans, cycle));
+    for (int k = 0; k < LANES; k++)
+      phases[k] = (rx_offset_ps[k] % period_ps + period_ps) % period_ps;
+    flag_drift(0, WINDOW_TRIM_PS, 0, 0.0);
+    after_reset = flag_seen;
+    flag_restart(phases);
+    flag_drift(0, WINDOW_TRIM_PS, 0, 0.0);
+    for (int k = 0; k < LANES; k++)
+      if (after_reset[k] - flag_seen[k] > RESTART_MATCH || flag_seen[k] - after_reset[k] > RESTART_MATCH)
+        fail($sformatf("lane %0d from %0d ps: UNDERFLOW after %0.3f entries of drift from a core reset, %0.3f from a link restart",
+                       k, phases[k], after_reset[k], flag_seen[k]));
   endtask
 
   // Both flags rise again after every restart, and only on their own lane.
