@@ -11,7 +11,7 @@ tsb,exceptions,9
 tsb,hold_slack_ns,0.005881
 tsb,max_delays_ns,2.4
 tsb,period_ns,0.8889
-tsb,power_mw,154.319
+tsb,power_mw,154.322
 tsb,setup_slack_ns,0.043874
 tsb,synth_cells,9689
 tsb,timed_endpoints,16599
@@ -28,7 +28,7 @@ tsb_eco,exceptions,9
 tsb_eco,hold_slack_ns,0.005881
 tsb_eco,max_delays_ns,2.4
 tsb_eco,period_ns,0.8889
-tsb_eco,power_mw,154.319
+tsb_eco,power_mw,154.322
 tsb_eco,setup_slack_ns,0.043874
 tsb_eco,synth_cells,9689
 tsb_eco,timed_endpoints,16599
@@ -45,7 +45,7 @@ tsb_lane,exceptions,9
 tsb_lane,hold_slack_ns,0.001358
 tsb_lane,max_delays_ns,0.4
 tsb_lane,period_ns,0.8889
-tsb_lane,power_mw,10.1707
+tsb_lane,power_mw,10.1714
 tsb_lane,setup_slack_ns,0.008057
 tsb_lane,synth_cells,17240
 tsb_lane,timed_endpoints,18514
@@ -62,7 +62,7 @@ tsb_lane_eco,exceptions,9
 tsb_lane_eco,hold_slack_ns,0.00128
 tsb_lane_eco,max_delays_ns,0.4
 tsb_lane_eco,period_ns,0.8889
-tsb_lane_eco,power_mw,10.1707
+tsb_lane_eco,power_mw,10.1714
 tsb_lane_eco,setup_slack_ns,0.008057
 tsb_lane_eco,synth_cells,17115
 tsb_lane_eco,timed_endpoints,18514
