@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Sequential equivalence proofs of mutants against the RTL with SBY."""
-
 import argparse
 import json
 import os
@@ -44,7 +42,7 @@ def resolve_bases(entries, bases):
     for entry in entries:
         if "base" in entry:
             merged = dict(by_name[entry["base"]])
-            for key in ("expect", "reason", "note", "when", "engines", "timeout", "depth"):
+            for key in ("expect", "reason", "note"):
                 merged.pop(key, None)
             merged.update(entry)
             entry = merged
@@ -639,14 +637,28 @@ def write_env(entry, inputs, outputs, path):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_sby(entry, path):
-    engines = entry.get("engines", ["abc scorr; pdr", "smtbmc z3"])
-    options = ["mode prove", f"depth {entry.get('depth', 40)}", f"timeout {entry.get('timeout', 300)}",
-               f"multiclock {'on' if entry.get('multiclock') else 'off'}"]
+def write_sby(entry, path, mode="prove"):
+    if mode == "prove":
+        engines = entry.get("engines", ["abc scorr; pdr", "smtbmc z3"])
+        options = ["mode prove", f"depth {entry.get('depth', 40)}", f"timeout {entry.get('timeout', 300)}"]
+    else:
+        engines = ["abc bmc3"]
+        options = ["mode bmc", f"depth {entry.get('bmc_depth', 400)}", f"timeout {entry.get('bmc_timeout', 300)}"]
+    options.append(f"multiclock {'on' if entry.get('multiclock') else 'off'}")
     text = ["[options]"] + options + ["", "[engines]"] + engines + [
         "", "[script]", "read_json pair.json", "read_verilog -sv -formal env.sv",
-        "prep -top proof_top", "flatten", "techmap t:$shiftx t:$bmux t:$demux", "setundef -anyseq", "opt_clean", "", "[files]", "pair.json", "env.sv", ""]
+        "prep -top proof_top", "flatten", "techmap t:$shiftx t:$bmux t:$demux", "setundef -anyseq",
+        "opt_clean", "", "[files]", "pair.json", "env.sv", ""]
     path.write_text("\n".join(text))
+
+
+def steps_per_cycle(entry):
+    """Solver steps in one core cycle: one without multiclock, two for a
+    clock that toggles every step (or at least two for free clocks), and
+    eight for the periodic clocks."""
+    if not entry.get("multiclock"):
+        return 1
+    return 8 if entry.get("clock_model") == "periodic" else 2
 
 
 # RUNS
@@ -703,15 +715,15 @@ def last_values(vcd_path, names):
     return values
 
 
-def run_sby(entry, work):
-    timeout = entry.get("timeout", 300)
+def run_sby(entry, work, config="proof", timeout=None):
+    timeout = timeout or entry.get("timeout", 300)
     start = time.time()
-    status_dir = work / "proof"
+    status_dir = work / config
     if status_dir.exists():
         shutil.rmtree(status_dir)
     # SBY starts a solver process for each engine, and a run that times out
     # must take all of them down with it.
-    run = subprocess.Popen(["sby", "-f", "proof.sby"], cwd=work, stdout=subprocess.DEVNULL,
+    run = subprocess.Popen(["sby", "-f", f"{config}.sby"], cwd=work, stdout=subprocess.DEVNULL,
                            stderr=subprocess.DEVNULL, start_new_session=True)
     try:
         run.wait(timeout=timeout + 120)
@@ -730,6 +742,8 @@ def run_sby(entry, work):
     for match in re.finditer(r"(?:Checking assertions in step|Checking assumptions in step) (\d+)", log):
         depth = max(depth, int(match.group(1)))
     for match in re.finditer(r"basecase: .*step (\d+)", log):
+        depth = max(depth, int(match.group(1)))
+    for match in re.finditer(r"engine_\d+: +(\d+) [+:] ", log):
         depth = max(depth, int(match.group(1)))
     result = {"seconds": round(seconds, 1), "depth": depth}
     winner = re.search(r"summary: engine_\d+ \(([^)]*)\) returned (PASS|FAIL)", log)
@@ -760,11 +774,33 @@ def run_sby(entry, work):
     return result
 
 
+def prove(entry, work, bounded_only=False):
+    if bounded_only:
+        result = {"outcome": "UNDECIDED", "seconds": 0, "depth": 0}
+    else:
+        result = run_sby(entry, work)
+    if result["outcome"] == "UNDECIDED":
+        # A bounded check from ABC reaches deeper than the base case of the
+        # induction, and gives the depth that is reported.
+        write_sby(entry, work / "bounded.sby", mode="bmc")
+        bounded = run_sby(entry, work, "bounded", entry.get("bmc_timeout", 300))
+        result["seconds"] = round(result["seconds"] + bounded["seconds"], 1)
+        if bounded["outcome"] == "COUNTEREXAMPLE":
+            result.update({key: bounded[key] for key in ("outcome", "failed", "cycle", "after", "trace")
+                           if key in bounded})
+        elif bounded["outcome"] == "PROVED":
+            result["depth"] = entry.get("bmc_depth", 400)
+        else:
+            result["depth"] = max(result["depth"], bounded["depth"])
+    result["cycles"] = result["depth"] // steps_per_cycle(entry)
+    return result
+
+
 def describe(entry, result):
     outcome = result["outcome"]
     text = f"{entry['name']:<28} {outcome}"
     if outcome == "UNDECIDED":
-        text += f" depth {result['depth']}"
+        text += f" depth {result['cycles']} cycles"
     if outcome == "COUNTEREXAMPLE":
         text += f" {','.join(result.get('failed', [])) or '?'}"
         if result.get("after") is not None:
@@ -787,6 +823,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--build-only", action="store_true")
+    parser.add_argument("--bounded", action="store_true", help="only the bounded check, for its depth")
     args = parser.parse_args()
 
     bases = load_table(args.base)[0] if args.base else []
@@ -813,7 +850,7 @@ def main():
                 result = {"outcome": f"BUILT cone {facts['cone_cells']} cells {facts['cone_flops']} flops",
                           "seconds": 0, "depth": 0}
             else:
-                result = run_sby(entry, work)
+                result = prove(entry, work, args.bounded)
         result.update(facts)
         ok = args.build_only or expected(entry, result)
         met += ok
