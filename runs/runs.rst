@@ -70,6 +70,19 @@ Run    Inputs                      Level     Stage reached          WNS      TNS
 22     same                        top ECO   sign-off, OPEN;        +43.9    0       +5.9    -         0    2,022 um2, 53.2%
                                              release, FAIL on
                                              frozen (tool)
+23     ``9c52c30`` config, copy    top ECO   release, PASS          +43.9    0       +5.9    -         0    2,022 um2, 53.2%
+       of run 20's build
+24     ``ca51e6f``, clean clone    both ECO  mutant draws, seeds    -        -       -       -         -    -
+                                             2 to 6: all pass
+25     ``ca51e6f``, clean clone    lanes     sign-off, PASS;        +8.1     0       +1.3    -         0    3,240 um2, 61.6%
+                                             stopped in the tops
+26     ``544aefe``, clean clone    lane      release, PASS          +8.1     0       +1.4    -         0    3,240 um2, 61.6%
+26     same                        top       release, PASS          +43.9    0       +5.9    -         0    2,022 um2, 53.2%
+26     same                        lane ECO  release, PASS          +8.1     0       +1.3    -         0    3,240 um2, 61.6%
+26     same                        top ECO   release, PASS;         +43.9    0       +5.9    -         0    2,022 um2, 53.2%
+                                             checks 15 of 15
+27     ``544aefe``, clean clone,   CI        11 of 11 passed in     -        -       -       -         -    -
+       after run 26                          14 min
 =====  ==========================  ========  =====================  =======  ======  ======  ========  ===  =====================
 
 In run 3, "local config" means that the sign-off configuration and constraint
@@ -135,3 +148,14 @@ the ``tsb_lane_eco`` rows and replaced the ``tsb_eco`` rows of release 1.2.
 ``tsb_lane_eco.png`` and ``tsb_lane_eco_region.png`` show the ECO'd lane
 of run 21. ``tsb_eco.png`` and ``tsb_eco_region.png`` stay as release 1.1's
 top ECO.
+
+Runs 23 to 27 are release 1.5, recorded in ``12-release-1.5.rst``. Run 23
+signed off the top of release 1.4 with its new frozen check on a copy of
+run 20's build. Run 24 drew the mutants with seeds 2 to 6 on the patched
+tree (``mutant_draws.rst``). Run 25 was stopped after the lanes, and run 26
+is ``make signoff`` of the release commit, ``544aefe``, whose DEF and
+undated GDS of both levels and of the ECO have run 20's checksums.
+``signoff.csv`` is now run 26's, and the four ``signoff-*.txt`` excerpts,
+``checks-eco.txt`` and ``capture_table.rst`` come from run 26. Run 27 timed
+CI on an unloaded machine.
+

@@ -18,21 +18,49 @@ clocking and budgets in `doc/plan.rst`, the review of the plan in
 
 ## Status
 
+**Release 1.5 is commit `544aefe`.** It keeps the layouts and the RTL of
+release 1.4 and changes how they are checked:
+
+- The testbench drives every link at the phase that its run sets, and
+  measures each link's edges against `core_clk` after each change. Before,
+  all four links ran in phase with `core_clk` in every run but `phase`
+  (`tb/README.rst`, "Link phases").
+- `tsb_eco`'s frozen check starts from revision B's final netlist of the
+  top, so the top of release 1.4 signs off. The `tool:` row is gone.
+- `make proofs` proves the mutants that earlier releases argued to be
+  equivalent, or gives the counterexample or the depth reached
+  (`tb/proofs.rst`).
+- `make mutant-draws` repeats the draws with seeds 2 to 6 on the patched
+  tree.
+
+`SIGNOFF_RECORD=--record make signoff` of `544aefe` from a clean clone (run
+26, `runs/12-release-1.5.rst`) gave **SIGNOFF PASS** on `tsb_lane` (27
+checks), `tsb` (29), `tsb_lane_eco` (28) and `tsb_eco` (30), and again with
+the release bars on all four, and all 15 project checks passed on the ECO'd
+hierarchy. The final DEF and undated GDS of
+both levels and of the ECO have run 20's checksums (`make check-sums`).
+The commits after `544aefe` add the proofs' results and change only
+`scripts/proofs/`, `tests/cases/proofs/` and the text of README, runs/,
+doc/, tb/README.rst and the patch's copy of it.
+
+| Figure (sign-off unless marked) | Release 1.4 (runs 20 to 22) | Release 1.5 (run 26) |
+|---|---|---|
+| `tsb_eco` | SIGNOFF OPEN (frozen, `tool:`) | SIGNOFF PASS, and with the release bars |
+| link phases in the bench | all at 0 ps but in `phase` | each run's own, checked at every change |
+| bench, all twelve runs, top / lane (CPU s) | head 21.5 / 25.5 (run 20), patched 29.7 / 31.3 (run 22) | head 19.5 / 20.0, patched 22.4 / 20.3 |
+| mutants, head, top | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| mutants, patched tree, top | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| mutants, lane (head and patched) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| survivors of the draws with seeds 2 to 6 | 18 (release 1.2's bench, 1.1's RTL) | 17, none new (run 24) |
+| argued survivors (`make proofs`, `tb/proofs.rst`) | 16 argued | 10 proved, 5 undecided, 1 counterexample (top seed 2 mutant 109) |
+| coverage, lines and branches | 100% / 100% | 100% / 100% |
+
 **Release 1.4 is commit `d0df7a4`.** It changes one rule of the lane: a
 `TRAIN` write that meets a search's result now drops the result. The change
 is a metal-only ECO of revision B's routed lane on two of its spare cells,
-and the top is revision B's, with four of the new lane. The commits after
-`d0df7a4` add a checksum target and change only the text of README,
-runs/, doc/ and the tool notes. The sign-off gave **SIGNOFF PASS** on `tsb_lane` (27 checks), `tsb`
-(29) and `tsb_lane_eco` (28, and 29 with the release bar), and all 15
-project checks passed on the ECO'd hierarchy. `tsb_eco` ends **SIGNOFF
-OPEN** (30 checks passed in run 22, mutants 29 of 30 and 20 of 20): the frozen check stands open with a `tool:` reason,
-since it refuses a top that is the same file as revision B's, which is
-what the release asks (see "Open items"), so its release bar fails. These
-come from runs 20 to 22 (`runs/11-release-1.4.rst`) on one build. A single
-`make signoff` of `d0df7a4` from a clean clone was not run: run 20 stopped
-in the project checks on a make fault, and runs 21 and 22 finished the
-checks and sign-offs on its build after the fix.
+and the top is revision B's, with four of the new lane. Its sign-off is in
+runs 20 to 22 (`runs/11-release-1.4.rst`), where `tsb_eco` ended SIGNOFF
+OPEN on the frozen check. Release 1.5 signs off the same layouts.
 
 | Figure (sign-off unless marked) | Revision B (run 18) | Goal | Release 1.4 (runs 20 to 22) |
 |---|---|---|---|
@@ -86,7 +114,7 @@ same, with the ECO and its hand-off. **Release 1.0 is commit `32449dd`**
 (`runs/07-release.rst`), and `make signoff` from a checkout of it rebuilds
 that release. `runs/` keeps the records of all of them.
 
-| Target (specification) | Limit | Measured, release 1.4 (runs 20 and 21, the ECO'd hierarchy) | Where |
+| Target (specification) | Limit | Measured, release 1.5 (run 26, the ECO'd hierarchy) | Where |
 |---|---|---|---|
 | Setup, functional mode, SS | >= 0 | lane +8.1 ps, top +43.9 ps, flat +26.9 ps | sign-off, check-flat-timing |
 | Hold, functional mode, FF | >= 0 | lane +1.3 ps, top +5.9 ps, flat +4.1 ps | sign-off, check-flat-timing |
@@ -99,8 +127,8 @@ that release. `runs/` keeps the records of all of them.
 | Clock-path slew, every tree pin (plan, "Clock-path slew") | <= 80 ps | 73.8 (SS), 66.3 (TT), 63.3 (FF), over the whole die | check-clock-slew |
 | Capture window slack, every line, both corners | >= 25 ps | setup 68.3 ps, hold 122.4 ps (SS) | check-capture, `runs/capture_table.rst` |
 | Gray pointer skew | <= 400 ps | 56.2 ps | check-gray-skew |
-| Trigger out after the lane's output register | <= 8 cycles | 4 cycles on RTL and on both levels' synthesis and final netlists (16,381 triggers on the final netlists) | check-latency |
-| smp_data after the lane's output register | 1,028 cycles | 1,028 cycles (223,129 words on the final netlists) on the same builds | check-latency |
+| Trigger out after the lane's output register | <= 8 cycles | 4 cycles on RTL and on both levels' synthesis and final netlists (16,379 triggers on the final netlists) | check-latency |
+| smp_data after the lane's output register | 1,028 cycles | 1,028 cycles (188,043 words on the final netlists) on the same builds | check-latency |
 | Throughput | 16 samples a cycle | 16 | sign-off goals, bench run workload |
 | Die area (outline at RTL freeze) | tsb <= 43,461 um2, lane <= 5,531 um2 | 43,460 and 5,530 um2 | sign-off goals |
 | SLVT share | <= 28% | lane 1.2%, top 2.1%, die 1.3% | check-vt-utilization |
@@ -108,7 +136,7 @@ that release. `runs/` keeps the records of all of them.
 | Starting utilization | 58% lane, 52% top | 57.9% and 52.1% at the floorplan (61.6% and 53.2% routed) | floorplan check, check-vt-utilization |
 | Channels between partitions | <= 10 um | 8.208 um | floorplan |
 | DRC / LVS, router violations | clean | 0 / pass, 0 at both levels | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 29 and 20 on the patched RTL (survivor: mutant 6, as in every release) | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 29 and 20, on head and on the patched RTL (survivor: mutant 6, proved equivalent at the top's ports by `make proofs`) | sign-off mutants |
 | Coverage, lines and branches | >= 90% | 100% / 100% at both levels | sign-off coverage |
 
 The outline is 291.6 x 149.04 um, with lanes of 65.232 x 84.78 um. The lane
@@ -116,7 +144,7 @@ has 17,240 cells after synthesis and 18,996 placed; the top's own logic has
 9,689 and 12,750. `runs/cell_breakdown.rst` counts the cells of run 18 by
 class (revision B, unchanged by the ECO).
 
-### What changed since release 1.3
+### What changed in release 1.4
 
 - A `TRAIN` write that meets a search's result now drops the result: the
   slips, `PHASE` and `NOLOCK` keep their earlier values (the specification's
@@ -159,23 +187,17 @@ class (revision B, unchanged by the ECO).
   that each of the three windows that hold the change was checked
   (`runs/drc_draws.rst`). The top's own layout is revision B's, with the
   sign-off's own draws only.
-- Up to release 1.4 the bench drove all four links in phase with `core_clk`
-  in every run but `phase` and the elastic flag checks, because its link
-  clocks read their phase before a run set it. The clocks now take every
-  phase, an edge check measures it, and the bench stays within the
-  sign-off's 40 s (17.1 s a level in the sign-off's bench check, against
-  14.8 s and 15.1 s before). `tb/README.rst` has the details.
+- The bench changes the links' data lines at edges of `core_clk` or of
+  another link, at least 30 ps from the link's own edges. That gives the
+  same captures as a change mid-way between them only because every
+  simulation here has no delays. The edge check runs after each phase
+  change, not during the elastic drifts.
 - The plan's figures for revision B come from trial layouts and the release
   1.2 build. The power breakdown after the change (`runs/10-revision-b.rst`)
   is from run 17, whose layouts are those of run 18.
 
 ### Open items and caveats
 
-- The sign-off's frozen check refuses to compare the top of release 1.4
-  with revision B's, since the two DEFs are the same file byte for byte, as
-  the release asks. It stands open in `signoff/pending` with a `tool:`
-  reason, so `tsb_eco` ends SIGNOFF OPEN and its release bar cannot pass.
-  `make check-top-frozen` compares the two DEFs in its place.
 - The frozen check counts a moved V1 via as an M1 change, so the ECO'd
   lane's configuration holds V0, V4, M5 and every layer above, and not M1.
   The GDS comparison of the hand-off notes shows M1 unchanged.
@@ -197,18 +219,23 @@ class (revision B, unchanged by the ECO).
 - The lanes' shift constraints hold `core_rst_n` inactive, so the top's reset
   path into the lanes is timed in functional mode only.
 - One mutant of the top survives the draw (number 6, `spare_valid` reset to 1
-  in the command skid buffer). `tb/README.rst` shows why no output can see it.
+  in the command skid buffer). `make proofs` proves that no lane sees it:
+  it changes the lanes' `cfg_wdata` only while `cfg_valid` is low, which
+  the lanes ignore (`tb/proofs.rst`).
 - The lanes' sample outputs cannot be reached by the sign-off's bench, which
   refuses a bench that looks inside the design. The latency traces from the
   lanes run in `make check-latency`; the sign-off bench checks `trig_out`
   against `smp_data` (1,024 cycles) from the ports.
-- Of the 47 survivors of the draws with seeds 2 to 6 made on release 1.1,
-  18 remained in release 1.3. 15 change no output at the ports (argued in
-  `tb/README.rst`, not proved), and the `LOST` count's bit 23 and the time
-  stamp's segment carry need 2^23 and 2^32 cycles. The last, an
-  elastic-buffer mutant that raises `OVERFLOW` about one entry early, now
-  fails the flag range check (its copy in `tests/cases/bench` fails the
-  `elastic` run), but those draws were not made again.
+- The draws with seeds 2 to 6 on the patched tree (run 24) leave 17
+  survivors, all of them survivors of release 1.2's draws. `make proofs`
+  proves 9 of the 15 that were argued to change no port, 5 stay undecided
+  and argued, and 1 (the top's seed 2 mutant 109, an elastic-buffer write
+  pointer that steps on in link reset) has a counterexample: with a fast
+  link restarted within a few cycles of a start, the buffer gives one word
+  early, which only `STATUS.RUNNING` shows at the top for a cycle or two.
+  Its test needs the lane probe and was not written. The `LOST` count's bit
+  23 and the time stamp's segment carry need 2^23 and 2^32 cycles.
+- `make proofs` takes about two and a half hours and runs outside CI.
 
 ## Building and testing
 
@@ -219,8 +246,8 @@ that each runs are listed in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage at both levels, and on the patched tree the bench at both levels and the top's mutants and coverage, the latency traces on RTL, the lane's flow through global placement with its checks, equivalence, early sign-off of both levels and the floorplan check |
-| `make signoff` | both levels from synthesis to GDS, the release 1.4 ECO, the sign-off command on `tsb_lane`, `tsb`, `tsb_lane_eco` and `tsb_eco`, the hand-off and the project's checks on the ECO'd hierarchy, and `--release` on `tsb_lane_eco` and `tsb_eco` |
+| `make ci` | the test command, in three groups side by side: bench, mutants and coverage at both levels and the latency traces on RTL; on the patched tree the bench at both levels and the top's mutants and coverage; the lane's flow through global placement with its checks, equivalence, early sign-off of both levels and the floorplan check |
+| `make signoff` | both levels from synthesis to GDS, the release 1.4 ECO and its checks, the layouts' checksums against release 1.4's, the sign-off command on `tsb_lane`, `tsb`, `tsb_lane_eco` and `tsb_eco` and again with `--release` on all four, then the hand-off and the project's checks on the ECO'd hierarchy (about two hours) |
 | `make layout-lane`, `make layout-top` | one level to GDS |
 | `make views`, `make top-views` | timing models of each mode and corner, the merged lane model, and the abstracts |
 | `make layout-eco`, `make views-eco`, `make layout-top-eco` | the ECO of the routed lane, its views, and the top's GDS with the ECO'd lane |
@@ -232,7 +259,9 @@ that each runs are listed in `tools/README.rst`.
 | `make check-cell-classes` | the cell breakdown of both levels against the class goals |
 | `make cell-breakdown` | placed cells of each level by class, into `runs/cell_breakdown.rst` |
 | `make drc-draws LEVEL=... SEEDS=...` | further samples of the sign-off's DRC windows (`DRAWS_CELLS` from `make eco-points` names the ECO's places) |
-| `make layout-sums` | the checksums of every level's final DEF and GDS |
+| `make layout-sums`, `make eco-sums`, `make check-sums` | the checksums of every level's final DEF and GDS, and their comparison with `runs/layout_sums.txt` |
+| `make proofs` | sequential equivalence proofs of the argued mutant survivors, and a visible mutant for each (about two hours, outside CI) |
+| `make mutant-draws` | the sign-off's mutant check with seeds 2 to 6 on both levels of the patched tree, and `runs/mutant_draws.rst` |
 | `make model-figures` | boundary figures of each timing model against its layout |
 
 `build/` may be a link to a scratch folder. A clean checkout rebuilds
@@ -244,11 +273,11 @@ its inputs changes.
 | Folder | Contents |
 |---|---|
 | `rtl/`, `macros/` | Verilog of both levels (revision B, the release 1.1 function), and own models of the two SRAM macros |
-| `model/`, `tb/` | reference model and self-checking testbench (12 runs) of revision B |
+| `model/`, `tb/` | reference model and self-checking testbench (12 runs) of revision B's function |
 | `eco/` | the release 1.4 change as a patch to `rtl/`, `model/`, `tb/` and the specification, and the signals that the ECO looks for |
 | `constraints/` | SDC by level, mode and interface |
 | `flow/`, `tools/` | layout scripts and settings, and the tool layer |
-| `scripts/` | CI, sign-off, the project's own checks, and the plan's figures (`scripts/plan/`) |
+| `scripts/` | CI, sign-off, the project's own checks, the mutant proofs (`scripts/proofs/`) and the plan's figures (`scripts/plan/`) |
 | `signoff/` | sign-off configurations, with the locked limits |
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | specification, plan, design review, integration notes |
