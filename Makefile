@@ -342,4 +342,3 @@ ci:
 # HAND-OFF
 include flow/views.mk
 include flow/handoff.mk
-include flow/eco.mk

@@ -15,12 +15,14 @@ derived in the *Ayagoz-TSB plan*.
 Hand-off
 --------
 
-``make handoff`` collects the hand-off of release 1.4 in ``build/handoff/``:
-revision B's top with four lanes of the release 1.4 ECO. It takes the routed
-layouts as they stand in ``build/`` and builds only what is missing.
-``make handoff-revb`` collects revision B's own hand-off (release 1.3) in
-``build/handoff_revb/``, and the hand-offs of releases 1.0 to 1.2 come from
-their own checkouts (see the README).
+``make handoff`` collects the hand-off of head's layouts in
+``build/handoff/``. It takes the routed layouts as they stand in ``build/``
+and builds only what is missing. The files and figures below are those of
+release 1.5 (revision B's top with four lanes of the release 1.4 ECO), which
+``make handoff`` of a checkout of ``544aefe`` collects; the ECO's notes
+(``tsb_lane.eco.txt``) come only from that checkout. Revision C replaces
+them at release 2.0. The hand-offs of releases 1.0 to 1.3 come from their
+own checkouts (see the README).
 The block's own abstract and timing models are written from the routed top,
 in one session a corner, with the lanes read through their views. The lane's
 files are handed off too, so that the chip can time the block flat or

@@ -153,8 +153,9 @@ and ``PHASE`` as 0, whatever it has compared so far. This happens with no marks
 at all, and also when the training pattern is present but the compare window
 that began at the last mark is still open at that time, for example because
 marks were missing or the word stream broke. The lines that matched up to then
-are not kept. ``NOLOCK`` is updated at the end of each search, unless a
-``TRAIN`` write meets it (see `Changes while running`_).
+are not kept. ``NOLOCK`` is updated at the end of each search, together
+with the slips and ``PHASE``. A ``TRAIN`` write in that cycle drops all of
+them (see `Changes while running`_).
 
 With ``CTRL.CHECK`` set, every UI in which an aligned data line differs from the
 locked generator increments that line's ``ERRCNT`` (saturating at 0xFFFF).
@@ -181,8 +182,12 @@ towards both empty and full, so it runs at any fixed phase between the two
 clocks without overflow or underflow. ``STATUS.OVERFLOW`` and
 ``STATUS.UNDERFLOW`` are sticky and never set in normal operation or by a
 reset. Each side judges the fill from the other side's synchronized pointer,
-which is 2 to 3 cycles old, so both flags rise after about 2 entries of drift
-from the start, before any entry is overwritten or read twice.
+which is 2 to 3 cycles old, so both flags rise before any entry is overwritten
+or read twice. Drift is counted in entries, one entry being one period of
+``rx_clk`` gained or lost against ``core_clk`` since the start. ``UNDERFLOW``
+rises after 0.9 to 2.1 entries of drift of a slow link and ``OVERFLOW`` after
+1.9 to 3.1 entries of drift of a fast one. Where a flag falls in its range
+depends on the phase between the two clocks at the start.
 
 The delay from a link's pins to the lane output depends on the clock phase and
 on how the synchronizers resolve, so it can differ by one core cycle between
@@ -459,9 +464,9 @@ armed                                     cycles. A crossing that results is rep
                                           rules above, so a divisor of 0 or less gives 0.
 Write to ``SLIP`` or ``PHASE`` during a   The search's result overwrites it.
 search
-``TRAIN`` write in the cycle in which a   A new search starts. The slips and ``PHASE`` take the result,
-search writes its result                  ``TRAINED`` is cleared, and ``NOLOCK`` keeps its earlier value
-                                          until the new search ends.
+``TRAIN`` write in the cycle in which a   The result is dropped. ``SLIP0`` to ``SLIP24``, ``PHASE`` and
+search writes its result                  ``NOLOCK`` keep their earlier values until the new search ends,
+                                          ``TRAINED`` is cleared and the new search starts.
 Write to ``DESKEW`` while running         Words of the lane are lost or repeated for up to
                                           ``DESKEW_DEPTH`` cycles, and ``sample_valid`` may drop.
 Write to ``TS_HI``                        Exact, as in `Time stamp`_.

@@ -10,7 +10,9 @@ HANDOFF_LEVELS    = tsb_lane tsb
 HANDOFF_MODES     = func shift
 HANDOFF_CORNERS   = slow typical fast
 
-.PHONY: handoff-files handoff-check check-abstracts
+.PHONY: handoff handoff-files handoff-check check-abstracts
+
+handoff: handoff-files
 
 # LAYOUT FILES
 # These rules have no prerequisites, so they run only where a file is

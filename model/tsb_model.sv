@@ -383,6 +383,8 @@ package tsb_model;
   class tsb_regs;
     logic [31:0] top [16];
     logic [31:0] lane [LANES][256];
+    bit          trained_bit [LANES];   // STATUS.TRAINED
+    bit          nolock_bit [LANES];    // STATUS.NOLOCK
 
     function new();
       /*verilator no_inline_task*/
@@ -395,6 +397,10 @@ package tsb_model;
         top[i] = '0;
       foreach (lane[k, i])
         lane[k][i] = '0;
+      foreach (trained_bit[k]) begin
+        trained_bit[k] = 0;
+        nolock_bit[k] = 0;
+      end
       top[TOP_ID] = ID_VALUE;
       top[TOP_REORDER] = {24'b0, REORDER_RESET};
       for (int k = 0; k < LANES; k++)
@@ -447,26 +453,48 @@ package tsb_model;
           top[index] = (top[index] & ~top_mask(index)) | (data & top_mask(index));
       end else if (target >= 1 && target <= TARGET_ALL) begin
         for (int k = 0; k < LANES; k++)
-          if (target == TARGET_ALL || target == k + 1)
+          if (target == TARGET_ALL || target == k + 1) begin
             lane[k][index] = data & lane_mask(index);
+            if (index == LANE_CTRL && data[0])
+              trained_bit[k] = 0;
+          end
       end
     endfunction
 
-    // The search writes the slips and the phase.
-    function void trained(int k, int slip [LINES], int phase);
+    // SEARCH RESULTS
+    // The end of a search writes the slips, the phase and NOLOCK, and sets
+    // TRAINED. A TRAIN write in the same cycle drops the whole result, and
+    // the write itself clears TRAINED.
+    function void search_end(int k, int slip [LINES], int phase, bit unlocked, bit train_met);
       /*verilator no_inline_task*/
+      if (train_met)
+        return;
       for (int l = 0; l < LINES; l++)
         lane[k][LANE_SLIP0 + l] = slip[l];
       lane[k][LANE_PHASE] = phase;
+      nolock_bit[k] = unlocked;
+      trained_bit[k] = 1;
+    endfunction
+
+    function void trained(int k, int slip [LINES], int phase, bit unlocked = 0, bit train_met = 0);
+      /*verilator no_inline_task*/
+      search_end(k, slip, phase, unlocked, train_met);
     endfunction
 
     // A search that times out writes every slip and the phase as 0, whatever
     // it compared before the time-out.
-    function void gave_up(int k);
+    function void gave_up(int k, bit train_met = 0);
       /*verilator no_inline_task*/
-      for (int l = 0; l < LINES; l++)
-        lane[k][LANE_SLIP0 + l] = 0;
-      lane[k][LANE_PHASE] = 0;
+      int zero [LINES];
+      foreach (zero[l])
+        zero[l] = 0;
+      search_end(k, zero, 0, 1, train_met);
+    endfunction
+
+    // TRAINED and NOLOCK in place in STATUS
+    function logic [31:0] search_status(int k);
+      /*verilator no_inline_task*/
+      return {24'b0, nolock_bit[k], 6'b0, trained_bit[k]};
     endfunction
 
     function bit predict(int target, int index, output logic [31:0] value);

@@ -58,13 +58,6 @@ run_group() {
         signoff_step function signoff-tsb run signoff/tsb.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/tsb
         step function latency-rtl make check-latency CHECK_LATENCY_BUILDS=rtl
         ;;
-    eco)
-        # the release 1.4 change: its patched copy, the bench at both levels,
-        # and the top's mutants and coverage, whose RTL holds the lanes too
-        step eco eco-tree make eco-tree
-        signoff_step eco signoff-tsb_lane_eco run signoff/tsb_lane_eco.toml --only design,bench --out build/ci/signoff/tsb_lane_eco
-        signoff_step eco signoff-tsb_eco run signoff/tsb_eco.toml --only design,bench,mutants,coverage --out build/ci/signoff/tsb_eco
-        ;;
     flow)
         step flow lane-flow make ci-lane
         step flow lane-equivalence make equivalence-lane
@@ -78,7 +71,7 @@ run_group() {
     esac
 }
 
-groups="${CI_GROUPS:-function eco flow}"
+groups="${CI_GROUPS:-function flow}"
 for group in $groups; do
     run_group "$group" &
 done

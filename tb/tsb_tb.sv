@@ -582,6 +582,41 @@ module tsb_tb;
     return s;
   endfunction
 
+  // Every word that the map and correction options of the loaded cycle can
+  // make of word w. A write in flight gives each word either value.
+  function automatic void expected_words(int w, ref logic [191:0] words[$]);
+    words.delete();
+    foreach (map_options[o]) begin
+      logic [7:0] map = map_options[o];
+      int         choice [LANES] = '{default: 0};
+      bit         done = 0;
+      while (!done) begin
+        logic [191:0] s;
+        bit           seen = 0;
+        for (int m = 0; m < 16; m++) begin
+          int          k = map[2*(m % 4) +: 2];
+          correction_t g = correction_options[k][choice[k]];
+          s[12*m +: 12] = correct(src.wave[w][12*(4*(m / 4) + src.die_on_link(w, k)) +: 12], g.gain, g.offset);
+        end
+        foreach (words[i])
+          if (words[i] == s)
+            seen = 1;
+        if (!seen)
+          words.push_back(s);
+
+        // next combination of the lanes' corrections
+        done = 1;
+        for (int k = 0; k < LANES && done; k++) begin
+          choice[k]++;
+          if (choice[k] < correction_options[k].size())
+            done = 0;
+          else
+            choice[k] = 0;
+        end
+      end
+    end
+  endfunction
+
   // Words that can be on smp_data at lane-output cycle c. Link delays stay
   // well under 200 cycles.
   function automatic int search_word(logic [191:0] s, int c, output int found);
@@ -602,9 +637,12 @@ module tsb_tb;
   localparam int INVALID = 1;
   localparam int UNKNOWN = 2;
 
-  // Advance the engines by one word and compare with trig_out at x. With
-  // optional set, a trigger that the model predicts may be missing.
-  function automatic void step_engines(logic [191:0] s, int validity, int c, int x, bit optional, bit unmatched);
+  // Advance the engines by one word, which may be any one of words, and
+  // compare with trig_out at x. With optional set, a trigger that the model
+  // predicts may be missing.
+  function automatic void step_engines(logic [191:0] words[$], int validity, int c, int x, bit optional,
+                                       bit unmatched);
+    logic [191:0]   s = words[0];
     trig_cfg_t      top_options[$];
     thresholds_t    level_options[$];
     engine_t        next[$];
@@ -618,45 +656,46 @@ module tsb_tb;
     cfg.level.options(c, level_options);
 
     foreach (branches[b])
-      for (int v = 0; v < 2; v++) begin
-        if (v == 0 && validity == INVALID)
-          continue;
-        if (v == 1 && validity == VALID)
-          continue;
-        foreach (top_options[t])
-          foreach (level_options[l]) begin
-            engine_t   st = branches[b];
-            trig_cfg_t setting = top_options[t];
-            trig_t     r;
-            bit        seen = 0;
-            setting.lane = level_options[l];
-            r = engine_step(st, s, v == 0, setting);
-            if (!shown_set || (r.fired == dut && shown.fired != dut)) begin
-              shown = r;
-              shown_set = 1;
-            end
-            if (r.fired != dut && !(optional && r.fired && !dut))
-              continue;
-            foreach (next[i])
-              if (next[i] == st)
-                seen = 1;
-            if (!seen)
-              next.push_back(st);
-            if (r.fired && dut) begin
-              logic [127:0] rec;
-              bit known = cfg.stamp_at(x, stamp);
-              if (!known)
-                fail($sformatf("trigger in cycle %0d with no time stamp load", x));
-              rec = trigger_record(r.engines, r.position, r.fraction, stamp);
-              seen = 0;
-              foreach (records[i])
-                if (records[i] == rec)
+      foreach (words[n])
+        for (int v = 0; v < 2; v++) begin
+          if (v == 0 && validity == INVALID)
+            continue;
+          if (v == 1 && validity == VALID)
+            continue;
+          foreach (top_options[t])
+            foreach (level_options[l]) begin
+              engine_t   st = branches[b];
+              trig_cfg_t setting = top_options[t];
+              trig_t     r;
+              bit        seen = 0;
+              setting.lane = level_options[l];
+              r = engine_step(st, words[n], v == 0, setting);
+              if (!shown_set || (r.fired == dut && shown.fired != dut)) begin
+                shown = r;
+                shown_set = 1;
+              end
+              if (r.fired != dut && !(optional && r.fired && !dut))
+                continue;
+              foreach (next[i])
+                if (next[i] == st)
                   seen = 1;
               if (!seen)
-                records.push_back(rec);
+                next.push_back(st);
+              if (r.fired && dut) begin
+                logic [127:0] rec;
+                bit known = cfg.stamp_at(x, stamp);
+                if (!known)
+                  fail($sformatf("trigger in cycle %0d with no time stamp load", x));
+                rec = trigger_record(r.engines, r.position, r.fraction, stamp);
+                seen = 0;
+                foreach (records[i])
+                  if (records[i] == rec)
+                    seen = 1;
+                if (!seen)
+                  records.push_back(rec);
+              end
             end
-          end
-      end
+        end
 
     if (next.size() == 0) begin
       if (dut && unmatched)
@@ -842,7 +881,7 @@ module tsb_tb;
         measured_valid++;
     end
 
-    step_engines(s, validity, c, x, 0, count == 0 && !held);
+    step_engines('{s}, validity, c, x, 0, count == 0 && !held);
     checked_to = x;
   endfunction
 
@@ -853,9 +892,10 @@ module tsb_tb;
     if (!random_state && check_from != NEVER) begin
       if (locked) begin
         for (int c = checked_to - TRIG_LATENCY + 1; c <= r + 4; c++) begin
-          int  x = c + TRIG_LATENCY;
-          int  w = c + SMP_LATENCY - lock_offset;
-          int  validity;
+          int           x = c + TRIG_LATENCY;
+          int           w = c + SMP_LATENCY - lock_offset;
+          int           validity;
+          logic [191:0] words[$];
           if (c < check_from)
             continue;
           load_match_options(c);
@@ -863,7 +903,8 @@ module tsb_tb;
           foreach (hold_words[i])
             if (w >= hold_words[i].from && c <= hold_words[i].to)
               validity = INVALID;
-          step_engines(expected_word(w), validity, c, x, x >= r, 0);
+          expected_words(w, words);
+          step_engines(words, validity, c, x, x >= r, 0);
         end
       end else begin
         for (int x = checked_to + 1; x <= r + 8; x++)

@@ -530,7 +530,7 @@
       src.rule(k, slip, phase);
       if (k == 3)
         slip[9] = 0;
-      regs.trained(k, slip, phase);
+      regs.trained(k, slip, phase, k == 3);
       for (int l = 0; l < LINES; l++)
         check_read(k + 1, LANE_SLIP0 + l, 32'hFFFF_FFFF, slip[l], "SLIP");
       check_read(k + 1, LANE_PHASE, 32'hFFFF_FFFF, phase, "PHASE");
@@ -731,6 +731,7 @@
     src.fill_random(w0 + 1040, w0 + 1200, 0, 4095);
     wait_word(w0 + 1200);
     deskew_above_depth();
+    epoch_cases();
     set_ctrl(0, 2);
     check_lanes_clean("lane STATUS at the end");
     end_run();
@@ -1848,6 +1849,7 @@
     for (int k = 0; k < LANES; k++)
       check_read(k + 1, LANE_STATUS, 32'h4E, 32'h00, "STATUS after the clears");
     elastic_restarts();
+    flag_positions();
     end_run();
     flag_windows_closed();
   endtask
@@ -2045,4 +2047,5 @@
   `include "tsb_tests_align.svh"
   `include "tsb_tests_registers.svh"
   `include "tsb_tests_elastic.svh"
+  `include "tsb_tests_epoch.svh"
   `include "tsb_tests_flags.svh"

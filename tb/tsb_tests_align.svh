@@ -30,7 +30,7 @@
       src.rule(k, slip, phase);
       foreach (unlocked[i])
         slip[unlocked[i]] = 0;
-      regs.trained(k, slip, phase);
+      regs.trained(k, slip, phase, unlocked.size() > 0);
       for (int l = 0; l < LINES; l++)
         last = push_read(k + 1, LANE_SLIP0 + l);
       last = push_read(k + 1, LANE_PHASE);
@@ -130,19 +130,50 @@
   endtask
 
   // TRAIN WRITE AT THE END OF A SEARCH
-  // A search with no marks gives up 1,008 cycles or so after its TRAIN
-  // write, and a second TRAIN write then comes at a chosen offset. Two passes
-  // with a write to each lane, two cycles apart, give eight offsets, and the
-  // first one at which a lane's slip reads 0 is the cycle of the result. Two
-  // more passes write all lanes one cycle before the result and in its cycle.
-  // A write in that cycle must leave NOLOCK at 0, and any later one must
-  // show the given-up search's NOLOCK.
-  localparam int ALIGN_END_FIRST = 1006;
+  // Each pass starts a search with no marks, writes the slips and PHASE by
+  // hand so that they differ from its result of 0, and writes TRAIN again
+  // 1,008 to 1,014 cycles after the first write. The lanes are read while
+  // the second search runs, and checked against the model once all passes
+  // are done, since the result's cycle is known only then.
+  //
+  // The result's cycle is the last offset at which NOLOCK keeps its value.
+  // Taking the whole result would look the same as dropping one that came a
+  // cycle earlier, so SLIP12 is also written two cycles ahead of each TRAIN
+  // write. The result overwrites that write up to its own cycle.
+  localparam int ALIGN_END_FIRST  = 1008;
+  localparam int ALIGN_END_PASSES = 7;
+  localparam int ALIGN_END_LINE   = 12;
+  localparam int ALIGN_END_READS  = LINES + 2;
 
-  int  align_end_probe [LANES];
-  int  align_end_offset [$];
-  bit  align_end_taken [$];
-  bit  align_end_nolock [$];
+  int          align_end_slip_offset [ALIGN_END_PASSES];
+  int          align_end_offset [ALIGN_END_PASSES];
+  logic [31:0] align_end_read [ALIGN_END_PASSES][LANES][ALIGN_END_READS];
+  int          align_end_reads_done = 0;
+
+  // slip of each line before the result, 1 to 7, and the value written
+  // ahead of the TRAIN write
+  function automatic int align_end_before(int pass, int line);
+    return 1 + (line + 3 * pass) % 7;
+  endfunction
+
+  function automatic int align_end_ahead(int pass);
+    return 1 + (ALIGN_END_LINE + 3 * pass + 3) % 7;
+  endfunction
+
+  // read n of a lane: the slips, PHASE, then STATUS
+  function automatic int align_end_index(int n);
+    if (n < LINES)
+      return LANE_SLIP0 + n;
+    return n == LINES ? LANE_PHASE : LANE_STATUS;
+  endfunction
+
+  function automatic string align_end_name(int n);
+    if (n < LINES)
+      return $sformatf("SLIP%0d", n);
+    if (n == LINES)
+      return "PHASE";
+    return "STATUS";
+  endfunction
 
   function automatic int align_read_free(int target, int index);
     int id = push_read(target, index);
@@ -150,119 +181,187 @@
     return id;
   endfunction
 
-  // One pass: a search that gives up, and a second TRAIN write to each lane
-  // at the given offset plus twice its number, or to all lanes at once.
-  task automatic align_end_pass(int first_offset, bit together);
-    int          ids [LANES];
-    int          status_ids [LANES];
-    int          slip_ids [LANES];
-    int          edges [LANES];
-    int          last_edge = 0;
+  function automatic void align_end_rule();
+    for (int k = 0; k < LANES; k++) begin
+      int slip [LINES];
+      int phase;
+      src.rule(k, slip, phase);
+      regs.trained(k, slip, phase);
+    end
+  endfunction
+
+  task automatic align_end_pass(int pass);
+    int          ids [LANES][ALIGN_END_READS];
     int          first_mark;
+    int          kept_mark;
     int          train_edge;
+    int          ahead_id;
+    int          train_id;
+    int          reads_end;
+    int          id;
     logic [31:0] data;
 
-    // no marks until the first search has given up
+    // no marks during the first search or the one the second write starts
     first_mark = align_next_mark(8);
-    for (int i = 0; i < 9; i++)
+    kept_mark = first_mark + 16 * MARK_PERIOD;
+    for (int m = first_mark; m < kept_mark; m += MARK_PERIOD)
       for (int k = 0; k < LANES; k++)
-        src.dropped[(first_mark + i * MARK_PERIOD) * 4 + k] = 1;
+        src.dropped[m * 4 + k] = 1;
     wait_word(first_mark - MARK_PERIOD + 40);
     write_reg(TARGET_ALL, LANE_CTRL, 32'h1, train_edge);
-    wait_until(train_edge + first_offset - 2);
-    if (together) begin
-      int id = push_write(TARGET_ALL, LANE_CTRL, 32'h1);
-      wait_accepted(id);
-      foreach (edges[k])
-        edges[k] = accepted_edge[id];
-    end else begin
-      for (int k = 0; k < LANES; k++)
-        ids[k] = push_write(k + 1, LANE_CTRL, 32'h1);
-      for (int k = 0; k < LANES; k++) begin
-        wait_accepted(ids[k]);
-        edges[k] = accepted_edge[ids[k]];
+
+    // values before the result
+    for (int l = 0; l < LINES; l++)
+      void'(push_write(TARGET_ALL, LANE_SLIP0 + l, 32'(align_end_before(pass, l))));
+    id = push_write(TARGET_ALL, LANE_PHASE, 32'h1);
+    wait_accepted(id);
+
+    // SLIP12, then TRAIN
+    wait_until(train_edge + ALIGN_END_FIRST + pass - 4);
+    ahead_id = push_write(TARGET_ALL, LANE_SLIP0 + ALIGN_END_LINE, 32'(align_end_ahead(pass)));
+    train_id = push_write(TARGET_ALL, LANE_CTRL, 32'h1);
+    wait_accepted(train_id);
+    align_end_slip_offset[pass] = accepted_edge[ahead_id] - train_edge;
+    align_end_offset[pass] = accepted_edge[train_id] - train_edge;
+    if (align_end_offset[pass] != ALIGN_END_FIRST + pass)
+      fail($sformatf("the TRAIN write of pass %0d was taken %0d cycles after the first, not %0d",
+                     pass, align_end_offset[pass], ALIGN_END_FIRST + pass));
+
+    // The reads must end before the new search gives up, since its result
+    // would overwrite the values under test.
+    for (int k = 0; k < LANES; k++)
+      for (int n = 0; n < ALIGN_END_READS; n++)
+        ids[k][n] = align_read_free(k + 1, align_end_index(n));
+    for (int k = 0; k < LANES; k++)
+      for (int n = 0; n < ALIGN_END_READS; n++) begin
+        wait_read(ids[k][n], data);
+        align_end_read[pass][k][n] = data;
       end
+    id = ids[LANES - 1][ALIGN_END_READS - 1];
+    reads_end = accepted_edge[id] - accepted_edge[train_id];
+    if (reads_end > align_end_reads_done)
+      align_end_reads_done = reads_end;
+    if (reads_end >= ALIGN_END_FIRST - 10)
+      fail($sformatf("the reads of pass %0d ended %0d cycles after its TRAIN write, too close to the new search's end",
+                     pass, reads_end));
+
+    // the new search started with the write and gives up in turn
+    wait_until(accepted_edge[train_id] + 1020);
+    for (int k = 0; k < LANES; k++) begin
+      regs.gave_up(k);
+      check_read(k + 1, LANE_STATUS, 32'h81, regs.search_status(k),
+                 "STATUS once the search started by the second TRAIN write has given up");
     end
 
-    for (int k = 0; k < LANES; k++) begin
-      status_ids[k] = push_read(k + 1, LANE_STATUS);
-      if (align_end_probe[k] >= 0)
-        slip_ids[k] = align_read_free(k + 1, LANE_SLIP0 + align_end_probe[k]);
-    end
-    for (int k = 0; k < LANES; k++) begin
-      last_edge = edges[k] > last_edge ? edges[k] : last_edge;
-      align_end_offset.push_back(edges[k] - train_edge);
-      wait_read(status_ids[k], data);
-      if (data[ST_TRAINED])
-        fail($sformatf("lane %0d TRAINED reads 1 during the search started %0d cycles after the last",
-                       k, edges[k] - train_edge));
-      align_end_nolock.push_back(data[ST_NOLOCK]);
-      data = '1;
-      if (align_end_probe[k] >= 0)
-        wait_read(slip_ids[k], data);
-      align_end_taken.push_back(data[2:0] == 3'd0);
-    end
-    wait_trained(last_edge, 4'hF, 4'h0);
-    check_search_result(4'hF, "a search started at the end of the one before");
+    // a search that locks every line clears NOLOCK for the next pass
+    wait_word(kept_mark - 30);
+    write_reg(TARGET_ALL, LANE_CTRL, 32'h1, train_edge);
+    wait_trained(train_edge, 4'hF, 4'h0);
+    align_end_rule();
   endtask
 
+  // The model replays one pass of lane k, with the result in the given
+  // cycle, and predicts the reads.
+  function automatic void align_end_expect(int pass, int k, int result, output logic [31:0] value [ALIGN_END_READS]);
+    tsb_regs replay = new();
+    int      slip [LINES];
+    int      phase;
+    int      ahead = align_end_slip_offset[pass];
+    int      train = align_end_offset[pass];
+
+    src.rule(k, slip, phase);
+    replay.trained(k, slip, phase);
+    replay.write(k + 1, LANE_CTRL, 32'h1);
+    for (int l = 0; l < LINES; l++)
+      replay.write(k + 1, LANE_SLIP0 + l, 32'(align_end_before(pass, l)));
+    replay.write(k + 1, LANE_PHASE, 32'h1);
+    if (train >= result && result < ahead)
+      replay.gave_up(k);
+    replay.write(k + 1, LANE_SLIP0 + ALIGN_END_LINE, 32'(align_end_ahead(pass)));
+    if (train >= result && result >= ahead)
+      replay.gave_up(k, train == result);
+    replay.write(k + 1, LANE_CTRL, 32'h1);
+
+    for (int n = 0; n < ALIGN_END_READS; n++)
+      if (align_end_index(n) == LANE_STATUS)
+        value[n] = replay.search_status(k);
+      else
+        void'(replay.predict(k + 1, align_end_index(n), value[n]));
+  endfunction
+
+  function automatic string align_end_when(int offset, int result);
+    if (offset == result)
+      return "in the result's cycle";
+    if (offset == result - 1)
+      return "1 cycle before the result";
+    if (offset == result + 1)
+      return "1 cycle after the result";
+    if (offset < result)
+      return $sformatf("%0d cycles before the result", result - offset);
+    return $sformatf("%0d cycles after the result", offset - result);
+  endfunction
+
+  function automatic void align_end_check();
+    for (int k = 0; k < LANES; k++) begin
+      int result = -1;
+      int changes = 0;
+
+      // the result's cycle from NOLOCK
+      for (int p = 0; p < ALIGN_END_PASSES; p++) begin
+        bit nolock = align_end_read[p][k][LINES + 1][ST_NOLOCK];
+        if (p > 0 && nolock != align_end_read[p - 1][k][LINES + 1][ST_NOLOCK])
+          changes++;
+        if (!nolock)
+          result = align_end_offset[p];
+      end
+      if (changes != 1 || align_end_read[0][k][LINES + 1][ST_NOLOCK]) begin
+        fail($sformatf("lane %0d: NOLOCK does not rise exactly once over TRAIN writes %0d to %0d cycles after the first",
+                       k, align_end_offset[0], align_end_offset[ALIGN_END_PASSES - 1]));
+        continue;
+      end
+      if (result < align_end_offset[2] || result > align_end_offset[ALIGN_END_PASSES - 3])
+        fail($sformatf("lane %0d: the result came %0d cycles after the TRAIN write, too near the end of the offsets %0d to %0d",
+                       k, result, align_end_offset[0], align_end_offset[ALIGN_END_PASSES - 1]));
+      note($sformatf("lane %0d: a search that gave up wrote its result %0d cycles after its TRAIN write", k, result));
+
+      for (int p = 0; p < ALIGN_END_PASSES; p++) begin
+        logic [31:0] expected [ALIGN_END_READS];
+        int          wrong = 0;
+        int          first = -1;
+        align_end_expect(p, k, result, expected);
+        for (int n = 0; n < ALIGN_END_READS; n++) begin
+          logic [31:0] mask = align_end_index(n) == LANE_STATUS ? 32'h81 : 32'hFFFF_FFFF;
+          if ((align_end_read[p][k][n] & mask) !== expected[n]) begin
+            wrong++;
+            if (first < 0)
+              first = n;
+          end
+        end
+        if (wrong > 0) begin
+          string why = "";
+          if (align_end_offset[p] == result)
+            why = ", the result must be dropped";
+          fail($sformatf("lane %0d, TRAIN write %s: %0d of %0d registers wrong, first %s reads 0x%0h, expected 0x%0h%s",
+                         k, align_end_when(align_end_offset[p], result), wrong, ALIGN_END_READS,
+                         align_end_name(first), align_end_read[p][k][first] & (first == LINES + 1 ? 32'h81 : 32'hFFFF_FFFF),
+                         expected[first], why));
+        end
+      end
+    end
+    note($sformatf("the reads after a TRAIN write ended at most %0d cycles after it", align_end_reads_done));
+  endfunction
+
   task automatic align_train_at_end();
-    int  result = NEVER;
-    bit  missed = 0;
-    bit  met = 0;
-    int  train_edge;
+    int train_edge;
 
     align_search_skews(5);
     wait_link_words(MARK_PERIOD + 20);
     write_reg(TARGET_ALL, LANE_CTRL, 32'h1, train_edge);
     wait_trained(train_edge, 4'hF, 4'h0);
-    check_search_result(4'hF, "the search ahead of the TRAIN writes at its end");
-    for (int k = 0; k < LANES; k++) begin
-      int slip [LINES];
-      int phase;
-      src.rule(k, slip, phase);
-      align_end_probe[k] = -1;
-      for (int l = 0; l < 24; l++)
-        if (align_end_probe[k] < 0 && slip[l] != 0)
-          align_end_probe[k] = l;
-      if (align_end_probe[k] < 0)
-        fail($sformatf("lane %0d: the rule gives no slip above 0", k));
-    end
-    align_end_offset.delete();
-    align_end_taken.delete();
-    align_end_nolock.delete();
-
-    // the result's cycle
-    align_end_pass(ALIGN_END_FIRST, 0);
-    align_end_pass(ALIGN_END_FIRST + 1, 0);
-    foreach (align_end_offset[i])
-      if (align_end_taken[i] && align_end_offset[i] < result)
-        result = align_end_offset[i];
-    foreach (align_end_offset[i]) begin
-      if (align_end_offset[i] == result - 1 && !align_end_taken[i])
-        missed = 1;
-      if (align_end_offset[i] == result + 1 && align_end_taken[i])
-        met = 1;
-    end
-    if (!missed || !met) begin
-      fail($sformatf("TRAIN writes %0d to %0d cycles after the last did not find the end of its search (first result at %0d)",
-                     ALIGN_END_FIRST, ALIGN_END_FIRST + 7, result));
-      return;
-    end
-    note($sformatf("a search that gave up wrote its result %0d cycles after its TRAIN write", result));
-
-    // every lane in the cycle before the result and in its cycle
-    align_end_pass(result - 1, 1);
-    align_end_pass(result, 1);
-    foreach (align_end_offset[i]) begin
-      if (align_end_taken[i] != (align_end_offset[i] >= result))
-        fail($sformatf("lane %0d: the slips %s a TRAIN write %0d cycles after the last, and the first result came at %0d",
-                       i % LANES, align_end_taken[i] ? "were written before" : "kept their value after",
-                       align_end_offset[i], result));
-      if (align_end_nolock[i] != (align_end_offset[i] > result))
-        fail($sformatf("lane %0d: NOLOCK reads %0d after a TRAIN write %0d cycles after the last, %0d after its result",
-                       i % LANES, align_end_nolock[i], align_end_offset[i], align_end_offset[i] - result));
-    end
+    align_end_rule();
+    for (int p = 0; p < ALIGN_END_PASSES; p++)
+      align_end_pass(p);
+    align_end_check();
   endtask
 
   // SLIP AND PHASE SWEEP
@@ -387,7 +486,7 @@
   endtask
 
   task automatic align_cases();
-    watchdog = cycle + 30000;
+    watchdog = cycle + 36000;
     align_pattern_on();
     align_search_window();
     align_search_restart();

@@ -115,14 +115,13 @@
 
     // A buffer that the reset left running sits about one entry nearer the
     // flag of its drift. The phase marks tolerate that, the flag does not.
-    // The flag's own range is left unchecked, since no range is specified.
     void'(open_span(loose_spans, cycle));
     for (int k = 0; k < LANES; k++)
       phases[k] = (rx_offset_ps[k] % period_ps + period_ps) % period_ps;
-    flag_drift(0, WINDOW_TRIM_PS, 0, 0.0);
+    flag_drift(0, WINDOW_TRIM_PS, 1, 0.0);
     after_reset = flag_seen;
     flag_restart(phases);
-    flag_drift(0, WINDOW_TRIM_PS, 0, 0.0);
+    flag_drift(0, WINDOW_TRIM_PS, 1, 0.0);
     for (int k = 0; k < LANES; k++)
       if (after_reset[k] - flag_seen[k] > RESTART_MATCH || flag_seen[k] - after_reset[k] > RESTART_MATCH)
         fail($sformatf("lane %0d from %0d ps: UNDERFLOW after %0.3f entries of drift from a core reset, %0.3f from a link restart",

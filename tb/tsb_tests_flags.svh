@@ -11,6 +11,7 @@
 
   real flag_least [2];                  // by direction, 1 for fast
   real flag_most [2];
+  int  flag_phases = 0;
   real flag_seen [LANES];               // drift at each lane's last flag read
 
   // WORD ORDER ON SMP_DATA
@@ -233,3 +234,71 @@
       end
     end
   endtask
+
+  task automatic flag_phases_at(int phases [LANES], int trim_ps, bit check_range, real past);
+    flag_restart(phases);
+    flag_drift(0, trim_ps, check_range, past);
+    flag_restart(phases);
+    flag_drift(1, trim_ps, check_range, past);
+  endtask
+
+  task automatic flag_summary();
+    note($sformatf("over %0d start phases UNDERFLOW rose after %0.2f to %0.2f entries of slow drift, OVERFLOW after %0.2f to %0.2f of fast drift",
+                   flag_phases, flag_least[0], flag_most[0], flag_least[1], flag_most[1]));
+  endtask
+
+  // SIXTEEN START PHASES
+  // Both ranges end next to the phase at which the links' edges meet those
+  // of core_clk. UNDERFLOW is latest just after it and earliest just before
+  // it, OVERFLOW the other way round.
+  localparam int FLAG_TRIM_PS = 4;
+
+  task automatic flag_positions();
+    int phases [4][LANES] = '{'{0, 1, 2, 3}, '{6, 883, 887, 888}, '{111, 333, 555, 777}, '{222, 444, 666, 850}};
+    if (watchdog < cycle + 10000)
+      watchdog = cycle + 10000;
+    void'(open_span(loose_spans, cycle));
+    flag_least = '{10.0, 10.0};
+    flag_most = '{0.0, 0.0};
+    foreach (phases[g])
+      flag_phases_at(phases[g], FLAG_TRIM_PS, 1, 0.0);
+    flag_phases = 16;
+    flag_summary();
+  endtask
+
+  // PHASE SWEEP BY HAND
+  // +test=flag_sweep measures both flags at every phase from +flag_from to
+  // +flag_to ps in steps of +flag_step, drifting +flag_trim ps a cycle. With
+  // +flag_past=N each link drifts N entries past its flag, and the first word
+  // lost or repeated is noted. The links' words last for about 160 phases
+  // at a trim of 1 ps.
+  task automatic flag_sweep();
+    int  first = 0;
+    int  last = period_ps - 1;
+    int  step = 1;
+    int  trim = 1;
+    real past = 0.0;
+    void'($value$plusargs("flag_from=%d", first));
+    void'($value$plusargs("flag_to=%d", last));
+    void'($value$plusargs("flag_step=%d", step));
+    void'($value$plusargs("flag_trim=%d", trim));
+    void'($value$plusargs("flag_past=%f", past));
+    watchdog = NEVER;
+    flag_least = '{10.0, 10.0};
+    flag_most = '{0.0, 0.0};
+    links_delays(1, 0, 2, 1);
+    start(0, 0);
+    void'(open_span(loose_spans, cycle));
+    for (int p = first; p <= last; p += 4 * step) begin
+      int phases [LANES];
+      for (int k = 0; k < LANES; k++)
+        phases[k] = p + k * step <= last ? p + k * step : last;
+      flag_phases_at(phases, trim, 0, past);
+    end
+    flag_phases = (last - first) / step + 1;
+    flag_summary();
+    end_run();
+    flag_windows_closed();
+  endtask
+
+  `TSB_TEST("flag_sweep", flag_sweep())

@@ -47,12 +47,6 @@ def gds_sum(path):
     return digest.hexdigest()
 
 
-# With --eco, the release 1.4 ECO's lane and the top's GDS with it.
-ECO_LEVELS = [
-    ("tsb_lane_eco", "tsb_lane_eco/final/tsb_lane.def", "tsb_lane_eco/final/6_final.gds"),
-    ("tsb_eco", "tsb_eco/final/tsb.def", "tsb_eco/final/6_final.gds"),
-]
-
 # With --expect FILE, every DEF and undated GDS line of FILE must match.
 arguments = sys.argv[1:]
 expect = None
@@ -62,12 +56,10 @@ if "--expect" in arguments:
         sys.exit("layout_sums: --expect needs a file")
     expect = arguments[at + 1]
     del arguments[at:at + 2]
-eco = "--eco" in arguments
-arguments = [argument for argument in arguments if argument != "--eco"]
 root = arguments[0] if arguments else "build"
 
 lines = []
-for level, def_path, gds_path in ECO_LEVELS if eco else LEVELS:
+for level, def_path, gds_path in LEVELS:
     def_path = os.path.join(root, def_path)
     gds_path = os.path.join(root, gds_path)
     for path in (def_path, gds_path):

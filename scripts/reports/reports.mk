@@ -11,8 +11,8 @@ REPORTS_CODE  = scripts/reports
 REPORTS_DIR  ?= build/reports
 level_results = build/$(1)/results/asap7/$(1)/base
 
-.PHONY: check-cell-classes cell-breakdown cell-breakdown-faults drc-draws drc-draws-table drc-draws-faults layout-sums eco-sums check-sums check-sums-faults \
-        eco-points eco-points-faults mutant-draws mutant-draws-table mutant-draws-faults
+.PHONY: check-cell-classes cell-breakdown cell-breakdown-faults drc-draws drc-draws-table drc-draws-faults layout-sums check-sums check-sums-faults \
+        mutant-draws mutant-draws-table mutant-draws-faults
 
 # CELLS BY CLASS
 # Each level's routed database, with its synthesis and placement databases
@@ -105,18 +105,14 @@ drc-draws-table:
 layout-sums:
 	@$(REPORTS_PYTHON) $(REPORTS_CODE)/layout_sums.py build
 
-eco-sums:
-	@$(REPORTS_PYTHON) $(REPORTS_CODE)/layout_sums.py --eco build
-
-# The final DEF and undated GDS of both levels and of the ECO against the
-# release build's sums in runs/layout_sums.txt. The bad input changes one
+# The final DEF and undated GDS of both levels against the release build's
+# sums in runs/layout_sums.txt. The bad input changes one
 # sum, and the comparison must fail on it.
 SUMS_EXPECTED ?= runs/layout_sums.txt
 
 check-sums:
 	@failed=0; \
 	$(REPORTS_PYTHON) $(REPORTS_CODE)/layout_sums.py --expect $(SUMS_EXPECTED) build || failed=1; \
-	$(REPORTS_PYTHON) $(REPORTS_CODE)/layout_sums.py --eco --expect $(SUMS_EXPECTED) build || failed=1; \
 	[ $$failed -eq 0 ]
 
 check-sums-faults:
@@ -139,45 +135,17 @@ drc-draws-faults:
 	grep -q "$(DRAWS_FAULT_RULE) at" $$scratch.rst || { echo "MISSED  no place given for $(DRAWS_FAULT_RULE)"; exit 1; }; \
 	echo "caught  other rule: $$(grep -m1 '$(DRAWS_FAULT_RULE) at' $$scratch.rst | sed 's/^- //')"
 
-# POINTS OF THE ECO
-# The spares that the ECO used and every point of the wires of the nets it
-# routed again, before and after, for DRAWS_CELLS. The DEF are read as they
-# stand and are no prerequisites, so the target never starts a layout.
-ECO_POINTS_START ?= build/tsb_lane/final/tsb_lane.def
-ECO_POINTS_FINAL ?= build/tsb_lane_eco/final/tsb_lane.def
-ECO_POINTS       ?= build/tsb_lane_eco/patch/eco_points.txt
-
-eco-points:
-	@mkdir -p $(dir $(ECO_POINTS))
-	@$(REPORTS_PYTHON) $(REPORTS_CODE)/eco_points.py $(ECO_POINTS_START) $(ECO_POINTS_FINAL) > $(ECO_POINTS) \
-	  || { rm -f $(ECO_POINTS); exit 1; }
-	@echo "$$(wc -l < $(ECO_POINTS)) lines in $(ECO_POINTS)"
-
-# The start against itself must give no change, and a DEF without nets
-# must be refused.
-eco-points-faults:
-	@missed=0; \
-	for case in "$(ECO_POINTS_START) $(ECO_POINTS_START):no change" \
-	            "$(ECO_POINTS_START) tests/cases/reports/eco_no_nets.def:no NETS"; do \
-	  message=$$($(REPORTS_PYTHON) $(REPORTS_CODE)/eco_points.py $${case%%:*} 2>&1 >/dev/null) \
-	    && { echo "MISSED  $${case##*:}"; missed=1; continue; }; \
-	  echo "$$message" | grep -q "$${case##*:}" && echo "caught  $$message" \
-	    || { echo "MISSED  $${case##*:}: $$message"; missed=1; }; \
-	done; \
-	[ $$missed -eq 0 ]
-
 # MUTANT DRAWS
 # The sign-off's mutant check with further seeds, each draw in a folder of
-# its own, on the patched tree of the release 1.4 change. DRAW_JOBS draws
-# run at once. The table lists every draw's score and survivors.
-DRAW_LEVELS  ?= tsb_lane_eco tsb_eco
+# its own. DRAW_JOBS draws run at once. The table lists every draw's score and survivors.
+DRAW_LEVELS  ?= tsb_lane tsb
 DRAW_SEEDS   ?= 2 3 4 5 6
 DRAW_JOBS    ?= 2
 DRAW_THREADS ?= 4
 DRAW_DIR     ?= build/draws
 DRAW_TABLE   ?= runs/mutant_draws.rst
 
-mutant-draws: eco-tree
+mutant-draws:
 	@mkdir -p $(DRAW_DIR)
 	@for level in $(DRAW_LEVELS); do for seed in $(DRAW_SEEDS); do echo "$$level $$seed"; done; done | \
 	  xargs -P $(DRAW_JOBS) -L 1 sh -c 'signoff run signoff/$$0.toml --only mutants --seed $$1 -j $(DRAW_THREADS) \
@@ -191,6 +159,6 @@ mutant-draws-table:
 mutant-draws-faults:
 	@rm -rf $(DRAW_DIR)/faults && mkdir -p $(DRAW_DIR)/faults/bad/mutants
 	@cp tests/cases/reports/mutants_bad_verdict.csv $(DRAW_DIR)/faults/bad/mutants/mutants.csv
-	@if python3 $(REPORTS_CODE)/mutant_draws.py --out $(DRAW_DIR)/faults/table.rst tsb_eco:9:$(DRAW_DIR)/faults/bad; then \
+	@if python3 $(REPORTS_CODE)/mutant_draws.py --out $(DRAW_DIR)/faults/table.rst tsb:9:$(DRAW_DIR)/faults/bad; then \
 	  echo "FAULT MISSED: an unknown verdict passed"; exit 1; \
 	else echo "FAULT SEEN: the unknown verdict failed"; fi

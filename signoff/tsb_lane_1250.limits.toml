@@ -1,0 +1,29 @@
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[timing]
+max_delay_ns = 0.4
+
+[[timing.clock]]
+name = ["core_clk", "rx_clk"]
+modes = ["func"]
+period_ns = 0.8
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["core_clk", "rx_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[goal]]
+figure = "die_area_um2"
+max = 5531.0

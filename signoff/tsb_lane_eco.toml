@@ -1,135 +1,0 @@
-include = "signoff/tsb_lane.limits.toml"
-name = "tsb_lane_eco"
-design = "designs/tsb_lane_eco.json"
-
-[files]
-synth = "build/tsb_lane_eco/synth/tsb_lane.v"
-def = "build/tsb_lane_eco/final/tsb_lane.def"
-gds = "build/tsb_lane_eco/final/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tsb_lane.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tsb_lane.shift.sdc"]
-
-# PORT BUDGETS
-# The lane's own budgets, derived in the plan from the 661 ps boundary budget.
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
-
-[[timing.port]]
-name = ["rx_data*", "rx_frame"]
-modes = ["func"]
-input_ns = [0.127, 0.318]
-against = "pin"
-both_edges = true
-
-[[timing.port]]
-name = ["core_rst_n", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
-modes = ["func"]
-input_ns = [0.0, 0.714]
-
-[[timing.port]]
-name = ["sample_*", "cfg_rdata*", "cfg_rvalid"]
-modes = ["func"]
-output_ns = [0.0, 0.714]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.1778]
-output_ns = [0.0, 0.1778]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow; the RTL only declares the ports"
-
-# STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
-reason = "the lane's widest register has 17 bits, and the bus keeps the top's 32-bit width, so the upper read bits are 0"
-
-[[allow]]
-what = "unread_input"
-names = ["cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "the lane's widest register has 17 bits, and the bus keeps the top's 32-bit width, so the upper write bits are not used"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_elastic.write_gray", "u_elastic.read_gray", "u_elastic.read_ready", "u_elastic.overflow_rx", "u_elastic.u_sync_rx_reset.stable"]
-reason = "Gray pointers of the elastic buffer, its reset handshake flag, the link side's overflow flag and the link side's synchronized reset, each through two flops"
-
-[[crossing]]
-scheme = "reset"
-from = ["rx_rst_n"]
-to = ["u_elastic.u_sync_rx_reset.meta"]
-reason = "the link reset is asynchronous at the pin and is synchronized in the rx_clk domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_elastic.g_entry[*].value"]
-to = ["u_elastic.word"]
-reason = "elastic buffer entries, read only after the synchronized write pointer shows them written"
-
-# REVISION B
-# Goals from the plan's estimate, section Revision B.
-[[goal]]
-figure = "cell_area_um2"
-max = 3300.0
-
-[[goal]]
-figure = "wire_length_um"
-max = 83747.0
-
-[[goal]]
-figure = "power_mw"
-max = 10.19
-
-# RELEASE 1.4
-# A metal-only change on revision B's routed lane, made with two of its
-# spare gates. The goals follow the plan's estimate, section Release 1.4 ECO.
-# The sign-off holds the layers that it names, so the list is every routing
-# and via layer but those that the change needs: V1 to V3 and M2 to M4, and
-# M1, where the check counts each moved V1 via's landing although the M1
-# mask stays the same.
-[frozen]
-start = "build/tsb_lane/final/tsb_lane.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "the change rewires a spare NOR2 and inverter and five pins of the slip and PHASE logic, and routes the six nets that it touches again"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 6

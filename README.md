@@ -18,6 +18,26 @@ clocking and budgets in `doc/plan.rst`, the review of the plan in
 
 ## Status
 
+**Head is on the way to release 2.0 (revision C), the 1,250 MHz grade.**
+It keeps the function, ports, pins, macros, levels and outline of release
+1.4, and a new layout of both levels is to close at 800 ps and sign off at
+both grades: `signoff/tsb_lane_1250.toml` and `signoff/tsb_1250.toml` at
+800.0 ps, `signoff/tsb_lane.toml` and `signoff/tsb.toml` at 888.9 ps. The
+plan is `doc/plan.rst`, "Revision C". Nothing of revision C is signed off
+yet; the figures below are those of release 1.5.
+
+- The release 1.4 change is folded into the sources: `rtl/`, `model/`,
+  `tb/`, `tb/README.rst` and the specification are those of release 1.5
+  with the change applied, so head is the release 1.4 function. The ECO
+  stage, its configurations (`tsb_lane_eco`, `tsb_eco`) and its make
+  targets have left head; `make signoff` builds and signs off head's own
+  layouts.
+- `make signoff` from a clean checkout of `544aefe` rebuilds releases 1.4
+  and 1.5 (the same layouts, with the ECO and its hand-off), as run 26 did.
+  `runs/` keeps their records.
+- The testbench, the model and the locked limits of both grades are the
+  specification's locked files; the pending list is `tb/pending`.
+
 **Release 1.5 is commit `544aefe`.** It keeps the layouts and the RTL of
 release 1.4 and changes how they are checked:
 
@@ -148,11 +168,12 @@ class (revision B, unchanged by the ECO).
 
 - A `TRAIN` write that meets a search's result now drops the result: the
   slips, `PHASE` and `NOLOCK` keep their earlier values (the specification's
-  "Changes while running"). Head keeps revision B's sources, so that `make`
-  rebuilds release 1.3's layouts, and `eco/train_drop.patch` carries the
+  "Changes while running"). Release 1.4's head kept revision B's sources, so that `make`
+  rebuilt release 1.3's layouts, and `eco/train_drop.patch` carried the
   change to the RTL, the model, the bench, its notes and the specification.
-  `make` applies it to a copy in `build/eco/tree`.
-- The ECO stage (`flow/eco.mk`, `flow/eco/`) finds the logic to change by
+  `make` applied it to a copy in `build/eco/tree`. Release 2.0's head has
+  the change in its sources.
+- The ECO stage (`flow/eco.mk`, `flow/eco/` in release 1.4's tree) finds the logic to change by
   function in revision B's routed lane, makes the change on the spare
   `NOR2x1` and `INVx1` of group 11, and routes again only the six nets whose
   pins change. No cell is added, removed, moved or resized. Six masks
@@ -246,22 +267,19 @@ that each runs are listed in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in three groups side by side: bench, mutants and coverage at both levels and the latency traces on RTL; on the patched tree the bench at both levels and the top's mutants and coverage; the lane's flow through global placement with its checks, equivalence, early sign-off of both levels and the floorplan check |
-| `make signoff` | both levels from synthesis to GDS, the release 1.4 ECO and its checks, the layouts' checksums against release 1.4's, the sign-off command on `tsb_lane`, `tsb`, `tsb_lane_eco` and `tsb_eco` and again with `--release` on all four, then the hand-off and the project's checks on the ECO'd hierarchy (about two hours) |
+| `make ci` | the test command, in two groups side by side: bench, mutants and coverage at both levels and the latency traces on RTL; the lane's flow through global placement with its checks, equivalence, early sign-off of both levels and the floorplan check |
+| `make signoff` | both levels from synthesis to GDS, the layouts' checksums, the sign-off command on every configuration and again with `--release`, then the hand-off and the project's checks |
 | `make layout-lane`, `make layout-top` | one level to GDS |
 | `make views`, `make top-views` | timing models of each mode and corner, the merged lane model, and the abstracts |
-| `make layout-eco`, `make views-eco`, `make layout-top-eco` | the ECO of the routed lane, its views, and the top's GDS with the ECO'd lane |
-| `make equivalence-eco`, `make eco-timing`, `make check-top-frozen` | the ECO'd lane against the patched RTL, the paths through the used spares, and the top's DEF against revision B's |
-| `make handoff` | the release 1.4 hand-off in `build/handoff/`, spare-cell lists and the ECO's notes included (`make handoff-revb` for revision B's) |
-| `make checks-eco`, `make eco-TARGET` | every project check, or one target, on the ECO'd hierarchy |
+| `make handoff` | the hand-off in `build/handoff/`, spare-cell lists included |
 | `make checks` | flat timing, clocks, capture table, Gray skew, shift timing, clock slew, Vt and utilization, four-state run, scan shift, die bounds, abstracts, plain constraints, timing models, latency, cell classes |
 | `make check-floorplan` | utilization, keep-outs, pins, macros, chains and spare cells of both placed levels |
 | `make check-cell-classes` | the cell breakdown of both levels against the class goals |
 | `make cell-breakdown` | placed cells of each level by class, into `runs/cell_breakdown.rst` |
-| `make drc-draws LEVEL=... SEEDS=...` | further samples of the sign-off's DRC windows (`DRAWS_CELLS` from `make eco-points` names the ECO's places) |
-| `make layout-sums`, `make eco-sums`, `make check-sums` | the checksums of every level's final DEF and GDS, and their comparison with `runs/layout_sums.txt` |
+| `make drc-draws LEVEL=... SEEDS=...` | further samples of the sign-off's DRC windows (`DRAWS_CELLS` names the cells whose windows are wanted) |
+| `make layout-sums`, `make check-sums` | the checksums of every level's final DEF and GDS, and their comparison with `runs/layout_sums.txt` |
 | `make proofs` | sequential equivalence proofs of the argued mutant survivors, and a visible mutant for each (about two hours, outside CI) |
-| `make mutant-draws` | the sign-off's mutant check with seeds 2 to 6 on both levels of the patched tree, and `runs/mutant_draws.rst` |
+| `make mutant-draws` | the sign-off's mutant check with seeds 2 to 6 on both levels, and `runs/mutant_draws.rst` |
 | `make model-figures` | boundary figures of each timing model against its layout |
 
 `build/` may be a link to a scratch folder. A clean checkout rebuilds
@@ -272,13 +290,12 @@ its inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `rtl/`, `macros/` | Verilog of both levels (revision B, the release 1.1 function), and own models of the two SRAM macros |
-| `model/`, `tb/` | reference model and self-checking testbench (12 runs) of revision B's function |
-| `eco/` | the release 1.4 change as a patch to `rtl/`, `model/`, `tb/` and the specification, and the signals that the ECO looks for |
+| `rtl/`, `macros/` | Verilog of both levels (the release 1.4 function), and own models of the two SRAM macros |
+| `model/`, `tb/` | reference model and self-checking testbench (12 runs) of the release 1.4 function, locked by the specification, and the pending list `tb/pending` |
 | `constraints/` | SDC by level, mode and interface |
 | `flow/`, `tools/` | layout scripts and settings, and the tool layer |
 | `scripts/` | CI, sign-off, the project's own checks, the mutant proofs (`scripts/proofs/`) and the plan's figures (`scripts/plan/`) |
-| `signoff/` | sign-off configurations, with the locked limits |
+| `signoff/` | sign-off configurations of both grades, with the locked limits |
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | specification, plan, design review, integration notes |
 | `runs/` | run table, run records, report excerpts, pictures, capture table |
