@@ -261,3 +261,4 @@ checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+include scripts/checks/restart.mk
