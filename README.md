@@ -254,8 +254,10 @@ class (revision B, unchanged by the ECO).
   pointer that steps on in link reset) has a counterexample: with a fast
   link restarted within a few cycles of a start, the buffer gives one word
   early, which only `STATUS.RUNNING` shows at the top for a cycle or two.
-  Its test needs the lane probe and was not written. The `LOST` count's bit
-  23 and the time stamp's segment carry need 2^23 and 2^32 cycles.
+  `make check-restart` catches it with a bench of its own, which reads the
+  lanes' elastic buffers and so stays outside the sign-off. The `LOST`
+  count's bit 23 and the time stamp's segment carry need 2^23 and 2^32
+  cycles.
 - `make proofs` takes about two and a half hours and runs outside CI.
 
 ## Building and testing
@@ -281,6 +283,7 @@ that each runs are listed in `tools/README.rst`.
 | `make proofs` | sequential equivalence proofs of the argued mutant survivors, and a visible mutant for each (about two hours, outside CI) |
 | `make mutant-draws` | the sign-off's mutant check with seeds 2 to 6 on both levels, and `runs/mutant_draws.rst` |
 | `make model-figures` | boundary figures of each timing model against its layout |
+| `make check-restart`, `make check-restart-faults` | link restarts a few edges after a start of each lane's elastic buffer on RTL, and the same on the top's seed 2 mutant 109, which must fail |
 
 `build/` may be a link to a scratch folder. A clean checkout rebuilds
 everything from the committed files. Each stage is redone when the content of
