@@ -15,7 +15,8 @@ name = "shift"
 sdc = ["constraints/tsb_lane.shift.sdc"]
 
 # PORT BUDGETS
-# The lane's own budgets, derived in the plan from the 661 ps boundary budget.
+# The lane keeps 200 ps of each configuration-bus path and 150 ps of each
+# sample path, at both grades (plan, "Revision C").
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
@@ -31,12 +32,17 @@ both_edges = true
 [[timing.port]]
 name = ["core_rst_n", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
 modes = ["func"]
-input_ns = [0.0, 0.714]
+input_ns = [0.0, 0.6639]
 
 [[timing.port]]
-name = ["sample_*", "cfg_rdata*", "cfg_rvalid"]
+name = ["cfg_rdata*", "cfg_rvalid"]
 modes = ["func"]
-output_ns = [0.0, 0.714]
+output_ns = [0.0, 0.6639]
+
+[[timing.port]]
+name = ["sample_*"]
+modes = ["func"]
+output_ns = [0.0, 0.7139]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -86,16 +92,11 @@ from = ["u_elastic.g_entry[*].value"]
 to = ["u_elastic.word"]
 reason = "elastic buffer entries, read only after the synchronized write pointer shows them written"
 
-# REVISION B
-# Goals from the plan's estimate, section Revision B.
+# REVISION C
 [[goal]]
-figure = "cell_area_um2"
-max = 3300.0
+figure = "hold_slack_func_FF_ns"
+min = 0.005
 
 [[goal]]
-figure = "wire_length_um"
-max = 83747.0
-
-[[goal]]
-figure = "power_mw"
-max = 10.19
+figure = "hold_slack_shift_FF_ns"
+min = 0.005

@@ -1,0 +1,2 @@
+source constraints/grade_1250.sdc
+source constraints/lane_func.sdc
