@@ -3,6 +3,7 @@ include tools/tools.mk
 include scripts/checks/checks.mk
 include scripts/reports/reports.mk
 include scripts/proofs/proofs.mk
+include scripts/plan/plan.mk
 
 THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
