@@ -60,8 +60,8 @@ export LAYOUT_SDC             = $(SDC_FILE)
 # Hold is repaired before routing with room for the routes to come, and
 # again on the extracted routes, whose timer read within 0.5 ps of the
 # sign-off in release 1.2.
-export HOLD_SLACK_MARGIN  = 4
-export ROUTED_HOLD_MARGIN = 2
+export HOLD_SLACK_MARGIN  = 10
+export ROUTED_HOLD_MARGIN = 7
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_estimates.tcl
