@@ -54,16 +54,23 @@ signoff_step() {
 run_group() {
     case "$1" in
     function)
-        signoff_step function signoff-tsb_lane run signoff/tsb_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/tsb_lane
-        signoff_step function signoff-tsb run signoff/tsb.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/tsb
+        signoff_step function signoff-tsb_lane_1250 run signoff/tsb_lane_1250.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/tsb_lane_1250
+        signoff_step function signoff-tsb_1250 run signoff/tsb_1250.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff/tsb_1250
         step function latency-rtl make check-latency CHECK_LATENCY_BUILDS=rtl
+        step function restart make check-restart
+        step function restart-faults make check-restart-faults
+        ;;
+    grade)
+        # the bench at the 1,125 MHz grade's period
+        signoff_step grade signoff-tsb_lane run signoff/tsb_lane.toml --only design,bench --out build/ci/signoff/tsb_lane
+        signoff_step grade signoff-tsb run signoff/tsb.toml --only design,bench --out build/ci/signoff/tsb
         ;;
     flow)
         step flow lane-flow make ci-lane
         step flow lane-equivalence make equivalence-lane
-        signoff_step flow early-tsb_lane run signoff/tsb_lane.toml --early build/tsb_lane/ci/placed.def --out build/ci/signoff/tsb_lane.early
+        signoff_step flow early-tsb_lane_1250 run signoff/tsb_lane_1250.toml --early build/tsb_lane/ci/placed.def --out build/ci/signoff/tsb_lane_1250.early
         step flow floorplan-check make check-floorplan
-        signoff_step flow early-tsb run signoff/tsb.toml --early build/tsb/synth/tsb.v --out build/ci/signoff/tsb.early
+        signoff_step flow early-tsb_1250 run signoff/tsb_1250.toml --early build/tsb/synth/tsb.v --out build/ci/signoff/tsb_1250.early
         ;;
     *)
         echo "FAIL  $1  no such group" >> "build/ci/results/$1.txt"
@@ -71,7 +78,7 @@ run_group() {
     esac
 }
 
-groups="${CI_GROUPS:-function flow}"
+groups="${CI_GROUPS:-function grade flow}"
 for group in $groups; do
     run_group "$group" &
 done
