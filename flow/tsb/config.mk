@@ -51,6 +51,7 @@ export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/tsb/scan.tcl
 export SPARE_GROUPS = 36
 export SPARE_REACH_UM = 40
 export SCAN_LEAF_CHANGE_UM = 4
+export SCAN_CHAIN_TOLERANCE = 20
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREES

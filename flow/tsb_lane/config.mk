@@ -42,6 +42,7 @@ export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/tsb_lane/scan.tcl
 export SPARE_GROUPS = 48
 export SPARE_REACH_UM = 16
 export SCAN_LEAF_CHANGE_UM = 4
+export SCAN_CHAIN_TOLERANCE = 20
 export PLACE_DENSITY = 0.66
 
 # CLOCK TREES
