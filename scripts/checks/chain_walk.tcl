@@ -82,6 +82,55 @@ proc shift_cycles {edges} {
   return [expr {($time + 1) / 2}]
 }
 
+# CLOCK OF A CHAIN
+# The port or pin that reaches a flop's clock pin through the buffers,
+# inverters and clock gates of its tree, and the block that holds the flop.
+proc clock_root {pin} {
+  while 1 {
+    set driver ""
+    set iterator [[get_nets -of_objects $pin] connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set other [$iterator next]
+      if {[$other is_top_level_port]} {
+        if {[get_property $other direction] eq "input"} {
+          set driver $other
+        }
+      } elseif {[$other is_leaf] && [get_property $other direction] eq "output"} {
+        set driver $other
+      }
+    }
+    $iterator finish
+    if {$driver eq ""} {
+      return [get_full_name $pin]
+    }
+    if {[$driver is_top_level_port]} {
+      return [get_full_name $driver]
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+    } elseif {[string match ICG* $master]} {
+      set pin [get_pins [get_full_name $cell]/CLK]
+    } else {
+      return [get_full_name $driver]
+    }
+  }
+}
+
+proc block_of {cell} {
+  set parent [$cell parent]
+  if {$parent eq [sta::top_instance]} {
+    return ""
+  }
+  return [get_full_name $parent]
+}
+
+# A case of tests/cases may spoil the netlist here.
+if {[info exists env(CHECK_EDITS)] && $env(CHECK_EDITS) ne ""} {
+  source $env(CHECK_EDITS)
+}
+
 set count [llength [get_ports scan_in*]]
 set rows {}
 for {set bit 0} {$bit < $count} {incr bit} {
@@ -100,6 +149,7 @@ for {set bit 0} {$bit < $count} {incr bit} {
     set cell [get_cells -of_objects $stage]
     if {$first eq ""} {
       set first [get_full_name $cell]
+      set first_cell $cell
     }
     # The flop's own output is QN, so every stage inverts too.
     incr inversions
@@ -116,12 +166,46 @@ for {set bit 0} {$bit < $count} {incr bit} {
     error "$port ends on $output"
   }
   set falling [llength [lsearch -all $edges fall]]
+  set clock [clock_root [get_pins $first/CLK]]
+  set block [block_of $first_cell]
+  if {$block ne ""} {
+    set clock "$block $clock"
+  }
   lappend rows [list $port $output [llength $edges] $falling [lindex $edges 0] \
-    [expr {$inversions % 2}] [shift_cycles $edges] $first]
+    [expr {$inversions % 2}] [shift_cycles $edges] $first $clock]
 }
 
+# CHAIN BALANCE
+# The chains of one clock in one block take the mean of their lengths as
+# target, and each must end within CHECK_SCAN_TOLERANCE flops of it.
+set tolerance $env(CHECK_SCAN_TOLERANCE)
+set lengths [dict create]
+foreach row $rows {
+  dict lappend lengths [lindex $row 8] [lindex $row 2]
+}
+set table [format "%-12s %-24s %7s %8s %8s" chain clock length target off]
+set outside {}
+set index 0
+foreach row $rows {
+  lassign $row port output length
+  set clock [lindex $row 8]
+  set group [dict get $lengths $clock]
+  set target [expr {double([tcl::mathop::+ {*}$group]) / [llength $group]}]
+  set off [expr {$length - $target}]
+  append table \n [format "%-12s %-24s %7d %8.1f %+8.1f" $port $clock $length $target $off]
+  if {[llength $group] > 1 && abs($off) > $tolerance} {
+    lappend outside [format "%s has %d flops against the %s mean of %.1f" $port $length $clock $target]
+  }
+  lset rows $index end+1 [format %.1f $target]
+  incr index
+}
+set handle [open $out/balance.txt w]
+puts $handle $table
+close $handle
+puts $table
+
 set handle [open $out/chains.tsv w]
-puts $handle [join {input output length falling launch invert cycles first} \t]
+puts $handle [join {input output length falling launch invert cycles first clock target} \t]
 foreach row $rows {
   puts $handle [join $row \t]
 }
@@ -138,3 +222,6 @@ set values [lmap row $rows { expr {[lindex $row 4] eq "fall"} }]
 puts $handle "localparam int FALLING_LAUNCH \[CHAINS\] = '{[join $values {, }]};"
 close $handle
 puts "chains: $count written to $out"
+if {[llength $outside]} {
+  error "chains more than $tolerance flops from the mean of their clock: [join $outside {, }]"
+}

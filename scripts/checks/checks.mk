@@ -53,7 +53,7 @@ check_session = if $(CHECKS_CODE)/fresh.sh $(1) $(2); then echo "up to date: $(1
   $(CHECKS_CODE)/fresh.sh --write $(1) $(2); fi
 
 .PHONY: checks check-flat-timing check-clocks check-capture check-gray-skew check-vt-utilization \
-        check-xprop check-shift-timing check-scan check-clock-slew check-die-bounds check-latency check-always
+        check-xprop check-shift-timing check-scan check-scan-faults check-clock-slew check-die-bounds check-latency check-always
 check-always: ;
 
 # FLAT TIMING
@@ -155,14 +155,20 @@ check-xprop: $(CHECK_MODELS)
 
 # Each level's chains are traced in its netlist first: length, inversions
 # and the edge of the first flop give the cycles that the bench expects.
+# The chains of one clock must end within the level's own tolerance of
+# their mean, as the layout balanced them.
 check_scan_netlists_tsb_lane = $(CHECK_LANE_NETLIST)
 check_scan_netlists_tsb      = $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+check_scan_tolerance = $(shell sed -n 's/^export SCAN_CHAIN_TOLERANCE *= *//p' flow/$(1)/config.mk)
 
 $(CHECKS_DIR)/scan/%.done: check-always
 	@echo "scan chains: $*"
-	@$(call check_session,$@,$(check_scan_netlists_$*) $(CHECKS_CODE)/chain_walk.tcl,$(CHECKS_DIR)/scan/$*.log,\
+	@$(call check_session,$@,$(check_scan_netlists_$*) flow/$*/config.mk $(CHECK_EDITS) $(CHECKS_CODE)/chain_walk.tcl,\
+	  $(CHECKS_DIR)/scan/$*.log,\
 	  CHECK_TOP=$* CHECK_OUT=$(CHECKS_DIR)/scan/$* CHECK_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIBS)" \
-	  CHECK_NETLISTS="$(check_scan_netlists_$*)" $(check_timer) $(CHECKS_CODE)/chain_walk.tcl)
+	  CHECK_NETLISTS="$(check_scan_netlists_$*)" CHECK_SCAN_TOLERANCE=$(call check_scan_tolerance,$*) \
+	  CHECK_EDITS=$(CHECK_EDITS) $(check_timer) $(CHECKS_CODE)/chain_walk.tcl)
+	@cat $(CHECKS_DIR)/scan/$*/balance.txt
 
 check-scan: $(CHECK_MODELS) $(CHECKS_DIR)/scan/tsb_lane.done $(CHECKS_DIR)/scan/tsb.done
 	@failed=0; \
@@ -177,6 +183,21 @@ check-scan: $(CHECK_MODELS) $(CHECKS_DIR)/scan/tsb_lane.done $(CHECKS_DIR)/scan/
 	  { [ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $$folder/simulation.log; } || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# The case moves sixty flops from one of the lane's chains to another in
+# the netlist, and the walk must stop on the balance of the lane's chains.
+CHECK_SCAN_FAULT ?= tests/cases/checks/chain_moved.tcl
+
+check-scan-faults:
+	@scratch=$(CHECKS_DIR)/scan-faults; \
+	rm -rf $$scratch && mkdir -p $$scratch; \
+	if $(MAKE) --no-print-directory $$scratch/scan/tsb_lane.done CHECKS_DIR=$$scratch \
+	    CHECK_EDITS=$(CHECK_SCAN_FAULT) > $$scratch/walk.txt 2>&1; then \
+	  echo "FAULT MISSED: $(CHECK_SCAN_FAULT) passed"; exit 1; fi; \
+	if ! grep -q "flops from the mean of their clock" $$scratch/scan/tsb_lane.log; then \
+	  echo "FAULT MISSED: $(CHECK_SCAN_FAULT) failed otherwise"; tail -5 $$scratch/walk.txt; exit 1; fi; \
+	sed -n '/^chain /,/^chains:/p' $$scratch/scan/tsb_lane.log; \
+	echo "FAULT SEEN: $$(grep -m1 -o 'chains more than.*' $$scratch/scan/tsb_lane.log)"
 
 # DIE BOUNDS
 # The routed database of each level, then every layer of its stream file,
