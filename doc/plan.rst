@@ -911,10 +911,14 @@ release, and the next full layout balances them by the rule below.
   its flops. Then, while a chain is more than 20 flops over its target, it
   gives its leaf nearest to a neighbouring chain below target to that chain.
   Where no whole leaf fits, the leaf at the boundary is split between the
-  two chains.
+  two chains. A chain more than 20 flops under its target takes a leaf from
+  a neighbour above target in the same way. Where no neighbour stands on the
+  other side of the target, the leaf goes to the neighbour on the way to the
+  nearest chain that does, which passes a leaf on in turn.
 - Every chain must end within 20 flops of its target, so that a pattern
   takes at most 1,043 shift cycles. The scan check, which walks the chains
-  of the final netlists, is given that bound.
+  of the final netlists, is given that bound. The reorder and the check
+  read it from the setting ``SCAN_CHAIN_TOLERANCE`` of each level.
 
 The bound is about one leaf of the lane, whose 210 ``core_clk`` leaves hold
 7 to 38 flops (19 at the median) in run 18. The top's 97 leaves hold 11 to 55

@@ -274,7 +274,7 @@ that each runs are listed in `tools/README.rst`.
 | `make layout-lane`, `make layout-top` | one level to GDS |
 | `make views`, `make top-views` | timing models of each mode and corner, the merged lane model, and the abstracts |
 | `make handoff` | the hand-off in `build/handoff/`, spare-cell lists included |
-| `make checks` | flat timing, clocks, capture table, Gray skew, shift timing, clock slew, Vt and utilization, four-state run, scan shift, die bounds, abstracts, plain constraints, timing models, latency, cell classes |
+| `make checks` | flat timing, clocks, capture table, Gray skew, shift timing, clock slew, Vt and utilization, four-state run, scan chain balance and shift, die bounds, abstracts, plain constraints, timing models, latency, cell classes |
 | `make check-floorplan` | utilization, keep-outs, pins, macros, chains and spare cells of both placed levels |
 | `make check-cell-classes` | the cell breakdown of both levels against the class goals |
 | `make cell-breakdown` | placed cells of each level by class, into `runs/cell_breakdown.rst` |
@@ -283,6 +283,7 @@ that each runs are listed in `tools/README.rst`.
 | `make proofs` | sequential equivalence proofs of the argued mutant survivors, and a visible mutant for each (about two hours, outside CI) |
 | `make mutant-draws` | the sign-off's mutant check with seeds 2 to 6 on both levels, and `runs/mutant_draws.rst` |
 | `make model-figures` | boundary figures of each timing model against its layout |
+| `make check-scan-faults` | the walk of the lane's scan chains with sixty flops moved from one chain to another, which must fail on the chains' balance |
 | `make check-restart`, `make check-restart-faults` | link restarts a few edges after a start of each lane's elastic buffer on RTL, and the same on the top's seed 2 mutant 109, which must fail |
 
 `build/` may be a link to a scratch folder. A clean checkout rebuilds
