@@ -3,10 +3,18 @@ lassign $argv folder table_file
 set corners [lrange $argv 2 end]
 set failed 0
 
-# The SDC's -max 318 and -min 127 hold the 25 ps target already, so a
-# slack of 0 there is 25 ps at the +/-70 ps window.
+# The grade's -max and -min hold the 25 ps target already, so a slack of 0
+# there is 25 ps at the +/-70 ps window.
 set target 25.0
 set folded 25
+set handle [open $env(CHECK_GRADE_SDC)]
+set grade [read $handle]
+close $handle
+if {![regexp -line {^set period ([0-9.]+)} $grade -> period] ||
+    ![regexp -line {^set capture_max ([0-9.]+)} $grade -> capture_max] ||
+    ![regexp -line {^set capture_min ([0-9.]+)} $grade -> capture_min]} {
+  error "$env(CHECK_GRADE_SDC) gives no period or capture delays"
+}
 
 proc line_order {port} {
   if {[regexp {^rx_data[0-9]+\[([0-9]+)\]$} $port -> bit]} {
@@ -47,7 +55,8 @@ puts $handle "routed hierarchy against the +/-70 ps window at the pins:"
 puts $handle ""
 puts $handle "    window slack = SDC slack + $folded ps"
 puts $handle ""
-puts $handle "because the SDC's input delays (-max 318 ps, -min 127 ps) hold the 25 ps"
+puts $handle "because the SDC's input delays at the $period ps period (-max $capture_max ps,"
+puts $handle "-min $capture_min ps) hold the 25 ps"
 puts $handle "target already. The 25 ps setup and 8 ps hold uncertainty come on top, since"
 puts $handle "the SDC slack carries them. Every window slack must be at least 25 ps. The"
 puts $handle "clock arrival is the latency of the capturing edge at the flop, early and"

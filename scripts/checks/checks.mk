@@ -1,7 +1,10 @@
 # CHECKS OF THE PROJECT
 include tools/checks.mk
 
-CHECKS_DIR   ?= build/checks
+# The grade sets the functional constraints of the flat sessions, and each
+# grade checks into a folder of its own.
+CHECK_GRADE  ?= 1250
+CHECKS_DIR   ?= build/checks$(if $(filter 1125,$(CHECK_GRADE)),_1125)
 # Make options, such as -o FILE, that every nested make of the checks takes
 # too, since make passes no -o down by itself.
 LAYOUT_KEEP  ?=
@@ -53,7 +56,8 @@ check_session = if $(CHECKS_CODE)/fresh.sh $(1) $(2); then echo "up to date: $(1
   $(CHECKS_CODE)/fresh.sh --write $(1) $(2); fi
 
 .PHONY: checks check-flat-timing check-clocks check-capture check-gray-skew check-vt-utilization \
-        check-xprop check-shift-timing check-scan check-scan-faults check-clock-slew check-die-bounds check-latency check-always
+        check-xprop check-shift-timing check-scan check-scan-faults check-clock-slew check-die-bounds check-latency check-always \
+        check-lane-inputs check-lane-inputs-faults
 check-always: ;
 
 # FLAT TIMING
@@ -61,7 +65,8 @@ check-always: ;
 # lane's parasitics by its instance path, the top's constraints and the
 # lanes' crossings.
 check_mode_of  = $(firstword $(subst _, ,$(1)))
-check_flat_sdc = constraints/tsb.$(1).sdc constraints/crossings.sdc
+check_grade_sdc = constraints/tsb$(if $(filter 1125,$(CHECK_GRADE)),,_$(CHECK_GRADE)).func.sdc
+check_flat_sdc = $(if $(filter func,$(1)),$(check_grade_sdc),constraints/tsb.$(1).sdc) constraints/crossings.sdc
 check_flat_inputs = $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_LANE_SPEF_$(2)) $(CHECK_TOP_SPEF_$(2)) \
   $(call sdc_closure,$(call check_flat_sdc,$(1))) $(CHECK_EDITS) $(CHECKS_CODE)/flat_timing.tcl $(CHECKS_CODE)/clock_network.tcl
 CHECK_SESSIONS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
@@ -87,8 +92,21 @@ check-clocks: $(CHECK_FLAT)
 # The capture table is a hand-off deliverable, copied into runs/ with the
 # run that it belongs to.
 check-capture: $(CHECK_FLAT)
-	@CHECK_SOURCE="$(CHECK_TOP_NETLIST) and $(CHECK_LANE_NETLIST)" \
+	@CHECK_SOURCE="$(CHECK_TOP_NETLIST) and $(CHECK_LANE_NETLIST)" CHECK_GRADE_SDC=constraints/grade_$(CHECK_GRADE).sdc \
 	  tclsh $(CHECKS_CODE)/capture.tcl $(CHECKS_DIR)/flat $(CHECKS_DIR)/capture_table.rst $(CHECK_CORNERS)
+
+# The top holds the lane's hold credit at the lanes' core-side inputs.
+# CHECK_LANE_SDC names other constraints, as the case in tests/cases/checks
+# does, whose larger credit must fail.
+CHECK_LANE_SDC ?= constraints/lane_core_ports.sdc
+
+check-lane-inputs: $(CHECK_FLAT)
+	@tclsh $(CHECKS_CODE)/lane_inputs.tcl $(CHECKS_DIR)/flat $(CHECK_LANE_SDC) $(CHECK_CORNERS)
+
+check-lane-inputs-faults: $(CHECK_FLAT)
+	@if tclsh $(CHECKS_CODE)/lane_inputs.tcl $(CHECKS_DIR)/flat tests/cases/checks/lane_credit_high.sdc $(CHECK_CORNERS); then \
+	  echo "FAULT MISSED: a credit of 100 ps passed"; exit 1; \
+	else echo "FAULT SEEN: a credit of 100 ps failed"; fi
 
 check-gray-skew: $(CHECK_FLAT)
 	@tclsh $(CHECKS_CODE)/gray_skew.tcl $(CHECKS_DIR)/flat $(CHECK_CORNERS)
@@ -266,9 +284,16 @@ check-latency: $(CHECK_MODELS)
 	echo; [ $$failed -eq 0 ] && echo "LATENCY PASS" || { echo "LATENCY FAIL"; exit 1; }
 
 # ALL CHECKS
-CHECK_TARGETS = check-flat-timing check-clocks check-capture check-gray-skew check-shift-timing \
+CHECK_TARGETS = check-flat-timing check-clocks check-capture check-gray-skew check-lane-inputs check-shift-timing \
                 check-clock-slew check-vt-utilization check-xprop check-scan check-die-bounds \
                 check-abstracts handoff-check check-models check-latency check-cell-classes
+
+# The checks whose figures follow the period, again at the 1,125 MHz grade.
+CHECK_GRADE_TARGETS = check-flat-timing check-capture check-lane-inputs check-shift-timing check-clock-slew
+
+.PHONY: checks-1125
+checks-1125:
+	@$(MAKE) --no-print-directory checks CHECK_GRADE=1125 CHECK_TARGETS="$(CHECK_GRADE_TARGETS)"
 
 checks:
 	@mkdir -p $(CHECKS_DIR)
