@@ -3,7 +3,7 @@ $(error flow/views.mk reads the settings and stamps of the Makefile, so include 
 endif
 
 TOP_VIEWS     ?= $(TOP_DIR)/views
-TOP_VIEWS_SDC ?= constraints/tsb.views.sdc
+TOP_VIEWS_SDC ?= constraints/tsb_1250.views.sdc
 VIEW_CORNERS   = slow typical fast
 
 .PHONY: views top-views mode-views top-mode-views model-figures

@@ -1,0 +1,2 @@
+source constraints/grade_1125.sdc
+source constraints/top_views.sdc

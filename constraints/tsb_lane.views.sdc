@@ -1,0 +1,2 @@
+source constraints/grade_1125.sdc
+source constraints/lane_views.sdc
