@@ -63,6 +63,19 @@ to = ["u_command.lane_answer"]
 reason = "only cfg_rdata[31:17] appear here: they are tied to 0 inside the lane, whose widest register has 17 bits, so its timing view gives them no arc"
 
 # REVISION C
+# Goals from the plan's estimate, section Revision C.
+[[goal]]
+figure = "cell_area_um2"
+max = 2250.0
+
+[[goal]]
+figure = "wire_length_um"
+max = 180000.0
+
+[[goal]]
+figure = "power_mw"
+max = 175.0
+
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min = 0.005

@@ -93,6 +93,19 @@ to = ["u_elastic.word"]
 reason = "elastic buffer entries, read only after the synchronized write pointer shows them written"
 
 # REVISION C
+# Goals from the plan's estimate, section Revision C.
+[[goal]]
+figure = "cell_area_um2"
+max = 3300.0
+
+[[goal]]
+figure = "wire_length_um"
+max = 86000.0
+
+[[goal]]
+figure = "power_mw"
+max = 11.5
+
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min = 0.005
