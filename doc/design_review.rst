@@ -334,3 +334,128 @@ Second round
        macros draw 143.2 mW against 52 mW for the SRAMs alone, and the drop
        is 1.51% against the 2.0% share. The SRAMs' own power stays an
        estimate from their Liberty, as the same report notes.
+
+Revision C
+----------
+
+The plan's section "Revision C" for the 1,250 MHz grade was reviewed in the
+same way. The outcomes name the runs of the release record.
+
+DR-C1. The rec_ready enable tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - The first figure of 415 / 1.05 = 395 ps left out the record output
+       register's 40 ps allowance and its 30 ps of setup, so a tree built to
+       it would end 70 ps late at SS. The release 1.x plan had the same slip
+       (442 ps).
+   * - Severity
+     - serious
+   * - Fix
+     - (800 - 25 - 360 - 40 - 30) / 1.05 = 329 ps of nominal delay, less the
+       input port buffer, and 371 ps at 888.9 ps. The record output register
+       is held near the mean clock arrival as a set of port registers.
+   * - Covered by
+     - the ``rec_ready`` to record-register paths in the sign-off's slack
+       report of ``tsb_1250`` and ``tsb``, and the plan's corrected figure
+
+DR-C2. The lane boundary split and the lane's hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - A split that scales with the period leaves the lane 132.5 ps at 800 ps
+       and -9.3 ps of setup on its 27 configuration-bus registers, and a
+       larger lane share at 800 ps alone fails the 888.9 ps constraints of
+       the same layout. The ``-max`` share never enters the hold check, so
+       it cannot raise the lane's +1.36 ps of FF hold.
+   * - Severity
+     - serious
+   * - Fix
+     - One absolute lane share in both lane configurations (200 ps on the
+       configuration bus, 150 ps on the samples), the top taking the rest,
+       and a hold credit of ``-min 20`` on the lane's core-side inputs that
+       ``make check-lane-inputs`` holds the top to in flat timing at both
+       grades.
+   * - Covered by
+     - sign-off of the lane under ``tsb_lane`` and ``tsb_lane_1250``, and
+       flat timing of the hierarchy at both periods (``make checks`` and
+       ``make checks-1125``)
+
+DR-C3. Slack lost by path class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - Judging every path with less than 88.9 ps of slack as failing at
+       800 ps misjudges the classes whose budgets scale with the external
+       delays: the top's +43.9 ps link input path loses only 21.4 ps.
+   * - Severity
+     - minor
+   * - Fix
+     - Each class is budgeted by its own loss, in the plan's table.
+   * - Covered by
+     - revision B timed at 800 ps by path class (``make timing-classes``)
+       and the first placed runs at 800 ps
+
+DR-C4. Revision B's goals
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - ``tsb_lane.toml`` held ``power_mw`` to 10.19 mW against 10.171 mW
+       measured, and the top's 155 mW goal had 0.68 mW to spare. Any
+       upsizing, SLVT or added stage fails them at 888.9 ps, and at 800 ps
+       power rises by about 1.11.
+   * - Severity
+     - serious
+   * - Fix
+     - Revision C's configurations at both grades take goals from the
+       plan's revision C estimate.
+   * - Covered by
+     - the goals check of all four sign-offs in the release run
+
+DR-C5. The trig_out budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - 445 x 800 / 888.9 = 400.5 ps, and a first draft of the limits held
+       400 ps, looser than the scaling, while the other delays rounded
+       tighter.
+   * - Severity
+     - minor
+   * - Fix
+     - 401 ps in the specification's limits of the fast grade.
+   * - Covered by
+     - the limits of ``tsb_1250`` and ``constraints/grade_1250.sdc``
+
+DR-C6. The bench's period at the fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - With one design description, the 1,250 MHz configurations would run
+       the bench and the power workload at 888.9 ps, the power check would
+       fail on the period, and IR would be read from 1.125 GHz activity.
+   * - Severity
+     - minor
+   * - Fix
+     - One design description per grade (``designs/tsb_lane_1250.json`` and
+       ``designs/tsb_1250.json`` at 0.8 ns). The bench rounds 800.5 ps up
+       and runs at 801 ps (0.125%).
+   * - Covered by
+     - the bench and power checks of ``tsb_lane_1250`` and ``tsb_1250``

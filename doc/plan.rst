@@ -1555,3 +1555,250 @@ Goals
 * ``nets_rerouted`` is at most 6.
 * The top's ``nets_rerouted`` and cell figures are all 0, and every layer is
   held.
+
+Revision C
+----------
+
+Revision C is the 1,250 MHz grade: 5 GS/s per ADC die and 20 GS/s per
+channel, with ``core_clk`` and the four link clocks at 800.0 ps and a link UI
+of 400.0 ps. The function is that of release 1.4, and the ports, pins,
+macros, levels and outline do not change. Both levels are laid out again and
+closed at 800 ps, and the same layouts are signed off at 888.9 ps as the
+1,125 MHz grade. The figures of revision B at 800 ps come from run 26's build
+(``make timing-classes CLASSES_BUILD=...``), timed flat with the flow's
+extraction.
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+Each class loses its own amount when the period falls by 88.9 ps, since the
+external delays scale with the period but the uncertainty, clock-to-Q, setup
+and skew window do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - 888.9 ps
+     - 800.0 ps
+     - Slack lost
+   * - Flop to flop, (period - 25 - 70) / 1.05
+     - 756
+     - 671
+     - 88.9
+   * - Across the lane boundary, (period - 25 - 100 - 70) / 1.05
+     - 661
+     - 576
+     - 88.9
+   * - Command and record ports, period - 25 - external delay
+     - 463.9 (delay 400)
+     - 415 (delay 360)
+     - 48.9
+   * - ``smp_data``, ``smp_trig``
+     - 508.9 (delay 355)
+     - 455 (delay 320)
+     - 53.9
+   * - ``trig_out``
+     - 418.9 (delay 445)
+     - 374 (delay 401)
+     - 44.9
+   * - Half-cycle rx paths, half the period
+     - 444.5
+     - 400
+     - 44.5
+   * - ADC capture setup, UI - ``-max``
+     - 126.4 (``-max 318``)
+     - 105 (``-max 295``)
+     - 21.4
+   * - ADC capture hold, ``-min``
+     - 127
+     - 105
+     - 22
+   * - Crossings (400 ps bound), port registers' window of 5% of the period
+     - 400, 44
+     - 400, 40
+     - 0, 4
+
+The capture delays follow the same derivation as at 888.9 ps: data is valid
+200 - 70 = 130 ps either side of each edge, so ``-max`` is 400 - 130 + 25 =
+295 ps and ``-min`` is 130 - 25 = 105 ps, both against the pin.
+
+Revision B at 800 ps
+~~~~~~~~~~~~~~~~~~~~
+
+Revision B's routed databases, timed flat at 800 ps with the constraints of
+the fast grade, fail setup on 333 endpoints, all of them flop to flop, and on
+no port, capture or boundary path. Hold at FF stays positive everywhere
+(+6.4 ps, a scan input).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class and unit
+     - Failing at SS
+     - Worst setup (ps)
+     - Start of the worst path
+   * - Lane correction (partial sums of the gain multiply)
+     - 288 (72 a lane)
+     - -67.0
+     - ``adjusted`` sample and ``gain`` register
+   * - Lane alignment (error counters)
+     - 28
+     - -54.6
+     - ``errors``
+   * - Lane configuration (``slip``, ``nolock``)
+     - 16
+     - -49.5
+     - ``u_align.mismatch``, ``u_align.aborted``
+   * - Top interpolation (divisor)
+     - 1
+     - -6.7
+     - ``u_trigger.trig_before``
+   * - Lane deskew, elastic buffer and every other unit
+     - 0
+     - +5.0 or more
+     -
+   * - ADC capture (margin folded in)
+     - 0
+     - +22.2
+     -
+   * - Ports and lane boundary
+     - 0
+     - +25 or more
+     -
+
+Every failing class is flop to flop, and each path is one that synthesis
+mapped for 888.9 ps. Synthesis reads the flow's constraints, so the first
+step is to synthesize at 800 ps and let the flow's repair use SLVT and sizing
+(1.3% SLVT in revision B against 28% allowed). The RTL changes only if a
+class then still fails, which a trial layout of the lane decides before the
+top is laid out. The lane output register stays cycle 0 of the trigger
+latency.
+
+Lane boundary
+~~~~~~~~~~~~~
+
+The lane keeps one share of each boundary path in absolute terms, the same in
+both lane configurations, and the top takes the rest of the cycle.
+
+- Configuration bus, core reset and read data: 200 ps. Revision B's flat
+  slack on these paths is +567 ps at 888.9 ps, so the top can give them up.
+  The lane's delays are 888.9 - 25 - 200 = 663.9 ps and 800 - 25 - 200 =
+  575 ps from the mean ``core_clk`` arrival.
+- Sample outputs to the reorder: 150 ps, as before, since these are the top's
+  tightest boundary paths. The delays are 713.9 and 625 ps.
+- The top is timed through the lane's views and flat, so it sees the lane's
+  real share. Its own budget on the sample paths is 800 - 25 - 100 - 150 =
+  525 ps at 800 ps and 614 ps at 888.9 ps.
+- The configuration bus keeps its 1-cycle transfer.
+
+The lane's FF hold of +1.36 ps on the configuration-bus registers came from
+input delays with ``-min 0``, as if the top launched at the mean arrival with
+no clock-to-Q and no wire. In revision B the earliest arrival at any lane's
+core-side inputs at FF is 47.8 ps after the mean ``core_clk`` arrival. The
+lane's inputs therefore take a hold credit of ``-min 20`` at both grades, and
+``make check-lane-inputs`` holds the top to it at SS and FF in flat timing.
+The larger bus share also leaves setup room for hold repair, whose margins
+rise to 10 ps before routing and 7 ps after, so that the lane meets the goal
+of +5 ps at FF without the credit too.
+
+The ``rec_ready`` tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rec_ready`` drives the load enable of the record output register (128 data
+flops and ``rec_valid``). The tree has the period less the uncertainty, the
+external delay, the register's allowance of 5% of the period and its setup,
+derated:
+
+- 800 ps: (800 - 25 - 360 - 40 - 30) / 1.05 = 329 ps of nominal delay.
+- 888.9 ps: (888.9 - 25 - 400 - 44 - 30) / 1.05 = 371 ps.
+
+The input port buffer comes off both. The release 1.x plan gave 442 ps, which
+left out the setup and the register's allowance. The record output register is
+a set of port registers, which the clock tree holds within 40 ps of the mean
+arrival (the sign-off's port skew), and its flops lie in one row at their pins
+on the north edge, with the ``rec_ready`` pin at the east end of that row as
+in every release, since the pins do not change. The ``rec_ready`` to record
+register paths are read in the sign-off's slack report at both grades.
+
+Estimate and goals
+~~~~~~~~~~~~~~~~~~
+
+The estimate starts from revision B's sign-off figures (run 26) and adds what
+revision C changes: synthesis at 800 ps, hold margins of 10 and 7 ps in the
+lane, balanced chains, and the higher clock.
+
+- Cell area. Synthesis at 800 ps maps the failing classes with faster cells
+  of about the same area, and SLVT has the area of LVT. The lane's larger
+  hold margins add about 120 hold buffers, some 12 µm². Lane 3,239.6 + 15 =
+  3,255 µm², top 2,021.8 + 20 = 2,040 µm².
+- Wire. Balancing moves about 200 lane flops between neighbouring chains,
+  about 100 µm, and the walk by leaf over the new placement about 1,500 µm
+  more (the trial layouts of the chain balance gave 85,173 and 85,280 µm
+  at 888.9 ps). Lane 85,000 µm, top 175,000 µm.
+- Power. Switching and internal power scale with the clock, and leakage does
+  not. At TT leakage is under 1% of the total, so power at 1.25 GHz is about
+  1.11 times that at 1.125 GHz. The lane's 10.171 mW becomes 11.3 mW. The
+  top counts its four lanes (4 x 11.3 mW), its own logic (154.3 - 4 x 10.17
+  - 52 = 61.6 mW at 1.125 GHz, 68.4 mW at 1.25 GHz) and the SRAMs at 4.45
+  and 2.23 mW (57.9 mW), 171.5 mW in all. At 1.125 GHz the figures stay
+  those of revision B with the hold buffers added, 10.2 and 154.5 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision B (run 26)
+     - Estimate
+     - Goal, both grades unless marked
+   * - lane ``cell_area_um2``
+     - 3,239.6
+     - 3,255
+     - at most 3,300
+   * - lane ``wire_length_um``
+     - 82,910
+     - 85,000
+     - at most 86,000
+   * - lane ``power_mw``
+     - 10.171
+     - 11.3 (1.25 GHz), 10.2 (1.125 GHz)
+     - at most 11.5 and 10.4
+   * - top ``cell_area_um2``
+     - 2,021.8
+     - 2,040
+     - at most 2,250
+   * - top ``wire_length_um``
+     - 173,573
+     - 175,000
+     - at most 180,000
+   * - top ``power_mw``
+     - 154.3
+     - 171.5 (1.25 GHz), 154.5 (1.125 GHz)
+     - at most 175 and 158
+   * - FF hold, both modes, both levels
+     - +1.36 (lane), +5.9 (top)
+     - +8 or more
+     - at least +5 ps
+
+Each goal leaves about 1.5 to 2% over the estimate, as revision B's goals
+did. The trial layouts of the lane and the top at 800 ps ran beside this
+estimate, and their figures are in the release record.
+
+Floorplan and grid
+~~~~~~~~~~~~~~~~~~
+
+The outline, the lane segments, the macro places and the pins are those of
+revision B. Utilization is measured again at the first placement of each
+level, since upsizing and hold repair add area (SLVT cells have the same area
+as LVT). The top's static IR drop was 1.52% at 1.125 GHz, so about 1.7% is
+expected at 1.25 GHz before any upsizing, against 2.0%. The grid is checked
+at the first placement and strengthened in the top's open channels only if
+needed.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains of one clock are balanced by the rule in "Chain balance" above,
+and the scan check is bounded by it. Spare cells stay on the grid of
+revision B on both levels, and the hand-off's spare lists are written from
+the new layouts.

@@ -23,3 +23,14 @@ timing-classes:
 	    > $(CLASSES_DIR)/$$corner.log 2>&1 || { tail -20 $(CLASSES_DIR)/$$corner.log; exit 1; }; \
 	  grep -E "endpoints under|^worst" $(CLASSES_DIR)/$$corner.log; \
 	done
+
+# The table of both lists, for the run record.
+CLASSES_TITLE ?= Endpoints by class
+CLASSES_TABLE ?= $(CLASSES_DIR)/classes.rst
+
+.PHONY: timing-classes-table
+timing-classes-table:
+	@python3 scripts/plan/timing_classes.py --title "$(CLASSES_TITLE)" --margin 25 \
+	  $(CLASSES_DIR)/SS.tsv $(CLASSES_DIR)/FF.tsv > $(CLASSES_TABLE).new && mv $(CLASSES_TABLE).new $(CLASSES_TABLE) \
+	  || { rm -f $(CLASSES_TABLE).new; exit 1; }
+	@echo "$(CLASSES_TABLE)"

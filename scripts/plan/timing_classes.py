@@ -10,9 +10,12 @@ MACROS = ("fakeram_256x64", "fakeregfile_64x64")
 
 
 def unit(name):
-    lane = re.match(r"^u_lane\d+/([^.]+)", name)
+    lane = re.match(r"^u_lane\d+/(.*)$", name)
     if lane:
-        return "lane " + lane.group(1).replace("u_", "")
+        inside = lane.group(1)
+        return "lane " + (inside.split(".")[0].replace("u_", "") if "." in inside else "reset")
+    if "." not in name:
+        return "top"
     return "top " + name.split(".")[0].replace("u_", "")
 
 
