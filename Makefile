@@ -56,7 +56,8 @@ TOP_LIBS       = $(call top_libs,SLOW,$(LANE_VIEWS),slow)
 STAMPS      = build/stamps
 stamp       = $(STAMPS)/$(1).sha
 sdc_sources = $(shell sed -n 's|^ *source  *\(constraints/[^ ]*\).*|\1|p' $(1))
-sdc_closure = $(sort $(1) $(call sdc_sources,$(1)) $(call sdc_sources,$(call sdc_sources,$(1))))
+sdc_closure = $(sort $(1) $(call sdc_sources,$(1)) $(call sdc_sources,$(call sdc_sources,$(1))) \
+  $(call sdc_sources,$(call sdc_sources,$(call sdc_sources,$(1)))))
 
 define content_stamp
 $(call stamp,$(1)): FORCE

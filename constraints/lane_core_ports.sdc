@@ -6,11 +6,7 @@
 set outside [at_mean_arrival core_clk]
 set bus_share 200
 set sample_share 150
-
-# Hold credit: the top's launch flops and wires reach the lane's core-side
-# inputs at least this long after the mean core_clk arrival at FF (47.8 ps in
-# revision B), and the top's flat timing holds them to it.
-set hold_credit 20
+source constraints/lane_credit.sdc
 
 # CONFIGURATION BUS AND CORE RESET
 set inputs [get_ports {core_rst_n cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]

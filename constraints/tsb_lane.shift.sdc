@@ -20,10 +20,13 @@ set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
 set outside [at_mean_arrival core_clk]
-set inputs [get_ports {scan_en core_rst_n cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set inputs [get_ports {core_rst_n cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set outputs [get_ports {sample_data[*] sample_level[*] sample_valid cfg_rdata[*] cfg_rvalid}]
+source constraints/lane_credit.sdc
 set_input_delay {*}$outside -max 2000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min $hold_credit $inputs
+set_input_delay {*}$outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 2000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

@@ -57,7 +57,7 @@ check_session = if $(CHECKS_CODE)/fresh.sh $(1) $(2); then echo "up to date: $(1
 
 .PHONY: checks check-flat-timing check-clocks check-capture check-gray-skew check-vt-utilization \
         check-xprop check-shift-timing check-scan check-scan-faults check-clock-slew check-die-bounds check-latency check-always \
-        check-lane-inputs check-lane-inputs-faults
+        check-lane-inputs check-lane-inputs-faults check-flat-timing-faults
 check-always: ;
 
 # FLAT TIMING
@@ -86,6 +86,12 @@ $(CHECKS_DIR)/flat/%.done: check-always
 check-flat-timing: $(CHECK_FLAT)
 	@tclsh $(CHECKS_CODE)/slack.tcl $(CHECKS_DIR)/flat $(CHECK_SESSIONS)
 
+# A hold goal above any slack must fail.
+check-flat-timing-faults: $(CHECK_FLAT)
+	@if FLAT_HOLD_GOAL=1000 tclsh $(CHECKS_CODE)/slack.tcl $(CHECKS_DIR)/flat $(CHECK_SESSIONS); then \
+	  echo "FAULT MISSED: a hold goal of 1000 ps passed"; exit 1; \
+	else echo "FAULT SEEN: a hold goal of 1000 ps failed"; fi
+
 check-clocks: $(CHECK_FLAT)
 	@tclsh $(CHECKS_CODE)/clocks.tcl $(CHECKS_DIR)/flat $(CHECK_CORNERS)
 
@@ -98,13 +104,13 @@ check-capture: $(CHECK_FLAT)
 # The top holds the lane's hold credit at the lanes' core-side inputs.
 # CHECK_LANE_SDC names other constraints, as the case in tests/cases/checks
 # does, whose larger credit must fail.
-CHECK_LANE_SDC ?= constraints/lane_core_ports.sdc
+CHECK_LANE_SDC ?= constraints/lane_credit.sdc
 
 check-lane-inputs: $(CHECK_FLAT)
-	@tclsh $(CHECKS_CODE)/lane_inputs.tcl $(CHECKS_DIR)/flat $(CHECK_LANE_SDC) $(CHECK_CORNERS)
+	@tclsh $(CHECKS_CODE)/lane_inputs.tcl $(CHECKS_DIR)/flat $(CHECK_LANE_SDC) $(CHECK_SESSIONS)
 
 check-lane-inputs-faults: $(CHECK_FLAT)
-	@if tclsh $(CHECKS_CODE)/lane_inputs.tcl $(CHECKS_DIR)/flat tests/cases/checks/lane_credit_high.sdc $(CHECK_CORNERS); then \
+	@if tclsh $(CHECKS_CODE)/lane_inputs.tcl $(CHECKS_DIR)/flat tests/cases/checks/lane_credit_high.sdc $(CHECK_SESSIONS); then \
 	  echo "FAULT MISSED: a credit of 100 ps passed"; exit 1; \
 	else echo "FAULT SEEN: a credit of 100 ps failed"; fi
 

@@ -164,6 +164,36 @@ foreach lane $lanes {
 }
 table sinks.tsv {clock group edge pin early late} $rows
 
+# LANE INPUTS
+# The earliest arrival at each lane's core-side inputs, read at the first
+# cells inside the lane, against the mean early core_clk arrival at the
+# registers. The lane's hold credit counts from that mean.
+set total 0.0
+set count 0
+foreach pin [all_registers -rise_clock [get_clocks core_clk] -clock_pins] {
+  set total [expr {$total + [get_property $pin arrival_min_rise]}]
+  incr count
+}
+set mean [expr {$total / $count}]
+set rows {}
+foreach lane $lanes {
+  foreach net [get_nets "$lane/core_rst_n $lane/cfg_valid $lane/cfg_write $lane/cfg_addr* $lane/cfg_wdata*"] {
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      if {[$pin is_hierarchical]} {
+        continue
+      }
+      # A net held by case analysis, such as the core reset in shift mode,
+      # has no arrival.
+      set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+      if {[number $early] eq ""} {
+        continue
+      }
+      lappend rows [list $lane [get_full_name $net] [get_full_name $pin] [number $early] [number $mean]]
+    }
+  }
+}
+table lane_inputs.tsv {lane net pin early mean} $rows
+
 if {$mode eq "func"} {
   # CAPTURE
   # Each data and frame line of a link ends on one rising-edge and one
@@ -207,30 +237,6 @@ if {$mode eq "func"} {
   }
   table gray.tsv {lane pointer stage launch start early late} $rows
 
-  # LANE INPUTS
-  # The earliest arrival at each lane's core-side inputs, read at the first
-  # cells inside the lane, against the mean early core_clk arrival at the
-  # registers. The lane's hold credit counts from that mean.
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock [get_clocks core_clk] -clock_pins] {
-    set total [expr {$total + [get_property $pin arrival_min_rise]}]
-    incr count
-  }
-  set mean [expr {$total / $count}]
-  set rows {}
-  foreach lane $lanes {
-    foreach net [get_nets "$lane/core_rst_n $lane/cfg_valid $lane/cfg_write $lane/cfg_addr* $lane/cfg_wdata*"] {
-      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        if {[$pin is_hierarchical]} {
-          continue
-        }
-        set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
-        lappend rows [list $lane [get_full_name $net] [get_full_name $pin] [number $early] [number $mean]]
-      }
-    }
-  }
-  table lane_inputs.tsv {lane net pin early mean} $rows
 }
 
 if {$mode eq "shift"} {

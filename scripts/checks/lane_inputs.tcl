@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] tables.tcl]
 lassign $argv folder sdc
-set corners [lrange $argv 2 end]
+set sessions [lrange $argv 2 end]
 
 # The credit as the lane's constraints give it
 set handle [open $sdc]
@@ -13,15 +13,15 @@ if {![regexp -line {^set hold_credit ([0-9.]+)} $text -> credit]} {
 puts "Earliest arrival at each lane's core-side inputs after the mean core_clk"
 puts "arrival (ps), against the lane's hold credit of $credit ps."
 puts ""
-puts [format "%-8s %-6s %6s %10s  %s" lane corner inputs earliest pin]
+puts [format "%-8s %-9s %6s %10s  %s" lane session inputs earliest pin]
 set failed 0
-foreach corner $corners {
+foreach session $sessions {
   set lanes {}
   set counts {}
-  foreach row [read_table $folder/func_$corner/lane_inputs.tsv] {
+  foreach row [read_table $folder/$session/lane_inputs.tsv] {
     dict with row {
       if {$early eq "" || $mean eq ""} {
-        error "$corner: no arrival at $pin"
+        error "$session: no arrival at $pin"
       }
       set offset [expr {$early - $mean}]
       dict incr counts $lane
@@ -31,19 +31,19 @@ foreach corner $corners {
     }
   }
   if {[dict size $lanes] != 4} {
-    error "$corner: inputs of [dict size $lanes] lanes found, not 4"
+    error "$session: inputs of [dict size $lanes] lanes found, not 4"
   }
   dict for {lane entry} $lanes {
     lassign $entry offset pin
     set inputs [dict get $counts $lane]
     if {$inputs < 40} {
-      error "$corner: $lane has $inputs input pins, fewer than the bus"
+      error "$session: $lane has $inputs input pins, fewer than the bus"
     }
     set good [expr {$offset >= $credit}]
     if {!$good} {
       set failed 1
     }
-    puts [format "%-8s %-6s %6d %10.1f  %s  %s" $lane $corner $inputs $offset $pin [verdict $good]]
+    puts [format "%-8s %-9s %6d %10.1f  %s  %s" $lane $session $inputs $offset $pin [verdict $good]]
   }
 }
 puts ""

@@ -3,6 +3,9 @@ lassign $argv folder
 set sessions [lrange $argv 1 end]
 set failed 0
 
+# Hold at FF keeps a margin over the sign-off's bar of 0.
+set hold_goal [expr {[info exists env(FLAT_HOLD_GOAL)] ? $env(FLAT_HOLD_GOAL) : 5.0}]
+
 puts [format "%-6s %-6s %-6s %9s %10s %8s" mode corner check wns tns failing]
 foreach session $sessions {
   lassign [split $session _] mode corner
@@ -22,6 +25,10 @@ foreach session $sessions {
       }
       puts [format "%-6s %-6s %-6s %9.2f %10.2f %8d" $mode $corner $check $wns $tns $failing]
       if {$wns < 0} {
+        set failed 1
+      }
+      if {$check eq "hold" && $corner eq "FF" && $wns < $hold_goal} {
+        puts "$mode $corner: hold $wns ps is under the goal of $hold_goal ps"
         set failed 1
       }
     }
