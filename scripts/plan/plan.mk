@@ -27,10 +27,11 @@ timing-classes:
 # The table of both lists, for the run record.
 CLASSES_TITLE ?= Endpoints by class
 CLASSES_TABLE ?= $(CLASSES_DIR)/classes.rst
+CLASSES_NOTE  ?= Endpoints of $(CLASSES_BUILD) timed flat with the constraints of the $(CLASSES_GRADE) grade: setup at SS, hold at FF.
 
 .PHONY: timing-classes-table
 timing-classes-table:
-	@python3 scripts/plan/timing_classes.py --title "$(CLASSES_TITLE)" --margin 25 \
+	@python3 scripts/plan/timing_classes.py --title "$(CLASSES_TITLE)" --note "$(CLASSES_NOTE)" --margin 25 \
 	  $(CLASSES_DIR)/SS.tsv $(CLASSES_DIR)/FF.tsv > $(CLASSES_TABLE).new && mv $(CLASSES_TABLE).new $(CLASSES_TABLE) \
 	  || { rm -f $(CLASSES_TABLE).new; exit 1; }
 	@echo "$(CLASSES_TABLE)"
