@@ -7,9 +7,10 @@ threads="${SIGNOFF_THREADS:-6}"
 record="${SIGNOFF_RECORD:-}"
 status=0
 
-# The configurations, lanes before tops, two side by side.
-LANES="tsb_lane"
-TOPS="tsb"
+# The configurations, lanes before tops, two side by side: the 1,250 MHz
+# grade and the 1,125 MHz grade of the same layouts.
+LANES="tsb_lane_1250 tsb_lane"
+TOPS="tsb_1250 tsb"
 
 # Two sign-off runs go side by side. Each writes its exit code beside its log.
 # $1 configuration, $2 log, then any further options
@@ -82,6 +83,12 @@ if ! make checks > build/release/checks.log 2>&1; then
 fi
 grep -E '^(PASS|FAIL) ' build/release/checks.log
 tail -n 1 build/release/checks.log
+echo "project checks at the 1,125 MHz grade"
+if ! make checks-1125 > build/release/checks-1125.log 2>&1; then
+    status=1
+fi
+grep -E '^(PASS|FAIL) ' build/release/checks-1125.log
+tail -n 1 build/release/checks-1125.log
 if ! make model-figures > build/release/model_figures.log 2>&1; then
     tail -n 20 build/release/model_figures.log
     status=1
