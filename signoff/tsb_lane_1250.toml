@@ -29,10 +29,13 @@ input_ns = [0.105, 0.295]
 against = "pin"
 both_edges = true
 
+# The top launches the configuration bus at least 20 ps after the mean
+# arrival (constraints/lane_credit.sdc), in both modes, and its flat timing
+# holds it to that.
 [[timing.port]]
 name = ["core_rst_n", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
 modes = ["func"]
-input_ns = [0.0, 0.575]
+input_ns = [0.02, 0.575]
 
 [[timing.port]]
 name = ["cfg_rdata*", "cfg_rvalid"]
@@ -49,6 +52,11 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.16]
 output_ns = [0.0, 0.16]
+
+[[timing.port]]
+name = ["core_rst_n", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+modes = ["shift"]
+input_ns = [0.02, 2.0]
 
 [[timing.port]]
 name = ["*"]
