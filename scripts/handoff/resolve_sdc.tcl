@@ -72,9 +72,9 @@ proc ::resolve::header {file} {
   put "# [string repeat = 70]"
 }
 
-# Comments of a file are copied up to the line of the command that is being
-# written, so each keeps its place ahead of the first command under it.
-proc ::resolve::comments {file line} {
+# Each constraint file's lines, read on first use. A file of variables
+# alone, such as a grade's, is first read when its source command ends.
+proc ::resolve::read_text {file} {
   variable text
   variable cursor
   if {![dict exists $text $file]} {
@@ -83,6 +83,15 @@ proc ::resolve::comments {file line} {
     close $handle
     dict set cursor $file 0
   }
+  return [dict get $text $file]
+}
+
+# Comments of a file are copied up to the line of the command that is being
+# written, so each keeps its place ahead of the first command under it.
+proc ::resolve::comments {file line} {
+  variable text
+  variable cursor
+  read_text $file
   set from [dict get $cursor $file]
   if {$line <= $from} {
     return
@@ -345,7 +354,7 @@ proc ::resolve::sourced {args} {
     comments {*}$site
   }
   set result [uplevel 1 [list ::resolve::real::source {*}$args]]
-  comments $name [expr {[llength [dict get $::resolve::text $name]] + 1}]
+  comments $name [expr {[llength [read_text $name]] + 1}]
   return $result
 }
 
