@@ -82,6 +82,12 @@ top-views: top-mode-views
 
 $(eval $(call content_stamp,lane_mode_views,$(call sdc_closure,$(LANE_MODE_SDC_func) $(LANE_MODE_SDC_shift)) flow/block_views.tcl))
 $(eval $(call content_stamp,top_mode_views,$(call sdc_closure,$(TOP_MODE_SDC_func) $(TOP_MODE_SDC_shift)) flow/block_views.tcl))
+view_label_func       = func mode
+view_label_shift      = shift mode
+view_stamp_lane_func  = lane_mode_views
+view_stamp_lane_shift = lane_mode_views
+view_stamp_top_func   = top_mode_views
+view_stamp_top_shift  = top_mode_views
 
 # $(call lane_mode_view,mode,corner,libraries)
 lane_mode_view = VIEW_NAME=tsb_lane VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(3)" \
@@ -99,14 +105,14 @@ top_mode_view = VIEW_NAME=tsb VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(3)" \
 # $(call mode_view_rules,mode,corner,CORNER)
 define mode_view_rules
 $(LANE_VIEWS)/tsb_lane_$(1)_$(2).lib: $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef \
-  $(call stamp,lane_mode_views)
-	@echo "views: tsb_lane, $(1) mode, $(2)"
+  $(call stamp,$(view_stamp_lane_$(1)))
+	@echo "views: tsb_lane, $(view_label_$(1)), $(2)"
 	@mkdir -p $(LANE_VIEWS)
 	@$$(call lane_mode_view,$(1),$(2),$$($(3)_CELL_LIBS))
 
 $(TOP_VIEWS)/tsb_$(1)_$(2).lib: $(LANE_VIEWS)/tsb_lane_$(1)_$(2).lib $(TOP_RESULTS)/6_final.odb \
-  $(TOP_RESULTS)/6_final.spef $(call stamp,top_mode_views)
-	@echo "views: tsb, $(1) mode, $(2)"
+  $(TOP_RESULTS)/6_final.spef $(call stamp,$(view_stamp_top_$(1)))
+	@echo "views: tsb, $(view_label_$(1)), $(2)"
 	@mkdir -p $(TOP_VIEWS)
 	@$$(call top_mode_view,$(1),$(2),$$(call top_libs,$(3),$(LANE_VIEWS),$(1)_$(2)))
 endef
@@ -118,6 +124,41 @@ $(LANE_VIEWS)/tsb_lane_modes_%.lib: $(LANE_VIEWS)/tsb_lane_func_%.lib $(LANE_VIE
 	@echo "views: tsb_lane, both modes, $*"
 	@python3 scripts/models/merge_modes.py --pin scan_en --library tsb_lane_modes_$* \
 	  --output $@ $(LANE_VIEWS)/tsb_lane_func_$*.lib $(LANE_VIEWS)/tsb_lane_shift_$*.lib
+
+# VIEWS OF THE 1,125 MHZ GRADE
+# The views above are written at 800 ps, as the layout is. The functional
+# views of the 1,125 MHz grade come from that grade's own constraints in
+# sessions of their own, named func_1125 in place of func. Shift mode is one
+# set of constraints for both grades, so its views serve both.
+LANE_MODE_SDC_func_1125 ?= constraints/tsb_lane.views.sdc
+TOP_MODE_SDC_func_1125  ?= constraints/tsb.views.sdc
+view_label_func_1125      = func mode at 1,125 MHz
+view_stamp_lane_func_1125 = lane_views_1125
+view_stamp_top_func_1125  = top_views_1125
+
+$(eval $(call content_stamp,lane_views_1125,$(call sdc_closure,$(LANE_MODE_SDC_func_1125)) flow/block_views.tcl))
+$(eval $(call content_stamp,top_views_1125,$(call sdc_closure,$(TOP_MODE_SDC_func_1125)) flow/block_views.tcl))
+$(foreach corner,$(VIEW_CORNERS), \
+  $(eval $(call mode_view_rules,func_1125,$(corner),$(shell echo $(corner) | tr a-z A-Z))))
+
+LANE_GRADE_VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/tsb_lane_func_1125_$(corner).lib \
+  $(LANE_VIEWS)/tsb_lane_modes_1125_$(corner).lib)
+TOP_GRADE_VIEW_FILES  = $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/tsb_func_1125_$(corner).lib)
+
+.PHONY: grade-views top-grade-views
+grade-views: $(LANE_GRADE_VIEW_FILES)
+top-grade-views: $(TOP_GRADE_VIEW_FILES)
+views: grade-views
+top-views: top-grade-views
+
+define grade_merge_rule
+$(LANE_VIEWS)/tsb_lane_modes_1125_$(1).lib: $(LANE_VIEWS)/tsb_lane_func_1125_$(1).lib \
+  $(LANE_VIEWS)/tsb_lane_shift_$(1).lib scripts/models/merge_modes.py
+	@echo "views: tsb_lane, both modes at 1,125 MHz, $(1)"
+	@python3 scripts/models/merge_modes.py --pin scan_en --library tsb_lane_modes_1125_$(1) \
+	  --output $$@ $(LANE_VIEWS)/tsb_lane_func_1125_$(1).lib $(LANE_VIEWS)/tsb_lane_shift_$(1).lib
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call grade_merge_rule,$(corner))))
 
 # BOUNDARY FIGURES
 # Each level and mode read once through its view and once from its routed
