@@ -47,22 +47,32 @@ handoff_final_tsb_lane = $(LANE_FINAL)
 $(foreach level,tsb tsb_lane,$(foreach type,gds v spef, \
   $(eval $(call handoff_copy,$(handoff_final_$(level))/6_final.$(type),$(HANDOFF_DIR)/$(level)/$(level).$(type)))))
 
-$(foreach view,tsb.lef $(foreach corner,$(VIEW_CORNERS),tsb_$(corner).lib), \
-  $(eval $(call handoff_copy,$(TOP_VIEWS)/$(view),$(HANDOFF_DIR)/tsb/$(view))))
+# TIMING MODELS
+# The functional models carry their grade in the hand-off name, and the
+# copy takes that name as its library name too. The shift models serve both
+# grades. Each LEF comes from the session of the slow functional model at
+# 1,250 MHz.
+# $(call handoff_view,source,copy)
+define handoff_view
+$(2): $(1)
+	@mkdir -p $$(@D)
+	@sed '0,/^library *(/s/^library *([^)]*)/library ($(basename $(notdir $(2))))/' $$< > $$@.new
+	@grep -q '^library ($(basename $(notdir $(2))))' $$@.new || { echo "$$<: no library name"; rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+HANDOFF_FILES += $(2)
+endef
 
-HANDOFF_LANE_VIEWS = $(addprefix $(HANDOFF_DIR)/tsb_lane/,tsb_lane.lef $(foreach corner,$(VIEW_CORNERS),tsb_lane_$(corner).lib))
-HANDOFF_FILES += $(HANDOFF_LANE_VIEWS)
-
-$(HANDOFF_LANE_VIEWS) &: $(LANE_VIEW_FILES)
-	@mkdir -p $(HANDOFF_DIR)/tsb_lane
-	@cp $(LANE_VIEWS)/tsb_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/tsb_lane_$(corner).lib) $(HANDOFF_DIR)/tsb_lane
-
-# Where the views of each mode and the lane's merged view are made, they go
-# beside the functional ones.
+handoff_name_1250 = $(subst _func_,_func_1250_,$(subst _modes_,_modes_1250_,$(notdir $(1))))
 $(foreach view,$(LANE_MODE_VIEW_FILES) $(LANE_MERGED_VIEW_FILES), \
-  $(eval $(call handoff_copy,$(view),$(HANDOFF_DIR)/tsb_lane/$(notdir $(view)))))
+  $(eval $(call handoff_view,$(view),$(HANDOFF_DIR)/tsb_lane/$(call handoff_name_1250,$(view)))))
 $(foreach view,$(TOP_MODE_VIEW_FILES), \
-  $(eval $(call handoff_copy,$(view),$(HANDOFF_DIR)/tsb/$(notdir $(view)))))
+  $(eval $(call handoff_view,$(view),$(HANDOFF_DIR)/tsb/$(call handoff_name_1250,$(view)))))
+$(foreach view,$(LANE_GRADE_VIEW_FILES), \
+  $(eval $(call handoff_view,$(view),$(HANDOFF_DIR)/tsb_lane/$(notdir $(view)))))
+$(foreach view,$(TOP_GRADE_VIEW_FILES), \
+  $(eval $(call handoff_view,$(view),$(HANDOFF_DIR)/tsb/$(notdir $(view)))))
+$(eval $(call handoff_copy,$(LANE_VIEWS)/tsb_lane.lef,$(HANDOFF_DIR)/tsb_lane/tsb_lane.lef))
+$(eval $(call handoff_copy,$(TOP_VIEWS)/tsb.lef,$(HANDOFF_DIR)/tsb/tsb.lef))
 
 # CONSTRAINTS
 # One plain file for each level, mode and corner, with every sourced file
@@ -76,7 +86,7 @@ handoff_cells_fast    = $(FAST_CELL_LIBS)
 handoff_db_tsb_lane   = $(LANE_RESULTS)/6_final.odb
 handoff_db_tsb        = $(TOP_RESULTS)/6_final.odb
 handoff_block_tsb_lane =
-handoff_block_tsb      = $(HANDOFF_DIR)/tsb_lane/tsb_lane_$(1).lib
+handoff_block_tsb      = $(HANDOFF_DIR)/tsb_lane/tsb_lane_func_1250_$(1).lib
 handoff_libs = $(handoff_cells_$(2)) $(if $(filter tsb,$(1)),$(SRAM_LIBS) $(call handoff_block_tsb,$(2)))
 
 # $(call handoff_sdc,level,mode,corner)
@@ -158,6 +168,20 @@ handoff-check: $(HANDOFF_PLAIN)
 	@HANDOFF_DEF_tsb=$(handoff_def_tsb) HANDOFF_DEF_tsb_lane=$(handoff_def_tsb_lane) \
 	  python3 $(HANDOFF_CODE)/slack_table.py $(HANDOFF_SIGNOFF) $(HANDOFF_PLAIN) > $(HANDOFF_WORK)/plain/slack_table.rst
 	@cat $(HANDOFF_WORK)/plain/slack_table.rst
+
+# MODELS OF BOTH GRADES
+# Each functional model of the hand-off beside its model of the other grade.
+# The table says where they differ, and differences are no failure.
+HANDOFF_GRADE_PAIRS = $(foreach model,tsb_lane/tsb_lane_func tsb_lane/tsb_lane_modes tsb/tsb_func, \
+  $(foreach corner,$(VIEW_CORNERS), \
+    $(HANDOFF_DIR)/$(model)_1250_$(corner).lib $(HANDOFF_DIR)/$(model)_1125_$(corner).lib))
+
+.PHONY: compare-grade-models
+compare-grade-models: $(HANDOFF_GRADE_PAIRS) $(HANDOFF_CODE)/compare_grades.py
+	@mkdir -p $(HANDOFF_WORK)
+	@python3 $(HANDOFF_CODE)/compare_grades.py $(HANDOFF_GRADE_PAIRS) > $(HANDOFF_WORK)/grade_models.rst.new
+	@mv $(HANDOFF_WORK)/grade_models.rst.new $(HANDOFF_WORK)/grade_models.rst
+	@cat $(HANDOFF_WORK)/grade_models.rst
 
 # ABSTRACTS
 # Each hand-off LEF against its level's DEF and the planned pins and
