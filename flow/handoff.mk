@@ -7,7 +7,7 @@ HANDOFF_WORK     ?= $(HANDOFF_DIR)-work
 HANDOFF_SIGNOFF  ?= build/signoff
 HANDOFF_CODE      = scripts/handoff
 HANDOFF_LEVELS    = tsb_lane tsb
-HANDOFF_MODES     = func shift
+HANDOFF_USES      = func_1250 func_1125 shift
 HANDOFF_CORNERS   = slow typical fast
 
 .PHONY: handoff handoff-files handoff-check check-abstracts
@@ -75,33 +75,43 @@ $(eval $(call handoff_copy,$(LANE_VIEWS)/tsb_lane.lef,$(HANDOFF_DIR)/tsb_lane/ts
 $(eval $(call handoff_copy,$(TOP_VIEWS)/tsb.lef,$(HANDOFF_DIR)/tsb/tsb.lef))
 
 # CONSTRAINTS
-# One plain file for each level, mode and corner, with every sourced file
-# inlined and every value a number. The port delays count from clock
-# arrivals that differ by corner, so each corner has its own file. Each is
-# written from the routed database and parasitics of its level, with the
-# top reading the lane's hand-off view of the same corner.
+# One plain file for each level, mode, grade and corner, with every sourced
+# file inlined and every value a number. The functional files carry their
+# grade in the name (tsb.func_1250.slow.sdc), and the shift files serve both
+# grades. The port delays count from clock arrivals that differ by corner,
+# so each corner has its own file. Each is written from the routed database
+# and parasitics of its level, with the top reading the lane's hand-off
+# model of the same mode, grade and corner.
 handoff_cells_slow    = $(SLOW_CELL_LIBS)
 handoff_cells_typical = $(TYPICAL_CELL_LIBS)
 handoff_cells_fast    = $(FAST_CELL_LIBS)
 handoff_db_tsb_lane   = $(LANE_RESULTS)/6_final.odb
 handoff_db_tsb        = $(TOP_RESULTS)/6_final.odb
-handoff_block_tsb_lane =
-handoff_block_tsb      = $(HANDOFF_DIR)/tsb_lane/tsb_lane_func_1250_$(1).lib
-handoff_libs = $(handoff_cells_$(2)) $(if $(filter tsb,$(1)),$(SRAM_LIBS) $(call handoff_block_tsb,$(2)))
+handoff_sdc_func_1250 = constraints/$(1)_1250.func.sdc
+handoff_sdc_func_1125 = constraints/$(1).func.sdc
+handoff_sdc_shift     = constraints/$(1).shift.sdc
+handoff_mode          = $(firstword $(subst _, ,$(1)))
 
-# $(call handoff_sdc,level,mode,corner)
+# $(call handoff_block_LEVEL,use,corner)
+handoff_block_tsb_lane =
+handoff_block_tsb      = $(HANDOFF_DIR)/tsb_lane/tsb_lane_$(1)_$(2).lib
+# $(call handoff_libs,level,use,corner)
+handoff_libs = $(handoff_cells_$(3)) $(if $(filter tsb,$(1)),$(SRAM_LIBS) $(call handoff_block_tsb,$(2),$(3)))
+
+# $(call handoff_sdc,level,use,corner)
 define handoff_sdc
 $(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $(handoff_db_$(1)) $(subst .odb,.spef,$(handoff_db_$(1))) \
-  $(call sdc_closure,constraints/$(1).$(2).sdc) $(HANDOFF_CODE)/resolve_sdc.tcl $(call handoff_block_$(1),$(3))
+  $(call sdc_closure,$(call handoff_sdc_$(2),$(1))) $(HANDOFF_CODE)/resolve_sdc.tcl $(call handoff_block_$(1),$(2),$(3))
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/constraints
-	@RESOLVE_LEVEL=$(1) RESOLVE_MODE=$(2) RESOLVE_CORNER=$(3) RESOLVE_LIBS="$(call handoff_libs,$(1),$(3))" \
+	@RESOLVE_LEVEL=$(1) RESOLVE_MODE=$(call handoff_mode,$(2)) RESOLVE_SDC=$(call handoff_sdc_$(2),$(1)) \
+	  RESOLVE_CORNER=$(3) RESOLVE_LIBS="$(call handoff_libs,$(1),$(2),$(3))" \
 	  RESOLVE_DB=$(handoff_db_$(1)) RESOLVE_SPEF=$(subst .odb,.spef,$(handoff_db_$(1))) RESOLVE_OUT=$$@ \
 	  $(check_timer) $(HANDOFF_CODE)/resolve_sdc.tcl > $(HANDOFF_WORK)/constraints/$(1).$(2).$(3).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/constraints/$(1).$(2).$(3).log; rm -f $$@; exit 1; }
 HANDOFF_FILES += $(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach use,$(HANDOFF_USES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_sdc,$(level),$(use),$(corner))))))
 
 # The lanes' crossing exceptions, for flat timing of the block after the
 # top's file. They name clocks only, so the project's file is plain as it is.
@@ -148,25 +158,33 @@ handoff-files: $(HANDOFF_FILES)
 HANDOFF_CHECK_EDITS ?=
 HANDOFF_CHECK_CORNERS = slow fast
 
-# $(call handoff_plain,level,mode,corner)
+# Each file is compared with the sign-off of its grade's configuration, and
+# a shift file with both.
+handoff_configs_func_1250 = $(1)_1250
+handoff_configs_func_1125 = $(1)
+handoff_configs_shift     = $(1)_1250 $(1)
+
+# $(call handoff_plain,level,use,corner)
 define handoff_plain
 $(HANDOFF_WORK)/plain/$(1).$(2).$(3).tsv: FORCE $(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc $(HANDOFF_DIR)/$(1)/$(1).v \
-  $(HANDOFF_DIR)/$(1)/$(1).spef $(call handoff_block_$(1),$(3)) $(HANDOFF_CODE)/plain_session.tcl
+  $(HANDOFF_DIR)/$(1)/$(1).spef $(call handoff_block_$(1),$(2),$(3)) $(HANDOFF_CODE)/plain_session.tcl
 	@mkdir -p $$(@D)
 	@rm -f $$@
-	@PLAIN_LEVEL=$(1) PLAIN_MODE=$(2) PLAIN_CORNER=$(3) PLAIN_LIBS="$(call handoff_libs,$(1),$(3))" \
+	@PLAIN_LEVEL=$(1) PLAIN_MODE=$(call handoff_mode,$(2)) PLAIN_CORNER=$(3) \
+	  PLAIN_LIBS="$(call handoff_libs,$(1),$(2),$(3))" \
 	  PLAIN_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v PLAIN_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef \
 	  PLAIN_SDC="$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc $(HANDOFF_CHECK_EDITS)" PLAIN_RESULT=$$@ \
 	  $(check_timer) $(HANDOFF_CODE)/plain_session.tcl > $(HANDOFF_WORK)/plain/$(1).$(2).$(3).log 2>&1 \
 	  || { grep -E "Error|WARNING" $(HANDOFF_WORK)/plain/$(1).$(2).$(3).log | tail -20; exit 1; }
 HANDOFF_PLAIN += $(HANDOFF_WORK)/plain/$(1).$(2).$(3).tsv
+HANDOFF_COMPARE += $(foreach config,$(call handoff_configs_$(2),$(1)),$(config)=$(HANDOFF_WORK)/plain/$(1).$(2).$(3).tsv)
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
-  $(eval $(call handoff_plain,$(level),$(mode),$(corner))))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach use,$(HANDOFF_USES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+  $(eval $(call handoff_plain,$(level),$(use),$(corner))))))
 
 handoff-check: $(HANDOFF_PLAIN)
 	@HANDOFF_DEF_tsb=$(handoff_def_tsb) HANDOFF_DEF_tsb_lane=$(handoff_def_tsb_lane) \
-	  python3 $(HANDOFF_CODE)/slack_table.py $(HANDOFF_SIGNOFF) $(HANDOFF_PLAIN) > $(HANDOFF_WORK)/plain/slack_table.rst
+	  python3 $(HANDOFF_CODE)/slack_table.py $(HANDOFF_SIGNOFF) $(HANDOFF_COMPARE) > $(HANDOFF_WORK)/plain/slack_table.rst
 	@cat $(HANDOFF_WORK)/plain/slack_table.rst
 
 # MODELS OF BOTH GRADES

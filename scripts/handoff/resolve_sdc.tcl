@@ -3,6 +3,9 @@ set mode $env(RESOLVE_MODE)
 set corner $env(RESOLVE_CORNER)
 set corner_name [dict get {slow SS typical TT fast FF} $corner]
 set mode_sdc constraints/$level.$mode.sdc
+if {[info exists env(RESOLVE_SDC)] && $env(RESOLVE_SDC) ne ""} {
+  set mode_sdc $env(RESOLVE_SDC)
+}
 set out_file $env(RESOLVE_OUT)
 
 # DESIGN

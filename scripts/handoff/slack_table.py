@@ -3,8 +3,13 @@ import json
 import os
 import sys
 
+# Each result is named as CONFIGURATION=FILE, or by the file alone, which is
+# compared with the configuration of its level's name.
 signoff_dir = sys.argv[1]
-result_files = sys.argv[2:]
+pairs = []
+for argument in sys.argv[2:]:
+    configuration, _, path = argument.rpartition("=")
+    pairs.append((configuration or os.path.basename(path).split(".")[0], path))
 corner_names = {"SS": "SS", "FF": "FF", "TT": "TT", "slow": "SS", "typical": "TT", "fast": "FF"}
 
 
@@ -16,17 +21,26 @@ def digest(path):
     return hasher.hexdigest()
 
 
+def result(path):
+    with open(path) as handle:
+        fields = handle.read().split("\t")
+    if len(fields) < 6:
+        sys.exit(f"{path}: cannot read the session's result")
+    return fields
+
+
 # SIGN-OFF FIGURES
 reports = {}
 notes = []
-for level in sorted({os.path.basename(path).split(".")[0] for path in result_files}):
-    path = os.path.join(signoff_dir, level, "report.json")
+for configuration in dict.fromkeys(configuration for configuration, _ in pairs):
+    level = next(result(path)[0] for name, path in pairs if name == configuration)
+    path = os.path.join(signoff_dir, configuration, "report.json")
     if not os.path.exists(path):
-        notes.append(f"{level}: no sign-off report in {path}, so no comparison")
+        notes.append(f"{configuration}: no sign-off report in {path}, so no comparison")
         continue
     with open(path) as handle:
         report = json.load(handle)
-    reports[level] = report["figures"]
+    reports[configuration] = report["figures"]
     # The DEF tells the layout, since a GDS written again carries a new date.
     layout = os.environ.get(f"HANDOFF_DEF_{level}", f"build/{level}/final/{level}.def")
     signed = report.get("inputs", {}).get(layout)
@@ -34,31 +48,27 @@ for level in sorted({os.path.basename(path).split(".")[0] for path in result_fil
         same = "unknown, since the report or the build holds no DEF of that name"
     else:
         same = "yes" if digest(layout) == signed else "no, the layout has changed since"
-    notes.append(f"{level}: sign-off report {path}, taken on the same {layout}: {same}")
+    notes.append(f"{configuration}: sign-off report {path}, taken on the same {layout}: {same}")
 
 # TABLE
 rows = []
-for path in result_files:
-    with open(path) as handle:
-        fields = handle.read().split("\t")
-    if len(fields) < 5:
-        sys.exit(f"{path}: cannot read the session's result")
-    level, mode, corner, setup, hold = fields[:5]
-    corner = corner_names[corner]
-    setup, hold = float(setup), float(hold)
-    row = [level, mode, corner, f"{setup:.1f}", "", "", f"{hold:.1f}", "", ""]
-    figures = reports.get(level)
+for configuration, path in sorted(pairs, key=lambda pair: [name for name, _ in pairs].index(pair[0])):
+    fields = result(path)
+    mode, corner, sdc = fields[1], corner_names[fields[2]], fields[5].strip()
+    setup, hold = float(fields[3]), float(fields[4])
+    row = [sdc, configuration, corner, f"{setup:.1f}", "", "", f"{hold:.1f}", "", ""]
+    figures = reports.get(configuration)
     if figures is not None:
         for column, kind, plain in ((4, "setup", setup), (7, "hold", hold)):
             key = f"{kind}_slack_{mode}_{corner}_ns"
             if key not in figures:
-                sys.exit(f"{level}: the sign-off report has no {key}")
+                sys.exit(f"{configuration}: the sign-off report has no {key}")
             signed = figures[key] * 1000
             row[column] = f"{signed:.1f}"
             row[column + 1] = f"{plain - signed:+.1f}"
     rows.append(row)
 
-header = ["Level", "Mode", "Corner", "Setup (ps)", "Sign-off", "Difference",
+header = ["File", "Configuration", "Corner", "Setup (ps)", "Sign-off", "Difference",
           "Hold (ps)", "Sign-off", "Difference"]
 widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
 rule = "  ".join("=" * width for width in widths)
