@@ -8,6 +8,7 @@ HANDOFF_SIGNOFF  ?= build/signoff
 HANDOFF_CODE      = scripts/handoff
 HANDOFF_LEVELS    = tsb_lane tsb
 HANDOFF_USES      = func_1250 func_1125 shift
+HANDOFF_GRADES    = 1250 1125
 HANDOFF_CORNERS   = slow typical fast
 
 .PHONY: handoff handoff-files handoff-check check-abstracts
@@ -117,13 +118,17 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach use,$(HANDOFF_USES),$(foreach corner
 # top's file. They name clocks only, so the project's file is plain as it is.
 $(eval $(call handoff_copy,constraints/crossings.sdc,$(HANDOFF_DIR)/tsb/tsb.crossings.sdc))
 
-# CAPTURE TABLE
-# The table is made afresh from the layout's flat timing, so the hand-off
-# never carries one of an older layout.
-$(HANDOFF_DIR)/capture_table.rst: check-capture
-	@mkdir -p $(@D)
-	@cp $(CHECKS_DIR)/capture_table.rst $@
-HANDOFF_FILES += $(HANDOFF_DIR)/capture_table.rst
+# CAPTURE TABLES
+# Each grade's table is made afresh from the layout's flat timing at that
+# grade, so the hand-off never carries one of an older layout.
+define handoff_capture
+$(HANDOFF_DIR)/capture_table_$(1).rst: FORCE
+	@$(MAKE) --no-print-directory check-capture CHECK_GRADE=$(1) CHECKS_DIR=$(call checks_dir,$(1)) $(LAYOUT_KEEP)
+	@mkdir -p $$(@D)
+	@cp $(call checks_dir,$(1))/capture_table.rst $$@
+HANDOFF_FILES += $(HANDOFF_DIR)/capture_table_$(1).rst
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_capture,$(grade))))
 
 # SPARE CELLS
 # Each level's spare cells with their places, from the final DEF.

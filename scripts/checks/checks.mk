@@ -4,7 +4,8 @@ include tools/checks.mk
 # The grade sets the functional constraints of the flat sessions, and each
 # grade checks into a folder of its own.
 CHECK_GRADE  ?= 1250
-CHECKS_DIR   ?= build/checks$(if $(filter 1125,$(CHECK_GRADE)),_1125)
+checks_dir    = build/checks$(if $(filter 1125,$(1)),_1125)
+CHECKS_DIR   ?= $(call checks_dir,$(CHECK_GRADE))
 # Make options, such as -o FILE, that every nested make of the checks takes
 # too, since make passes no -o down by itself.
 LAYOUT_KEEP  ?=
