@@ -17,14 +17,27 @@ Hand-off
 
 ``make handoff`` collects the hand-off of head's layouts in
 ``build/handoff/``. It takes the routed layouts as they stand in ``build/``
-and builds only what is missing. The files and figures below are those of
-release 1.5 (revision B's top with four lanes of the release 1.4 ECO), which
-``make handoff`` of a checkout of ``544aefe`` collects; the ECO's notes
-(``tsb_lane.eco.txt``) come only from that checkout. Revision C replaces
-them at release 2.0. The hand-offs of releases 1.0 to 1.3 come from their
-own checkouts (see the README).
+and builds only what is missing.
+
+The block ships at two speed grades from the same layouts: 1,250 MHz
+(800.0 ps) and 1,125 MHz (888.9 ps). The layout, abstract, netlist and
+parasitics of each level serve both grades and are handed off once. The
+functional timing models, the functional constraints and the capture table
+come once for each grade, with the grade in the file name (``1250`` or
+``1125``). Shift mode runs at 10 ns at both grades, so its models and
+constraints carry no grade.
+
+The table lists the files of head's hand-off. The figures in the later
+sections are still those of release 1.5 (revision B's top with four lanes of
+the release 1.4 ECO), whose hand-off ``make handoff`` of a checkout of
+``544aefe`` collects. That hand-off has one grade, 1,125 MHz, with names
+that carry none, and it holds the ECO's notes (``tsb_lane.eco.txt``).
+Revision C replaces those figures at release 2.0. The hand-offs of releases
+1.0 to 1.3 come from their own checkouts (see the README).
+
 The block's own abstract and timing models are written from the routed top,
-in one session a corner, with the lanes read through their views. The lane's
+in one session for each mode, grade and corner, with the lanes read through
+their views. The lane's
 files are handed off too, so that the chip can time the block flat or
 through the lane's models.
 
@@ -42,23 +55,28 @@ through the lane's models.
    * - ``tsb/tsb.lef``
      - top
      - abstract for the chip's floorplan and routing
-   * - ``tsb/tsb_slow.lib``, ``tsb_typical.lib``, ``tsb_fast.lib``
+   * - ``tsb/tsb_func_1250_slow.lib`` to ``tsb_func_1250_fast.lib``,
+       ``tsb/tsb_func_1125_slow.lib`` to ``tsb_func_1125_fast.lib``
      - top
-     - timing models in functional mode at SS, TT and FF, for the chip's
-       timing with the block as one cell
-   * - ``tsb/tsb_func_slow.lib`` to ``tsb_func_fast.lib``,
-       ``tsb/tsb_shift_slow.lib`` to ``tsb_shift_fast.lib``
+     - timing models in functional mode at SS, TT and FF, one set for each
+       grade, for the chip's timing with the block as one cell (see
+       "Timing models")
+   * - ``tsb/tsb_shift_slow.lib`` to ``tsb_shift_fast.lib``
      - top
-     - timing models of each mode at each corner, written from the mode's
-       own constraints (see "Timing models")
+     - timing models in shift mode at SS, TT and FF, for both grades
    * - ``tsb/tsb.v``, ``tsb/tsb.spef``
      - top
      - routed netlist, with ``u_lane0`` to ``u_lane3`` and the SRAMs as
        instances, and the parasitics of the top's own nets, for timing
        in both modes
-   * - ``tsb/tsb.func.slow.sdc`` to ``tsb/tsb.shift.fast.sdc``
+   * - ``tsb/tsb.func_1250.slow.sdc`` to ``tsb.func_1250.fast.sdc``,
+       ``tsb/tsb.func_1125.slow.sdc`` to ``tsb.func_1125.fast.sdc``
      - top
-     - plain constraints of each mode at each corner (see below)
+     - plain functional constraints of each grade at each corner (see
+       "Modes and constraints")
+   * - ``tsb/tsb.shift.slow.sdc`` to ``tsb.shift.fast.sdc``
+     - top
+     - plain shift constraints at each corner, for both grades
    * - ``tsb/tsb.crossings.sdc``
      - top
      - the lanes' crossing exceptions, read after the top's file where the
@@ -67,39 +85,48 @@ through the lane's models.
      - both
      - every spare cell with its master, origin, orientation and tie net,
        for a metal-only change (see "Spare cells")
-   * - ``tsb_lane/tsb_lane.eco.txt``
-     - lane
-     - the release 1.4 ECO: the spares used with their places and new
-       functions, the pins moved, the spares left, the mask layers that
-       change and the nets routed again
    * - ``tsb_lane/tsb_lane.gds``, ``.lef``, ``.v``, ``.spef``
      - lane
      - the same views of the lane partition
-   * - ``tsb_lane/tsb_lane_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - ``tsb_lane/tsb_lane_func_1250_slow.lib`` to
+       ``tsb_lane_func_1250_fast.lib``,
+       ``tsb_lane/tsb_lane_func_1125_slow.lib`` to
+       ``tsb_lane_func_1125_fast.lib``
      - lane
-     - functional timing models of the lane, which the top's models and
-       the top's timing read
-   * - ``tsb_lane/tsb_lane_func_slow.lib`` to ``tsb_lane_shift_fast.lib``
+     - functional timing models of the lane for each grade, which the top's
+       models and constraints of the same grade read
+   * - ``tsb_lane/tsb_lane_shift_slow.lib`` to ``tsb_lane_shift_fast.lib``
      - lane
-     - timing models of each mode at each corner
-   * - ``tsb_lane/tsb_lane_modes_slow.lib`` to ``tsb_lane_modes_fast.lib``
+     - shift timing models of the lane, for both grades
+   * - ``tsb_lane/tsb_lane_modes_1250_slow.lib`` to
+       ``tsb_lane_modes_1250_fast.lib``,
+       ``tsb_lane/tsb_lane_modes_1125_slow.lib`` to
+       ``tsb_lane_modes_1125_fast.lib``
      - lane
-     - one model of both modes at each corner, each arc that differs
-       between them under a condition on ``scan_en``, which the top's
-       sign-off reads
-   * - ``tsb_lane/tsb_lane.func.slow.sdc`` to ``tsb_lane.shift.fast.sdc``
+     - one model of both modes for each grade and corner, each arc that
+       differs between them under a condition on ``scan_en``
+   * - ``tsb_lane/tsb_lane.func_1250.slow.sdc`` to
+       ``tsb_lane.func_1250.fast.sdc``,
+       ``tsb_lane/tsb_lane.func_1125.slow.sdc`` to
+       ``tsb_lane.func_1125.fast.sdc``
      - lane
-     - plain constraints of each mode at each corner
-   * - ``capture_table.rst``
+     - plain functional constraints of each grade at each corner
+   * - ``tsb_lane/tsb_lane.shift.slow.sdc`` to ``tsb_lane.shift.fast.sdc``
+     - lane
+     - plain shift constraints at each corner, for both grades
+   * - ``capture_table_1250.rst``, ``capture_table_1125.rst``
      - both
-     - slack and clock arrival of every link line's capture (see below)
+     - slack and clock arrival of every link line's capture at each grade
+       (see "Capture table")
    * - ``SHA256SUMS``
      - both
      - checksums of all the files above
 
-The views of each mode and the merged lane model are made by the rules in
-``flow/views.mk``. A file of an earlier hand-off that the current one no
-longer holds is removed before the checksums are written.
+The views of each mode and grade and the merged lane models are made by
+the rules in ``flow/views.mk``. Each hand-off model takes its file name as
+its library name (``tsb_func_1250_slow``). A file of an earlier hand-off that
+the current one no longer holds is removed before the checksums are
+written.
 
 The functional timing models have ``scan_en`` held low. The clock ports have
 no driving cell in them, and each model starts at the block's clock pins and
@@ -112,12 +139,15 @@ in our DRC and LVS, so their layouts must be supplied at the chip's merge.
 Their timing views are typical only, and we derate them by 10% at every
 corner. Every figure that depends on them is an estimate.
 
-``make handoff`` depends on ``make check-capture``, which times the routed
-hierarchy flat at SS and FF (four sessions of about ten seconds) and writes
-``build/checks/capture_table.rst``. The hand-off then copies that table, so
-it always belongs to the layout that is handed off. ``make signoff`` takes
-the hand-off once more after the sign-off runs, so that the table is then
-timed on sign-off's own netlists and parasitics.
+``make handoff`` runs ``make check-capture`` at each grade
+(``CHECK_GRADE=1250`` and ``CHECK_GRADE=1125``). Each times the routed
+hierarchy flat at SS and FF with that grade's constraints (four sessions of
+about ten seconds) and writes ``build/checks/capture_table.rst`` or
+``build/checks_1125/capture_table.rst``. The hand-off copies them as
+``capture_table_1250.rst`` and ``capture_table_1125.rst``, so each always
+belongs to the layout that is handed off. ``make signoff`` takes the hand-off
+once more after the sign-off runs, so that the tables are then timed on
+sign-off's own netlists and parasitics.
 
 Spare cells
 -----------
@@ -143,20 +173,52 @@ only. The top's layout and every other layer are those of revision B.
 Timing models
 -------------
 
-Each level has a timing model of each mode at the SS, TT and FF corners. A
-model is written from the level's routed database and parasitics, in one
-session for each mode and corner. It uses the mode's own constraints without
-the driving cell on the clock ports (``tsb.views.sdc`` and
-``tsb.shift_views.sdc`` for the top, ``tsb_lane.views.sdc`` and
-``tsb_lane.shift_views.sdc`` for the lane). The top's model of a mode reads
-the lane's model of the same mode and corner. Every model starts at the
-block's clock pins and carries the clock trees inside as clock tree paths.
-The functional models also keep their plain names (``tsb_slow.lib``), equal
-to ``tsb_func_slow.lib`` but for the library name.
+Each level has a timing model of each mode at the SS, TT and FF corners,
+and in functional mode one for each grade. A model is written from the
+level's routed database and parasitics, in one session for each mode, grade
+and corner. It uses the constraints of its mode and grade without the
+driving cell on the clock ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Models
+     - Top
+     - Lane
+   * - functional, 1,250 MHz
+     - ``tsb_1250.views.sdc``
+     - ``tsb_lane_1250.views.sdc``
+   * - functional, 1,125 MHz
+     - ``tsb.views.sdc``
+     - ``tsb_lane.views.sdc``
+   * - shift, both grades
+     - ``tsb.shift_views.sdc``
+     - ``tsb_lane.shift_views.sdc``
+
+The top's model of a mode and grade reads the lane's model of the same mode,
+grade and corner. Every model starts at the block's clock pins and carries
+the clock trees inside as clock tree paths. The functional models of earlier
+hand-offs also came under plain names (``tsb_slow.lib``). These are gone,
+since they do not show the grade.
+
+The two grades' constraints differ in the period and in the delays at the
+ports and link lines. A model holds the block's own arcs and checks, not the
+delays outside it, so the models of the two grades come out nearly the same.
+``make compare-grade-models`` compares each functional and merged model of
+the hand-off with its model of the other grade, line by line with the
+library names and comments set aside, and writes the result to
+``build/handoff-work/grade_models.rst``. In our build of head's layouts the
+lane's SS models and the top's FF model were equal, and every other pair
+differed only in the minimum period at one clock pin, by less than
+0.001 ps. Both sets are handed off all the same, each written from its own
+grade's constraints, because a later layout or constraint can make them
+differ. A difference is reported and does not fail the target.
 
 The sign-off command reads one model of the lane at each corner for both
-modes. The merged model ``tsb_lane_modes_<corner>.lib`` therefore holds the
-arcs of both. Where the two modes give the same arcs between two pins, those
+modes. The merged model ``tsb_lane_modes_<grade>_<corner>.lib`` therefore
+holds the arcs of both. The top's sign-off reads the 1,250 MHz set at both
+grades. Where the two modes give the same arcs between two pins, those
 arcs are kept once and hold in either mode. Where they differ, the functional
 arcs carry the condition ``!scan_en`` and the shift arcs ``scan_en``, and the
 case analysis on ``scan_en`` in each mode's constraints selects them. Note
@@ -173,7 +235,8 @@ same block without the conditions is seen to fail. Then the routed top is
 timed in each mode at SS and FF once with the merged model and once with the
 lane's model of that mode, and every endpoint must have the same slack. A
 merged model with the modes swapped (``tests/cases/models/swapped_modes.sh``)
-fails it.
+fails it. The check covers the 1,250 MHz set. The 1,125 MHz merged models are
+made by the same script and are not checked on their own.
 
 Because the shift constraints hold ``core_rst_n`` inactive, the lane's shift
 model has no check at that pin, and the top's path from its reset tree into
@@ -825,10 +888,14 @@ Modes and constraints
      - Settings
      - Top
      - Lane
-   * - ``func``
+   * - ``func``, 1,250 MHz
+     - all five clocks at 800.0 ps, ``scan_en`` held at 0
+     - ``tsb.func_1250.<corner>.sdc``
+     - ``tsb_lane.func_1250.<corner>.sdc``
+   * - ``func``, 1,125 MHz
      - all five clocks at 888.9 ps, ``scan_en`` held at 0
-     - ``tsb.func.<corner>.sdc``
-     - ``tsb_lane.func.<corner>.sdc``
+     - ``tsb.func_1125.<corner>.sdc``
+     - ``tsb_lane.func_1125.<corner>.sdc``
    * - ``shift``
      - all five clocks at 10 ns, ``scan_en`` held at 1, every reset held
        inactive
@@ -846,10 +913,12 @@ Our own constraint files source each other and the sign-off command's SDC
 helper, whose ``at_mean_arrival`` counts the port budgets from the register
 nearest the mean clock arrival of the built tree. The chip team has neither,
 so the hand-off carries plain files instead. ``scripts/handoff/resolve_sdc.tcl``
-writes them, one session for each level, mode and corner. It reads the routed
-database and parasitics of the level with the corner's libraries (the top
-with the lane's hand-off model of that corner), as sign-off does, and runs
-the project's mode file with every constraint command recorded as the timer
+writes them, one session for each level, mode, grade and corner. It reads the
+routed database and parasitics of the level with the corner's libraries (the
+top with the lane's hand-off model of the same mode, grade and corner), as
+sign-off does. It then runs the project's file of the mode and grade
+(``tsb_lane_1250.func.sdc``, ``tsb_lane.func.sdc`` or ``tsb_lane.shift.sdc``,
+and the top's alike) with every constraint command recorded as the timer
 receives it.
 
 - The sourced files are inlined in order, each under a heading with its
@@ -919,8 +988,8 @@ written the same way and are not checked below.
 
 Flat timing of the whole block reads the top's netlist and SPEF, the lane's
 netlist with its SPEF once for each lane (``read_spef -path u_lane<k>``), the
-top's file of the mode and corner, and then ``tsb.crossings.sdc``, since the
-top's files leave the lanes' domain crossings to the lanes.
+top's file of the mode, grade and corner, and then ``tsb.crossings.sdc``,
+since the top's files leave the lanes' domain crossings to the lanes.
 ``tsb.flow.sdc``, ``tsb_lane.flow.sdc`` and the view constraints are for our
 layout and models only and are not handed off.
 
@@ -930,14 +999,19 @@ Reading them alone
 ``make handoff-check`` reads each hand-off SDC at SS and FF in a fresh
 session of the router's timer (``scripts/handoff/plain_session.tcl``), with
 the hand-off netlist and SPEF, the kit's cell and SRAM Liberty, and at the top
-the lane's hand-off model of the corner. No project or sign-off procedure is
-loaded. A session fails on any warning or error while a file is read (an
-object that matches nothing, an unknown command) and on any line that sources
-or reads another file. It then writes the worst setup and hold slack, and the
-target writes a table of them beside the sign-off figures (the sign-off
+the lane's hand-off model of the same mode, grade and corner. No project or
+sign-off procedure is loaded. A session fails on any warning or error while
+a file is read (an object that matches nothing, an unknown command) and on
+any line that sources or reads another file. It then writes the worst setup
+and hold slack, and the target writes a table of them beside the sign-off
+figures (the sign-off
 report's ``setup_slack_<mode>_<corner>_ns`` and ``hold_slack_...``) to
 ``build/handoff-work/plain/slack_table.rst``. Every session takes a few
-seconds.
+seconds. A functional file is set beside the sign-off of its grade's
+configuration (``tsb_lane_1250`` and ``tsb_1250`` for the 1,250 MHz files,
+``tsb_lane`` and ``tsb`` for the 1,125 MHz ones), and a shift file beside
+both. Where a configuration has no report in ``build/signoff/``, the table
+says so and leaves its sign-off columns empty.
 
 The table below comes from the ``make handoff-check`` run of release 1.4
 (run 21, on the ECO'd lane and revision B's top), against the sign-off runs
@@ -1119,9 +1193,12 @@ The capture table gives, for each lane, each line and each corner, the slack
 of the link capture against the ±70 ps window and the clock arrival at the
 capture flop. ``make check-capture`` writes it to
 ``build/checks/capture_table.rst`` from flat timing of the routed hierarchy in
-functional mode at SS and FF, and ``make handoff`` runs it and copies the
-table into the hand-off as ``capture_table.rst``. At a release it is also
-copied into ``runs/`` with the run that it belongs to.
+functional mode at SS and FF at 1,250 MHz, and into
+``build/checks_1125/capture_table.rst`` at 1,125 MHz with
+``CHECK_GRADE=1125``. ``make handoff`` runs it at both grades and copies the
+tables into the hand-off as ``capture_table_1250.rst`` and
+``capture_table_1125.rst``. At a release they are also copied into ``runs/``
+with the run that they belong to.
 
 The table has one section for each lane and corner (``u_lane0 at SS`` and so
 on), and two rows for each of the 24 data lines and the frame line, one for

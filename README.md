@@ -272,8 +272,10 @@ that each runs are listed in `tools/README.rst`.
 | `make ci` | the test command, in two groups side by side: bench, mutants and coverage at both levels and the latency traces on RTL; the lane's flow through global placement with its checks, equivalence, early sign-off of both levels and the floorplan check |
 | `make signoff` | both levels from synthesis to GDS, the layouts' checksums, the sign-off command on every configuration and again with `--release`, then the hand-off and the project's checks |
 | `make layout-lane`, `make layout-top` | one level to GDS |
-| `make views`, `make top-views` | timing models of each mode and corner, the merged lane model, and the abstracts |
-| `make handoff` | the hand-off in `build/handoff/`, spare-cell lists included |
+| `make views`, `make top-views` | timing models of each mode and corner, functional ones at both grades, the merged lane models, and the abstracts |
+| `make handoff` | the hand-off in `build/handoff/` for both grades, spare-cell lists and both capture tables included |
+| `make handoff-check` | each hand-off SDC read alone at SS and FF, against the sign-off of its grade's configuration |
+| `make compare-grade-models` | each functional and merged timing model of the hand-off against its model of the other grade |
 | `make checks` | flat timing, clocks, capture table, Gray skew, shift timing, clock slew, Vt and utilization, four-state run, scan chain balance and shift, die bounds, abstracts, plain constraints, timing models, latency, cell classes |
 | `make check-floorplan` | utilization, keep-outs, pins, macros, chains and spare cells of both placed levels |
 | `make check-cell-classes` | the cell breakdown of both levels against the class goals |
