@@ -269,14 +269,14 @@ that each runs are listed in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two groups side by side: bench, mutants and coverage at both levels and the latency traces on RTL; the lane's flow through global placement with its checks, equivalence, early sign-off of both levels and the floorplan check |
-| `make signoff` | both levels from synthesis to GDS, the layouts' checksums, the sign-off command on every configuration and again with `--release`, then the hand-off and the project's checks |
+| `make ci` | the test command, in three groups side by side: bench, mutants and coverage at both levels at 800 ps, the latency traces and the link restart test on RTL; the bench at 888.9 ps at both levels; the lane's flow through global placement with its checks, equivalence, early sign-off of both levels at 800 ps and the floorplan check |
+| `make signoff` | both levels from synthesis to GDS, the layouts' checksums, the sign-off command on `tsb_lane_1250`, `tsb_lane`, `tsb_1250` and `tsb` and again with `--release`, then the hand-off and the project's checks at both grades |
 | `make layout-lane`, `make layout-top` | one level to GDS |
 | `make views`, `make top-views` | timing models of each mode and corner, functional ones at both grades, the merged lane models, and the abstracts |
 | `make handoff` | the hand-off in `build/handoff/` for both grades, spare-cell lists and both capture tables included |
 | `make handoff-check` | each hand-off SDC read alone at SS and FF, against the sign-off of its grade's configuration |
 | `make compare-grade-models` | each functional and merged timing model of the hand-off against its model of the other grade |
-| `make checks` | flat timing, clocks, capture table, Gray skew, shift timing, clock slew, Vt and utilization, four-state run, scan chain balance and shift, die bounds, abstracts, plain constraints, timing models, latency, cell classes |
+| `make checks`, `make checks-1125` | at 800 ps: flat timing with FF hold held to +5 ps, clocks, the lanes' input arrivals against their hold credit, capture table, Gray skew, shift timing, clock slew, Vt and utilization, four-state run, scan chain balance and shift, die bounds, abstracts, plain constraints, timing models, latency, cell classes; at 888.9 ps again those that follow the period (flat timing, capture table, lane inputs, shift timing, clock slew) |
 | `make check-floorplan` | utilization, keep-outs, pins, macros, chains and spare cells of both placed levels |
 | `make check-cell-classes` | the cell breakdown of both levels against the class goals |
 | `make cell-breakdown` | placed cells of each level by class, into `runs/cell_breakdown.rst` |
@@ -285,6 +285,8 @@ that each runs are listed in `tools/README.rst`.
 | `make proofs` | sequential equivalence proofs of the argued mutant survivors, and a visible mutant for each (about two hours, outside CI) |
 | `make mutant-draws` | the sign-off's mutant check with seeds 2 to 6 on both levels, and `runs/mutant_draws.rst` |
 | `make model-figures` | boundary figures of each timing model against its layout |
+| `make timing-classes`, `make timing-classes-table` | every endpoint of a routed build's flat hierarchy under a margin, by path class and unit, at either grade |
+| `make check-lane-inputs-faults`, `make check-flat-timing-faults` | the lane-input check with a credit of 100 ps and flat timing with a hold goal of 1,000 ps, which must fail |
 | `make check-scan-faults` | the walk of the lane's scan chains with sixty flops moved from one chain to another, which must fail on the chains' balance |
 | `make check-restart`, `make check-restart-faults` | link restarts a few edges after a start of each lane's elastic buffer on RTL, and the same on the top's seed 2 mutant 109, which must fail |
 
