@@ -36,7 +36,9 @@ foreach session $sessions {
   dict for {lane entry} $lanes {
     lassign $entry offset pin
     set inputs [dict get $counts $lane]
-    if {$inputs < 40} {
+    # The lane reads 27 bits of the bus (cfg_wdata[16:0], cfg_addr, cfg_valid,
+    # cfg_write) and the core reset, which shift mode holds.
+    if {$inputs < 27} {
       error "$session: $lane has $inputs input pins, fewer than the bus"
     }
     set good [expr {$offset >= $credit}]
