@@ -19,7 +19,7 @@ arguments = parser.parse_args()
 
 def short_place(change):
     place = change.split(": ", 1)[0]
-    place = re.sub(r"^.*/rtl/", "", place)
+    place = re.sub(r"^(.*/)?rtl/", "", place)
     return place, change.split(": ", 1)[1] if ": " in change else change
 
 
