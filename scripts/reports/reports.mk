@@ -138,7 +138,7 @@ drc-draws-faults:
 # MUTANT DRAWS
 # The sign-off's mutant check with further seeds, each draw in a folder of
 # its own. DRAW_JOBS draws run at once. The table lists every draw's score and survivors.
-DRAW_LEVELS  ?= tsb_lane tsb
+DRAW_LEVELS  ?= tsb_lane_1250 tsb_1250
 DRAW_SEEDS   ?= 2 3 4 5 6
 DRAW_JOBS    ?= 2
 DRAW_THREADS ?= 4
