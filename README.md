@@ -247,8 +247,10 @@ class (revision B, unchanged by the ECO).
   refuses a bench that looks inside the design. The latency traces from the
   lanes run in `make check-latency`; the sign-off bench checks `trig_out`
   against `smp_data` (1,024 cycles) from the ports.
-- The draws with seeds 2 to 6 on the patched tree (run 24) leave 17
-  survivors, all of them survivors of release 1.2's draws. `make proofs`
+- The draws with seeds 2 to 6 on head's RTL at 800 ps (`tsb_lane_1250`
+  and `tsb_1250`) pass both bars and leave 17 survivors, the same mutants
+  as run 24's draws on the patched tree at 888.9 ps, all of them survivors
+  of release 1.2's draws (`tb/README.rst`, "Draws at 800 ps"). `make proofs`
   proves 9 of the 15 that were argued to change no port, 5 stay undecided
   and argued, and 1 (the top's seed 2 mutant 109, an elastic-buffer write
   pointer that steps on in link reset) has a counterexample: with a fast
@@ -281,7 +283,7 @@ that each runs are listed in `tools/README.rst`.
 | `make drc-draws LEVEL=... SEEDS=...` | further samples of the sign-off's DRC windows (`DRAWS_CELLS` names the cells whose windows are wanted) |
 | `make layout-sums`, `make check-sums` | the checksums of every level's final DEF and GDS, and their comparison with `runs/layout_sums.txt` |
 | `make proofs` | sequential equivalence proofs of the argued mutant survivors, and a visible mutant for each (about two hours, outside CI) |
-| `make mutant-draws` | the sign-off's mutant check with seeds 2 to 6 on both levels, and `runs/mutant_draws.rst` |
+| `make mutant-draws` | the sign-off's mutant check with seeds 2 to 6 on both levels at 800 ps (`tsb_lane_1250`, `tsb_1250`), and `runs/mutant_draws.rst` |
 | `make model-figures` | boundary figures of each timing model against its layout |
 | `make check-scan-faults` | the walk of the lane's scan chains with sixty flops moved from one chain to another, which must fail on the chains' balance |
 | `make check-restart`, `make check-restart-faults` | link restarts a few edges after a start of each lane's elastic buffer on RTL, and the same on the top's seed 2 mutant 109, which must fail |
