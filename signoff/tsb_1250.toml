@@ -35,6 +35,8 @@ name = "tsb_lane"
 lef = "build/tsb_lane/views/tsb_lane.lef"
 gds = "build/tsb_lane/final/6_final.gds"
 lib = { slow = "build/tsb_lane/views/tsb_lane_modes_slow.lib", typical = "build/tsb_lane/views/tsb_lane_modes_typical.lib", fast = "build/tsb_lane/views/tsb_lane_modes_fast.lib" }
+# The lane's own sign-off of the same grade gives its power at this period.
+report = "build/signoff/tsb_lane_1250/report.json"
 
 # SCAN
 [[inserted]]
