@@ -6,7 +6,9 @@ and the chip places four of them, one for each input channel. Each copy is one
 hard block (``tsb``) of 291.6 x 149.04 µm in ASAP7. It contains four hardened
 lane partitions (``tsb_lane``), which capture the four ADC links along the
 south edge, and the top's own logic with 14 SRAM macros. The block runs on
-``core_clk`` at 1.125 GHz and on the four forwarded link clocks.
+``core_clk`` and on the four forwarded link clocks, all at 1.25 GHz
+(800.0 ps) or all at 1.125 GHz (888.9 ps). Both speed grades use the same
+layout, revision C of both levels (release 2.0).
 
 These notes are for the chip team. What is seen at the ports and registers is
 in the *Ayagoz-TSB interface specification*, and the floorplan and budgets are
@@ -27,13 +29,39 @@ come once for each grade, with the grade in the file name (``1250`` or
 ``1125``). Shift mode runs at 10 ns at both grades, so its models and
 constraints carry no grade.
 
-The table lists the files of head's hand-off. The figures in the later
-sections are still those of release 1.5 (revision B's top with four lanes of
-the release 1.4 ECO), whose hand-off ``make handoff`` of a checkout of
-``544aefe`` collects. That hand-off has one grade, 1,125 MHz, with names
-that carry none, and it holds the ECO's notes (``tsb_lane.eco.txt``).
-Revision C replaces those figures at release 2.0. The hand-offs of releases
-1.0 to 1.3 come from their own checkouts (see the README).
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Files
+     - 1,250 MHz grade
+     - 1,125 MHz grade
+   * - functional timing models
+     - ``*_func_1250_<corner>.lib``, ``tsb_lane_modes_1250_<corner>.lib``
+     - ``*_func_1125_<corner>.lib``, ``tsb_lane_modes_1125_<corner>.lib``
+   * - functional constraints
+     - ``*.func_1250.<corner>.sdc``
+     - ``*.func_1125.<corner>.sdc``
+   * - capture table
+     - ``capture_table_1250.rst``
+     - ``capture_table_1125.rst``
+   * - shift models and constraints, GDS, LEF, netlists, SPEF, spare lists,
+       crossings
+     - the same files
+     - the same files
+
+The figures in the later sections are those of revision C. The sign-off
+figures come from run 33 (the lanes, ``tsb_lane_1250`` and ``tsb_lane``) and
+run 34 (the tops, ``tsb_1250`` and ``tsb``). Run 38 took the project's
+checks, the model figures and the hand-off on a copy of their build. Its
+final DEFs have the checksums ``d2b9db04619b`` (lane) and ``9e33af2b9873``
+(top) in ``make layout-sums``. A figure that is still revision B's says so.
+
+The hand-off of releases 1.4 and 1.5 (revision B's top with four lanes of the
+release 1.4 ECO) comes from ``make handoff`` in a checkout of ``544aefe``. It
+has one grade, 1,125 MHz, with names that carry none, and it holds the ECO's
+notes (``tsb_lane.eco.txt``). The hand-offs of releases 1.0 to 1.3 come from
+their own checkouts (see the README).
 
 The block's own abstract and timing models are written from the routed top,
 in one session for each mode, grade and corner, with the lanes read through
