@@ -182,21 +182,28 @@ Spare cells
 
 Both levels carry groups of spare cells on an even grid over their free
 core: 48 groups in each lane and 36 at the top. A group is one each of
-``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``, ``AO22x1`` and ``SDFHx1``, all
-LVT, beside a ``TIELOx1`` that ties every data input of the group
-(``spare_N_low``). The instances are named ``spare_N_KIND``. A metal-only
-change cuts a gate's input from the tie net and wires it where it is needed.
-The spare flop's clock is on ``core_clk``, clocked by the tree like any
-other flop, and its scan input and scan enable are tied, so it is on no
-chain. The ``AO22x1`` with the group's inverter makes a multiplexer, which
-the kit does not have.
+``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``, ``AO22x1`` and ``SDFHx1``,
+beside a ``TIELOx1`` that ties every data input of the group
+(``spare_N_low``). Every spare is LVT except the top's flops, which are
+``SDFHx1_ASAP7_75t_R`` in revision C as in revision B. The instances are
+named ``spare_N_KIND``. A metal-only change cuts a gate's input from the tie
+net and wires it where it is needed. The spare flop's clock is on
+``core_clk``, clocked by the tree like any other flop, and its scan input and
+scan enable are tied, so it is on no chain. The ``AO22x1`` with the group's
+inverter makes a multiplexer, which the kit does not have.
 
-Release 1.4 uses the ``NOR2x1`` and the ``INVx1`` of group 11 in the lane
-(``spare_11_nor`` and ``spare_11_inv``), so each copy of the lane in the
-block has those two in use. ``tsb_lane.spares.tsv`` still lists every spare
-with its place, and ``tsb_lane.eco.txt`` names the two in use and the 286
-left. The change needs new masks for V1 to V3 and M2 to M4 of the lane
-only. The top's layout and every other layer are those of revision B.
+The spare lists of run 38 hold 288 spare cells and 48 tie cells in the lane
+(``tsb_lane.spares.tsv``) and 216 and 36 at the top (``tsb.spares.tsv``). In
+both final DEFs every input of a spare but the flops' clock pins is on its
+group's tie net and no output is connected, so every spare of revision C is
+free.
+
+Release 1.4 was a metal-only ECO of revision B's lane on the ``NOR2x1`` and
+the ``INVx1`` of its group 11 (``spare_11_nor`` and ``spare_11_inv``), with
+new masks for V1 to V3 and M2 to M4 of the lane only. Revision C lays the
+lane out again from RTL that holds the release 1.4 change, so that ECO and
+its notes (``tsb_lane.eco.txt``) belong to the hand-off of releases 1.4 and
+1.5 alone.
 
 Timing models
 -------------
