@@ -720,14 +720,14 @@ Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS``. Both pins are vertical
-M7 straps, 0.288 µm wide, 28 of each at a pitch of 10.8 µm, running over the
+M7 straps, 0.288 µm wide, 27 of each at a pitch of 10.8 µm, running over the
 whole height of the core. M7 is the top layer of the block. The abstract
 blocks M1 to M7 over the whole outline, so the chip reaches the straps from
 M8 and can route over the block on M8 and M9. No shape of either level lies
-outside its die (``make check-die-bounds``).
+outside its die (``make check-die-bounds``, run 38).
 
-Inside, each lane has its own grid with its supply pins on M5 straps, which
-the top's M6 straps join.
+Inside, each lane has its own grid with its supply pins on M5 straps, 12 of
+each, 0.12 µm wide at a pitch of 5.4 µm, which the top's M6 straps join.
 
 Abstracts
 ---------
@@ -750,13 +750,13 @@ checks it against the placed pins and the plan.
 - ``SIZE`` is the DEF's die, with the origin at its south-west corner, and
   no pin or obstruction shape reaches outside the die.
 
-On the release layout (commit 32449dd) both abstracts pass: the lane with 180
+On revision C's layouts (run 38) both abstracts pass: the lane with 180
 signal pins, two supply pins and 11 obstruction shapes, the top with 517
-signal pins, two supply pins and 13 obstruction shapes. On the layout of
-06073b2 the top's abstract failed on the shapes outside the die and on
-nothing else: 23 of its 28 ``VDD`` straps and 23 of its 28 ``VSS`` straps
-reached 9 nm below the south edge, and every obstruction started 23 nm below
-it. The core now starts one row up, which removed them.
+signal pins, two supply pins and 13 obstruction shapes, as on the layouts of
+release 1.0 (commit 32449dd). On the layout of 06073b2 the top's abstract
+failed on the shapes outside the die and on nothing else: 23 of its 28
+``VDD`` straps and 23 of its 28 ``VSS`` straps reached 9 nm below the south
+edge, and every obstruction started 23 nm below it. The core now starts one row up, which removed them.
 ``tests/cases/handoff/spoil_lef.py`` writes a copy of the lane's abstract with
 ``rx_clk`` on M4, ``sample_valid`` left out, no M3 obstruction and ``SIZE``
 one row too high. Given that copy (``HANDOFF_ABSTRACTS=tsb_lane
