@@ -791,11 +791,11 @@ Clocks
      - Tree
    * - ``core_clk``
      - chip PLL
-     - 888.9 ps, 10 ns in shift
+     - 800.0 or 888.9 ps by grade, 10 ns in shift
      - one tree from the north pin to the four lanes and the top's flops
    * - ``rx_clk0`` to ``rx_clk3``
      - forwarded with link k
-     - 888.9 ps (DDR), 10 ns in shift
+     - that of ``core_clk`` (DDR), 10 ns in shift
      - none in the top, since the pin drops straight onto lane k's pin,
        where the lane's own tree starts
 
@@ -804,31 +804,59 @@ block's pin. The cap lets the chip balance this block against its neighbours
 on the same PLL (the other three channel blocks and the acquisition memory
 controller). The timing models carry the block's insertion as clock tree
 paths, which the chip's tree can be balanced against. We planned 300 ps for
-the top's trunk and 150 ps for a lane's tree, which leaves 145 ps.
+the top's trunk and 150 ps for a lane's tree, which leaves 145 ps. In run 38
+the latest ``core_clk`` sink sees 286.0 ps at SS (``make check-clocks``, with
+the 5% OCV derates), and the lane's own mean arrival is 149.9 ps at SS
+(run 33).
 
 The skew limit is a window of 100 ps over every ``core_clk`` sink of the
-block. It was shared out before the lanes were hardened:
+block. It was shared out before the lanes were hardened. For each
+``rx_clk<k>`` the limits are 30 ps over the lane's 50 capture flops and
+80 ps over the rest of its domain. The measured figures are run 38's, and each skew is the wider of the spreads of the late
+and of the early arrivals. They hold at both grades, since the trees are the
+same.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 16 16 16
 
-   * - Share of the ``core_clk`` window
-     - ps
-   * - Inside one lane
+   * - Skew
+     - Limit (ps)
+     - SS (ps)
+     - FF (ps)
+   * - ``core_clk``, inside one lane (worst lane)
      - 40
-   * - Between the four lane clock pins
+     - 16.2
+     - 10.6
+   * - ``core_clk``, between the four lane clock pins
      - 10
-   * - Top flops and SRAM clock pins, on either side of the lanes' window
+     - 6.0
+     - 6.0
+   * - ``core_clk``, top flops and SRAM clock pins outside the lanes' window
+       (furthest on either side)
      - 25 + 25
-   * - Whole block
+     - 18.9
+     - 15.2
+   * - ``core_clk``, whole block
      - 100
+     - 37.4
+     - 31.0
+   * - ``rx_clk<k>``, the lane's 50 capture flops
+     - 30
+     - 2.4
+     - 2.5
+   * - ``rx_clk<k>``, the other 423 registers of the lane
+     - 80
+     - 2.2
+     - 2.7
 
-For each ``rx_clk<k>`` the limits are 30 ps over the lane's 50 capture flops
-and 80 ps over the rest of its domain. The link clocks share the PLL's
-reference with ``core_clk`` at an unknown phase, so they are asynchronous to
-it and to each other. They meet ``core_clk`` only in the lanes' elastic
-buffers, and the chip needs no crossing constraint of its own for them.
+The top sink furthest outside the lanes' window is the read clock of
+``u_records.u_sram_low`` at both corners.
+
+The link clocks share the PLL's reference with ``core_clk`` at an unknown
+phase, so they are asynchronous to it and to each other. They meet
+``core_clk`` only in the lanes' elastic buffers, and the chip needs no
+crossing constraint of its own for them.
 
 Port budgets
 ------------
