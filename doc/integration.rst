@@ -863,63 +863,125 @@ Port budgets
 
 Every port is registered at its pin, except ``rec_ready``, which drives the
 load enable of the record output register. The external delays are the
-specification's. Each counts from the mean ``core_clk`` arrival at the
+specification's, one set for each grade (``constraints/grade_1250.sdc`` and
+``grade_1125.sdc``). Each counts from the mean ``core_clk`` arrival at the
 block's port registers, and the sign-off check holds every port register
-within 44 ps of that mean. The chip's side of a path has the external delay,
-provided that the chip's own clock arrives with that mean.
+within 5% of the period of that mean (40 ps at 1,250 MHz, 44.4 ps at
+1,125 MHz). The furthest is 8.7 ps from it at SS in run 34. The chip's side
+of a path has the external delay, provided that the chip's own clock arrives
+with that mean. The *Ayagoz-TSB plan* (section "Revision C") derives what
+each grade leaves inside the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 8 18 36
+   :widths: 28 8 18 23 23
 
    * - Ports
      - Dir
      - Clock
-     - External delay (ps)
+     - 1,250 MHz (ps)
+     - 1,125 MHz (ps)
    * - ``cmd_data[31:0]``, ``cmd_valid``
      - in
      - ``core_clk``
+     - 360
      - 400
    * - ``cmd_ready``
      - out
      - ``core_clk``
+     - 360
      - 400
    * - ``rec_data[127:0]``, ``rec_valid``
      - out
      - ``core_clk``
+     - 360
      - 400
    * - ``rec_ready``
      - in
      - ``core_clk``
+     - 360
      - 400
    * - ``smp_data[191:0]``, ``smp_trig``
      - out
      - ``core_clk``
+     - 320
      - 355
    * - ``trig_out``
      - out
      - ``core_clk``
+     - 401
      - 445
    * - ``rx_data<k>[23:0]``, ``rx_frame<k>``
      - in
      - ``rx_clk<k>``, both edges
-     - center-aligned with a 444.4 ps UI, ±70 ps of data-to-clock skew at
-       the pins
+     - center-aligned, 400.0 ps UI (``-max 295``, ``-min 105``)
+     - center-aligned, 444.4 ps UI (``-max 318``, ``-min 127``)
    * - ``scan_in[23:0]``, ``scan_out[23:0]``
      - in, out
      - ``core_clk``, or ``rx_clk<k>`` for chain 5k
-     - a fifth of the period, 2,000 in shift
+     - 160, a fifth of the period
+     - 177.8, a fifth of the period
    * - ``core_rst_n``, ``rx_rst_n<k>``
      - in
      - none
      - asynchronous
+     - asynchronous
 
-Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driving them, and outputs with
-5 fF of load. A weaker driver or a larger load must be checked with the
-timing models. The link lines are timed at the pins against the ±70 ps
+The link lines have ±70 ps of data-to-clock skew at the pins at both grades,
+and their input delays hold the 25 ps capture margin. In shift mode the scan
+ports take 2,000 ps at both grades.
+
+Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driving them, the clock ports
+too, and outputs with 5 fF of load. A weaker driver or a larger load must be
+checked with the timing models. The link lines are timed against the ±70 ps
 window, so any skew that the chip's wiring adds between a link's clock and
-its lines must come out of that window. Scan chain 5k belongs to
-``rx_clk<k>``, and its input is launched on the falling edge.
+its lines must come out of that window. Note that the capture's setup slack
+counts on the driving cell's delay on ``rx_clk<k>`` (see "Capture table").
+Scan chain 5k belongs to ``rx_clk<k>``, and its input is launched on the
+falling edge.
+
+Lane boundary
+~~~~~~~~~~~~~
+
+The chip can time the block through the lane's models, which carry the
+lane's own budgets at its boundary. The lane keeps a fixed share of each path
+across it, the same at both grades, and the top takes the rest of the cycle.
+Every lane port has its register at the pin. The lane's delays count from the
+mean ``core_clk`` arrival and are the period less the 25 ps of uncertainty
+less the share (``constraints/lane_core_ports.sdc``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Lane ports
+     - Share (ps)
+     - ``-max`` at 800.0 ps
+     - ``-max`` at 888.9 ps
+     - ``-min``
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
+       ``core_rst_n`` (in)
+     - 200
+     - 575
+     - 663.9
+     - 20
+   * - ``cfg_rdata``, ``cfg_rvalid`` (out)
+     - 200
+     - 575
+     - 663.9
+     - 0
+   * - ``sample_data``, ``sample_level``, ``sample_valid`` (out)
+     - 150
+     - 625
+     - 713.9
+     - 0
+
+The ``-min 20`` on the lane's core-side inputs is a hold credit, the same in
+both modes and grades (``constraints/lane_credit.sdc``). The top's launch
+flops and wires must reach those inputs at least 20 ps after the mean
+``core_clk`` arrival. ``make check-lane-inputs`` holds the top to it in flat
+timing. In run 38 the earliest arrival is 48.7 ps after the mean at FF and
+97.6 ps at SS (``u_lane1``), at both grades.
 
 Resets
 ------
