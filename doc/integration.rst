@@ -1071,13 +1071,14 @@ delay from the early one, on inputs and outputs alike, with no pessimism
 credit between the pin and the path. Input delays add the arrival and output
 delays subtract it. Note that the router's timer reads a reference pin of an
 output delay the other way, early for ``-max`` and with pessimism credit. In
-one-off sessions on the routed lane at SS, with the router's DEF and SPEF, our
-own files gave 9.1 ps of output setup slack at ``sample_level[8]`` in the
-router's timer and 31.0 ps in the sign-off timer.
+one-off sessions on the routed lane of release 1.0 at SS, with the router's
+DEF and SPEF, our own files gave 9.1 ps of output setup slack at
+``sample_level[8]`` in the router's timer and 31.0 ps in the sign-off timer.
 The plain numbers remove that difference of reading.
 
 The arrivals differ by corner far more than any slack margin, so each corner
-has a file of its own.
+has a file of its own. The table gives the reference arrivals of run 38's
+files, which are the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -1091,29 +1092,31 @@ has a file of its own.
    * - lane
      - ``core_clk``
      - register nearest the mean
-     - 144.6 / 175.4
-     - 88.7 / 103.7
+     - 137.5 / 164.5
+     - 81.1 / 94.7
    * - lane
      - ``rx_clk``
      - register nearest the mean
-     - 81.5 / 99.2
-     - 48.2 / 57.1
+     - 76.9 / 93.6
+     - 44.4 / 53.2
    * - top
      - ``core_clk``
      - register nearest the mean
-     - 239.8 / 276.7
-     - 147.8 / 169.3
+     - 227.5 / 263.4
+     - 139.8 / 160.2
    * - top
      - ``rx_clk<k>``
      - ``u_lane<k>/rx_clk``, for the scan ports of chain 5k
-     - 13.3 / 17.4
-     - 7.3 / 9.4
+     - 16.6 / 21.8
+     - 9.1 / 11.7
 
-The mean ``core_clk`` arrival is 160.0 ps at SS and 96.2 ps at FF in the
-lane, and 258.2 ps and 158.6 ps at the top. One file with the SS numbers
-would put every input's ``-min`` delay 64 ps (lane) or 100 ps (top) late at
-FF, where the lane's worst hold slack is 1.6 ps, and so hide hold violations
-of that size. The link lines count from the clock's edge at the pin at both
+The reference registers sit at 151.0 ps (SS) and 87.9 ps (FF) midway in the
+lane, and at 245.5 ps and 150.0 ps at the top. One file with the SS numbers
+would put every input's ``-min`` delay 56 ps (lane) or 88 ps (top) late at
+FF, where the lane's worst hold slack at sign-off is 9.2 ps (run 33), and so
+hide hold violations of that size. The ``rx_clk<k>`` arrivals at the top are
+those of the ``BUFx4_ASAP7_75t_L`` that the constraints put on the clock
+port, since the pin drops straight onto the lane's. The link lines count from the clock's edge at the pin at both
 levels, as in our own files. The top has no ``rx_clk`` register of its own,
 so its ``rx_rst_n<k>`` delays in shift mode count from the edge too, and the
 scan ports of chain 5k from the lane's clock pin. The ``typical`` files are
@@ -1146,17 +1149,18 @@ configuration (``tsb_lane_1250`` and ``tsb_1250`` for the 1,250 MHz files,
 both. Where a configuration has no report in ``build/signoff/``, the table
 says so and leaves its sign-off columns empty.
 
-The table below comes from the ``make handoff-check`` run of release 1.4
-(run 21, on the ECO'd lane and revision B's top), against the sign-off runs
-of the same layouts (run 20). The target compares each level's DEF with the
-checksum in its sign-off report, and both matched.
+The table below comes from ``make handoff-check`` in run 38, against the
+sign-off runs 33 and 34 of the same layouts. The target compares each level's
+DEF with the checksum in its sign-off report, and all four matched.
+
+.. The table below is build/handoff-work/plain/slack_table.rst of make handoff-check (run 38).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 10 12 12 11 11 11 11
+   :widths: 26 14 9 9 9 9 8 8 8
 
-   * - Level
-     - Mode
+   * - File
+     - Configuration
      - Corner
      - Setup (ps)
      - Sign-off
@@ -1164,78 +1168,150 @@ checksum in its sign-off report, and both matched.
      - Hold (ps)
      - Sign-off
      - Difference
-   * - lane
-     - func
+   * - ``tsb_lane.func_1250.slow.sdc``
+     - ``tsb_lane_1250``
      - SS
-     - 7.0
-     - 8.1
-     - -1.1
-     - 25.7
-     - 25.6
-     - +0.1
-   * - lane
-     - func
+     - 39.1
+     - 39.9
+     - -0.8
+     - 15.4
+     - 14.6
+     - +0.8
+   * - ``tsb_lane.func_1250.fast.sdc``
+     - ``tsb_lane_1250``
      - FF
-     - 79.1
-     - 79.5
+     - 61.4
+     - 61.8
      - -0.4
-     - 1.8
-     - 1.3
-     - +0.5
-   * - lane
-     - shift
+     - 9.9
+     - 9.8
+     - +0.2
+   * - ``tsb_lane.shift.slow.sdc``
+     - ``tsb_lane_1250``
      - SS
-     - 75.7
-     - 84.0
-     - -8.2
-     - 25.7
-     - 25.6
+     - 78.0
+     - 85.9
+     - -7.9
+     - 15.4
+     - 14.6
+     - +0.8
+   * - ``tsb_lane.shift.fast.sdc``
+     - ``tsb_lane_1250``
+     - FF
+     - 242.1
+     - 245.6
+     - -3.5
+     - 9.5
+     - 9.2
+     - +0.4
+   * - ``tsb_lane.func_1125.slow.sdc``
+     - ``tsb_lane``
+     - SS
+     - 42.3
+     - 42.7
+     - -0.4
+     - 15.4
+     - 14.6
+     - +0.8
+   * - ``tsb_lane.func_1125.fast.sdc``
+     - ``tsb_lane``
+     - FF
+     - 82.8
+     - 83.2
+     - -0.4
+     - 9.9
+     - 9.8
+     - +0.2
+   * - ``tsb_lane.shift.slow.sdc``
+     - ``tsb_lane``
+     - SS
+     - 78.0
+     - 85.9
+     - -7.9
+     - 15.4
+     - 14.6
+     - +0.8
+   * - ``tsb_lane.shift.fast.sdc``
+     - ``tsb_lane``
+     - FF
+     - 242.1
+     - 245.6
+     - -3.5
+     - 9.5
+     - 9.2
+     - +0.4
+   * - ``tsb.func_1250.slow.sdc``
+     - ``tsb_1250``
+     - SS
+     - 7.6
+     - 7.5
      - +0.1
-   * - lane
-     - shift
-     - FF
-     - 240.9
-     - 244.3
-     - -3.4
-     - 1.8
-     - 1.3
+     - 25.7
+     - 25.2
      - +0.5
-   * - top
-     - func
+   * - ``tsb.func_1250.fast.sdc``
+     - ``tsb_1250``
+     - FF
+     - 43.5
+     - 43.3
+     - +0.2
+     - 8.7
+     - 6.5
+     - +2.2
+   * - ``tsb.shift.slow.sdc``
+     - ``tsb_1250``
      - SS
-     - 44.4
-     - 43.9
+     - 1,902.6
+     - 1,902.5
+     - +0.1
+     - 25.7
+     - 25.2
      - +0.5
-     - 22.2
-     - 21.3
-     - +0.9
-   * - top
-     - func
+   * - ``tsb.shift.fast.sdc``
+     - ``tsb_1250``
      - FF
-     - 75.1
-     - 74.5
-     - +0.6
-     - 7.0
-     - 5.9
-     - +1.1
-   * - top
-     - shift
+     - 1,938.5
+     - 1,938.3
+     - +0.2
+     - 8.7
+     - 6.5
+     - +2.2
+   * - ``tsb.func_1125.slow.sdc``
+     - ``tsb``
      - SS
-     - 1,917.9
-     - 1,917.4
+     - 29.1
+     - 29.0
+     - +0.1
+     - 25.7
+     - 25.2
      - +0.5
-     - 22.2
-     - 21.3
-     - +0.9
-   * - top
-     - shift
+   * - ``tsb.func_1125.fast.sdc``
+     - ``tsb``
      - FF
-     - 1,948.7
-     - 1,948.1
-     - +0.6
-     - 7.0
-     - 5.9
-     - +1.1
+     - 65.0
+     - 64.8
+     - +0.2
+     - 8.7
+     - 6.5
+     - +2.2
+   * - ``tsb.shift.slow.sdc``
+     - ``tsb``
+     - SS
+     - 1,902.6
+     - 1,902.5
+     - +0.1
+     - 25.7
+     - 25.2
+     - +0.5
+   * - ``tsb.shift.fast.sdc``
+     - ``tsb``
+     - FF
+     - 1,938.5
+     - 1,938.3
+     - +0.2
+     - 8.7
+     - 6.5
+     - +2.2
 
 Every file read cleanly. The differences are those of the two sessions, not
 of the numbers in the files.
@@ -1243,24 +1319,25 @@ of the numbers in the files.
 - Sign-off extracts its own parasitics and times in its own timer, while the
   check reads the hand-off SPEF, which the layout flow extracted, in the
   router's timer. The lane's largest difference (shift, SS) is, as in
-  release 1.0, on an elastic
-  buffer crossing that only ``set_max_delay 400 -ignore_clock_latency``
-  bounds, so no resolved number touches it. In release 1.0 the worst such
-  path, to ``u_elastic.word[21]``, had 77.0 ps of slack in the check and
-  85.6 ps at sign-off.
-- The top's hold slack reads 0.9 ps (SS) and 1.1 ps (FF) more in the check
-  than at sign-off. In release 1.0 it read 4.4 and 2.4 ps less, and the
-  layout flow's own timing on the same SPEF agreed with the check, so the
-  hand-off SPEF, not the constraints, gave the difference.
+  releases 1.0 and 1.4, on an elastic buffer crossing that only
+  ``set_max_delay 400 -ignore_clock_latency`` bounds, so no resolved number
+  touches it. In run 38 the worst such path ends at ``u_elastic.word[10]`` in
+  both sessions, with 78.0 ps of slack in the check and 85.9 ps at sign-off.
+- The top's hold slack reads 0.5 ps (SS) and 2.2 ps (FF) more in the check
+  than at sign-off. At FF both give the same path, from
+  ``u_pretrig.scatter[17]`` to ``wd_in[17]`` of an SRAM. The project's flat
+  timing reads sign-off's own netlists and parasitics and gives 6.4 ps
+  there, against 6.5 ps at sign-off, so the hand-off SPEF, not the
+  constraints, gives the difference.
 - In one-off sessions of the check with sign-off's own netlist and
   parasitics (``build/signoff/tsb_lane/layout`` and ``parasitics``) on the
-  layout of 06073b2, which the release keeps for the lane, the lane's files
+  layout of 06073b2, which release 1.0 keeps for the lane, the lane's files
   gave 8.2, 79.4, 79.2 and 242.2 ps of setup and 23.3 and 1.9 ps of hold, so
-  most of what remains there is the timers' delay calculation.
+  most of what remained there was the timers' delay calculation.
 - The two timers pick different registers nearest the mean (at the lane at
-  SS, ``u_deskew.g_entry[30].value[42]`` at sign-off, 158.9 ps midway, and
-  ``u_deskew.g_entry[18].value[4]`` here, 160.0 ps), which moves a port
-  budget by about 1 ps.
+  SS, ``u_align.history[392]`` at sign-off, whose mean ``core_clk`` arrival
+  is 149.9 ps, and ``u_align.data[4]`` here, 151.0 ps midway), which moves a
+  port budget by about 1 ps.
 
 We saw the sessions fail on bad input with the cases in
 ``tests/cases/handoff/``, each given as ``HANDOFF_CHECK_EDITS`` to
