@@ -1353,15 +1353,17 @@ Scan chains
 The block has 24 scan chains, and the tester shifts all of them together
 through ``scan_in[23:0]`` and ``scan_out[23:0]`` at 100 MHz in shift mode.
 Chain 5k+i of the block is chain i of lane k, and no flop of the top lies
-between the block's ports and the lane's. Chains 20 to 23 hold
-the top's own flops. Every chain holds one clock and starts with its
+between the block's ports and the lane's. Chains 20 to 23 hold the top's
+own flops. Every chain holds one clock and starts with its
 falling-edge flops, so it shifts in as many cycles as it has flops. With the
 unload of each pattern overlapped with the load of the next, a pattern takes
 as many shift cycles as the longest chain that it shifts.
 
-The lengths below were counted on the routed databases of run 18, from each
-scan input port along the SI and QN pins (``scripts/plan/chain_lengths.tcl``).
-They agree with the scan check's walk of the final netlists. The spare flops
+The lengths below were counted on the routed databases of run 38, from each
+scan input port along the SI and QN pins (``scripts/plan/chain_lengths.tcl``
+through ``scripts/plan/release_figures.sh``). They agree with the walk of
+sign-off's final netlists in ``make check-scan`` (run 38), whose bench then
+shifted a pattern through every chain with every bit right. The spare flops
 (48 a lane, 36 at the top) are on no chain.
 
 .. list-table::
@@ -1378,23 +1380,26 @@ They agree with the scan check's walk of the final netlists. The spare flops
      - 473
    * - each lane's ``core_clk`` chains
      - 5k+1 to 5k+4
-     - 1,053, 1,065, 826, 1,148
-     - 1,148
+     - 1,010, 1,007, 1,038, 1,037
+     - 1,038
    * - the top's own ``core_clk`` chains
      - 20 to 23
-     - 774, 915, 843, 855
-     - 915
+     - 848, 835, 839, 865
+     - 865
    * - the whole block at its ports
      - 0 to 23
      - 21,647 flops in all
-     - 1,148
+     - 1,038
 
-A pattern therefore takes 1,148 shift cycles, 11.48 µs at 100 MHz, set by
-the lanes' chain 5k+4. The chains of one clock are unequal because each clock
-leaf went whole to one chain. Equal chains would hold 1,023 flops in the lane
-and 847 at the top, and a pattern would take 1,023 cycles, 11% fewer. The
-chains do not change in this release. The *Ayagoz-TSB plan* gives the rule
-that balances them in the next full layout (section "Chain balance").
+A pattern therefore takes 1,038 shift cycles, 10.38 µs at 100 MHz, set by
+the lanes' chain 5k+3. The chains of one clock are balanced by the rule in
+the *Ayagoz-TSB plan* (section "Chain balance"). Their mean is 1,023 flops in
+the lane and 846.8 at the top, and the scan check holds every chain within
+20 flops of the mean of its clock. The furthest is the top's chain 23,
+18.2 flops over.
+Revision B's chains, which kept each clock leaf whole, ran from 826 to 1,148
+flops in the lane and took 1,148 cycles a pattern, so a pattern is now 110
+cycles (9.6%) shorter.
 
 Capture table
 -------------
