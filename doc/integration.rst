@@ -1433,16 +1433,59 @@ the rising-edge and one for the falling-edge capture flop.
    * - Capture flop
      - the flop's instance inside the lane
    * - Clock early / late (ps)
-     - the arrival of the capturing edge at the flop, counted from the
-       ``rx_clk<k>`` pin, with the early and late OCV derates
+     - the arrival of the capturing edge at the flop, with the early and late
+       OCV derates, counted from the ideal edge at the
+       ``BUFx4_ASAP7_75t_L`` that the constraints put on the ``rx_clk<k>``
+       port
    * - Setup (ps), Hold (ps)
      - window slacks, the SDC slack plus 25 ps
 
-The SDC's input delays (``-max 318``, ``-min 127``) already hold the 25 ps
-target, so a window slack of 25 ps is a timer slack of zero. Every window
-slack must be at least 25 ps at both corners. The spread of the late clock
-values over a lane's 50 rows is its capture skew. A line above the first table
-names the netlists that were timed, and the table holds only for that layout.
+The SDC's input delays (``-max 295`` and ``-min 105`` at 1,250 MHz,
+``-max 318`` and ``-min 127`` at 1,125 MHz) already hold the 25 ps target,
+so a window slack of 25 ps is a timer slack of zero. Every window slack must
+be at least 25 ps at both corners. The spread of the late clock values over a
+lane's 50 rows is its capture skew. A line above the first table names the
+netlists that were timed, and the table holds only for that layout.
+
+The tables of run 38 were timed on sign-off's netlists and parasitics of
+revision C. The worst setup is at ``rx_data0[11]`` on the falling edge
+(``u_lane0/u_capture.fall[11]``) and the worst hold at ``rx_data2[0]`` on the
+rising edge, at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure (ps)
+     - 1,250 MHz, SS
+     - 1,250 MHz, FF
+     - 1,125 MHz, SS
+     - 1,125 MHz, FF
+   * - worst setup window slack
+     - 32.7
+     - 67.8
+     - 54.2
+     - 89.3
+   * - worst hold window slack
+     - 100.8
+     - 105.7
+     - 122.8
+     - 127.7
+   * - capture skew, each lane
+     - 2.4
+     - 2.5
+     - 2.4
+     - 2.5
+
+The setup slacks count on the driving cell at the ``rx_clk<k>`` port. At
+SS the ``BUFx4_ASAP7_75t_L`` delays the capturing edge by 14.6 ps at the
+pin, against 8.3 ps on the line, and its slower edge shortens the lane's
+setup time, about 24 ps together at ``rx_data0[11]`` (see "Models against
+layouts"). Without that cell the worst setup window slack would be about
+9 ps at 1,250 MHz, under the 25 ps target, and about 30 ps at 1,125 MHz. The
+chip must therefore bring each ``rx_clk<k>`` to its pin no earlier against
+its lines than the ``BUFx4_ASAP7_75t_L`` does, or time the capture with its
+own clock driver through the timing models, which start at the clock pin.
 
 Power and IR drop
 -----------------
