@@ -1517,8 +1517,56 @@ drop on top of it, the limit is shared between the levels.
 
 The drop of the chip's own grid up to the M7 pins is not in these figures and
 comes on top. In the top's analysis each lane's supply pins are loaded with
-the power of the lane's sustained-workload run, and the SRAMs are taken at
-4 mW (256x64) and 2 mW (64x64), 52 mW in all.
+the power of the lane's sustained-workload run. The SRAMs draw what their
+Liberty views give with the workload's activity, so their share is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure (sign-off, TT)
+     - 1,250 MHz
+     - Goal
+     - 1,125 MHz
+     - Goal
+   * - lane power (run 33)
+     - 11.25 mW
+     - 11.5 mW
+     - 10.14 mW
+     - 10.4 mW
+   * - block power (run 34)
+     - 167.1 mW
+     - 175 mW
+     - 154.7 mW
+     - 158 mW
+   * - SRAMs in the block power (12 ``fakeram_256x64``, 2
+       ``fakeregfile_64x64``)
+     - 55.8 mW
+     -
+     - 50.4 mW
+     -
+   * - lane static IR drop, worst rail (run 33)
+     - 0.35%, 2.44 mV
+     - 1.0%
+     - 0.31%, 2.19 mV
+     - 1.0%
+   * - top static IR drop, worst rail (run 34)
+     - 1.68%, 11.8 mV
+     - 2.0%
+     - 1.52%, 10.6 mV
+     - 2.0%
+
+Note that run 34's sign-off of the 1,250 MHz top loaded each lane with the
+10.14 mW of the 1,125 MHz lane run, not its own 11.25 mW. Its block power and
+top IR drop are therefore low by the lanes' difference, 4.4 mW of power,
+which puts the block at an estimated 171.6 mW against the goal of 175 mW.
+The top's configuration (``signoff/tsb_1250.toml``) now names the lane run
+of its own grade, so a later sign-off counts the lanes at their own power.
+The lane drop adds to the top's, 2.0% at 1,250 MHz on these figures against
+the 3% of the block. The worst top drop lies at the record SRAM
+``u_records.u_sram_low`` at both grades, and the lane's on the ``VSS`` rail
+at ``clkbuf_leaf_2_rx_clk``.
 
 Crosstalk
 ---------
