@@ -1579,11 +1579,13 @@ SPEF keeps the coupling capacitance, so the chip's own analysis can use it.
 
 The top's long nets cross the lanes and SRAMs on M6 and M7, just below the
 M8 and M9 wires that the chip may route over the block. The table gives the
-longest such net in run 18's layout, which the root buffer of the
-``core_clk`` tree drives, and the longest data net, one write data bit of
-four pre-trigger SRAMs. That data net also has the most wire over the lanes and
-SRAMs of any net. The slews are at SS, with the slow libraries, the routed
-top's SPEF and the lanes' slow views (``scripts/plan/over_blocks.tcl``).
+longest such net in revision C's layout (run 38), which the root buffer of
+the ``core_clk`` tree drives, and the longest data net, one write data bit of
+four pre-trigger SRAMs. That data net also has the most wire over the lanes
+and SRAMs of any net. The slews are at SS, with the slow libraries, the
+routed top's SPEF and the lanes' slow views (``scripts/plan/over_blocks.tcl``
+through ``scripts/plan/release_figures.sh``). The slews do not depend on the
+grade.
 
 .. list-table::
    :header-rows: 1
@@ -1596,19 +1598,22 @@ top's SPEF and the lanes' slow views (``scripts/plan/over_blocks.tcl``).
      - Driver
      - Worst slew at a sink (ps)
    * - ``clknet_0_core_clk``
-     - 242.8
-     - 83.4 / 0
-     - M6 74.7, M7 8.7
-     - ``clkbuf_0_core_clk`` (``BUFx16f_ASAP7_75t_L``)
-     - 63.8, at ``clkbuf_leaf_0_core_clk/A``
-   * - ``_05188_``
-     - 143.7
-     - 51.4 / 60.8
-     - M6 77.5, M7 34.6
-     - ``_11486_`` (``INVx3_ASAP7_75t_R``)
-     - 180.6, at ``wd_in[8]`` of ``u_pretrig.g_bank[1].g_macro[5]``
+     - 232.9
+     - 46.4 / 0
+     - M6 37.9, M7 8.5
+     - ``clkbuf_0_core_clk`` (``BUFx24_ASAP7_75t_L``)
+     - 59.1, at ``clkbuf_leaf_0_core_clk/A``
+   * - ``_04983_``
+     - 208.7
+     - 99.4 / 75.9
+     - M6 102.0, M7 73.2
+     - ``_11309_`` (``INVx4_ASAP7_75t_R``)
+     - 217.4, at ``wd_in[10]`` of ``u_pretrig.g_bank[0].g_macro[0]``
 
-Both nets meet their slew limits at sign-off.
+Both nets meet their slew limits at sign-off (run 34), where the worst slew
+of the top at SS is 277.2 ps against 320 ps. In revision B (run 18) the
+longest clock and data nets over the lanes and SRAMs were 242.8 and 143.7 µm
+long, with 63.8 and 180.6 ps of slew.
 
 Status
 ------
