@@ -1618,5 +1618,14 @@ long, with 63.8 and 180.6 ps of slew.
 Status
 ------
 
-What has been measured against each target, and what is not yet signed off,
-is in the README's table of targets.
+Revision C's sign-off runs 33 and 34 ended FAIL on three checks, none of
+which touches a figure of these notes.
+
+- ``sdc`` (lanes): the check refused the ``-min 20`` hold credit on the
+  configuration bus, which the lane configurations now state, with the
+  layout unchanged.
+- ``record`` (all four): ``runs/signoff.csv`` holds revision B's figures
+  for ``tsb_lane`` and ``tsb`` and none for the 1,250 MHz configurations.
+- ``levels`` (tops): the lanes' reports say FAIL.
+
+The README's table of targets still gives release 1.5's figures.
