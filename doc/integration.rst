@@ -65,9 +65,9 @@ their own checkouts (see the README).
 
 The block's own abstract and timing models are written from the routed top,
 in one session for each mode, grade and corner, with the lanes read through
-their views. The lane's
-files are handed off too, so that the chip can time the block flat or
-through the lane's models.
+their views. The lane's files are handed off too, so that the chip can time
+the block flat or through the lane's models. The table lists every file of
+the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -245,9 +245,9 @@ the hand-off with its model of the other grade, line by line with the
 library names and comments set aside, and writes the result to
 ``build/handoff-work/grade_models.rst``. In run 38 the lane's SS models and
 the top's FF model were equal, and every other pair differed only in the
-minimum period at one clock pin, by less than 0.001 ps. Both sets are handed off all the same, each written from its own
-grade's constraints, because a later layout or constraint can make them
-differ. A difference is reported and does not fail the target.
+minimum period at one clock pin, by less than 0.001 ps. Both sets are
+handed off all the same, each written from its own grade's constraints,
+because a later layout or constraint can make them differ. A difference is reported and does not fail the target.
 
 The sign-off command reads one model of the lane at each corner for both
 modes. The merged model ``tsb_lane_modes_<grade>_<corner>.lib`` therefore
@@ -270,7 +270,9 @@ timed in each mode at SS and FF once with the merged model and once with the
 lane's model of that mode, and every endpoint must have the same slack. A
 merged model with the modes swapped (``tests/cases/models/swapped_modes.sh``)
 fails it. The check covers the 1,250 MHz set. The 1,125 MHz merged models are
-made by the same script and are not checked on their own.
+made by the same script and are not checked on their own. In run 38 every
+endpoint matched, 16,603 in functional mode and 16,490 in shift mode at each
+corner.
 
 Because the shift constraints hold ``core_rst_n`` inactive, the lane's shift
 model has no check at that pin, and the top's path from its reset tree into
@@ -303,8 +305,8 @@ release 1.4 and 1.1 ps in release 1.0. The largest difference is the top's
 setup slack at the command stream in both modes, where the model reads
 0.9 ps less than the layout at SS and FF.
 
-The top's link lines show -17.1 ps of setup slack at SS in functional mode,
-where sign-off gives +7.5 ps (run 34). The views constraints put no driving
+The top's link lines show -17.1 ps (model) and -16.5 ps (layout) of setup
+slack at SS in functional mode, where sign-off gives +7.5 ps (run 34). The views constraints put no driving
 cell on the clock ports, while the sign-off constraints drive ``rx_clk<k>``
 with the same ``BUFx4_ASAP7_75t_L`` as the lines. At SS that cell delays the
 capturing edge by 14.6 ps at the pin and slows it to 34 ps, which lowers the
