@@ -864,12 +864,13 @@ Port budgets
 ------------
 
 Every port is registered at its pin, except ``rec_ready``, which drives the
-load enable of the record output register. The external delays are the
-specification's, one set for each grade (``constraints/grade_1250.sdc`` and
-``grade_1125.sdc``). Each counts from the mean ``core_clk`` arrival at the
-block's port registers, and the sign-off check holds every port register
-within 5% of the period of that mean (40 ps at 1,250 MHz, 44.4 ps at
-1,125 MHz). The furthest is 8.7 ps from it at SS in run 34. The chip's side
+load enable of the record output register. There is one set of external
+delays for each grade (``constraints/grade_1250.sdc`` and
+``grade_1125.sdc``). Those of the 1,125 MHz grade are the specification's,
+and those of the 1,250 MHz grade scale them with the period. Each counts
+from the mean ``core_clk`` arrival at the block's port registers, and the
+sign-off check holds every port register within 5% of the period of that
+mean (40 ps at 1,250 MHz, 44.4 ps at 1,125 MHz). The furthest is 8.7 ps from it at SS in run 34. The chip's side
 of a path has the external delay, provided that the chip's own clock arrives
 with that mean. The *Ayagoz-TSB plan* (section "Revision C") derives what
 each grade leaves inside the block.
