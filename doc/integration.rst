@@ -1117,13 +1117,13 @@ The reference registers sit at 151.0 ps (SS) and 87.9 ps (FF) midway in the
 lane, and at 245.5 ps and 150.0 ps at the top. One file with the SS numbers
 would put every input's ``-min`` delay 56 ps (lane) or 88 ps (top) late at
 FF, where the lane's worst hold slack at sign-off is 9.2 ps (run 33), and so
-hide hold violations of that size. The ``rx_clk<k>`` arrivals at the top are
-those of the ``BUFx4_ASAP7_75t_L`` that the constraints put on the clock
-port, since the pin drops straight onto the lane's. The link lines count from the clock's edge at the pin at both
-levels, as in our own files. The top has no ``rx_clk`` register of its own,
-so its ``rx_rst_n<k>`` delays in shift mode count from the edge too, and the
-scan ports of chain 5k from the lane's clock pin. The ``typical`` files are
-written the same way and are not checked below.
+hide hold violations of that size. The link lines count from the clock's
+ideal edge at both levels, as in our own files. The top has no ``rx_clk``
+register of its own, so its ``rx_rst_n<k>`` delays in shift mode count from
+the edge too, and the scan ports of chain 5k from the lane's clock pin. That
+pin's arrival is the delay of the ``BUFx4_ASAP7_75t_L`` that the constraints
+put on the ``rx_clk<k>`` port, since the port drops straight onto the pin.
+The ``typical`` files are written the same way and are not checked below.
 
 Flat timing of the whole block reads the top's netlist and SPEF, the lane's
 netlist with its SPEF once for each lane (``read_spef -path u_lane<k>``), the
@@ -1143,9 +1143,8 @@ sign-off procedure is loaded. A session fails on any warning or error while
 a file is read (an object that matches nothing, an unknown command) and on
 any line that sources or reads another file. It then writes the worst setup
 and hold slack, and the target writes a table of them beside the sign-off
-figures (the sign-off
-report's ``setup_slack_<mode>_<corner>_ns`` and ``hold_slack_...``) to
-``build/handoff-work/plain/slack_table.rst``. Every session takes a few
+figures (the sign-off report's ``setup_slack_<mode>_<corner>_ns`` and
+``hold_slack_...``) to ``build/handoff-work/plain/slack_table.rst``. Every session takes a few
 seconds. A functional file is set beside the sign-off of its grade's
 configuration (``tsb_lane_1250`` and ``tsb_1250`` for the 1,250 MHz files,
 ``tsb_lane`` and ``tsb`` for the 1,125 MHz ones), and a shift file beside
