@@ -1356,10 +1356,10 @@ The block has 24 scan chains, and the tester shifts all of them together
 through ``scan_in[23:0]`` and ``scan_out[23:0]`` at 100 MHz in shift mode.
 Chain 5k+i of the block is chain i of lane k, and no flop of the top lies
 between the block's ports and the lane's. Chains 20 to 23 hold the top's
-own flops. Every chain holds one clock and starts with its
-falling-edge flops, so it shifts in as many cycles as it has flops. With the
-unload of each pattern overlapped with the load of the next, a pattern takes
-as many shift cycles as the longest chain that it shifts.
+own flops. Every chain holds one clock and starts with its falling-edge
+flops, so it shifts in as many cycles as it has flops. With the unload of
+each pattern overlapped with the load of the next, a pattern takes as many
+shift cycles as the longest chain that it shifts.
 
 The lengths below were counted on the routed databases of run 38, from each
 scan input port along the SI and QN pins (``scripts/plan/chain_lengths.tcl``
@@ -1398,10 +1398,9 @@ the lanes' chain 5k+3. The chains of one clock are balanced by the rule in
 the *Ayagoz-TSB plan* (section "Chain balance"). Their mean is 1,023 flops in
 the lane and 846.8 at the top, and the scan check holds every chain within
 20 flops of the mean of its clock. The furthest is the top's chain 23,
-18.2 flops over.
-Revision B's chains, which kept each clock leaf whole, ran from 826 to 1,148
-flops in the lane and took 1,148 cycles a pattern, so a pattern is now 110
-cycles (9.6%) shorter.
+18.2 flops over. Revision B's chains, which kept each clock leaf whole, ran
+from 826 to 1,148 flops in the lane and took 1,148 cycles a pattern, so a
+pattern is now 110 cycles (9.6%) shorter.
 
 Capture table
 -------------
@@ -1484,10 +1483,11 @@ SS the ``BUFx4_ASAP7_75t_L`` delays the capturing edge by 14.6 ps at the
 pin, against 8.3 ps on the line, and its slower edge shortens the lane's
 setup time, about 24 ps together at ``rx_data0[11]`` (see "Models against
 layouts"). Without that cell the worst setup window slack would be about
-9 ps at 1,250 MHz, under the 25 ps target, and about 30 ps at 1,125 MHz. The
-chip must therefore bring each ``rx_clk<k>`` to its pin no earlier against
-its lines than the ``BUFx4_ASAP7_75t_L`` does, or time the capture with its
-own clock driver through the timing models, which start at the clock pin.
+9 ps at 1,250 MHz, under the 25 ps target, and about 30 ps at 1,125 MHz. A
+chip whose link clock reaches the pin earlier against its lines, or with a
+sharper edge, than through a ``BUFx4_ASAP7_75t_L`` loses that margin. It
+must then time the capture with its own clock driver through the timing
+models, which start at the clock pin.
 
 Power and IR drop
 -----------------
