@@ -198,8 +198,9 @@ class (revision B, unchanged by the ECO).
 - Crosstalk is not checked at either level. The router's crosstalk cures
   are off at both, and the sign-off analyses no delta delay or glitch; it
   takes coupling capacitance as capacitance to ground. The longest top nets
-  over the lanes and SRAMs, with their slew at SS in run 18, are in
-  `doc/integration.rst`, "Crosstalk".
+  over the lanes and SRAMs, with their slew at SS on revision C's layout
+  (run 38) and revision B's (run 18), are in `doc/integration.rst`,
+  "Crosstalk".
 - Both SRAM macros have a typical timing view only and no layout. They are
   derated by 10%, and every figure that depends on them (SRAM paths, power,
   IR drop) is an estimate. DRC and LVS treat them as black boxes.
