@@ -51,11 +51,13 @@ constraints carry no grade.
      - the same files
 
 The figures in the later sections are those of revision C. The sign-off
-figures come from run 33 (the lanes, ``tsb_lane_1250`` and ``tsb_lane``) and
-run 34 (the tops, ``tsb_1250`` and ``tsb``). Run 38 took the project's
-checks, the model figures and the hand-off on a copy of their build. Its
-final DEFs have the checksums ``d2b9db04619b`` (lane) and ``9e33af2b9873``
-(top) in ``make layout-sums``. A figure that is still revision B's says so.
+figures come from run 36, ``make signoff`` of the release commit, where all
+four configurations passed, or from runs 33 (the lanes) and 34 (the tops)
+where a figure was taken from those earlier sign-offs of the same layouts.
+Run 38 took the project's checks, the model figures and the hand-off on a
+copy of the build of runs 33 and 34. Its final DEFs have the checksums
+``d2b9db04619b`` (lane) and ``9e33af2b9873`` (top) in ``make layout-sums``,
+as run 36's do. A figure that is still revision B's says so.
 
 The hand-off of releases 1.4 and 1.5 (revision B's top with four lanes of the
 release 1.4 ECO) comes from ``make handoff`` in a checkout of ``544aefe``. It
@@ -1532,13 +1534,13 @@ estimate.
      - Goal
      - 1,125 MHz
      - Goal
-   * - lane power (run 33)
+   * - lane power (run 36)
      - 11.25 mW
      - 11.5 mW
      - 10.14 mW
      - 10.4 mW
-   * - block power (run 34)
-     - 167.1 mW
+   * - block power (run 36)
+     - 171.6 mW
      - 175 mW
      - 154.7 mW
      - 158 mW
@@ -1548,23 +1550,20 @@ estimate.
      -
      - 50.4 mW
      -
-   * - lane static IR drop, worst rail (run 33)
+   * - lane static IR drop, worst rail (run 36)
      - 0.35%, 2.44 mV
      - 1.0%
      - 0.31%, 2.19 mV
      - 1.0%
-   * - top static IR drop, worst rail (run 34)
+   * - top static IR drop, worst rail (run 36)
      - 1.68%, 11.8 mV
      - 2.0%
      - 1.52%, 10.6 mV
      - 2.0%
 
-Note that run 34's sign-off of the 1,250 MHz top loaded each lane with the
-10.14 mW of the 1,125 MHz lane run, not its own 11.25 mW. Its block power and
-top IR drop are therefore low by the lanes' difference, 4.4 mW of power,
-which puts the block at an estimated 171.6 mW against the goal of 175 mW.
-The top's configuration (``signoff/tsb_1250.toml``) now names the lane run
-of its own grade, so a later sign-off counts the lanes at their own power.
+Each top configuration names the lane's sign-off of its own grade, so the
+1,250 MHz top counts each lane at 11.25 mW. The top's drop read 1.68% in
+run 34 too, where the lanes still counted at the 1,125 MHz run's 10.14 mW.
 The lane drop adds to the top's, 2.0% at 1,250 MHz on these figures against
 the 3% of the block. The worst top drop lies at the record SRAM
 ``u_records.u_sram_low`` at both grades, and the lane's on the ``VSS`` rail
@@ -1616,18 +1615,3 @@ Both nets meet their slew limits at sign-off (run 34), where the worst slew
 of the top at SS is 277.2 ps against 320 ps. In revision B (run 18) the
 longest clock and data nets over the lanes and SRAMs were 242.8 and 143.7 µm
 long, with 63.8 and 180.6 ps of slew.
-
-Status
-------
-
-Revision C's sign-off runs 33 and 34 ended FAIL on three checks, none of
-which touches a figure of these notes.
-
-- ``sdc`` (lanes): the check refused the ``-min 20`` hold credit on the
-  configuration bus, which the lane configurations now state, with the
-  layout unchanged.
-- ``record`` (all four): ``runs/signoff.csv`` holds revision B's figures
-  for ``tsb_lane`` and ``tsb`` and none for the 1,250 MHz configurations.
-- ``levels`` (tops): the lanes' reports say FAIL.
-
-The README's table of targets still gives release 1.5's figures.
