@@ -83,6 +83,27 @@ Run    Inputs                      Level     Stage reached          WNS      TNS
                                              checks 15 of 15
 27     ``544aefe``, clean clone,   CI        11 of 11 passed in     -        -       -       -         -    -
        after run 26                          14 min
+28     ``08cd26f``, clean clone    CI        8 of 8 passed in 15    -        -       -       -         -    -
+                                             min
+29     run 26's build, 800 ps      flat      timed by class         -67.0    -7,399  +6.4    -         -    -
+       constraints
+30     scratch build               lane      sign-off at 800 ps,    +33.6    0       +8.7    -         0    3,246 um2, 61.7%
+                                             27 PASS, record FAIL
+31     scratch build               top       GDS, flow reports      +20.6    0       +7.8    -         -    2,031 um2, 53.3%
+32     scratch build               both      GDS; lane sign-offs    +15.3    0       +9.9    1 edge    -    3,253 um2, 61.9%
+                                             stopped (shift hold)
+33     run 32's layouts            lanes     sign-off, 26 PASS,     +39.9    0       +9.2    1 edge    0    3,253 um2, 61.9%
+                                             sdc and record FAIL
+34     run 32's layouts            tops      sign-off, 28 PASS,     +7.5     0       +6.5    3 edges   0    2,044 um2, 53.3%
+                                             levels, record FAIL
+35     ``629000b``, own clone      both      mutant draws, seeds    -        -       -       -         -    -
+                                             2 to 6: all pass
+36     ``6ddc293``, clean clone    lanes     release, PASS          +39.9    0       +9.2    1 edge    0    3,253 um2, 61.9%
+36     same                        tops      release, PASS;         +7.5     0       +6.5    3 edges   0    2,044 um2, 53.3%
+                                             checks 16 of 16 and 5 of 5
+37     ``HEAD``, clean clone      CI        {CI_RESULT}
+38     copy of runs 33 and 34's    both      checks, model          -        -       -       -         -    -
+       build                                 figures, hand-off
 =====  ==========================  ========  =====================  =======  ======  ======  ========  ===  =====================
 
 In run 3, "local config" means that the sign-off configuration and constraint
@@ -159,3 +180,13 @@ undated GDS of both levels and of the ECO have run 20's checksums.
 ``checks-eco.txt`` and ``capture_table.rst`` come from run 26. Run 27 timed
 CI on an unloaded machine.
 
+Runs 28 to 38 are release 2.0, revision C, recorded in
+``13-release-2.0.rst``. Slack of runs 33, 34 and 36 is the 1,250 MHz grade's;
+the 1,125 MHz figures are in the record. Run 29 timed revision B's layouts
+at 800 ps (``revb_800_classes.rst``), runs 30 to 34 were trial layouts and
+sign-offs, run 35 drew the mutants at 800 ps (``mutant_draws.rst``), and run
+36 is ``make signoff`` of the release commit, ``6ddc293``. ``signoff.csv``,
+``layout_sums.txt``, the four ``signoff-*.txt`` excerpts, ``checks.txt`` and
+``capture_table.rst`` come from run 36, ``revc_800_classes.rst`` from the
+trial build with run 36's layouts, and ``tsb_lane.png`` and ``tsb.png`` show
+those layouts. Run 38 gave the figures of the integration notes.

@@ -18,25 +18,87 @@ clocking and budgets in `doc/plan.rst`, the review of the plan in
 
 ## Status
 
-**Head is on the way to release 2.0 (revision C), the 1,250 MHz grade.**
-It keeps the function, ports, pins, macros, levels and outline of release
-1.4, and a new layout of both levels is to close at 800 ps and sign off at
-both grades: `signoff/tsb_lane_1250.toml` and `signoff/tsb_1250.toml` at
-800.0 ps, `signoff/tsb_lane.toml` and `signoff/tsb.toml` at 888.9 ps. The
-plan is `doc/plan.rst`, "Revision C". Nothing of revision C is signed off
-yet; the figures below are those of release 1.5.
+**Release 2.0 (revision C) is commit `6ddc293`.** It adds the 1,250 MHz
+grade: a new layout of both levels of the release 1.4 function, closed at
+800 ps and signed off at both grades from the same layouts. Function,
+ports, pins, macros, levels and outline are those of release 1.4. The plan
+is `doc/plan.rst`, "Revision C", and the record `runs/13-release-2.0.rst`.
 
-- The release 1.4 change is folded into the sources: `rtl/`, `model/`,
-  `tb/`, `tb/README.rst` and the specification are those of release 1.5
-  with the change applied, so head is the release 1.4 function. The ECO
-  stage, its configurations (`tsb_lane_eco`, `tsb_eco`) and its make
-  targets have left head; `make signoff` builds and signs off head's own
-  layouts.
-- `make signoff` from a clean checkout of `544aefe` rebuilds releases 1.4
-  and 1.5 (the same layouts, with the ECO and its hand-off), as run 26 did.
-  `runs/` keeps their records.
-- The testbench, the model and the locked limits of both grades are the
-  specification's locked files; the pending list is `tb/pending`.
+`SIGNOFF_RECORD=--record make signoff` of `6ddc293` from a clean clone (run
+36) gave **SIGNOFF PASS** on `tsb_lane_1250`, `tsb_lane`, `tsb_1250` and
+`tsb` (27, 27, 29 and 29 checks), and again with the
+release bars on all four; the project checks passed 16 of 16 at 800 ps and
+5 of 5 at 888.9 ps. The commits after `6ddc293` add the records,
+`runs/`, the README and the documents' text only.
+
+What changed:
+
+- The release 1.4 change is folded into the sources, so head is the
+  release 1.4 function; the testbench, the model and the limits of both
+  grades are the specification's locked files. The ECO stage left head.
+  `make signoff` of `544aefe` rebuilds releases 1.4 and 1.5.
+- Constraints by mode and grade (`constraints/grade_1125.sdc`,
+  `constraints/grade_1250.sdc`), one lane constraint set whose core-side
+  delays follow the period, and one design description per grade, so the
+  bench and the power workload run at each grade's period.
+- Synthesis and layout at 800 ps. Revision B at 800 ps failed setup on 333
+  flop-to-flop endpoints, at worst -67.0 ps in the lanes' correction
+  (`runs/revb_800_classes.rst`); synthesis at the new period and the flow's
+  repair closed them with no RTL change (`runs/revc_800_classes.rst`).
+- The lane keeps 200 ps of each configuration-bus path and 150 ps of each
+  sample path at both grades, and its core-side inputs take a hold credit
+  of 20 ps, which `make check-lane-inputs` holds the top to (48.7 ps at
+  the earliest). FF hold is a goal of +5 ps in every configuration and in
+  flat timing.
+- The scan chains of one clock are balanced to within 20 flops of their
+  mean (lane 1,007 to 1,038 flops, 1,141 before), and the scan check is
+  bounded by it.
+- The hand-off carries models, constraints and capture tables of both
+  grades (`doc/integration.rst`).
+- The top's seed 2 mutant 109 has its test (`make check-restart`), the
+  draws with seeds 2 to 6 at 800 ps leave run 24's 17 survivors and none
+  new, and the bench notes state mutant 6's proof.
+
+| Figure | Revision B (run 26, 888.9 ps) | Revision C, 800 ps (run 36) | Revision C, 888.9 ps (run 36) | Goal or limit |
+|---|---|---|---|---|
+| lane setup, SS (func / shift) | +8.1 / +84.0 ps | +39.9 / +85.9 ps | +42.7 / +85.9 ps | >= 0 |
+| lane hold, FF (func / shift) | +1.4 / +1.4 ps | +9.8 / +9.2 ps | +9.8 / +9.2 ps | >= +5 ps (goal) |
+| top setup, SS (func / shift) | +43.9 / +1,917 ps | +7.5 / +1,903 ps | +29.0 / +1,903 ps | >= 0 |
+| top hold, FF (func / shift) | +5.9 / +5.9 ps | +6.5 / +6.5 ps | +6.5 / +6.5 ps | >= +5 ps (goal) |
+| flat setup SS / hold FF (check-flat-timing, func) | +26.9 / +4.1 ps | +7.7 / +6.4 ps | +29.2 / +6.4 ps | >= 0 / >= +5 ps |
+| SLVT share, lane / top / die | 1.2% / 2.1% / 1.3% | 5.0% / 4.2% / 4.9% | same layout | <= 28% |
+| placed cells, lane / top | 18,996 / 12,750 | 19,247 / 12,923 | same layout | - |
+| `cell_area_um2`, lane / top | 3,239.6 / 2,021.8 | 3,252.8 / 2,043.7 | same layout | <= 3,300 / 2,250 (goal) |
+| `wire_length_um`, lane / top | 82,910 / 173,573 | 84,940 / 177,581 | same layout | <= 86,000 / 180,000 (goal) |
+| `power_mw`, lane | 10.171 | 11.248 | 10.137 | <= 11.5 / 10.4 (goal) |
+| `power_mw`, top | 154.3 | 171.6 | 154.7 | <= 175 / 158 (goal) |
+| static IR drop, lane / top | 0.29% / 1.52% | 0.35% / 1.68% | 0.31% / 1.52% | <= 1.0% / 2.0% |
+| global-route overflow, lane / top | 3 / 2 edges | 1 / 3 edges, all with free tracks | same layout | - |
+| router violations, DRC | 0, 0 | 0, 0 | 0, 0 | 0 |
+| longest scan chain of `core_clk`, lane | 1,148 flops | 1,038 flops | same layout | within 20 of the mean (1,023) |
+
+Revision C's targets, measured in run 36 (both grades unless marked):
+
+| Target (specification) | Limit | 1,250 MHz grade | 1,125 MHz grade | Where |
+|---|---|---|---|---|
+| Setup, functional mode, SS | >= 0 | lane +39.9 ps, top +7.5 ps, flat +7.7 ps | lane +42.7 ps, top +29.0 ps, flat +29.2 ps | sign-off, check-flat-timing |
+| Hold, FF, both modes | >= 0 (goal +5 ps) | lane +9.2 ps, top +6.5 ps, flat +6.4 ps | the same | sign-off, check-flat-timing |
+| core_clk insertion, SS | <= 595 ps | 286.0 ps | the same | check-clocks |
+| core_clk skew over partitions and top | <= 100 ps | 37.4 ps (SS), 31.0 ps (FF) | the same | check-clocks |
+| rx_clk skew, 50 capture flops / rest | <= 30 / 80 ps | 2.4 / 2.2 ps (SS) | the same | check-clocks |
+| Clock-pin slew, TT | <= 60 ps | lane 32.4 ps, top 41.3 ps | the same | sign-off clocks |
+| Capture window slack, every line | >= 25 ps | setup 32.7 ps, hold 100.8 ps (SS) | setup 54.2 ps, hold 122.8 ps (SS) | check-capture, `runs/capture_table.rst` |
+| Gray pointer skew | <= 400 ps | 65.5 ps | the same | check-gray-skew |
+| Trigger out after the lane's output register | <= 8 cycles | 4 cycles on RTL and on both levels' synthesis and final netlists | the same function | check-latency |
+| smp_data after the lane's output register | 1,028 cycles | 1,028 cycles on the same builds | the same function | check-latency |
+| Throughput | 16 samples a cycle | 16 | 16 | sign-off goals, bench run workload |
+| Die area | tsb <= 43,461 um2, lane <= 5,531 um2 | 43,460 and 5,530 um2 | the same | sign-off goals |
+| SLVT share | <= 28% | lane 5.0%, top 4.2%, die 4.9% | the same layout | check-vt-utilization |
+| Static IR drop | lane <= 1.0%, top <= 2.0% | lane 0.35%, top 1.68% | lane 0.31%, top 1.52% | sign-off ir |
+| Utilization, floorplan / routed | 58% lane, 52% top at the floorplan | lane 58.2% / 61.9%, top 52.1% / 53.3% | the same layout | floorplan check, check-vt-utilization |
+| DRC / LVS, router violations | clean | 0 / pass, 0 at both levels | the same | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 29 and 20 (survivor: mutant 6, proved unseen at the ports) | the same | sign-off mutants |
+| Coverage, lines and branches | >= 90% | 100% / 100% at both levels | the same | sign-off coverage |
 
 **Release 1.5 is commit `544aefe`.** It keeps the layouts and the RTL of
 release 1.4 and changes how they are checked:
@@ -205,36 +267,39 @@ class (revision B, unchanged by the ECO).
   derated by 10%, and every figure that depends on them (SRAM paths, power,
   IR drop) is an estimate. DRC and LVS treat them as black boxes.
 - The kit has no antenna rules, so no antenna check was made.
-- DRC runs on a sample of windows. The ECO'd lane had two further draws, so
-  that each of the three windows that hold the change was checked
-  (`runs/drc_draws.rst`). The top's own layout is revision B's, with the
-  sign-off's own draws only.
+- DRC runs on a sample of windows (90 of the top's 450 in each run); revision
+  C's layouts had the sign-off's own draws only.
 - The bench changes the links' data lines at edges of `core_clk` or of
   another link, at least 30 ps from the link's own edges. That gives the
   same captures as a change mid-way between them only because every
   simulation here has no delays. The edge check runs after each phase
   change, not during the elastic drifts.
-- The plan's figures for revision B come from trial layouts and the release
-  1.2 build. The power breakdown after the change (`runs/10-revision-b.rst`)
-  is from run 17, whose layouts are those of run 18.
+- The plan's figures for revision C come from revision B's build (run 26)
+  and, for the estimate, were set beside the trial layouts of runs 30 to 32,
+  which ran while the plan was written.
+- The capture margin at the top's pins at 800 ps counts the driving cell
+  that the specification's limits put on every port, the link clocks
+  included. Without it on the clock ports the worst window slack would be
+  about 9 ps, under the 25 ps target (`doc/integration.rst`, "Capture
+  table").
 
 ### Open items and caveats
 
-- The frozen check counts a moved V1 via as an M1 change, so the ECO'd
-  lane's configuration holds V0, V4, M5 and every layer above, and not M1.
-  The GDS comparison of the hand-off notes shows M1 unchanged.
-- The lane comes to 17,240 cells at synthesis with `DESKEW_DEPTH` at 40, the
+- The lane comes to 17,297 cells at synthesis (17,240 in revision B) with `DESKEW_DEPTH` at 40, the
   largest value the specification accepts, against the planned 22,000. The
-  top's own logic is 9,508 against 14,000. No logic was added to reach a size.
-- The lane's hold slack at FF is thin, as in every release.
+  top's own logic is 9,717 against 14,000. No logic was added to reach a size.
+- The lane's hold at FF is +9.2 ps against the goal of +5 ps, with the
+  20 ps hold credit on its configuration bus that the top is held to.
+- 86% of the top's cells and 3,162 of its 3,423 scan flops are RVT,
+  although the kit settings say that flops stay LVT; revision B's top was
+  alike, and the cause was not traced.
 - The spare flops are clocked: the sign-off refuses a register without a
   clock, so each spare flop's clock is on `core_clk` and draws the clock
   pin's power (0.07 mW a lane in run 16's sign-off). The spare gates draw
   leakage only.
-- The scan chains of one clock are not of equal length, since each keeps
-  whole clock leaves (the lane's core chains run from 826 to 1,148 flops,
-  1,148 shift cycles a pattern against 1,023 for balanced chains). The plan
-  gives the rule for the next full layout.
+- The scan chains of one clock are balanced to within 20 flops of their
+  mean, not equal: the lane's core chains hold 1,007 to 1,038 flops, so a
+  pattern takes 1,038 shift cycles against 1,023 for equal chains.
 - In shift mode the top bounds the link lines as asynchronous inputs. The
   lane's shift model still carries their capture checks, since the kit's
   scan flop keeps an unconditioned data check with scan_en high.
@@ -261,7 +326,9 @@ class (revision B, unchanged by the ECO).
   lanes' elastic buffers and so stays outside the sign-off. The `LOST`
   count's bit 23 and the time stamp's segment carry need 2^23 and 2^32
   cycles.
-- `make proofs` takes about two and a half hours and runs outside CI.
+- `make proofs` takes about two and a half hours and runs outside CI. It
+  was not run again for release 2.0, whose RTL is release 1.4's function,
+  on which its last full run was made.
 
 ## Building and testing
 
