@@ -361,6 +361,10 @@ DR-C1. The rec_ready enable tree
    * - Covered by
      - the ``rec_ready`` to record-register paths in the sign-off's slack
        report of ``tsb_1250`` and ``tsb``, and the plan's corrected figure
+   * - Outcome
+     - fixed. In run 36 the worst path from ``rec_ready`` (to the record
+       control's ``response_pending``) has +104.2 ps of setup at 800 ps and
+       +153.1 ps at 888.9 ps in the sign-off's slack reports.
 
 DR-C2. The lane boundary split and the lane's hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,6 +390,14 @@ DR-C2. The lane boundary split and the lane's hold
      - sign-off of the lane under ``tsb_lane`` and ``tsb_lane_1250``, and
        flat timing of the hierarchy at both periods (``make checks`` and
        ``make checks-1125``)
+   * - Outcome
+     - fixed. Run 36: both lane configurations PASS with +9.2 ps of FF hold
+       in shift mode and +9.8 ps in functional mode, setup +39.9 ps (800 ps)
+       and +42.7 ps (888.9 ps); flat timing +6.4 ps of FF hold at both
+       periods, and the top's earliest arrival at the lanes' inputs 48.7 ps
+       against the 20 ps credit. Run 32 first gave the credit to the
+       functional constraints only and failed shift hold by 8.8 ps, which
+       the shared ``constraints/lane_credit.sdc`` fixed.
 
 DR-C3. Slack lost by path class
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,6 +416,10 @@ DR-C3. Slack lost by path class
    * - Covered by
      - revision B timed at 800 ps by path class (``make timing-classes``)
        and the first placed runs at 800 ps
+   * - Outcome
+     - fixed. Run 29 (``runs/revb_800_classes.rst``) found 333 failing
+       endpoints, all flop to flop; no port, capture or boundary class
+       failed.
 
 DR-C4. Revision B's goals
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -423,6 +439,10 @@ DR-C4. Revision B's goals
        plan's revision C estimate.
    * - Covered by
      - the goals check of all four sign-offs in the release run
+   * - Outcome
+     - fixed. Run 36 passes the goals of all four configurations: lane
+       11.248 / 10.137 mW against 11.5 / 10.4 mW, top 171.6 / 154.7 mW
+       against 175 / 158 mW.
 
 DR-C5. The trig_out budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -440,6 +460,8 @@ DR-C5. The trig_out budget
      - 401 ps in the specification's limits of the fast grade.
    * - Covered by
      - the limits of ``tsb_1250`` and ``constraints/grade_1250.sdc``
+   * - Outcome
+     - fixed in the limits; ``tsb_1250`` passes with it in run 36.
 
 DR-C6. The bench's period at the fast grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -459,3 +481,7 @@ DR-C6. The bench's period at the fast grade
        and runs at 801 ps (0.125%).
    * - Covered by
      - the bench and power checks of ``tsb_lane_1250`` and ``tsb_1250``
+   * - Outcome
+     - fixed. Run 36's bench and power checks of both 1,250 MHz
+       configurations pass, with the workload from 213 to 2,078 ns at the
+       800 ps period.
