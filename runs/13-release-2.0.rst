@@ -56,7 +56,8 @@ Trial layouts
   buffers. The credit now serves both modes (``constraints/lane_credit.sdc``).
 * Run 33: the lane's sign-offs at both grades on the same layout passed all
   but two checks: ``sdc``, since the configurations still held the bus's
-  ``-min`` to 0 (fixed, and run 33's ``--only sdc`` passed 23 of 23), and
+  ``-min`` to 0 (fixed, and ``tsb_lane`` with ``--only sdc`` then passed 23
+  of 23), and
   ``record``, whose rows were revision B's.
 * Run 34: the tops' sign-offs at both grades passed all but ``levels``
   (the lane's run 33 said FAIL) and ``record``. The top at 800 ps counted
@@ -208,7 +209,14 @@ from the trial build, whose DEF have the same checksums).
 CI
 --
 
-{CI_TEXT}
+Run 37 ran ``.ci/run`` on a clean clone of ``0284be6`` (the release commit
+with its records) with an empty HOME, after run 36, on an otherwise idle
+machine: 12 of 12 steps passed in 11.5 minutes (74 CPU minutes). The three
+groups run side by side: the bench, mutants and coverage of both levels at
+800 ps with the latency traces and the link restart test; the bench at
+888.9 ps on both levels; and the lane's flow through global placement, its
+equivalence, the floorplan check and the early sign-off of both levels at
+800 ps. Run 28 (the fold, loaded by other runs) had taken 15 minutes.
 
 Not done, not checked
 ---------------------

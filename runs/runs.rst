@@ -96,12 +96,14 @@ Run    Inputs                      Level     Stage reached          WNS      TNS
                                              sdc and record FAIL
 34     run 32's layouts            tops      sign-off, 28 PASS,     +7.5     0       +6.5    3 edges   0    2,044 um2, 53.3%
                                              levels, record FAIL
-35     ``629000b``, own clone      both      mutant draws, seeds    -        -       -       -         -    -
+35     ``4b6c431``, own clone      both      mutant draws, seeds    -        -       -       -         -    -
                                              2 to 6: all pass
 36     ``6ddc293``, clean clone    lanes     release, PASS          +39.9    0       +9.2    1 edge    0    3,253 um2, 61.9%
 36     same                        tops      release, PASS;         +7.5     0       +6.5    3 edges   0    2,044 um2, 53.3%
-                                             checks 16 of 16 and 5 of 5
-37     ``HEAD``, clean clone      CI        {CI_RESULT}
+                                             checks 16 of 16 and
+                                             5 of 5
+37     ``0284be6``, clean clone    CI        12 of 12 passed in     -        -       -       -         -    -
+       after run 36                          11.5 min
 38     copy of runs 33 and 34's    both      checks, model          -        -       -       -         -    -
        build                                 figures, hand-off
 =====  ==========================  ========  =====================  =======  ======  ======  ========  ===  =====================

@@ -95,7 +95,7 @@ Revision C's targets, measured in run 36 (both grades unless marked):
 | Die area | tsb <= 43,461 um2, lane <= 5,531 um2 | 43,460 and 5,530 um2 | the same | sign-off goals |
 | SLVT share | <= 28% | lane 5.0%, top 4.2%, die 4.9% | the same layout | check-vt-utilization |
 | Static IR drop | lane <= 1.0%, top <= 2.0% | lane 0.35%, top 1.68% | lane 0.31%, top 1.52% | sign-off ir |
-| Utilization, floorplan / routed | 58% lane, 52% top at the floorplan | lane 58.2% / 61.9%, top 52.1% / 53.3% | the same layout | floorplan check, check-vt-utilization |
+| Utilization, floorplan / routed | 58% lane, 52% top at the floorplan | lane 58.2% / 61.9%, top 52.1% / 53.3% | the same layout | floorplan check on run 36's build, check-vt-utilization |
 | DRC / LVS, router violations | clean | 0 / pass, 0 at both levels | the same | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 29 and 20 (survivor: mutant 6, proved unseen at the ports) | the same | sign-off mutants |
 | Coverage, lines and branches | >= 90% | 100% / 100% at both levels | the same | sign-off coverage |
