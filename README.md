@@ -28,7 +28,8 @@ is `doc/plan.rst`, "Revision C", and the record `runs/13-release-2.0.rst`.
 36) gave **SIGNOFF PASS** on `tsb_lane_1250`, `tsb_lane`, `tsb_1250` and
 `tsb` (27, 27, 29 and 29 checks), and again with the
 release bars on all four; the project checks passed 16 of 16 at 800 ps and
-5 of 5 at 888.9 ps. The commits after `6ddc293` add the records,
+5 of 5 at 888.9 ps. CI on a clean clone after it passed 12 of 12 steps in
+11.5 minutes (run 37). The commits after `6ddc293` add the records,
 `runs/`, the README and the documents' text only.
 
 What changed:
@@ -51,8 +52,8 @@ What changed:
   the earliest). FF hold is a goal of +5 ps in every configuration and in
   flat timing.
 - The scan chains of one clock are balanced to within 20 flops of their
-  mean (lane 1,007 to 1,038 flops, 1,141 before), and the scan check is
-  bounded by it.
+  mean (lane 1,007 to 1,038 flops, 826 to 1,148 in revision B), and the
+  scan check is bounded by it.
 - The hand-off carries models, constraints and capture tables of both
   grades (`doc/integration.rst`).
 - The top's seed 2 mutant 109 has its test (`make check-restart`), the
