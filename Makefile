@@ -10,7 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 design_files = $(if $(wildcard designs/$(1).json),$(shell python3 flow/design_files.py designs/$(1).json),$(error designs/$(1).json is missing))
 
-LAYOUT_COMMON = flow/kit.mk flow/tapcell.tcl flow/scan_swap.tcl flow/scan_chains.tcl flow/spares.tcl flow/placed.tcl \
+LAYOUT_COMMON = flow/kit.mk flow/flop_flavour.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/scan_chains.tcl flow/spares.tcl flow/placed.tcl \
                 tools/layout_settings.tcl
 CLOCK_COMMON  = flow/post_cts.tcl flow/scan_reorder.tcl flow/scan_chains.tcl
 ROUTE_COMMON  = flow/route_estimates.tcl tools/routed_repair.tcl
@@ -40,7 +40,7 @@ TOP_NETLIST    = $(TOP_DIR)/synth/tsb.v
 TOP_RESULTS    = $(call layout_results,tsb,$(TOP_DIR))
 TOP_LOGS       = $(subst /results/,/logs/,$(TOP_RESULTS))
 TOP_LAYOUT     = $(LAYOUT_COMMON) flow/tsb/config.mk flow/tsb/floorplan.tcl flow/tsb/pdn.tcl \
-                 flow/tsb/scan.tcl
+                 flow/tsb/scan.tcl flow/tsb/link_clocks.tcl
 TOP_CLOCKS     = $(CLOCK_COMMON) flow/tsb/clock_tree.tcl flow/tsb/sram_clocks.tcl
 TOP_FINAL      = $(TOP_DIR)/final
 top_libs       = $($(1)_CELL_LIBS) $(SRAM_LIBS) $(abspath $(2))/tsb_lane_$(3).lib

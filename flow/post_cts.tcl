@@ -14,7 +14,10 @@ reorder_chains $::env(REPORTS_DIR)/scan_order.rpt
 estimate_parasitics -placement
 
 # REPAIR
+source $::env(PROJECT_DIR)/flow/flop_flavour.tcl
+restore_flop_flavour "placement"
 repair_timing_helper
+restore_flop_flavour "repair after the tree"
 detailed_placement
 check_placement -verbose
 

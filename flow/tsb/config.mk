@@ -50,6 +50,8 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/placed.tcl
 export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/tsb/scan.tcl
 export SPARE_GROUPS = 36
 export SPARE_REACH_UM = 40
+export LINK_CLOCK_TCL = $(PROJECT_DIR)/flow/tsb/link_clocks.tcl
+export LINK_CLOCK_CELL = BUFx6f_ASAP7_75t_SL
 export SCAN_LEAF_CHANGE_UM = 4
 export SCAN_CHAIN_TOLERANCE = 20
 export PLACE_DENSITY = 0.60
@@ -58,8 +60,9 @@ export PLACE_DENSITY = 0.60
 # One tree from the north pin reaches the four lane clock pins and the
 # top's own flops, and balances them against the tree inside the lane as
 # its view gives it. The SRAMs join the register tree after it is built.
-# Only core_clk gets a tree: each rx_clk port abuts its lane's pin, and a
-# buffer there could only stand north of the lane, 80 um away.
+# Only core_clk gets a tree. Each rx_clk port has one buffer, set beside
+# its lines' port buffers after global placement (link_clocks.tcl), which
+# the lane's own tree follows.
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/tsb/clock_tree.tcl
 export CTS_ARGS               = -clk_nets core_clk -max_skew 20 -buf_list {$(CLOCK_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -71,12 +74,12 @@ export LAYOUT_SDC             = $(SDC_FILE)
 # Every SRAM input needs 50 ps of hold at every corner, and gets it from
 # repair against the SRAM's view, 10% derated. The smallest hold cell gives
 # so little of that that repair took two or three a pin, so it is barred
-# here. Hold is repaired again on the extracted routes, as in the lane, and
-# needs no margin before routing: the flow reads the top's hold 2.4 ps
-# worse than the sign-off.
+# here. With LVT flops the SRAM inputs lose about 7 ps of clock-to-Q at FF,
+# so hold is repaired to 5 ps before routing and again on the extracted
+# routes, where the flow read the top's hold 2.4 ps worse than the sign-off.
 override DONT_USE_CELLS += HB1xp67_ASAP7*
-export HOLD_SLACK_MARGIN  = 0
-export ROUTED_HOLD_MARGIN = 2
+export HOLD_SLACK_MARGIN  = 5
+export ROUTED_HOLD_MARGIN = 5
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/tsb/route_layers.tcl

@@ -177,9 +177,11 @@ proc spread_pins {names edge from to layer} {
 # Link pins sit on M7 right above the lane's own pin on the die edge. The
 # data, frame and reset ports each keep their port buffer, which stands in
 # the nearest channel or margin at the south edge, with its wires on M6
-# over the lane's edge. The clock port drops to the lane's pin through a
-# via stack. A port that only abutted the lane's pin would have no wire for
-# extraction to find, and sign-off wants a buffer at every switching port.
+# over the lane's edge. The clock port gets a buffer of the same cell
+# beside them after global placement (link_clocks.tcl), so that it carries
+# the lines' detour. A port that only abutted the lane's pin would have no
+# wire for extraction to find, and sign-off wants a buffer at every
+# switching port.
 for {set k 0} {$k < 4} {incr k} {
   set lane [$block findInst u_lane$k]
   foreach pin [$lane getITerms] {
