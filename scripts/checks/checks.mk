@@ -93,14 +93,40 @@ check-flat-timing-faults: $(CHECK_FLAT)
 	  echo "FAULT MISSED: a hold goal of 1000 ps passed"; exit 1; \
 	else echo "FAULT SEEN: a hold goal of 1000 ps failed"; fi
 
-check-clocks: $(CHECK_FLAT)
+# The clock, capture and Gray checks read the functional sessions only.
+CHECK_FUNC = $(filter $(CHECKS_DIR)/flat/func_%,$(CHECK_FLAT))
+
+check-clocks: $(CHECK_FUNC)
 	@tclsh $(CHECKS_CODE)/clocks.tcl $(CHECKS_DIR)/flat $(CHECK_CORNERS)
+
+# CAPTURE
+# The capture is timed in three cases of the ports' driving cells: as the
+# constraints have them, with none on the rx_clk ports (worst for setup) and
+# with none on the link lines (worst for hold). Each extra case is a short
+# functional session of its own that times the capture flops alone.
+CHECK_DRIVE_CASES = no_clock_cell no_line_cell
+CHECK_DRIVE = $(foreach case,$(CHECK_DRIVE_CASES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/drive/$(case)_$(corner).done))
+
+$(CHECKS_DIR)/drive/%.done: check-always
+	@echo "capture timing: $*"
+	@$(call check_session,$@,$(call check_flat_inputs,func,$(call check_corner_of,$*)),$(CHECKS_DIR)/drive/$*.log,\
+	  rm -rf $(CHECKS_DIR)/drive/$* && CHECK_MODE=func CHECK_CORNER=$(call check_corner_of,$*) \
+	  CHECK_DRIVE=$(call check_level_of,$*) CHECK_OUT=$(CHECKS_DIR)/drive/$* \
+	  CHECK_LIBS="$(check_cells_$(call check_corner_of,$*)) $(SRAM_LIBS)" \
+	  CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  CHECK_LANE_SPEF=$(CHECK_LANE_SPEF_$(call check_corner_of,$*)) \
+	  CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_$(call check_corner_of,$*)) \
+	  CHECK_SDC="$(call check_flat_sdc,func)" \
+	  CHECK_EDITS=$(CHECK_EDITS) $(check_timer) $(CHECKS_CODE)/flat_timing.tcl)
 
 # The capture table is a hand-off deliverable, copied into runs/ with the
 # run that it belongs to.
-check-capture: $(CHECK_FLAT)
-	@CHECK_SOURCE="$(CHECK_TOP_NETLIST) and $(CHECK_LANE_NETLIST)" CHECK_GRADE_SDC=constraints/grade_$(CHECK_GRADE).sdc \
-	  tclsh $(CHECKS_CODE)/capture.tcl $(CHECKS_DIR)/flat $(CHECKS_DIR)/capture_table.rst $(CHECK_CORNERS)
+check_capture = CHECK_SOURCE="$(CHECK_TOP_NETLIST) and $(CHECK_LANE_NETLIST)" \
+  CHECK_GRADE_SDC=constraints/grade_$(CHECK_GRADE).sdc CHECK_GRADE=$(CHECK_GRADE) \
+  tclsh $(CHECKS_CODE)/capture.tcl
+
+check-capture: $(CHECK_FUNC) $(CHECK_DRIVE)
+	@$(check_capture) $(CHECKS_DIR) $(CHECKS_DIR)/capture_table.rst $(CHECK_CORNERS)
 
 # The top holds the lane's hold credit at the lanes' core-side inputs.
 # CHECK_LANE_SDC names other constraints, as the case in tests/cases/checks
@@ -115,7 +141,7 @@ check-lane-inputs-faults: $(CHECK_FLAT)
 	  echo "FAULT MISSED: a credit of 100 ps passed"; exit 1; \
 	else echo "FAULT SEEN: a credit of 100 ps failed"; fi
 
-check-gray-skew: $(CHECK_FLAT)
+check-gray-skew: $(CHECK_FUNC)
 	@tclsh $(CHECKS_CODE)/gray_skew.tcl $(CHECKS_DIR)/flat $(CHECK_CORNERS)
 
 # The slew limit is held at the typical corner too, in sessions of its own.

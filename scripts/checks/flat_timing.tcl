@@ -41,10 +41,51 @@ foreach lane $lanes {
   read_spef -path $lane $env(CHECK_LANE_SPEF)
 }
 
+# DRIVING CELLS
+# A capture case without the driving cell on some ports leaves those ports
+# out of set_driving_cell while the constraints are read. The timer keeps a
+# driving cell once it is set, and set_drive or set_input_transition on the
+# port afterwards change nothing, so the cell cannot be taken off later.
+set drive_case [expr {[info exists env(CHECK_DRIVE)] ? $env(CHECK_DRIVE) : ""}]
+set undriven_count 0
+switch -- $drive_case {
+  "" {}
+  no_clock_cell { set undriven {rx_clk*} }
+  no_line_cell  { set undriven {rx_data* rx_frame*} }
+  default { error "unknown capture case $drive_case" }
+}
+if {$drive_case ne ""} {
+  rename set_driving_cell sdc_set_driving_cell
+  proc set_driving_cell {args} {
+    set kept {}
+    foreach port [lindex $args end] {
+      set name [get_full_name $port]
+      set matched 0
+      foreach pattern $::undriven {
+        if {[string match $pattern $name]} {
+          set matched 1
+        }
+      }
+      if {$matched} {
+        incr ::undriven_count
+      } else {
+        lappend kept $port
+      }
+    }
+    sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
+  }
+}
+
 # The port budgets count from the mean arrival of the built trees.
 set ::clock_tree_built 1
 foreach sdc $env(CHECK_SDC) {
   read_sdc $sdc
+}
+if {$drive_case ne ""} {
+  set expected [llength [get_ports $undriven]]
+  if {$expected == 0 || $undriven_count != $expected} {
+    error "$drive_case: $undriven_count of $expected ports left without their driving cell"
+  }
 }
 set_propagated_clock [all_clocks]
 
@@ -75,6 +116,80 @@ foreach line [split $report \n] {
   }
 }
 table unannotated.tsv {driver loads} $missing
+
+# CLOCK ARRIVAL
+# Latency of the active edge at every register and SRAM clock pin, early
+# and late, with the SDC's derates. Clock gates are no sinks. Every clock is
+# made with a 50 % duty cycle, so the falling edge is at half the period.
+proc group_of {name} {
+  foreach lane $::lanes {
+    if {[string match $lane/* $name]} {
+      return $lane
+    }
+  }
+  return top
+}
+
+proc clock_arrivals {clocks} {
+  set rows {}
+  foreach clock $clocks {
+    set name [get_full_name $clock]
+    set half [expr {[get_property $clock period] / 2.0}]
+    foreach {edge option shift} [list rise -rise_clock 0.0 fall -fall_clock $half] {
+      foreach pin [all_registers $option $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+          continue
+        }
+        set early [expr {[get_property $pin arrival_min_$edge] - $shift}]
+        set late [expr {[get_property $pin arrival_max_$edge] - $shift}]
+        lappend rows [list $name [get_full_name $cell] $edge [get_full_name $pin] $early $late]
+      }
+    }
+  }
+  return $rows
+}
+
+proc latency_of {arrivals} {
+  set latency {}
+  foreach row $arrivals {
+    lassign $row clock cell edge pin early late
+    dict set latency $cell [list $edge $early $late]
+  }
+  return $latency
+}
+
+# CAPTURE
+# Each data and frame line of a link ends on one rising-edge and one
+# falling-edge capture flop. The data arrival at the flop shows the lines'
+# own driving cells.
+proc capture_rows {latency} {
+  set rows {}
+  foreach port [get_ports {rx_data* rx_frame*}] {
+    set port_name [get_full_name $port]
+    foreach end [get_fanout -from $port -endpoints_only -flat] {
+      set cell [get_cells -of_objects $end]
+      set cell_name [get_full_name $cell]
+      if {![dict exists $latency $cell_name]} {
+        error "$port_name ends on $cell_name, which is no register"
+      }
+      lassign [dict get $latency $cell_name] edge early late
+      set data_early [expr {min([get_property $end arrival_min_rise], [get_property $end arrival_min_fall])}]
+      set data_late [expr {max([get_property $end arrival_max_rise], [get_property $end arrival_max_fall])}]
+      lappend rows [list $port_name [group_of $cell_name] $edge $cell_name \
+        [number [get_property $end slack_max]] [number [get_property $end slack_min]] \
+        [number $early] [number $late] [number $data_early] [number $data_late]]
+    }
+  }
+  table capture.tsv {port lane edge flop setup hold early late data_early data_late} $rows
+}
+
+# A capture case times its capture flops and nothing else.
+if {$drive_case ne ""} {
+  capture_rows [latency_of [clock_arrivals [get_clocks rx_clk*]]]
+  puts "flat timing: capture without the driving cells of $drive_case at $corner written to $out"
+  exit
+}
 
 # SLACK
 set rows {}
@@ -111,37 +226,13 @@ foreach pin $tree_pins {
 }
 table slews.tsv {pin slew} $rows
 
-# CLOCK ARRIVAL
-# Latency of the active edge at every register and SRAM clock pin, early
-# and late, with the SDC's derates. Clock gates are no sinks. Every clock is
-# made with a 50 % duty cycle, so the falling edge is at half the period.
-proc group_of {name} {
-  foreach lane $::lanes {
-    if {[string match $lane/* $name]} {
-      return $lane
-    }
-  }
-  return top
-}
-
+# CLOCK SINKS
+set arrivals [clock_arrivals [all_clocks]]
+set latency [latency_of $arrivals]
 set rows {}
-set latency {}
-foreach clock [all_clocks] {
-  set name [get_full_name $clock]
-  set half [expr {[get_property $clock period] / 2.0}]
-  foreach {edge option shift} [list rise -rise_clock 0.0 fall -fall_clock $half] {
-    foreach pin [all_registers $option $clock -clock_pins] {
-      set cell [get_cells -of_objects $pin]
-      if {[string match ICG* [get_property $cell ref_name]]} {
-        continue
-      }
-      set early [expr {[get_property $pin arrival_min_$edge] - $shift}]
-      set late [expr {[get_property $pin arrival_max_$edge] - $shift}]
-      set pin_name [get_full_name $pin]
-      dict set latency [get_full_name $cell] [list $edge $early $late]
-      lappend rows [list $name [group_of $pin_name] $edge $pin_name [number $early] [number $late]]
-    }
-  }
+foreach row $arrivals {
+  lassign $row name cell edge pin_name early late
+  lappend rows [list $name [group_of $pin_name] $edge $pin_name [number $early] [number $late]]
 }
 
 # The lane's clock pins are read at the first cells inside the lane, which
@@ -195,25 +286,7 @@ foreach lane $lanes {
 table lane_inputs.tsv {lane net pin early mean} $rows
 
 if {$mode eq "func"} {
-  # CAPTURE
-  # Each data and frame line of a link ends on one rising-edge and one
-  # falling-edge capture flop.
-  set rows {}
-  foreach port [get_ports {rx_data* rx_frame*}] {
-    set port_name [get_full_name $port]
-    foreach end [get_fanout -from $port -endpoints_only -flat] {
-      set cell [get_cells -of_objects $end]
-      set cell_name [get_full_name $cell]
-      if {![dict exists $latency $cell_name]} {
-        error "$port_name ends on $cell_name, which is no register"
-      }
-      lassign [dict get $latency $cell_name] edge early late
-      lappend rows [list $port_name [group_of $cell_name] $edge $cell_name \
-        [number [get_property $end slack_max]] [number [get_property $end slack_min]] \
-        [number $early] [number $late]]
-    }
-  }
-  table capture.tsv {port lane edge flop setup hold early late} $rows
+  capture_rows $latency
 
   # GRAY POINTERS
   # Arrival at the first synchronizer stage counts from the launching edge,
