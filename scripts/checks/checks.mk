@@ -58,7 +58,7 @@ check_session = if $(CHECKS_CODE)/fresh.sh $(1) $(2); then echo "up to date: $(1
 
 .PHONY: checks check-flat-timing check-clocks check-capture check-gray-skew check-vt-utilization \
         check-xprop check-shift-timing check-scan check-scan-faults check-clock-slew check-die-bounds check-latency check-always \
-        check-lane-inputs check-lane-inputs-faults check-flat-timing-faults
+        check-lane-inputs check-lane-inputs-faults check-flat-timing-faults check-capture-faults
 check-always: ;
 
 # FLAT TIMING
@@ -127,6 +127,30 @@ check_capture = CHECK_SOURCE="$(CHECK_TOP_NETLIST) and $(CHECK_LANE_NETLIST)" \
 
 check-capture: $(CHECK_FUNC) $(CHECK_DRIVE)
 	@$(check_capture) $(CHECKS_DIR) $(CHECKS_DIR)/capture_table.rst $(CHECK_CORNERS)
+
+# Each case breaks one bound: a late link clock the balance, a narrower eye
+# the 25 ps floor. Both are timed in the signed-off case at SS, where the
+# balance applies, in a session of their own.
+CHECK_CAPTURE_FAULTS = tests/cases/checks/capture_clock_late.tcl:apart tests/cases/checks/capture_eye_narrow.tcl:under
+
+check-capture-faults:
+	@missed=0; \
+	for fault in $(CHECK_CAPTURE_FAULTS); do \
+	  edits=$${fault%%:*}; reason=$${fault##*:}; \
+	  scratch=$(CHECKS_DIR)/capture-faults/$$(basename $$edits .tcl); \
+	  rm -rf $$scratch && mkdir -p $$scratch; \
+	  if ! $(MAKE) --no-print-directory $$scratch/flat/func_SS.done CHECKS_DIR=$$scratch CHECK_EDITS=$$edits \
+	      > $$scratch/session.txt 2>&1; then \
+	    echo "FAULT MISSED: $$edits did not time"; tail -5 $$scratch/session.txt; missed=1; continue; fi; \
+	  if CHECK_CAPTURE_CASES=signed_off CHECK_GRADE=1250 $(check_capture) $$scratch $$scratch/capture_table.rst SS \
+	      > $$scratch/capture.txt 2>&1; then \
+	    echo "FAULT MISSED: $$edits passed"; missed=1; continue; fi; \
+	  if ! grep -qw $$reason $$scratch/capture.txt; then \
+	    echo "FAULT MISSED: $$edits failed otherwise"; tail -8 $$scratch/capture.txt; missed=1; continue; fi; \
+	  sed -n '/, signed-off, SS/,/^$$/p' $$scratch/capture.txt; \
+	  grep -w $$reason $$scratch/capture.txt | sed "s|^|FAULT SEEN ($$edits): |"; \
+	done; \
+	[ $$missed -eq 0 ]
 
 # The top holds the lane's hold credit at the lanes' core-side inputs.
 # CHECK_LANE_SDC names other constraints, as the case in tests/cases/checks
