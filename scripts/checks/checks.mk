@@ -345,8 +345,10 @@ CHECK_TARGETS = check-flat-timing check-clocks check-capture check-gray-skew che
                 check-clock-slew check-vt-utilization check-xprop check-scan check-die-bounds \
                 check-abstracts handoff-check check-models check-latency check-cell-classes
 
-# The checks whose figures follow the period, again at the 1,125 MHz grade.
-CHECK_GRADE_TARGETS = check-flat-timing check-capture check-lane-inputs check-shift-timing check-clock-slew
+# The checks run again at the 1,125 MHz grade: those whose figures follow
+# the period, and the clock and Gray checks on that grade's own sessions.
+CHECK_GRADE_TARGETS = check-flat-timing check-clocks check-capture check-gray-skew check-lane-inputs \
+                      check-shift-timing check-clock-slew
 
 .PHONY: checks-1125
 checks-1125:
