@@ -4,7 +4,7 @@
 # behind the port's driving cell. From a balanced capture near 65 ps of
 # setup and hold window slack, setup rises to about 80 ps and hold falls to
 # about 50 ps: 30 ps apart, which fails the 20 ps balance, while hold
-# without the line cells stays near 40 ps, above the 25 ps floor.
+# without the line cells stays near 44 ps, above the 25 ps floor.
 set early 15
 foreach clock [get_clocks rx_clk*] {
   set link [string range [get_name $clock] 6 end]
