@@ -1420,7 +1420,10 @@ with the run that they belong to.
 
 The table has one section for each lane and corner (``u_lane0 at SS`` and so
 on), and two rows for each of the 24 data lines and the frame line, one for
-the rising-edge and one for the falling-edge capture flop.
+the rising-edge and one for the falling-edge capture flop. After them come
+the worst setup and hold window slack of each lane and corner in each of the
+three driving-cell cases below, with the balance, and the arrival shifts of
+the two extra cases.
 
 .. list-table::
    :header-rows: 1
@@ -1484,12 +1487,69 @@ The setup slacks count on the driving cell at the ``rx_clk<k>`` port. At
 SS the ``BUFx4_ASAP7_75t_L`` delays the capturing edge by 14.6 ps at the
 pin, against 8.3 ps on the line, and its slower edge shortens the lane's
 setup time, about 24 ps together at ``rx_data0[11]`` (see "Models against
-layouts"). Without that cell the worst setup window slack would be about
-9 ps at 1,250 MHz, under the 25 ps target, and about 30 ps at 1,125 MHz. A
-chip whose link clock reaches the pin earlier against its lines, or with a
-sharper edge, than through a ``BUFx4_ASAP7_75t_L`` loses that margin. It
-must then time the capture with its own clock driver through the timing
-models, which start at the clock pin.
+layouts"). The check therefore times the capture in three cases:
+
+* signed-off: the driving cell on the clock and the lines, as the
+  constraints have it;
+* no clock cell: no driving cell on the ``rx_clk`` ports, the worst case for
+  setup;
+* no line cell: no driving cell on the ``rx_data`` and ``rx_frame`` ports,
+  the worst case for hold.
+
+The timer keeps a driving cell once it is set, and a later ``set_drive`` or
+``set_input_transition`` on the port is ignored. Each extra case is
+therefore a short functional session of its own, which leaves its ports out
+of ``set_driving_cell`` while the constraints are read. Without the clock
+cell the late clock arrival at the capture flops drops by 30.8 ps at SS and
+15.0 ps at FF. Without the line cells the early data arrival drops by 9.1
+to 9.7 ps at SS and 4.3 to 4.5 ps at FF. The check fails if an extra case
+moves those arrivals by less than 1 ps at any capture flop, since the cell
+was then not removed.
+
+Every window slack must be at least 25 ps in all three cases, at both
+corners and both grades. In the signed-off case at SS at 1,250 MHz, each
+lane's worst setup and worst hold window slack must also lie within 20 ps
+of each other, so that the capture edge sits near the middle of the eye.
+``make check-capture-faults`` shows each bound failing on its own: the
+link lines 15 ps early against their clock break the balance, and 50 ps
+more clock uncertainty on the link clocks breaks the floor. Run 36's layout
+with its lines 34 ps early, which balances it at about 67 ps of setup and
+hold at SS, passes every bound. With each fault input added it fails only
+that input's bound: the balance at 29.4 to 30.8 ps with hold no lower than
+44.0 ps, or the floor at 16.7 ps with a balance of 0.8 ps at most.
+
+Run 36's worst window slacks in ps, setup / hold, over the four lanes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Case
+     - 1,250 MHz, SS
+     - 1,250 MHz, FF
+     - 1,125 MHz, SS
+     - 1,125 MHz, FF
+   * - signed-off
+     - 32.7 / 100.8
+     - 67.8 / 105.7
+     - 54.2 / 122.8
+     - 89.3 / 127.7
+   * - no clock cell
+     - 9.5 / 133.3
+     - 55.6 / 120.6
+     - 30.9 / 155.3
+     - 77.0 / 142.6
+   * - no line cell
+     - 46.6 / 93.0
+     - 74.5 / 102.4
+     - 68.1 / 115.0
+     - 95.9 / 124.4
+
+The lanes' balance at SS at 1,250 MHz is 67.2 to 68.6 ps. Run 36 thus fails
+the capture check at 1,250 MHz on the balance and on setup without the
+clock cell, and passes it at 1,125 MHz. A chip whose link clock driver is
+faster than a ``BUFx4_ASAP7_75t_L`` lies between the signed-off and the no
+clock cell case.
 
 Power and IR drop
 -----------------

@@ -89,6 +89,8 @@ Revision C's targets, measured in run 36 (both grades unless marked):
 | rx_clk skew, 50 capture flops / rest | <= 30 / 80 ps | 2.4 / 2.2 ps (SS) | the same | check-clocks |
 | Clock-pin slew, TT | <= 60 ps | lane 32.4 ps, top 41.3 ps | the same | sign-off clocks |
 | Capture window slack, every line | >= 25 ps | setup 32.7 ps, hold 100.8 ps (SS) | setup 54.2 ps, hold 122.8 ps (SS) | check-capture, `runs/capture_table.rst` |
+| Capture window slack without the rx_clk driving cell / without the line driving cells | >= 25 ps | setup 9.5 ps (fails) / hold 93.0 ps (SS) | setup 30.9 ps / hold 115.0 ps (SS) | check-capture |
+| Capture balance, each lane's worst setup against worst hold, SS | within 20 ps at 1,250 MHz | 67.2 to 68.6 ps (fails) | not bounded | check-capture |
 | Gray pointer skew | <= 400 ps | 65.5 ps | the same | check-gray-skew |
 | Trigger out after the lane's output register | <= 8 cycles | 4 cycles on RTL and on both levels' synthesis and final netlists | the same function | check-latency |
 | smp_data after the lane's output register | 1,028 cycles | 1,028 cycles on the same builds | the same function | check-latency |
@@ -347,7 +349,7 @@ that each runs are listed in `tools/README.rst`.
 | `make handoff` | the hand-off in `build/handoff/` for both grades, spare-cell lists and both capture tables included |
 | `make handoff-check` | each hand-off SDC read alone at SS and FF, against the sign-off of its grade's configuration |
 | `make compare-grade-models` | each functional and merged timing model of the hand-off against its model of the other grade |
-| `make checks`, `make checks-1125` | at 800 ps: flat timing with FF hold held to +5 ps, clocks, the lanes' input arrivals against their hold credit, capture table, Gray skew, shift timing, clock slew, Vt and utilization, four-state run, scan chain balance and shift, die bounds, abstracts, plain constraints, timing models, latency, cell classes; at 888.9 ps again those that follow the period (flat timing, capture table, lane inputs, shift timing, clock slew) |
+| `make checks`, `make checks-1125` | at 800 ps: flat timing with FF hold held to +5 ps, clocks, the lanes' input arrivals against their hold credit, capture table, Gray skew, shift timing, clock slew, Vt and utilization, four-state run, scan chain balance and shift, die bounds, abstracts, plain constraints, timing models, latency, cell classes; at 888.9 ps again flat timing, clocks, capture table, Gray skew, lane inputs, shift timing and clock slew |
 | `make check-floorplan` | utilization, keep-outs, pins, macros, chains and spare cells of both placed levels |
 | `make check-cell-classes` | the cell breakdown of both levels against the class goals |
 | `make cell-breakdown` | placed cells of each level by class, into `runs/cell_breakdown.rst` |
@@ -358,6 +360,7 @@ that each runs are listed in `tools/README.rst`.
 | `make model-figures` | boundary figures of each timing model against its layout |
 | `make timing-classes`, `make timing-classes-table` | every endpoint of a routed build's flat hierarchy under a margin, by path class and unit, at either grade |
 | `make check-lane-inputs-faults`, `make check-flat-timing-faults` | the lane-input check with a credit of 100 ps and flat timing with a hold goal of 1,000 ps, which must fail |
+| `make check-capture-faults` | the capture check with the link lines 15 ps early against their clock, which must fail on the balance, and with 50 ps more link clock jitter, which must fail on the 25 ps floor |
 | `make check-scan-faults` | the walk of the lane's scan chains with sixty flops moved from one chain to another, which must fail on the chains' balance |
 | `make check-restart`, `make check-restart-faults` | link restarts a few edges after a start of each lane's elastic buffer on RTL, and the same on the top's seed 2 mutant 109, which must fail |
 
