@@ -58,7 +58,7 @@ check_session = if $(CHECKS_CODE)/fresh.sh $(1) $(2); then echo "up to date: $(1
 
 .PHONY: checks check-flat-timing check-clocks check-capture check-gray-skew check-vt-utilization \
         check-xprop check-shift-timing check-scan check-scan-faults check-clock-slew check-die-bounds check-latency check-always \
-        check-lane-inputs check-lane-inputs-faults check-flat-timing-faults
+        check-lane-inputs check-lane-inputs-faults check-flat-timing-faults check-capture-faults
 check-always: ;
 
 # FLAT TIMING
@@ -93,14 +93,64 @@ check-flat-timing-faults: $(CHECK_FLAT)
 	  echo "FAULT MISSED: a hold goal of 1000 ps passed"; exit 1; \
 	else echo "FAULT SEEN: a hold goal of 1000 ps failed"; fi
 
-check-clocks: $(CHECK_FLAT)
+# The clock, capture and Gray checks read the functional sessions only.
+CHECK_FUNC = $(filter $(CHECKS_DIR)/flat/func_%,$(CHECK_FLAT))
+
+check-clocks: $(CHECK_FUNC)
 	@tclsh $(CHECKS_CODE)/clocks.tcl $(CHECKS_DIR)/flat $(CHECK_CORNERS)
+
+# CAPTURE
+# The capture is timed in three cases of the ports' driving cells: as the
+# constraints have them, with none on the rx_clk ports (worst for setup) and
+# with none on the link lines (worst for hold). Each extra case is a short
+# functional session of its own that times the capture flops alone.
+CHECK_DRIVE_CASES = no_clock_cell no_line_cell
+CHECK_DRIVE = $(foreach case,$(CHECK_DRIVE_CASES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/drive/$(case)_$(corner).done))
+
+$(CHECKS_DIR)/drive/%.done: check-always
+	@echo "capture timing: $*"
+	@$(call check_session,$@,$(call check_flat_inputs,func,$(call check_corner_of,$*)),$(CHECKS_DIR)/drive/$*.log,\
+	  rm -rf $(CHECKS_DIR)/drive/$* && CHECK_MODE=func CHECK_CORNER=$(call check_corner_of,$*) \
+	  CHECK_DRIVE=$(call check_level_of,$*) CHECK_OUT=$(CHECKS_DIR)/drive/$* \
+	  CHECK_LIBS="$(check_cells_$(call check_corner_of,$*)) $(SRAM_LIBS)" \
+	  CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  CHECK_LANE_SPEF=$(CHECK_LANE_SPEF_$(call check_corner_of,$*)) \
+	  CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_$(call check_corner_of,$*)) \
+	  CHECK_SDC="$(call check_flat_sdc,func)" \
+	  CHECK_EDITS=$(CHECK_EDITS) $(check_timer) $(CHECKS_CODE)/flat_timing.tcl)
 
 # The capture table is a hand-off deliverable, copied into runs/ with the
 # run that it belongs to.
-check-capture: $(CHECK_FLAT)
-	@CHECK_SOURCE="$(CHECK_TOP_NETLIST) and $(CHECK_LANE_NETLIST)" CHECK_GRADE_SDC=constraints/grade_$(CHECK_GRADE).sdc \
-	  tclsh $(CHECKS_CODE)/capture.tcl $(CHECKS_DIR)/flat $(CHECKS_DIR)/capture_table.rst $(CHECK_CORNERS)
+check_capture = CHECK_SOURCE="$(CHECK_TOP_NETLIST) and $(CHECK_LANE_NETLIST)" \
+  CHECK_GRADE_SDC=constraints/grade_$(CHECK_GRADE).sdc CHECK_GRADE=$(CHECK_GRADE) \
+  tclsh $(CHECKS_CODE)/capture.tcl
+
+check-capture: $(CHECK_FUNC) $(CHECK_DRIVE)
+	@$(check_capture) $(CHECKS_DIR) $(CHECKS_DIR)/capture_table.rst $(CHECK_CORNERS)
+
+# Each case breaks one bound: a late link clock the balance, a narrower eye
+# the 25 ps floor. Both are timed in the signed-off case at SS, where the
+# balance applies, in a session of their own.
+CHECK_CAPTURE_FAULTS = tests/cases/checks/capture_clock_late.tcl:apart tests/cases/checks/capture_eye_narrow.tcl:under
+
+check-capture-faults:
+	@missed=0; \
+	for fault in $(CHECK_CAPTURE_FAULTS); do \
+	  edits=$${fault%%:*}; reason=$${fault##*:}; \
+	  scratch=$(CHECKS_DIR)/capture-faults/$$(basename $$edits .tcl); \
+	  rm -rf $$scratch && mkdir -p $$scratch; \
+	  if ! $(MAKE) --no-print-directory $$scratch/flat/func_SS.done CHECKS_DIR=$$scratch CHECK_EDITS=$$edits \
+	      > $$scratch/session.txt 2>&1; then \
+	    echo "FAULT MISSED: $$edits did not time"; tail -5 $$scratch/session.txt; missed=1; continue; fi; \
+	  if CHECK_CAPTURE_CASES=signed_off CHECK_GRADE=1250 $(check_capture) $$scratch $$scratch/capture_table.rst SS \
+	      > $$scratch/capture.txt 2>&1; then \
+	    echo "FAULT MISSED: $$edits passed"; missed=1; continue; fi; \
+	  if ! grep -qw $$reason $$scratch/capture.txt; then \
+	    echo "FAULT MISSED: $$edits failed otherwise"; tail -8 $$scratch/capture.txt; missed=1; continue; fi; \
+	  sed -n '/, signed-off, SS/,/^$$/p' $$scratch/capture.txt; \
+	  grep -w $$reason $$scratch/capture.txt | sed "s|^|FAULT SEEN ($$edits): |"; \
+	done; \
+	[ $$missed -eq 0 ]
 
 # The top holds the lane's hold credit at the lanes' core-side inputs.
 # CHECK_LANE_SDC names other constraints, as the case in tests/cases/checks
@@ -115,7 +165,7 @@ check-lane-inputs-faults: $(CHECK_FLAT)
 	  echo "FAULT MISSED: a credit of 100 ps passed"; exit 1; \
 	else echo "FAULT SEEN: a credit of 100 ps failed"; fi
 
-check-gray-skew: $(CHECK_FLAT)
+check-gray-skew: $(CHECK_FUNC)
 	@tclsh $(CHECKS_CODE)/gray_skew.tcl $(CHECKS_DIR)/flat $(CHECK_CORNERS)
 
 # The slew limit is held at the typical corner too, in sessions of its own.
@@ -295,8 +345,10 @@ CHECK_TARGETS = check-flat-timing check-clocks check-capture check-gray-skew che
                 check-clock-slew check-vt-utilization check-xprop check-scan check-die-bounds \
                 check-abstracts handoff-check check-models check-latency check-cell-classes
 
-# The checks whose figures follow the period, again at the 1,125 MHz grade.
-CHECK_GRADE_TARGETS = check-flat-timing check-capture check-lane-inputs check-shift-timing check-clock-slew
+# The checks run again at the 1,125 MHz grade: those whose figures follow
+# the period, and the clock and Gray checks on that grade's own sessions.
+CHECK_GRADE_TARGETS = check-flat-timing check-clocks check-capture check-gray-skew check-lane-inputs \
+                      check-shift-timing check-clock-slew
 
 .PHONY: checks-1125
 checks-1125:
