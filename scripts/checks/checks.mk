@@ -56,7 +56,7 @@ check_session = if $(CHECKS_CODE)/fresh.sh $(1) $(2); then echo "up to date: $(1
   rm -f $(1) && mkdir -p $(dir $(3)) && { { $(4); } > $(3) 2>&1 || { tail -20 $(3); exit 1; }; } && \
   $(CHECKS_CODE)/fresh.sh --write $(1) $(2); fi
 
-.PHONY: checks check-flat-timing check-clocks check-capture check-gray-skew check-vt-utilization \
+.PHONY: checks check-flat-timing check-clocks check-capture check-gray-skew check-vt-utilization check-vt-utilization-faults \
         check-xprop check-shift-timing check-scan check-scan-faults check-clock-slew check-die-bounds check-latency check-always \
         check-lane-inputs check-lane-inputs-faults check-flat-timing-faults
 check-always: ;
@@ -155,8 +155,42 @@ $(CHECKS_DIR)/vt/%.done: check-always
 	  CHECK_OUT=$(CHECKS_DIR)/vt/$*.tsv CHECK_DB=$(call check_vt_db,$*) \
 	  CHECK_EDITS=$(CHECK_EDITS) $(check_timer) $(CHECKS_CODE)/vt_count.tcl)
 
+# Every final netlist is held to the kit's barred cells and the level's own
+# additions in its layout settings. A kit cell that the RTL instantiates by
+# name, such as the clock gate, is the designer's choice and stays allowed.
+check_level_barred = $(shell sed -n 's/^ *\(override  *\)\{0,1\}DONT_USE_CELLS *+= *//p' flow/$(1)/config.mk)
+
+# $(call barred_cells,level,netlist)
+barred_cells = python3 $(CHECKS_CODE)/barred_cells.py --level $(1) --kit "$(KIT_DONT_USE)" \
+  --own "$(call check_level_barred,$(1))" --rtl $(call design_files,$(1)) --netlist $(2)
+
 check-vt-utilization: $(CHECKS_DIR)/vt/tsb_lane.done $(CHECKS_DIR)/vt/tsb.done
-	@tclsh $(CHECKS_CODE)/vt_utilization.tcl $(CHECKS_DIR)/vt
+	@failed=0; \
+	tclsh $(CHECKS_CODE)/vt_utilization.tcl $(CHECKS_DIR)/vt || failed=1; \
+	echo; $(call barred_cells,tsb_lane,$(CHECK_LANE_NETLIST)) || failed=1; \
+	echo; $(call barred_cells,tsb,$(CHECK_TOP_NETLIST)) || failed=1; \
+	echo; [ $$failed -eq 0 ] && echo "VT CHECK PASS" || { echo "VT CHECK FAIL"; exit 1; }
+
+# The case swaps one of the lane's LVT scan flops to its RVT twin in a copy
+# of the lane's netlist. The lane's own netlist must pass, and the copy must
+# fail on that one instance alone.
+CHECK_BARRED_FAULT ?= tests/cases/checks/barred_flop.sh
+
+check-vt-utilization-faults:
+	@scratch=$(CHECKS_DIR)/vt-faults; \
+	rm -rf $$scratch && mkdir -p $$scratch; \
+	if ! $(call barred_cells,tsb_lane,$(CHECK_LANE_NETLIST)) > $$scratch/own.txt 2>&1; then \
+	  echo "FAULT MISSED: the lane's own netlist fails already"; tail -5 $$scratch/own.txt; exit 1; fi; \
+	instance=$$($(CHECK_BARRED_FAULT) $(CHECK_LANE_NETLIST) $$scratch/tsb_lane.v); \
+	if [ -z "$$instance" ]; then echo "FAULT MISSED: $(CHECK_BARRED_FAULT) swapped no flop"; exit 1; fi; \
+	if $(call barred_cells,tsb_lane,$$scratch/tsb_lane.v) > $$scratch/swapped.txt 2>&1; then \
+	  printf 'FAULT MISSED: %s on an RVT flop passed\n' "$$instance"; exit 1; fi; \
+	cat $$scratch/swapped.txt; \
+	if [ "$$(grep -c '^  barred ' $$scratch/swapped.txt)" != 1 ] || \
+	   ! grep '^  barred ' $$scratch/swapped.txt | grep -q -F -e " 1  kit SDF*_ASAP7_75t_R: $$instance" || \
+	   ! grep -q "BARRED CELLS FAIL, 1 instances of 1 barred cells" $$scratch/swapped.txt; then \
+	  printf 'FAULT MISSED: the check did not name %s alone\n' "$$instance"; exit 1; fi; \
+	printf 'FAULT SEEN: %s on SDFHx1_ASAP7_75t_R failed, and nothing else\n' "$$instance"
 
 # SIMULATION
 # The netlists run on the kit's cell models, written for every flavour, and
