@@ -38,6 +38,45 @@ dict with die {
 puts ""
 puts "Cells exclude fill, decap and tap cells. Utilization is the level's own cells,"
 puts "taps and SRAMs over its core, with the lanes left out at the top."
+
+# CELLS BY CLASS
+# Each class's count and the share of each flavour in it, printed and kept
+# as a table for the plan.
+set labels {
+  flops       "flops and latches"
+  clock_gates "clock gates"
+  clock_tree  "clock tree buffers and inverters"
+  hold        "hold buffers"
+  logic       "other logic"
+}
+set table {}
+lappend table ".. list-table::" "   :header-rows: 1" "" \
+  "   * - Level" "     - Class" "     - Cells" "     - LVT" "     - RVT" "     - SLVT"
+puts ""
+puts [format "%-9s %-33s %6s %14s %14s %14s" level class cells LVT RVT SLVT]
+foreach {level copies} $levels {
+  set rows [read_table $folder/${level}_classes.tsv]
+  if {[llength $rows] != [dict size $labels]} {
+    error "$level: [llength $rows] classes in $folder/${level}_classes.tsv"
+  }
+  foreach row $rows {
+    dict with row {
+      set cells [expr {$lvt + $rvt + $slvt}]
+      set shares {}
+      foreach count [list $lvt $rvt $slvt] {
+        lappend shares [expr {$cells ? [format "%d (%.1f%%)" $count [expr {100.0 * $count / $cells}]] : "0"}]
+      }
+      puts [format "%-9s %-33s %6d %14s %14s %14s" $level [dict get $labels $class] $cells {*}$shares]
+      lappend table "   * - $level" "     - [dict get $labels $class]" "     - $cells"
+      foreach share $shares {
+        lappend table "     - $share"
+      }
+    }
+  }
+}
+set handle [open $folder/table.rst w]
+puts $handle [join $table \n]
+close $handle
 puts ""
 puts "VT AND UTILIZATION [expr {$failed ? "FAIL" : "PASS"}] (SLVT at most [format %.0f $slvt_limit] % of cells)"
 exit $failed
