@@ -269,12 +269,22 @@ clocks, and the clock tree paths of ``core_clk``.
 setup and hold check whose condition is false under case analysis, and the
 same block without the conditions is seen to fail. Then the routed top is
 timed in each mode at SS and FF once with the merged model and once with the
-lane's model of that mode, and every endpoint must have the same slack. A
-merged model with the modes swapped (``tests/cases/models/swapped_modes.sh``)
-fails it. The check covers the 1,250 MHz set. The 1,125 MHz merged models are
-made by the same script and are not checked on their own. In run 38 every
-endpoint matched, 16,603 in functional mode and 16,490 in shift mode at each
-corner.
+lane's model of that mode, and every endpoint must have the same slack. This
+is done for both grades' merged sets, each in functional mode with the top's
+functional constraints of its grade. Shift mode is timed with each set too,
+because the arcs that the merge leaves without a condition depend on the
+functional model beside the shift model. In run 38 every endpoint matched,
+16,603 in functional mode and 16,490 in shift mode at each corner, and on run
+36's build the same holds for both sets.
+
+Merged models with the modes swapped (``tests/cases/models/swapped_modes.sh``)
+fail the check, and ``make check-models-faults`` shows it. With both sets
+swapped all eight comparisons fail. With the 1,125 MHz set alone swapped its
+four fail while the 1,250 MHz set passes. In functional mode the lanes'
+``core_rst_n`` checks are then missing at SS and FF, and the slack at
+``rx_rst_n`` moves by 5 to 9 ps. A 1,250 MHz merged model in place of the
+1,125 MHz one would pass, since the two functional models of revision C's
+lane differ only by 0.03 fs in the minimum period of ``rx_clk`` at FF.
 
 Because the shift constraints hold ``core_rst_n`` inactive, the lane's shift
 model has no check at that pin, and the top's path from its reset tree into

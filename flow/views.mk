@@ -198,38 +198,91 @@ $(MODEL_FIGURES)/boundary.rst: $(LANE_MODE_VIEW_FILES) $(TOP_MODE_VIEW_FILES) $(
 # The timer must drop an arc whose condition is false under case analysis,
 # on a small block first, then at the routed top: in each mode the top must
 # time every endpoint with the merged lane view exactly as with the lane's
-# own view of that mode. MERGED_VIEWS names another folder of merged views,
-# such as the wrong one that the test case writes.
+# own view of that mode. Both grades' merged sets are checked, each with the
+# top's functional constraints of its grade. Shift mode is timed again with
+# the 1,125 MHz set, because the arcs that the merge leaves without a
+# condition depend on the functional view beside the shift view. MERGED_VIEWS
+# names another folder of merged views, such as the wrong ones that the test
+# case writes.
 MERGED_VIEWS  ?= $(LANE_VIEWS)
 MODEL_CHECKS  ?= build/models/checks
+MODEL_GRADES   = 1250 1125
 TOP_SHIFT_SDC ?= constraints/tsb.shift.sdc
-TOP_SIGNOFF_SDC_func  = $(TOP_FUNC_SDC)
-TOP_SIGNOFF_SDC_shift = $(TOP_SHIFT_SDC)
+TOP_SIGNOFF_SDC_1250_func  ?= constraints/tsb_1250.func.sdc
+TOP_SIGNOFF_SDC_1125_func  ?= $(TOP_FUNC_SDC)
+TOP_SIGNOFF_SDC_1250_shift ?= $(TOP_SHIFT_SDC)
+TOP_SIGNOFF_SDC_1125_shift ?= $(TOP_SHIFT_SDC)
+model_set_1250        = modes
+model_set_1125        = modes_1125
+model_view_1250_func  = func
+model_view_1125_func  = func_1125
+model_view_1250_shift = shift
+model_view_1125_shift = shift
 
-.PHONY: check-models
+.PHONY: check-models check-models-faults
 
 # $(call when_arcs,library,log)
 when_arcs = WHEN_CASES=tests/cases/models WHEN_LIB=$(1) WHEN_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS)" \
   WHEN_LIBS="$(TYPICAL_CELL_LIBS)" $(layout_shell) scripts/models/when_arcs.tcl > $(2) 2>&1
 
-# $(call endpoint_session,mode,corner,lane view,log)
+# $(call endpoint_session,sdc,corner,lane view,log)
 endpoint_session = ENDPOINT_LIBS="$(call corner_libs,$(2)) $(SRAM_LIBS)" ENDPOINT_LANE_VIEW=$(3) \
   ENDPOINT_DB=$(TOP_RESULTS)/6_final.odb ENDPOINT_SPEF=$(TOP_RESULTS)/6_final.spef \
-  ENDPOINT_SDC=$(TOP_SIGNOFF_SDC_$(1)) $(layout_shell) scripts/models/mode_endpoints.tcl > $(4) 2>&1 \
+  ENDPOINT_SDC=$(1) $(layout_shell) scripts/models/mode_endpoints.tcl > $(4) 2>&1 \
   || { tail -20 $(4); exit 1; }
 
-# $(call merged_check,mode,corner)
-merged_check = $(call endpoint_session,$(1),$(2),$(MERGED_VIEWS)/tsb_lane_modes_$(2).lib,$(MODEL_CHECKS)/merged_$(1)_$(2).log) && \
-  $(call endpoint_session,$(1),$(2),$(LANE_VIEWS)/tsb_lane_$(1)_$(2).lib,$(MODEL_CHECKS)/single_$(1)_$(2).log) && \
-  { python3 scripts/models/compare_endpoints.py $(MODEL_CHECKS)/merged_$(1)_$(2).log $(MODEL_CHECKS)/single_$(1)_$(2).log || failed=1; }
+# The shift session with the shift view serves both grades, so a session
+# with a mode's own view runs once a check.
+# $(call merged_check,grade,mode,corner)
+model_single = $(MODEL_CHECKS)/single_$(model_view_$(1)_$(2))_$(3).log
+model_merged = $(MODEL_CHECKS)/merged_$(1)_$(2)_$(3).log
+merged_check = $(call endpoint_session,$(TOP_SIGNOFF_SDC_$(1)_$(2)),$(3),$(MERGED_VIEWS)/tsb_lane_$(model_set_$(1))_$(3).lib,$(model_merged)) && \
+  { [ -f $(model_single) ] || $(call endpoint_session,$(TOP_SIGNOFF_SDC_$(1)_$(2)),$(3),$(LANE_VIEWS)/tsb_lane_$(model_view_$(1)_$(2))_$(3).lib,$(model_single)); } && \
+  echo "$(1) MHz, $(2) mode, $(3):" && \
+  { python3 scripts/models/compare_endpoints.py $(model_merged) $(model_single) || failed=1; }
 
-check-models: $(LANE_MODE_VIEW_FILES) $(foreach corner,$(MODEL_FIGURE_CORNERS),$(MERGED_VIEWS)/tsb_lane_modes_$(corner).lib)
+MODEL_VIEW_FILES = $(foreach grade,$(MODEL_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_FIGURE_CORNERS), \
+  $(LANE_VIEWS)/tsb_lane_$(model_view_$(grade)_$(mode))_$(corner).lib)))
+MODEL_MERGED_FILES = $(foreach grade,$(MODEL_GRADES),$(foreach corner,$(MODEL_FIGURE_CORNERS), \
+  $(MERGED_VIEWS)/tsb_lane_$(model_set_$(grade))_$(corner).lib))
+
+check-models: $(sort $(MODEL_VIEW_FILES)) $(MODEL_MERGED_FILES)
 	@mkdir -p $(MODEL_CHECKS)
+	@rm -f $(MODEL_CHECKS)/merged_*.log $(MODEL_CHECKS)/single_*.log
 	@failed=0; \
 	if $(call when_arcs,tests/cases/models/when_arcs.lib,$(MODEL_CHECKS)/when_arcs.log); then :; else failed=1; fi; \
 	tail -1 $(MODEL_CHECKS)/when_arcs.log; \
 	if $(call when_arcs,tests/cases/models/when_arcs_unconditioned.lib,$(MODEL_CHECKS)/when_arcs_unconditioned.log); then \
 	  echo "the block without conditions passed, so the test sees nothing"; failed=1; \
 	else echo "the block without conditions: $$(tail -1 $(MODEL_CHECKS)/when_arcs_unconditioned.log)"; fi; \
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_FIGURE_CORNERS),$(call merged_check,$(mode),$(corner)) && )) \
+	$(foreach grade,$(MODEL_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_FIGURE_CORNERS), \
+	  $(call merged_check,$(grade),$(mode),$(corner)) && ))) \
 	[ $$failed = 0 ]
+
+# Both sets with the modes swapped must fail, then the 1,125 MHz set alone
+# swapped must fail at 1,125 MHz and pass at 1,250 MHz. A 1,250 MHz file in
+# place of a 1,125 MHz one would not do, since the two functional views of
+# revision C's lane differ by less than 0.1 fs.
+MODEL_FAULTS ?= $(MODEL_CHECKS)_faults
+
+check-models-faults:
+	@rm -rf $(MODEL_FAULTS) && mkdir -p $(MODEL_FAULTS)
+	@failed=0; \
+	for swapped in "1250 1125" 1125; do \
+	  case=$(MODEL_FAULTS)/swapped_$$(echo $$swapped | tr ' ' _); \
+	  mkdir -p $$case && tests/cases/models/swapped_modes.sh $(LANE_VIEWS) $$case/views "$$swapped" > $$case/views.txt || exit 1; \
+	  if $(MAKE) --no-print-directory check-models MERGED_VIEWS=$$case/views MODEL_CHECKS=$$case/checks \
+	      $(LAYOUT_KEEP) > $$case/check.txt 2>&1; then \
+	    echo "FAULT MISSED: the check passed with the $$swapped MHz sets swapped"; failed=1; continue; fi; \
+	  for grade in $(MODEL_GRADES); do \
+	    verdicts=$$(awk -v grade=$$grade '/ MHz, .* mode, / { current = $$1 } \
+	      /^MERGED VIEW / && current == grade { sub(/:$$/, "", $$3); count[$$3]++ } \
+	      END { for (verdict in count) printf " %d %s", count[verdict], verdict }' $$case/check.txt); \
+	    case " $$swapped " in *" $$grade "*) expected=FAIL;; *) expected=PASS;; esac; \
+	    echo "$$swapped MHz swapped, $$grade MHz set:$$verdicts"; \
+	    case "$$verdicts" in *" $$expected"*) ;; *) failed=1;; esac; \
+	    [ $$expected = PASS ] && case "$$verdicts" in *FAIL*) failed=1;; esac; \
+	  done; \
+	done; \
+	[ $$failed = 0 ] && echo "FAULT SEEN: each swapped set failed, and the other passed" || \
+	  { echo "FAULT MISSED: see $(MODEL_FAULTS)"; exit 1; }

@@ -348,7 +348,7 @@ that each runs are listed in `tools/README.rst`.
 | `make handoff` | the hand-off in `build/handoff/` for both grades, spare-cell lists and both capture tables included |
 | `make handoff-check` | each hand-off SDC read alone at SS and FF, against the sign-off of its grade's configuration |
 | `make compare-grade-models` | each functional and merged timing model of the hand-off against its model of the other grade |
-| `make checks`, `make checks-1125` | at 800 ps: flat timing with FF hold held to +5 ps, clocks, the lanes' input arrivals against their hold credit, capture table, Gray skew, shift timing, clock slew, Vt, utilization and barred cells, four-state run, scan chain balance and shift, die bounds, abstracts, plain constraints, timing models, latency, cell classes; at 888.9 ps again those that follow the period (flat timing, capture table, lane inputs, shift timing, clock slew) |
+| `make checks`, `make checks-1125` | at 800 ps: flat timing with FF hold held to +5 ps, clocks, the lanes' input arrivals against their hold credit, capture table, Gray skew, shift timing, clock slew, Vt, utilization and barred cells, four-state run, scan chain balance and shift, die bounds, abstracts, plain constraints, the merged timing models of both grades, latency, cell classes; at 888.9 ps again those that follow the period (flat timing, capture table, lane inputs, shift timing, clock slew) |
 | `make check-floorplan` | utilization, keep-outs, pins, macros, chains and spare cells of both placed levels |
 | `make check-cell-classes` | the cell breakdown of both levels against the class goals |
 | `make cell-breakdown` | placed cells of each level by class, into `runs/cell_breakdown.rst` |
@@ -360,6 +360,7 @@ that each runs are listed in `tools/README.rst`.
 | `make timing-classes`, `make timing-classes-table` | every endpoint of a routed build's flat hierarchy under a margin, by path class and unit, at either grade |
 | `make check-lane-inputs-faults`, `make check-flat-timing-faults` | the lane-input check with a credit of 100 ps and flat timing with a hold goal of 1,000 ps, which must fail |
 | `make check-vt-utilization-faults` | the barred-cell check on a copy of the lane's netlist with one scan flop swapped to RVT, which must fail on that instance alone |
+| `make check-models-faults` | the merged lane models of both grades with the modes swapped, then the 1,125 MHz set alone, which must fail on each swapped set and pass on the other |
 | `make check-scan-faults` | the walk of the lane's scan chains with sixty flops moved from one chain to another, which must fail on the chains' balance |
 | `make check-restart`, `make check-restart-faults` | link restarts a few edges after a start of each lane's elastic buffer on RTL, and the same on the top's seed 2 mutant 109, which must fail |
 
