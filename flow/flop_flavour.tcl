@@ -1,8 +1,8 @@
 # FLOP FLAVOUR
 # Flops and scan flops keep LVT at both levels, and the kit bars the others.
-# The top's repair has still left RVT flops in a run, so each repair step is
-# followed by this guard, which puts every flop back on its LVT twin and
-# says how many it found.
+# Revision C's top lost the barred list in every stage and came out with RVT
+# flops, so each repair step is followed by this guard, which puts every
+# flop back on its LVT twin and says how many it found.
 proc restore_flop_flavour {step} {
   set db [ord::get_db]
   set restored 0

@@ -36,6 +36,13 @@ KIT_DONT_USE = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLERxp*_ASAP7* HA
                DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 SYNTH_DONT_USE = $(KIT_DONT_USE) HB* SDF*
 
+# The smallest hold cell gives an SRAM input so little of its 50 ps that
+# repair took two or three a pin, so the top bars it. A level's additions go
+# on the layout's command line with the kit's list: the stock flow unsets a
+# variable that the design settings change before it runs each stage, and
+# an override there left the top's stages with no barred cells at all.
+LEVEL_DONT_USE_tsb = HB1xp67_ASAP7*
+
 # CLOCK CELLS
 # The trees are built from LVT buffers alone, so that the tree delay tracks
 # the LVT flops over the corners.

@@ -72,12 +72,10 @@ export LAYOUT_SDC             = $(SDC_FILE)
 
 # REPAIR
 # Every SRAM input needs 50 ps of hold at every corner, and gets it from
-# repair against the SRAM's view, 10% derated. The smallest hold cell gives
-# so little of that that repair took two or three a pin, so it is barred
-# here. With LVT flops the SRAM inputs lose about 7 ps of clock-to-Q at FF,
+# repair against the SRAM's view, 10% derated. The smallest hold cell is
+# barred at this level (LEVEL_DONT_USE_tsb in flow/kit.mk). With LVT flops the SRAM inputs lose about 7 ps of clock-to-Q at FF,
 # so hold is repaired to 5 ps before routing and again on the extracted
 # routes, where the flow read the top's hold 2.4 ps worse than the sign-off.
-override DONT_USE_CELLS += HB1xp67_ASAP7*
 export HOLD_SLACK_MARGIN  = 5
 export ROUTED_HOLD_MARGIN = 5
 

@@ -206,9 +206,9 @@ $(CHECKS_DIR)/vt/%.done: check-always
 	  CHECK_EDITS=$(CHECK_EDITS) $(check_timer) $(CHECKS_CODE)/vt_count.tcl)
 
 # Every final netlist is held to the kit's barred cells and the level's own
-# additions in its layout settings. A kit cell that the RTL instantiates by
-# name, such as the clock gate, is the designer's choice and stays allowed.
-check_level_barred = $(shell sed -n 's/^ *\(override  *\)\{0,1\}DONT_USE_CELLS *+= *//p' flow/$(1)/config.mk)
+# additions. A kit cell that the RTL instantiates by name, such as the
+# clock gate, is the designer's choice and stays allowed.
+check_level_barred = $(LEVEL_DONT_USE_$(1))
 
 # $(call barred_cells,level,netlist)
 barred_cells = python3 $(CHECKS_CODE)/barred_cells.py --level $(1) --kit "$(KIT_DONT_USE)" \
