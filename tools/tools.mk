@@ -20,7 +20,7 @@ layout_results = $(abspath $(2))/results/asap7/$(1)/base
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(2)) \
   SDC_FILE=$(abspath $(3)) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS="$(KIT_DONT_USE)" LAYOUT_TOOL_SETTINGS=$(abspath $(TOOLS_DIR)layout_settings.tcl) \
+  DONT_USE_CELLS="$(KIT_DONT_USE) $(LEVEL_DONT_USE_$(1))" LAYOUT_TOOL_SETTINGS=$(abspath $(TOOLS_DIR)layout_settings.tcl) \
   POST_DETAIL_ROUTE_TCL=$(abspath $(TOOLS_DIR)routed_repair.tcl) \
   -o $(call layout_results,$(1),$(2))/1_2_yosys.v -o $(call layout_results,$(1),$(2))/1_2_yosys.sdc
 layout_shell = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS)
