@@ -12,7 +12,7 @@ REPORTS_DIR  ?= build/reports
 level_results = build/$(1)/results/asap7/$(1)/base
 
 .PHONY: check-cell-classes cell-breakdown cell-breakdown-faults drc-draws drc-draws-table drc-draws-faults layout-sums check-sums check-sums-faults \
-        mutant-draws mutant-draws-table mutant-draws-faults
+        mutant-draws mutant-draws-table mutant-draws-faults ir-report ir-lanes ir-lanes-table ir-report-faults
 
 # CELLS BY CLASS
 # Each level's routed database, with its synthesis and placement databases
@@ -162,3 +162,70 @@ mutant-draws-faults:
 	@if python3 $(REPORTS_CODE)/mutant_draws.py --out $(DRAW_DIR)/faults/table.rst tsb:9:$(DRAW_DIR)/faults/bad; then \
 	  echo "FAULT MISSED: an unknown verdict passed"; exit 1; \
 	else echo "FAULT SEEN: the unknown verdict failed"; fi
+
+# IR DROP
+# The worst node of each rail, the lanes' share and the drop at their
+# supply nodes, read from sign-off folders. The first folder of IR_RUNS is
+# the reference of the comparison.
+IR_RUNS  ?= build/signoff/tsb_1250
+IR_TABLE ?= $(REPORTS_DIR)/ir_report.txt
+
+ir-report:
+	@$(REPORTS_PYTHON) $(REPORTS_CODE)/ir_report.py --out $(IR_TABLE) $(IR_RUNS)
+
+# LANE POWER AND THE TOP'S DROP
+# Two partial sign-offs of the 1,250 MHz top, one after the other, that
+# differ only in the lane report they name: their own grade's and the
+# 1,125 MHz one. The copy keeps the configuration's file name, so that the
+# run keeps its name, and is never signed off. Each run writes only into
+# its own --out folder, which sign-off empties first.
+IR_LANES_DIR   ?= build/ir-lanes
+IR_LANES_CORES ?= 4
+IR_LANES_COPY   = $(IR_LANES_DIR)/configs/lanes1125/tsb_1250.toml
+
+ir-lanes:
+	@mkdir -p $(dir $(IR_LANES_COPY))
+	@sed 's#^report = "build/signoff/tsb_lane_1250/report.json"#report = "build/signoff/tsb_lane/report.json"#' \
+	  signoff/tsb_1250.toml > $(IR_LANES_COPY)
+	@[ "$$(diff signoff/tsb_1250.toml $(IR_LANES_COPY) | grep -c '^[<>]')" -eq 2 ] \
+	  || { echo "ir-lanes: the copy must differ from signoff/tsb_1250.toml in its lane report alone"; exit 1; }
+	@failed=0; \
+	for run in lanes1250:signoff/tsb_1250.toml lanes1125:$(IR_LANES_COPY); do \
+	  out=$(IR_LANES_DIR)/$${run%%:*}; \
+	  echo "ir: $${run#*:} into $$out"; \
+	  signoff run $${run#*:} --only ir -j $(IR_LANES_CORES) --out $$out -v > $$out.log 2>&1 || failed=1; \
+	  tail -1 $$out.log; \
+	done; \
+	$(REPORTS_PYTHON) $(REPORTS_CODE)/ir_report.py --out $(IR_LANES_DIR)/ir_lanes.txt \
+	  $(IR_LANES_DIR)/lanes1250 $(IR_LANES_DIR)/lanes1125 || failed=1; \
+	[ $$failed -eq 0 ]
+
+ir-lanes-table:
+	@$(REPORTS_PYTHON) $(REPORTS_CODE)/ir_report.py --out $(IR_LANES_DIR)/ir_lanes.txt \
+	  $(IR_LANES_DIR)/lanes1250 $(IR_LANES_DIR)/lanes1125
+
+# BAD IR INPUTS
+# Copies of a sign-off folder, each spoiled in one way: a voltage line that
+# does not read, a node deeper than the report's worst, and a missing
+# current file. The report must stop on each.
+IR_FAULT_RUN ?= build/signoff/tsb_1250
+IR_FAULTS    ?= $(REPORTS_DIR)/ir-faults
+
+ir-report-faults:
+	@missed=0; \
+	for case in bad_line deeper_node no_current; do \
+	  copy=$(IR_FAULTS)/$$case; \
+	  rm -rf $$copy && mkdir -p $$copy/ir $$copy/layout; \
+	  for file in report.json layout/export.tcl layout/final.def $$(cd $(IR_FAULT_RUN) && ls ir/*.tcl ir/*.csv); do \
+	    ln -s $(abspath $(IR_FAULT_RUN))/$$file $$copy/$$file; \
+	  done; \
+	  case $$case in \
+	    bad_line|deeper_node) rm $$copy/ir/VDD.voltage.csv; \
+	      cat $(IR_FAULT_RUN)/ir/VDD.voltage.csv tests/cases/reports/ir_voltage_$$case.csv > $$copy/ir/VDD.voltage.csv ;; \
+	    no_current) rm $$copy/ir/VSS.current.csv ;; \
+	  esac; \
+	  if $(REPORTS_PYTHON) $(REPORTS_CODE)/ir_report.py $$copy > $$copy.log 2>&1; then \
+	    echo "MISSED  $$case (log in $$copy.log)"; missed=$$((missed + 1)); \
+	  else echo "caught  $$case: $$(tail -1 $$copy.log)"; fi; \
+	done; \
+	[ $$missed -eq 0 ]
