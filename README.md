@@ -352,6 +352,8 @@ that each runs are listed in `tools/README.rst`.
 | `make check-cell-classes` | the cell breakdown of both levels against the class goals |
 | `make cell-breakdown` | placed cells of each level by class, into `runs/cell_breakdown.rst` |
 | `make drc-draws LEVEL=... SEEDS=...` | further samples of the sign-off's DRC windows (`DRAWS_CELLS` names the cells whose windows are wanted) |
+| `make ir-report IR_RUNS=...` | the worst node of each rail, the lanes' currents and the drop at their supply nodes, from sign-off folders (`build/signoff/tsb_1250` by default), into `build/reports/ir_report.txt` |
+| `make ir-lanes` | the `tsb_1250` ir check twice, with the lanes of either grade, and the comparison in `build/ir-lanes/ir_lanes.txt` (`make ir-report-faults`: a bad voltage line, a node deeper than the report's and a missing current file must each stop the report) |
 | `make layout-sums`, `make check-sums` | the checksums of every level's final DEF and GDS, and their comparison with `runs/layout_sums.txt` |
 | `make proofs` | sequential equivalence proofs of the argued mutant survivors, and a visible mutant for each (about two hours, outside CI) |
 | `make mutant-draws` | the sign-off's mutant check with seeds 2 to 6 on both levels at 800 ps (`tsb_lane_1250`, `tsb_1250`), and `runs/mutant_draws.rst` |
