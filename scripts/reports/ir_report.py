@@ -278,7 +278,7 @@ for folder in folders:
             "lane_power": {lane: power.get(lane) for lane in lanes}, "lane_rows": lane_rows,
             "lane_straps": len(lane_straps), "strap_layer": strap_layer, "lane_current": totals, "lane_vias": vias,
             "total_power": sum(power.values()), "top_current": top_total, "top_layer_current": top_layer_total,
-            "classes": classes,
+            "classes": classes, "voltages": {row[0]: (row[2], row[3], row[4]) for row in rows},
         }
     runs.append({"folder": folder, "name": name, "status": status, "figure": figure, "notes": notes,
                  "power_notes": power_notes, "rails": rails, "lanes": lanes})
@@ -350,6 +350,21 @@ if len(runs) > 1:
             emit(f"  {run['folder']:<30} {rail:<5} {lane_power * 1000:>7.2f} mW "
                  f"{data['worst'][0] * 1000:>8.3f} mV {(data['worst'][0] - base['worst'][0]) * 1e6:>+6.0f} uV "
                  f"{data['worst'][1]:<32} {lane_worst * 1000:>14.3f} mV {(lane_worst - base_lane) * 1e6:>+6.0f} uV")
+    emit()
+    emit("  Nodes whose voltage moved against the reference, by at least the files' 1 uV")
+    emit(f"  {'run':<30} {'rail':<5} {'moved':>12} {'northmost':>10} largest move outside the lanes")
+    for run in runs[1:]:
+        for rail, data in run["rails"].items():
+            base = reference["rails"][rail]["voltages"]
+            if sorted(base) != sorted(data["voltages"]):
+                sys.exit(f"ir_report: {run['folder']} {rail}: the nodes differ from those of {reference['folder']}")
+            moves = [(abs(voltage - base[name][2]), name, x, y)
+                     for name, (x, y, voltage) in data["voltages"].items() if abs(voltage - base[name][2]) > 0.5e-6]
+            outside = max((move for move in moves if move[1] not in run["lanes"]), default=None)
+            northmost = f"{max(move[3] for move in moves):.3f} um" if moves else "none"
+            outside_text = "none" if outside is None else \
+                f"{outside[0] * 1e6:.0f} uV at {outside[1]} ({outside[2]:.3f}, {outside[3]:.3f})"
+            emit(f"  {run['folder']:<30} {rail:<5} {f'{len(moves)} of {len(base)}':>12} {northmost:>10} {outside_text}")
     emit()
 
 print("\n".join(lines))
