@@ -51,7 +51,6 @@ export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/tsb/scan.tcl
 export SPARE_GROUPS = 36
 export SPARE_REACH_UM = 40
 export LINK_CLOCK_TCL = $(PROJECT_DIR)/flow/tsb/link_clocks.tcl
-export LINK_CLOCK_CELL = BUFx6f_ASAP7_75t_SL
 export SCAN_LEAF_CHANGE_UM = 4
 export SCAN_CHAIN_TOLERANCE = 20
 export PLACE_DENSITY = 0.60

@@ -2,10 +2,9 @@
 # Each link line reaches its lane through a port buffer in the nearest
 # channel or margin, and the clock has to carry the same detour, or the
 # capture sits off the centre of its window. The clock pin lies mid-lane,
-# so its buffer stands beside the line buffers east of it, in the lines'
-# own cell, and keeps that cell through every repair.
+# so its buffer stands beside the line buffers east of it, in the cell that
+# most of the lines' buffers have here, and keeps it through every repair.
 set block [ord::get_db_block]
-set link_clock_cell $::env(LINK_CLOCK_CELL)
 
 proc port_buffer {port_name} {
   set port [[ord::get_db_block] findBTerm $port_name]
@@ -30,18 +29,22 @@ for {set link 0} {$link < 4} {incr link} {
 
   set east {}
   set west {}
+  set line_cells {}
   foreach port [$block getBTerms] {
     set name [$port getName]
     if {![string match "rx_data$link\\\[*" $name] && $name ne "rx_frame$link"} {
       continue
     }
-    set centre [inst_centre [port_buffer $name]]
+    set line_buffer [port_buffer $name]
+    dict incr line_cells [[$line_buffer getMaster] getName]
+    set centre [inst_centre $line_buffer]
     if {[lindex $centre 0] > $clock_x} {
       lappend east $centre
     } else {
       lappend west $centre
     }
   }
+  set link_clock_cell [lindex [lsort -integer -decreasing -stride 2 -index 1 $line_cells] 0]
   set side [expr {[llength $east] > 0 ? $east : $west}]
   if {[llength $side] == 0} {
     utl::error FLW 952 "link $link has no line buffers"
