@@ -33,23 +33,6 @@ tsb_1250,setup_slack_ns,0.007501
 tsb_1250,synth_cells,9717
 tsb_1250,timed_endpoints,16599
 tsb_1250,wire_length_um,177581
-tsb_eco,bench_cycles,3631
-tsb_eco,bench_samples_per_cycle,16
-tsb_eco,bench_workload_from_ns,236
-tsb_eco,bench_workload_to_ns,2306
-tsb_eco,cell_area_um2,2021.79
-tsb_eco,core_area_um2,42985.3
-tsb_eco,die_area_um2,43460.1
-tsb_eco,excepted_endpoints,210
-tsb_eco,exceptions,9
-tsb_eco,hold_slack_ns,0.005881
-tsb_eco,max_delays_ns,2.4
-tsb_eco,period_ns,0.8889
-tsb_eco,power_mw,154.322
-tsb_eco,setup_slack_ns,0.043874
-tsb_eco,synth_cells,9689
-tsb_eco,timed_endpoints,16599
-tsb_eco,wire_length_um,173573
 tsb_lane,bench_cycles,3631
 tsb_lane,bench_samples_per_cycle,16
 tsb_lane,bench_workload_from_ns,236
@@ -84,20 +67,3 @@ tsb_lane_1250,setup_slack_ns,0.039942
 tsb_lane_1250,synth_cells,17297
 tsb_lane_1250,timed_endpoints,18514
 tsb_lane_1250,wire_length_um,84939.8
-tsb_lane_eco,bench_cycles,3631
-tsb_lane_eco,bench_samples_per_cycle,16
-tsb_lane_eco,bench_workload_from_ns,236
-tsb_lane_eco,bench_workload_to_ns,2306
-tsb_lane_eco,cell_area_um2,3239.63
-tsb_lane_eco,core_area_um2,5300.24
-tsb_lane_eco,die_area_um2,5530.37
-tsb_lane_eco,excepted_endpoints,246
-tsb_lane_eco,exceptions,9
-tsb_lane_eco,hold_slack_ns,0.00128
-tsb_lane_eco,max_delays_ns,0.4
-tsb_lane_eco,period_ns,0.8889
-tsb_lane_eco,power_mw,10.1714
-tsb_lane_eco,setup_slack_ns,0.008057
-tsb_lane_eco,synth_cells,17115
-tsb_lane_eco,timed_endpoints,18514
-tsb_lane_eco,wire_length_um,82920

@@ -93,5 +93,20 @@ if ! make model-figures > build/release/model_figures.log 2>&1; then
     tail -n 20 build/release/model_figures.log
     status=1
 fi
+
+# IR DROP
+# The top's drop from the sign-off's own voltage files of both grades, then
+# two partial sign-offs of the 1,250 MHz top that differ only in the lanes'
+# power.
+echo "IR drop of the top"
+if ! make ir-report IR_RUNS="build/signoff/tsb_1250 build/signoff/tsb" > build/release/ir_report.log 2>&1; then
+    tail -n 20 build/release/ir_report.log
+    status=1
+fi
+if ! make ir-lanes > build/release/ir_lanes.log 2>&1; then
+    tail -n 20 build/release/ir_lanes.log
+    status=1
+fi
+tail -n 3 build/release/ir_lanes.log
 echo "finished in $((SECONDS / 60)) min"
 exit $status
