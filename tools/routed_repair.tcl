@@ -1,6 +1,10 @@
 # ROUTED REPAIR
 # Hold, setup and limits on the extracted routes, routed again after each
 # round, so that the last misses are mended on the routed layout.
+# The routing step sets no barred cells of its own, so the repair here gets
+# the kit's and the level's list again.
+set_dont_use $::env(DONT_USE_CELLS)
+
 proc routed_repair {} {
   repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin 0
