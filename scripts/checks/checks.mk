@@ -69,7 +69,7 @@ check_mode_of  = $(firstword $(subst _, ,$(1)))
 check_grade_sdc = constraints/tsb$(if $(filter 1125,$(CHECK_GRADE)),,_$(CHECK_GRADE)).func.sdc
 check_flat_sdc = $(if $(filter func,$(1)),$(check_grade_sdc),constraints/tsb.$(1).sdc) constraints/crossings.sdc
 check_flat_inputs = $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_LANE_SPEF_$(2)) $(CHECK_TOP_SPEF_$(2)) \
-  $(call sdc_closure,$(call check_flat_sdc,$(1))) $(CHECK_EDITS) $(CHECKS_CODE)/flat_timing.tcl $(CHECKS_CODE)/clock_network.tcl
+  $(call sdc_closure,$(call check_flat_sdc,$(1))) $(CHECK_EDITS) $(CHECKS_CODE)/flat_timing.tcl $(CHECKS_CODE)/flat_design.tcl $(CHECKS_CODE)/clock_network.tcl
 CHECK_SESSIONS = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
 CHECK_FLAT     = $(foreach session,$(CHECK_SESSIONS),$(CHECKS_DIR)/flat/$(session).done)
 
