@@ -35,3 +35,39 @@ timing-classes-table:
 	  $(CLASSES_DIR)/SS.tsv $(CLASSES_DIR)/FF.tsv > $(CLASSES_TABLE).new && mv $(CLASSES_TABLE).new $(CLASSES_TABLE) \
 	  || { rm -f $(CLASSES_TABLE).new; exit 1; }
 	@echo "$(CLASSES_TABLE)"
+
+# CAPTURE PATHS
+# The worst capture lines of release 2.0, stage by stage, in the flat
+# functional sessions of the checks. Each request is line:edge:check.
+CAPTURE_LINES ?= rx_data0[11]:fall:setup rx_data2[0]:rise:hold
+CAPTURE_DIR   ?= build/plan
+CAPTURE_TABLE ?= $(CAPTURE_DIR)/capture_paths.rst
+
+.PHONY: capture-paths capture-paths-faults
+capture-paths: $(filter $(CHECKS_DIR)/flat/func_%,$(CHECK_FLAT))
+	@mkdir -p $(CAPTURE_DIR)/capture_paths
+	@for corner in $(CHECK_CORNERS); do \
+	  echo "capture paths: $$corner"; \
+	  libs="$$( [ $$corner = SS ] && echo '$(check_cells_SS) $(SRAM_LIBS)' || echo '$(check_cells_FF) $(SRAM_LIBS)' )"; \
+	  lane_spef="$$( [ $$corner = SS ] && echo $(CHECK_LANE_SPEF_SS) || echo $(CHECK_LANE_SPEF_FF) )"; \
+	  top_spef="$$( [ $$corner = SS ] && echo $(CHECK_TOP_SPEF_SS) || echo $(CHECK_TOP_SPEF_FF) )"; \
+	  CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	    CHECK_LANE_SPEF=$$lane_spef CHECK_TOP_SPEF=$$top_spef CHECK_SDC="$(call check_flat_sdc,func)" CHECK_EDITS=$(CHECK_EDITS) \
+	    CAPTURE_SDC_FILES="$(call sdc_closure,$(call check_flat_sdc,func))" CAPTURE_LINES='$(CAPTURE_LINES)' \
+	    CAPTURE_CHECK_TABLE=$(CHECKS_DIR)/flat/func_$$corner/capture.tsv CAPTURE_OUT=$(CAPTURE_DIR)/capture_paths/$$corner.rst \
+	    $(check_timer) scripts/plan/capture_paths.tcl > $(CAPTURE_DIR)/capture_paths/$$corner.log 2>&1 \
+	    || { tail -20 $(CAPTURE_DIR)/capture_paths/$$corner.log; exit 1; }; \
+	  grep "^capture path:" $(CAPTURE_DIR)/capture_paths/$$corner.log; \
+	done
+	@{ echo "Capture paths"; echo "============="; echo; \
+	  echo "Timed flat on $(CHECK_TOP_NETLIST) and $(CHECK_LANE_NETLIST), with their parasitics."; echo; \
+	  cat $(foreach corner,$(CHECK_CORNERS),$(CAPTURE_DIR)/capture_paths/$(corner).rst); } > $(CAPTURE_TABLE)
+	@echo "Table written to $(CAPTURE_TABLE)"
+
+# A source latency on the link clock lies outside every stage, so the table
+# must refuse it.
+capture-paths-faults:
+	@if $(MAKE) --no-print-directory capture-paths CHECK_CORNERS=SS CHECK_EDITS=tests/cases/plan/source_latency.tcl \
+	  CHECKS_DIR=$(CAPTURE_DIR)/faults/checks CAPTURE_DIR=$(CAPTURE_DIR)/faults > /dev/null 2>&1; then \
+	  echo "FAULT MISSED: a source latency on rx_clk0 passed"; exit 1; \
+	else echo "FAULT SEEN: a source latency on rx_clk0 failed"; fi

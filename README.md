@@ -357,6 +357,7 @@ that each runs are listed in `tools/README.rst`.
 | `make mutant-draws` | the sign-off's mutant check with seeds 2 to 6 on both levels at 800 ps (`tsb_lane_1250`, `tsb_1250`), and `runs/mutant_draws.rst` |
 | `make model-figures` | boundary figures of each timing model against its layout |
 | `make timing-classes`, `make timing-classes-table` | every endpoint of a routed build's flat hierarchy under a margin, by path class and unit, at either grade |
+| `make capture-paths`, `make capture-paths-faults` | the worst capture lines (`CAPTURE_LINES`) stage by stage at SS and FF, data and clock delay cell by cell with the capture rule's margin, into `build/plan/capture_paths.rst`, and the same with a source latency on `rx_clk0`, which must fail |
 | `make check-lane-inputs-faults`, `make check-flat-timing-faults` | the lane-input check with a credit of 100 ps and flat timing with a hold goal of 1,000 ps, which must fail |
 | `make check-scan-faults` | the walk of the lane's scan chains with sixty flops moved from one chain to another, which must fail on the chains' balance |
 | `make check-restart`, `make check-restart-faults` | link restarts a few edges after a start of each lane's elastic buffer on RTL, and the same on the top's seed 2 mutant 109, which must fail |
