@@ -253,6 +253,8 @@ foreach request $env(CAPTURE_LINES) {
   puts $handle "Data arrivals are $late and clock arrivals $early, with the OCV derates of the"
   puts $handle "constraints as the timer applies them. Both count from the ideal edge at the"
   puts $handle "input of the port's driving cell, and the data path after its [ps $external] ps input delay."
+  puts $handle "A wire is counted with the level of the cell that drives it, so the wire"
+  puts $handle "from a top cell over the lane's pin to the lane's first cell counts as the top's."
   puts $handle ""
 
   set rows [list \
