@@ -362,6 +362,7 @@ that each runs are listed in `tools/README.rst`.
 | `make mutant-draws` | the sign-off's mutant check with seeds 2 to 6 on both levels at 800 ps (`tsb_lane_1250`, `tsb_1250`), and `runs/mutant_draws.rst` |
 | `make model-figures` | boundary figures of each timing model against its layout |
 | `make timing-classes`, `make timing-classes-table` | every endpoint of a routed build's flat hierarchy under a margin, by path class and unit, at either grade |
+| `make capture-paths`, `make capture-paths-faults` | the worst capture lines (`CAPTURE_LINES`) stage by stage at SS and FF, data and clock delay cell by cell with the capture rule's margin, into `build/plan/capture_paths.rst`, and the same with a source latency on `rx_clk0`, which must fail |
 | `make check-lane-inputs-faults`, `make check-flat-timing-faults` | the lane-input check with a credit of 100 ps and flat timing with a hold goal of 1,000 ps, which must fail |
 | `make check-capture-faults` | the capture check with the link lines 15 ps early against their clock, which must fail on the balance, and with 50 ps more link clock jitter, which must fail on the 25 ps floor |
 | `make check-vt-utilization-faults` | the barred-cell check on a copy of the lane's netlist with one scan flop swapped to RVT, which must fail on that instance alone |
