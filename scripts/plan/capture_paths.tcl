@@ -37,7 +37,7 @@ set driver [lindex $drivers 0]
 set window {}
 set handle [open $env(CAPTURE_CHECK_TABLE)]
 gets $handle header
-if {$header ne "port\tlane\tedge\tflop\tsetup\thold\tearly\tlate"} {
+if {![string match "port\tlane\tedge\tflop\tsetup\thold\t*" $header]} {
   error "$env(CAPTURE_CHECK_TABLE) has the header '$header'"
 }
 while {[gets $handle row] >= 0} {
