@@ -58,7 +58,7 @@ check_session = if $(CHECKS_CODE)/fresh.sh $(1) $(2); then echo "up to date: $(1
 
 .PHONY: checks check-flat-timing check-clocks check-capture check-gray-skew check-vt-utilization check-vt-utilization-faults \
         check-xprop check-shift-timing check-scan check-scan-faults check-clock-slew check-die-bounds check-latency check-always \
-        check-lane-inputs check-lane-inputs-faults check-flat-timing-faults check-capture-faults
+        check-lane-inputs check-lane-inputs-faults check-flat-timing-faults check-capture-faults check-clocks-faults
 check-always: ;
 
 # FLAT TIMING
@@ -98,6 +98,23 @@ CHECK_FUNC = $(filter $(CHECKS_DIR)/flat/func_%,$(CHECK_FLAT))
 
 check-clocks: $(CHECK_FUNC)
 	@tclsh $(CHECKS_CODE)/clocks.tcl $(CHECKS_DIR)/flat $(CHECK_CORNERS)
+
+# The case makes the link clocks' falling edges late, and the paths from the
+# falling-edge capture flops must then fail.
+CHECK_HALF_CYCLE_FAULT ?= tests/cases/checks/half_cycle_late.tcl
+
+check-clocks-faults:
+	@scratch=$(CHECKS_DIR)/clocks-faults; \
+	rm -rf $$scratch && mkdir -p $$scratch; \
+	if ! $(MAKE) --no-print-directory $$scratch/flat/func_SS.done CHECKS_DIR=$$scratch \
+	    CHECK_EDITS=$(CHECK_HALF_CYCLE_FAULT) > $$scratch/session.txt 2>&1; then \
+	  echo "FAULT MISSED: $(CHECK_HALF_CYCLE_FAULT) did not time"; tail -5 $$scratch/session.txt; exit 1; fi; \
+	if tclsh $(CHECKS_CODE)/clocks.tcl $$scratch/flat SS > $$scratch/clocks.txt 2>&1; then \
+	  echo "FAULT MISSED: $(CHECK_HALF_CYCLE_FAULT) passed"; exit 1; fi; \
+	if ! grep -q "setup.*MISSED" $$scratch/clocks.txt; then \
+	  echo "FAULT MISSED: $(CHECK_HALF_CYCLE_FAULT) failed otherwise"; tail -5 $$scratch/clocks.txt; exit 1; fi; \
+	grep "setup.*MISSED" $$scratch/clocks.txt | head -4; \
+	echo "FAULT SEEN: the half-cycle paths failed with the falling edges 300 ps late"
 
 # CAPTURE
 # The capture is timed in three cases of the ports' driving cells: as the

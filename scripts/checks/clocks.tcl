@@ -140,6 +140,28 @@ dict for {corner note} $notes {
   puts $note
 }
 
+# HALF-CYCLE PATHS
+puts ""
+puts "Worst slack of the paths from each lane's falling-edge capture flops (ps)"
+foreach corner $corners {
+  set rows [read_table $folder/func_$corner/half_cycle.tsv]
+  if {[llength $rows] != 8} {
+    error "$corner: [llength $rows] half-cycle rows, not 8 (setup and hold in four lanes)"
+  }
+  foreach row $rows {
+    dict with row {
+      if {$slack eq ""} {
+        error "$corner: $lane has no $check slack from its falling-edge capture flops"
+      }
+      if {$slack < 0} {
+        set failed 1
+      }
+      puts [format "  %-3s %-8s %-6s %8.1f  %s -> %s  %s" $corner $lane $check $slack $start $end \
+        [verdict [expr {$slack >= 0}]]]
+    }
+  }
+}
+
 puts ""
 puts "CLOCKS [expr {$failed ? "FAIL" : "PASS"}]"
 exit $failed

@@ -238,6 +238,23 @@ if {$mode eq "func"} {
   }
   table gray.tsv {lane pointer stage launch start early late} $rows
 
+  # HALF-CYCLE PATHS
+  # From the falling-edge capture flops into the rest of the rx domain.
+  set rows {}
+  foreach lane $lanes {
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths -from [get_cells $lane/u_capture.fall*] -path_delay $delay \
+        -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+      if {[llength $paths] == 0} {
+        error "$lane: no $check path from the falling-edge capture flops"
+      }
+      set path [lindex $paths 0]
+      lappend rows [list $lane $check [number [get_property $path slack]] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  table half_cycle.tsv {lane check slack start end} $rows
+
 }
 
 if {$mode eq "shift"} {
@@ -259,6 +276,24 @@ if {$mode eq "shift"} {
       [number [get_property $port slack_max]] [number [get_property $port slack_min]]]
   }
   table shift.tsv {pin gated setup hold} $rows
+
+  # LINK CHAIN INPUTS
+  # Each lane's first chain holds its rx_clk flops, and its input is timed
+  # from the lane's clock pin, behind the top's link clock buffer.
+  set rows {}
+  foreach bit {0 5 10 15} {
+    set port [get_ports "scan_in\[$bit\]"]
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -sort_by_slack]
+      if {[llength $paths] == 0} {
+        error "no $check path from scan_in\[$bit\]"
+      }
+      set path [lindex $paths 0]
+      lappend rows [list "scan_in\[$bit\]" $check [number [get_property $path slack]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  table link_chains.tsv {port check slack end} $rows
 }
 
 puts "flat timing: $mode $corner written to $out"

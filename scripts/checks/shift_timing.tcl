@@ -75,6 +75,25 @@ foreach corner $corners {
   }
 }
 
+# LINK CHAIN INPUTS
+puts ""
+puts "Scan inputs of the lanes' rx_clk chains, flat, shift mode (ps):"
+foreach corner $corners {
+  set rows [read_table $folder/flat/shift_$corner/link_chains.tsv]
+  if {[llength $rows] != 8} {
+    error "$corner: [llength $rows] link chain rows, not 8"
+  }
+  foreach row $rows {
+    dict with row {
+      if {$slack eq "" || $slack < 0} {
+        set failed 1
+      }
+      puts [format "  %-6s %-12s %-6s %10s  %s  %s" $corner $port $check $slack $end \
+        [verdict [expr {$slack ne "" && $slack >= 0}]]]
+    }
+  }
+}
+
 puts ""
 puts "SHIFT TIMING [expr {$failed ? "FAIL" : "PASS"}]"
 exit $failed
