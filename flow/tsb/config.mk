@@ -51,6 +51,11 @@ export SCAN_STITCH_TCL = $(PROJECT_DIR)/flow/tsb/scan.tcl
 export SPARE_GROUPS = 36
 export SPARE_REACH_UM = 40
 export LINK_CLOCK_TCL = $(PROJECT_DIR)/flow/tsb/link_clocks.tcl
+# The lines' port buffers are BUFx3 SLVT. The clock pin carries the lane's
+# two capture buffers and its tree root, and a BUFx3 there left 86 ps of
+# slew at them at SS, over the 80 ps clock-path limit, so the clock takes
+# the next size that meets it in the same flavour.
+export LINK_CLOCK_CELL = BUFx5_ASAP7_75t_SL
 export SCAN_LEAF_CHANGE_UM = 4
 export SCAN_CHAIN_TOLERANCE = 20
 export PLACE_DENSITY = 0.60

@@ -2,9 +2,10 @@
 # Each link line reaches its lane through a port buffer in the nearest
 # channel or margin, and the clock has to carry the same detour, or the
 # capture sits off the centre of its window. The clock pin lies mid-lane,
-# so its buffer stands beside the line buffers east of it, in the cell that
-# most of the lines' buffers have here, and keeps it through every repair.
+# so its buffer stands beside the line buffers east of it and keeps its cell
+# through every repair.
 set block [ord::get_db_block]
+set link_clock_cell $::env(LINK_CLOCK_CELL)
 
 proc port_buffer {port_name} {
   set port [[ord::get_db_block] findBTerm $port_name]
@@ -44,7 +45,7 @@ for {set link 0} {$link < 4} {incr link} {
       lappend west $centre
     }
   }
-  set link_clock_cell [lindex [lsort -integer -decreasing -stride 2 -index 1 $line_cells] 0]
+  set line_cell [lindex [lsort -integer -decreasing -stride 2 -index 1 $line_cells] 0]
   set side [expr {[llength $east] > 0 ? $east : $west}]
   if {[llength $side] == 0} {
     utl::error FLW 952 "link $link has no line buffers"
@@ -62,6 +63,6 @@ for {set link 0} {$link < 4} {incr link} {
   set buffer [insert_buffer -buffer_cell $link_clock_cell -net [get_nets [[$clock_port getNet] getName]] \
     -location [list $x $y] -buffer_name rx_clk${link}_link -net_name rx_clk${link}_link]
   set_dont_touch [get_cells [get_full_name $buffer]]
-  puts [format "Link clock: rx_clk%d buffer %s (%s) at %.2f %.2f, beside %d line buffers" \
-    $link [get_full_name $buffer] $link_clock_cell $x $y [llength $side]]
+  puts [format "Link clock: rx_clk%d buffer %s (%s) at %.2f %.2f, beside %d line buffers (%s)" \
+    $link [get_full_name $buffer] $link_clock_cell $x $y [llength $side] $line_cell]
 }

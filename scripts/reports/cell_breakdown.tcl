@@ -68,8 +68,9 @@ set latch_masters {^(DHL|DLL)x[0-9p]+_ASAP7_75t_(L|R|SL)$}
 # each may have:
 # - clkbuf_* and clkload* come from the tree builder, and capture_buffer_*
 #   from the lane's capture clock branch,
-# - input* and output* from port buffering, and scan_*_buffer from the
-#   scan stitching where port buffering passed a scan port,
+# - input* and output* from port buffering, scan_*_buffer from the scan
+#   stitching where port buffering passed a scan port, and rx_clk*_link*
+#   from the top's link clock buffers,
 # - rebuffer* from timing-driven placement while still in the placed
 #   database, and from setup repair after it, with split* from setup repair,
 # - remap* and clone* are gates that setup repair rebuilt or cloned,
@@ -83,6 +84,7 @@ set added {
   input*           ports         buffer
   output*          ports         buffer
   scan_*_buffer    ports         buffer
+  rx_clk*_link*    ports         buffer
   split*           setup_buffers buffer
   remap*           setup_logic   logic
   clone*           setup_logic   logic
