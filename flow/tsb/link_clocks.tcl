@@ -2,8 +2,9 @@
 # Each link line reaches its lane through a port buffer in the nearest
 # channel or margin, and the clock has to carry the same detour, or the
 # capture sits off the centre of its window. The clock pin lies mid-lane,
-# so its buffer stands beside the line buffers east of it and keeps its cell
-# through every repair.
+# so its buffer stands beside the line buffers east of it. The clock's and
+# the lines' buffers keep their cells through every repair, since a line
+# buffer that repair resized moved its line's capture by up to 10 ps.
 set block [ord::get_db_block]
 set link_clock_cell $::env(LINK_CLOCK_CELL)
 
@@ -38,6 +39,7 @@ for {set link 0} {$link < 4} {incr link} {
     }
     set line_buffer [port_buffer $name]
     dict incr line_cells [[$line_buffer getMaster] getName]
+    set_dont_touch [get_cells [$line_buffer getName]]
     set centre [inst_centre $line_buffer]
     if {[lindex $centre 0] > $clock_x} {
       lappend east $centre
