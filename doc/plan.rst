@@ -1802,3 +1802,286 @@ The chains of one clock are balanced by the rule in "Chain balance" above,
 and the scan check is bounded by it. Spare cells stay on the grid of
 revision B on both levels, and the hand-off's spare lists are written from
 the new layouts.
+
+Revision D
+----------
+
+Revision D is a new layout of release 2.0's function, RTL and constraints,
+signed off at both grades under the same four configurations. Outline, lane
+segments, pins, macro places, clocks, modes and ports do not change. It
+centres the link capture in its window, builds the top's flops in LVT as the
+Vt rule says, and explains the top's IR drop. The goals stay those of
+revision C.
+
+Capture paths of revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed release 2.0's layouts (run 36) flat at 1,250 MHz, SS and FF, for the
+worst setup line (``rx_data0[11]`` into its falling-edge flop) and the worst
+hold line (``rx_data2[0]`` into its rising-edge flop), with d the data delay
+from the top's ``rx_data`` pin to the flop's D and c the clock arrival from the
+``rx_clk`` pin at the flop. At 800 ps the bounds are:
+
+- d - c <= 400 - 295 - 25 - t_setup = 80 - t_setup for setup,
+- d - c >= t_hold + 8 - 105 = t_hold - 97 for hold.
+
+The tables below are written by ``make capture-paths`` (``scripts/plan/capture_paths.tcl``) on run 36's build, timed flat on the sign-off's netlists of both levels with their parasitics.
+
+rx_data0[11] into u_capture.fall[11]$_DFF_N_, setup at SS
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Data path d, from ``rx_data0[11]`` to D:
+
+======================================  ===================  ======  =========  =========  ============
+Instance                                Cell                 Level   Cell (ps)  Wire (ps)  Arrival (ps)
+======================================  ===================  ======  =========  =========  ============
+rx_data0[11] driving cell               BUFx4_ASAP7_75t_L    driver        8.0        1.8           9.8
+input268                                BUFx6f_ASAP7_75t_SL  top          21.7        2.1          33.6
+u_lane0/input51                         HB1xp67_ASAP7_75t_L  lane         27.8        0.0          61.5
+u_lane0/hold1798                        HB1xp67_ASAP7_75t_R  lane         33.4        0.0          94.9
+u_lane0/u_capture.fall[11]$_DFF_N_ (D)  SDFLx1_ASAP7_75t_L   lane                                  94.9
+======================================  ===================  ======  =========  =========  ============
+
+Clock path c, rx_clk0 fall edge, from ``rx_clk0`` to the clock pin:
+
+========================================  ===================  ======  =========  =========  ============
+Instance                                  Cell                 Level   Cell (ps)  Wire (ps)  Arrival (ps)
+========================================  ===================  ======  =========  =========  ============
+rx_clk0 driving cell                      BUFx4_ASAP7_75t_L    driver       13.7        2.2          15.9
+u_lane0/capture_buffer_west               BUFx16f_ASAP7_75t_L  lane         30.4        1.2          47.4
+u_lane0/u_capture.fall[11]$_DFF_N_ (CLK)  SDFLx1_ASAP7_75t_L   lane                                  47.4
+========================================  ===================  ======  =========  =========  ============
+
+Data arrivals are late (max) and clock arrivals early (min), with the OCV derates of the
+constraints as the timer applies them. Both count from the ideal edge at the
+input of the port's driving cell, and the data path after its 295.0 ps input delay.
+A wire is counted with the level of the cell that drives it, so the wire
+from a top cell over the lane's pin to the lane's first cell counts as the top's.
+
+==================================  ========
+Figure                                    ps
+==================================  ========
+d                                       94.9
+c                                       47.4
+d - c                                   47.4
+t_setup                                 24.9
+bound, d - c <= 80.0 - t_setup          55.1
+rule margin                              7.7
+SDC slack                                7.7
+window slack of the capture check       32.7
+d - c from the driver (8.0 - 13.7)      -5.7
+d - c from the top (25.6 - 2.2)         23.3
+d - c from the lane (61.3 - 31.5)       29.7
+==================================  ========
+
+rx_data2[0] into u_capture.rise[0]$_DFF_P_, hold at SS
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Data path d, from ``rx_data2[0]`` to D:
+
+=====================================  ===================  ======  =========  =========  ============
+Instance                               Cell                 Level   Cell (ps)  Wire (ps)  Arrival (ps)
+=====================================  ===================  ======  =========  =========  ============
+rx_data2[0] driving cell               BUFx4_ASAP7_75t_L    driver        2.9        0.2           3.1
+input314                               BUFx3_ASAP7_75t_SL   top          16.9        0.2          20.2
+u_lane2/input49                        HB1xp67_ASAP7_75t_L  lane         22.6        0.0          42.9
+u_lane2/u_capture.rise[0]$_DFF_P_ (D)  SDFHx1_ASAP7_75t_L   lane                                  42.9
+=====================================  ===================  ======  =========  =========  ============
+
+Clock path c, rx_clk2 rise edge, from ``rx_clk2`` to the clock pin:
+
+=======================================  ===================  ======  =========  =========  ============
+Instance                                 Cell                 Level   Cell (ps)  Wire (ps)  Arrival (ps)
+=======================================  ===================  ======  =========  =========  ============
+rx_clk2 driving cell                     BUFx4_ASAP7_75t_L    driver       20.2        3.0          23.2
+u_lane2/capture_buffer_west              BUFx16f_ASAP7_75t_L  lane         34.1        2.2          59.6
+u_lane2/u_capture.rise[0]$_DFF_P_ (CLK)  SDFHx1_ASAP7_75t_L   lane                                  59.6
+=======================================  ===================  ======  =========  =========  ============
+
+Data arrivals are early (min) and clock arrivals late (max), with the OCV derates of the
+constraints as the timer applies them. Both count from the ideal edge at the
+input of the port's driving cell, and the data path after its 105.0 ps input delay.
+A wire is counted with the level of the cell that drives it, so the wire
+from a top cell over the lane's pin to the lane's first cell counts as the top's.
+
+==================================  ========
+Figure                                    ps
+==================================  ========
+d                                       42.9
+c                                       59.6
+d - c                                  -16.7
+t_hold                                   4.5
+bound, d - c >= t_hold - 97.0          -92.5
+rule margin                             75.8
+SDC slack                               75.8
+window slack of the capture check      100.8
+d - c from the driver (2.9 - 20.2)     -17.3
+d - c from the top (17.3 - 3.0)         14.2
+d - c from the lane (22.7 - 36.4)      -13.7
+==================================  ========
+
+rx_data0[11] into u_capture.fall[11]$_DFF_N_, setup at FF
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Data path d, from ``rx_data0[11]`` to D:
+
+======================================  ===================  ======  =========  =========  ============
+Instance                                Cell                 Level   Cell (ps)  Wire (ps)  Arrival (ps)
+======================================  ===================  ======  =========  =========  ============
+rx_data0[11] driving cell               BUFx4_ASAP7_75t_L    driver        3.9        1.9           5.8
+input268                                BUFx6f_ASAP7_75t_SL  top          11.7        2.0          19.5
+u_lane0/input51                         HB1xp67_ASAP7_75t_L  lane         14.9        0.1          34.5
+u_lane0/hold1798                        HB1xp67_ASAP7_75t_R  lane         16.1        0.1          50.6
+u_lane0/u_capture.fall[11]$_DFF_N_ (D)  SDFLx1_ASAP7_75t_L   lane                                  50.6
+======================================  ===================  ======  =========  =========  ============
+
+Clock path c, rx_clk0 fall edge, from ``rx_clk0`` to the clock pin:
+
+========================================  ===================  ======  =========  =========  ============
+Instance                                  Cell                 Level   Cell (ps)  Wire (ps)  Arrival (ps)
+========================================  ===================  ======  =========  =========  ============
+rx_clk0 driving cell                      BUFx4_ASAP7_75t_L    driver        7.4        2.5          10.0
+u_lane0/capture_buffer_west               BUFx16f_ASAP7_75t_L  lane         16.7        1.4          28.1
+u_lane0/u_capture.fall[11]$_DFF_N_ (CLK)  SDFLx1_ASAP7_75t_L   lane                                  28.1
+========================================  ===================  ======  =========  =========  ============
+
+Data arrivals are late (max) and clock arrivals early (min), with the OCV derates of the
+constraints as the timer applies them. Both count from the ideal edge at the
+input of the port's driving cell, and the data path after its 295.0 ps input delay.
+A wire is counted with the level of the cell that drives it, so the wire
+from a top cell over the lane's pin to the lane's first cell counts as the top's.
+
+=================================  ========
+Figure                                   ps
+=================================  ========
+d                                      50.6
+c                                      28.1
+d - c                                  22.6
+t_setup                                14.6
+bound, d - c <= 80.0 - t_setup         65.4
+rule margin                            42.8
+SDC slack                              42.8
+window slack of the capture check      67.8
+d - c from the driver (3.9 - 7.4)      -3.5
+d - c from the top (15.6 - 2.5)        13.1
+d - c from the lane (31.1 - 18.1)      13.0
+=================================  ========
+
+rx_data2[0] into u_capture.rise[0]$_DFF_P_, hold at FF
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Data path d, from ``rx_data2[0]`` to D:
+
+=====================================  ===================  ======  =========  =========  ============
+Instance                               Cell                 Level   Cell (ps)  Wire (ps)  Arrival (ps)
+=====================================  ===================  ======  =========  =========  ============
+rx_data2[0] driving cell               BUFx4_ASAP7_75t_L    driver        1.6        0.2           1.8
+input314                               BUFx3_ASAP7_75t_SL   top           9.1        0.2          11.1
+u_lane2/input49                        HB1xp67_ASAP7_75t_L  lane         11.9        0.0          23.1
+u_lane2/u_capture.rise[0]$_DFF_P_ (D)  SDFHx1_ASAP7_75t_L   lane                                  23.1
+=====================================  ===================  ======  =========  =========  ============
+
+Clock path c, rx_clk2 rise edge, from ``rx_clk2`` to the clock pin:
+
+=======================================  ===================  ======  =========  =========  ============
+Instance                                 Cell                 Level   Cell (ps)  Wire (ps)  Arrival (ps)
+=======================================  ===================  ======  =========  =========  ============
+rx_clk2 driving cell                     BUFx4_ASAP7_75t_L    driver        9.8        3.4          13.2
+u_lane2/capture_buffer_west              BUFx16f_ASAP7_75t_L  lane         18.5        2.4          34.1
+u_lane2/u_capture.rise[0]$_DFF_P_ (CLK)  SDFHx1_ASAP7_75t_L   lane                                  34.1
+=======================================  ===================  ======  =========  =========  ============
+
+Data arrivals are early (min) and clock arrivals late (max), with the OCV derates of the
+constraints as the timer applies them. Both count from the ideal edge at the
+input of the port's driving cell, and the data path after its 105.0 ps input delay.
+A wire is counted with the level of the cell that drives it, so the wire
+from a top cell over the lane's pin to the lane's first cell counts as the top's.
+
+=================================  ========
+Figure                                   ps
+=================================  ========
+d                                      23.1
+c                                      34.1
+d - c                                 -11.1
+t_hold                                  5.2
+bound, d - c >= t_hold - 97.0         -91.8
+rule margin                            80.7
+SDC slack                              80.7
+window slack of the capture check     105.7
+d - c from the driver (1.6 - 9.8)      -8.2
+d - c from the top (9.5 - 3.4)          6.1
+d - c from the lane (12.0 - 20.9)      -8.9
+=================================  ========
+
+The rise and fall flops of a line hang on one net, and the capture skew is
+2.4 ps, so a shift of d - c moves every setup slack one way and every hold
+slack the other. At SS the worst setup line's d - c is 47.4 ps against its
+bound of 55.1 ps, and the worst hold line's is -16.7 ps against -92.5 ps.
+The top adds 23.3 ps to the setup line's d - c (its port buffer and the M6
+wire out to the channel and back), and c has no cell at the top at all.
+
+Remedy
+~~~~~~
+
+The port buffers stay, because sign-off wants one at every switching port.
+We took the first remedy of the plan's order. Each ``rx_clk<k>`` port of the
+top gets one buffer, placed after global placement at the mean place of the
+line buffers east of the clock pin, so it stands in the same channel or margin
+and reaches the lane's pin over the lane's edge as the lines do
+(``flow/tsb/link_clocks.tcl``). The clock pin lies in the middle of its lane,
+31 to 34 µm from the nearest channel, so the clock's wire is as long as the
+longest lines' rather than the mean line's. The lines' port buffers are
+``BUFx3_ASAP7_75t_SL``. The clock's buffer keeps their flavour, so that it
+tracks them over the corners, and the clock tree rule (LVT) yields to the
+match here. It takes a larger size, ``BUFx5_ASAP7_75t_SL``, because the
+clock pin carries the lane's two capture buffers and its tree root, and a
+``BUFx3`` left 86 ps of slew at them at SS, over the 80 ps clock-path limit.
+The clock's buffer and the lines' port buffers stay under ``dont_touch``
+through every repair, since a line buffer that repair resized (some went to
+``BUFx2`` RVT for area) moved its line's capture by up to 10 ps.
+
+The whole rx domain of each lane moves with the buffer, so the lane's own
+layout, its sign-off, its half-cycle paths and its skews are those of
+revision C. The lane is rebuilt from the same sources and gives the same DEF
+as run 36's. The top's shift constraints time ``scan_in[5k]`` from
+``u_lane<k>/rx_clk``, which now lies behind the new buffer, so that
+reference moves with the clock and the top's shift-mode hold there does not
+change. Both were read again in the sign-offs of both grades.
+
+In the trial layouts (run 40), a ``BUFx6f_ASAP7_75t_SL`` on the clock left
+the signed-off case at SS at 1,250 MHz at 50.6 to 54.7 ps of setup against
+74.6 to 79.8 ps of hold, 20.7 to 27.0 ps apart. Revision C's repair had
+upsized most lines' buffers to ``BUFx6f`` for setup, and with the capture
+centred they stayed at ``BUFx3``. The clock in that cell gave 66.7 to 70.0 ps
+against 60.1 to 64.0 ps, 4.1 to 9.9 ps apart, but failed the clock slew. On that layout with the clock's cell swapped, ``BUFx4f``, ``BUFx5``
+(both SLVT) and ``BUFx6f`` (LVT) gave 70.2, 63.0 and 61.5 ps of clock slew at
+SS and balances of 3.4 to 9.9, 1.4 to 7.4 and 6.2 to 12.1 ps. Laid out with
+``BUFx5``, the top came to 11.2 to 18.5 ps of balance, because repair had
+resized some lines' buffers, and with the lines' buffers held as well to 3.1
+to 6.8 ps (59.3 ps of setup at the least against 64.2 ps of hold).
+
+Vt
+~~
+
+The rule stays: LVT for flops and clock trees, SLVT only on paths that need
+it (28% of the cells at most), RVT for hold buffers. Revision C's top broke
+it because its settings added ``HB1xp67`` to the barred cells with an
+``override``. The stock flow unsets every variable of that origin before it
+runs a stage, so each of the top's stages ran with no barred cells at all.
+Global placement's sizing then moved 2,570 flops off LVT and the repair after
+the clock tree 3,159 (counted in run 40 by a guard that puts them back), and
+the routed top also had 2,815 barred ``xp`` logic cells and 70 ``HB1xp67``.
+The lane never changed its barred list, so it was not affected. A level's own
+additions now go on the layout's command line with the kit's list, the routed
+repair sets the list again (the routing step sets none), and a guard after
+each repair step puts any flop that left LVT back on its twin and counts it.
+In the trial top every count was zero.
+
+The cost of LVT flops is hold. An LVT scan flop's clock-to-Q is about 7 ps
+shorter at FF, and revision C's worst flat FF hold was +6.42 ps on an SRAM
+write-data input. The top's hold margins go from 0 and 2 ps to 5 and 5 ps
+before and after routing, and the SRAM inputs take the extra hold buffers.
+LVT leaks about 9.6 times as much as RVT, about 16 µW over the top's flops,
+which is negligible against 171.6 mW.
+
+VT_TABLE

@@ -1,15 +1,17 @@
 # Ayagoz-TSB
 
 Ayagoz-TSB is the trigger and time-stamp bridge of one channel of a four-channel
-oscilloscope acquisition chip, in ASAP7 at a 1.125 GHz core clock. Four
-time-interleaved ADC dies send 4.5 GS/s each over source-synchronous DDR links.
-Four hardened lane partitions (`tsb_lane`) capture, align, deskew and correct
-the links, and the top (`tsb`) rebuilds the 18 GS/s stream in time order,
+oscilloscope acquisition chip, in ASAP7, in two speed grades from the same
+layout: a 1.25 GHz core clock (5 GS/s per ADC die, 20 GS/s per channel) and a
+1.125 GHz core clock (4.5 GS/s and 18 GS/s). Four time-interleaved ADC dies
+send their samples over source-synchronous DDR links. Four hardened lane
+partitions (`tsb_lane`) capture, align, deskew and correct the links, and the
+top (`tsb`) rebuilds the channel's stream in time order,
 delays it by 1,024 cycles in twelve SRAMs, and runs two hysteresis trigger
 engines that give a trigger pulse and a time-stamped record for each trigger.
 Configuration arrives as packets on the command stream.
 
-![Routed top of revision B (releases 1.3 and 1.4) with its four lanes and 14 SRAMs](runs/tsb.png)
+![Routed top of revision D (release 2.1) with its four lanes and 14 SRAMs](runs/tsb.png)
 
 The specification is in `doc/interface.rst`, the plan with its floorplan,
 clocking and budgets in `doc/plan.rst`, the review of the plan in
