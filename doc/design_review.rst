@@ -485,3 +485,181 @@ DR-C6. The bench's period at the fast grade
      - fixed. Run 36's bench and power checks of both 1,250 MHz
        configurations pass, with the workload from 213 to 2,078 ns at the
        800 ps period.
+
+Revision D
+----------
+
+The plan's section "Revision D" was reviewed in the same way, against the
+design as built in release 2.0. The outcomes name the runs of the release
+record.
+
+DR-D1. One shift for both driving-cell cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - With the driving cell, the worst setup and hold window slacks are
+       32.7 and 100.8 ps, so a 34 ps shift balances them at about 65 ps.
+       Without the cell on the clock ports they are about 9 and 112 ps, and
+       the same shift gives 43 and 78 ps. A 20 ps balance in both cases
+       leaves a 2.6 ps window for the shift.
+   * - Severity
+     - serious
+   * - Fix
+     - The balance applies to the signed-off case only, and the 25 ps floor
+       to all three driving-cell cases.
+   * - Covered by
+     - ``make check-capture`` at both grades and corners in the three cases,
+       and ``make check-capture-faults`` for each bound
+   * - Outcome
+     - OUTCOME_D1
+
+DR-D2. The link lines' port buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - Sign-off wants a buffer at every switching port, and run 15 failed
+       the lane on five unbuffered ports. Removing the lines' buffers to
+       shorten d would fail it again.
+   * - Severity
+     - serious
+   * - Fix
+     - The port buffers stay. The clock is matched to the lines at the top,
+       or a fixed delay goes at the lane's ``rx_clk`` root, and a delay on
+       the capture branch alone is the last choice.
+   * - Covered by
+     - the table of d and c, cell by cell, before and after
+       (``make capture-paths``), and the electrical check of all four
+       sign-offs
+   * - Outcome
+     - OUTCOME_D2
+
+DR-D3. Shift-mode hold at the lanes' chain inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - The top times ``scan_in[5k]`` on the falling edge of
+       ``u_lane<k>/rx_clk`` with ``-min 0``. A delay inside the lane would
+       add about 34 ps of clock at SS (20 ps at FF) to a path that was the
+       top's worst hold in release 1.0 (+7.2 ps).
+   * - Severity
+     - serious
+   * - Fix
+     - Hold repair on those inputs at the top from the new lane view before
+       routing, and the path read again.
+   * - Covered by
+     - the shift mode of the ``tsb`` and ``tsb_1250`` sign-offs at FF, and
+       the chain inputs in ``make check-shift-timing``
+   * - Outcome
+     - OUTCOME_D3
+
+DR-D4. LVT flops at the top cost hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - An LVT ``SDFHx1`` has about 7 ps less clock-to-Q at FF than RVT (6.6
+       ps derated). Revision C's worst flat FF hold is +6.42 ps on
+       ``u_pretrig.scatter[17]`` into an SRAM write-data pin, so the same path
+       with an LVT flop is about -0.2 ps. LVT's extra leakage over the top's
+       RVT cells is about 16 µW against 171.6 mW.
+   * - Severity
+     - serious
+   * - Fix
+     - The plan budgets the hold: the SRAM inputs take more hold buffers and
+       the top's repair margins are set again. Leakage is no reason.
+   * - Covered by
+     - ``make check-vt-utilization`` with the barred cells (bad input: one
+       barred flop), FF hold of both top sign-offs and flat timing
+   * - Outcome
+     - OUTCOME_D4
+
+DR-D5. The derates in the balanced figure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - A clock-side shift gains 0.95 ps of setup and loses 1.05 ps of hold per
+       ps, so the balance is 32.7 + 0.95 x 34 = 65 ps, not 67.
+   * - Severity
+     - minor
+   * - Fix
+     - The plan says about 65 ps.
+   * - Covered by
+     - the capture check's balance figure
+   * - Outcome
+     - OUTCOME_D5
+
+DR-D6. The capture branch and the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - The capture branch hangs on the pin's net ahead of the tree, and
+       neither the 30 ps nor the 80 ps budget bounds the offset between
+       them, so the 225 ps half-cycle figure is not proved for a delay on the
+       branch alone.
+   * - Severity
+     - minor
+   * - Fix
+     - That remedy is the last choice and is sized by the measured slack of
+       the half-cycle paths.
+   * - Covered by
+     - the half-cycle paths in the lane's sign-off at both grades, and in
+       ``make check-clocks``
+   * - Outcome
+     - OUTCOME_D6
+
+DR-D7. The three driving-cell cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - The goal named the cell on every port and none on the clock ports,
+       but not the cell on the clock with none on the lines, the worst case
+       for hold (about 59 ps after the shift).
+   * - Severity
+     - minor
+   * - Fix
+     - All three cases are in the goal.
+   * - Covered by
+     - ``make check-capture``
+   * - Outcome
+     - OUTCOME_D7
+
+DR-D8. Shift-mode hold at the capture flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :widths: 20 80
+
+   * - Failing case
+     - The lane's shift constraints time ``rx_data`` with ``-min 0`` from
+       the mean ``rx_clk`` arrival, 105 ps tighter than in functional mode. A
+       clock-side delay moves the reference with it, but a cut in d would
+       show there first.
+   * - Severity
+     - minor
+   * - Fix
+     - The lane's shift-mode hold at the capture D pins is read at FF after
+       the change.
+   * - Covered by
+     - the shift mode of the ``tsb_lane`` and ``tsb_lane_1250`` sign-offs
+   * - Outcome
+     - OUTCOME_D8

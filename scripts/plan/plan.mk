@@ -71,3 +71,23 @@ capture-paths-faults:
 	  CHECKS_DIR=$(CAPTURE_DIR)/faults/checks CAPTURE_DIR=$(CAPTURE_DIR)/faults > /dev/null 2>&1; then \
 	  echo "FAULT MISSED: a source latency on rx_clk0 passed"; exit 1; \
 	else echo "FAULT SEEN: a source latency on rx_clk0 failed"; fi
+
+# LANE CAPTURE FLOPS ALONE
+# The lane's capture D pins timed on the lane alone, in each mode and at
+# each corner, from the netlist and parasitics that the checks read.
+LANE_CAPTURE_SDC_func  ?= constraints/tsb_lane$(if $(filter 1125,$(CHECK_GRADE)),,_$(CHECK_GRADE)).func.sdc
+LANE_CAPTURE_SDC_shift ?= constraints/tsb_lane.shift.sdc
+
+.PHONY: lane-capture-hold
+lane-capture-hold:
+	@mkdir -p $(CAPTURE_DIR)/lane_capture
+	@for mode in func shift; do for corner in $(CHECK_CORNERS); do \
+	  libs="$$( [ $$corner = SS ] && echo '$(check_cells_SS)' || echo '$(check_cells_FF)' )"; \
+	  spef="$$( [ $$corner = SS ] && echo $(CHECK_LANE_SPEF_SS) || echo $(CHECK_LANE_SPEF_FF) )"; \
+	  sdc="$$( [ $$mode = func ] && echo $(LANE_CAPTURE_SDC_func) || echo $(LANE_CAPTURE_SDC_shift) )"; \
+	  LANE_MODE=$$mode LANE_CORNER=$$corner LANE_LIBS="$$libs" LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	    LANE_SPEF=$$spef LANE_SDC=$$sdc $(check_timer) scripts/plan/lane_capture_hold.tcl \
+	    > $(CAPTURE_DIR)/lane_capture/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(CAPTURE_DIR)/lane_capture/$${mode}_$$corner.log; exit 1; }; \
+	  grep "^lane capture:" $(CAPTURE_DIR)/lane_capture/$${mode}_$$corner.log; \
+	done; done
