@@ -41,7 +41,7 @@ TOP_RESULTS    = $(call layout_results,tsb,$(TOP_DIR))
 TOP_LOGS       = $(subst /results/,/logs/,$(TOP_RESULTS))
 TOP_LAYOUT     = $(LAYOUT_COMMON) flow/tsb/config.mk flow/tsb/floorplan.tcl flow/tsb/pdn.tcl \
                  flow/tsb/scan.tcl flow/tsb/link_clocks.tcl
-TOP_CLOCKS     = $(CLOCK_COMMON) flow/tsb/clock_tree.tcl flow/tsb/sram_clocks.tcl
+TOP_CLOCKS     = $(CLOCK_COMMON) flow/tsb/clock_tree.tcl flow/tsb/sram_clocks.tcl flow/tsb/lane_pins.tcl
 TOP_FINAL      = $(TOP_DIR)/final
 top_libs       = $($(1)_CELL_LIBS) $(SRAM_LIBS) $(abspath $(2))/tsb_lane_$(3).lib
 TOP_LIBS       = $(call top_libs,SLOW,$(LANE_VIEWS),slow)

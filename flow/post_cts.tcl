@@ -8,6 +8,12 @@ set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
+# LEVEL CLOCK BALANCE
+if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
+  estimate_parasitics -placement
+  source $::env(CLOCK_BALANCE_TCL)
+}
+
 # SCAN ORDER
 source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
 reorder_chains $::env(REPORTS_DIR)/scan_order.rpt

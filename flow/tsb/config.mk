@@ -71,6 +71,8 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/tsb/clock_tree.tcl
 export CTS_ARGS               = -clk_nets core_clk -max_skew 20 -buf_list {$(CLOCK_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+export CLOCK_BALANCE_TCL      = $(PROJECT_DIR)/flow/tsb/lane_pins.tcl
+export LANE_PIN_CELLS         = $(CLOCK_BUFFERS)
 export CLOCK_FINISH_TCL       = $(PROJECT_DIR)/flow/tsb/sram_clocks.tcl
 export LAYOUT_SDC             = $(SDC_FILE)
 
