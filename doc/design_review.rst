@@ -514,7 +514,11 @@ DR-D1. One shift for both driving-cell cases
      - ``make check-capture`` at both grades and corners in the three cases,
        and ``make check-capture-faults`` for each bound
    * - Outcome
-     - OUTCOME_D1
+     - fixed. In run 44 ``make check-capture`` passes at both grades and
+       corners in all three cases, with at least 47.5 ps of window
+       slack, and the lanes' balance at SS at 1,250 MHz is 3.5 to 6.2 ps.
+       ``make check-capture-faults`` fails on each bound alone on run 44's
+       build.
 
 DR-D2. The link lines' port buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -537,7 +541,11 @@ DR-D2. The link lines' port buffers
        (``make capture-paths``), and the electrical check of all four
        sign-offs
    * - Outcome
-     - OUTCOME_D2
+     - fixed. The port buffers stay, and each ``rx_clk<k>`` port has its
+       own buffer at the top beside them (the plan's first remedy). The plan
+       gives the cell-by-cell table of run 36, and the release record that
+       of run 44; the electrical check passes in all four sign-offs of run
+       44.
 
 DR-D3. Shift-mode hold at the lanes' chain inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -559,7 +567,11 @@ DR-D3. Shift-mode hold at the lanes' chain inputs
      - the shift mode of the ``tsb`` and ``tsb_1250`` sign-offs at FF, and
        the chain inputs in ``make check-shift-timing``
    * - Outcome
-     - OUTCOME_D3
+     - no cost. The buffer stands at the top ahead of the lane's pin, and
+       ``scan_in[5k]`` is timed from that pin, so its reference moves with
+       the clock. In run 44 the shift-mode hold from ``scan_in[5k]`` is at
+       least 58.4 ps at FF in flat timing, and both top sign-offs give
+       +10.1 ps of FF hold in shift mode.
 
 DR-D4. LVT flops at the top cost hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,7 +594,11 @@ DR-D4. LVT flops at the top cost hold
      - ``make check-vt-utilization`` with the barred cells (bad input: one
        barred flop), FF hold of both top sign-offs and flat timing
    * - Outcome
-     - OUTCOME_D4
+     - fixed. The top's flops are all LVT in run 44, and its hold margins
+       are 5 and 5 ps. Both top sign-offs give +10.1 ps of FF hold in
+       both modes, and flat timing +9.8 ps. ``make
+       check-vt-utilization`` passes with the barred cells, and fails on
+       one barred flop (``make check-vt-utilization-faults``).
 
 DR-D5. The derates in the balanced figure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -600,7 +616,8 @@ DR-D5. The derates in the balanced figure
    * - Covered by
      - the capture check's balance figure
    * - Outcome
-     - OUTCOME_D5
+     - fixed in the plan. The shift that run 44 made balances the
+       signed-off case at 59.9 to 61.1 ps of setup against 64.3 to 66.8 ps of hold ps at SS.
 
 DR-D6. The capture branch and the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -622,7 +639,10 @@ DR-D6. The capture branch and the tree
      - the half-cycle paths in the lane's sign-off at both grades, and in
        ``make check-clocks``
    * - Outcome
-     - OUTCOME_D6
+     - not used: the delay is at the top, ahead of both the capture branch
+       and the lane's tree. The half-cycle paths keep at least 193.6 ps of
+       setup at SS at 1,250 MHz in ``make check-clocks`` (run 44), and the
+       lane's sign-offs pass at both grades.
 
 DR-D7. The three driving-cell cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -641,7 +661,8 @@ DR-D7. The three driving-cell cases
    * - Covered by
      - ``make check-capture``
    * - Outcome
-     - OUTCOME_D7
+     - fixed. In run 44 the worst hold without the line cells is
+       58.7 ps at SS at 1,250 MHz.
 
 DR-D8. Shift-mode hold at the capture flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -662,4 +683,6 @@ DR-D8. Shift-mode hold at the capture flops
    * - Covered by
      - the shift mode of the ``tsb_lane`` and ``tsb_lane_1250`` sign-offs
    * - Outcome
-     - OUTCOME_D8
+     - read. The lane is revision C's, and its shift-mode hold at the
+       capture D pins is +9.34 ps at FF (``make lane-capture-hold``
+       on run 44's lane), with both lane sign-offs passing.

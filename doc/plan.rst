@@ -2018,7 +2018,10 @@ The rise and fall flops of a line hang on one net, and the capture skew is
 slack the other. At SS the worst setup line's d - c is 47.4 ps against its
 bound of 55.1 ps, and the worst hold line's is -16.7 ps against -92.5 ps.
 The top adds 23.3 ps to the setup line's d - c (its port buffer and the M6
-wire out to the channel and back), and c has no cell at the top at all.
+wire out to the channel and back), and c has no cell at the top at all. A
+shift made on the clock side gains 0.95 ps of setup and loses 1.05 ps of
+hold per ps (the derates), so about 34 ps at SS balances the signed-off case
+at about 65 ps each, and about 0.6 of that at FF.
 
 Remedy
 ~~~~~~
@@ -2060,6 +2063,22 @@ SS and balances of 3.4 to 9.9, 1.4 to 7.4 and 6.2 to 12.1 ps. Laid out with
 resized some lines' buffers, and with the lines' buffers held as well to 3.1
 to 6.8 ps (59.3 ps of setup at the least against 64.2 ps of hold).
 
+Lane clock pins
+~~~~~~~~~~~~~~~
+
+The top's tree gives each lane's ``core_clk`` pin a leaf buffer of its own
+and balances the pins only within its 20 ps skew bound, while the skew
+window ("Clock trees") leaves 10 ps between them. Revision C met it by chance (6.0
+ps). The first release run of revision D (run 42) did not: 11.6 ps at SS at
+the lanes' first tree cells, with leaf buffers of ``BUFx10``, ``BUFx10``,
+``BUFx12`` and ``BUFx10``. After the tree, each leaf buffer now takes the
+tree cell that brings its lane's arrival nearest a common value
+(``flow/tsb/lane_pins.tcl``). The arrival is the pin's plus the lane's own
+tree as its view gives it at the pin's slew, since a weaker leaf buffer also
+slows the lane's tree. In the trial (run 43) the flow's four arrivals went
+from 266.8 to 273.4 ps to 265.2 to 267.0 ps, and ``make check-clocks`` read
+2.1 ps at SS. The release run (run 44) gives 3.2 ps at SS and 5.2 ps at FF.
+
 Vt
 ~~
 
@@ -2084,4 +2103,74 @@ before and after routing, and the SRAM inputs take the extra hold buffers.
 LVT leaks about 9.6 times as much as RVT, about 16 µW over the top's flops,
 which is negligible against 171.6 mW.
 
-VT_TABLE
+The flavours of both levels as built, from run 44's final databases (``make check-vt-utilization``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Cells
+     - LVT
+     - RVT
+     - SLVT
+   * - tsb_lane
+     - flops and latches
+     - 4613
+     - 4613 (100.0%)
+     - 0 (0.0%)
+     - 0 (0.0%)
+   * - tsb_lane
+     - clock gates
+     - 40
+     - 40 (100.0%)
+     - 0 (0.0%)
+     - 0 (0.0%)
+   * - tsb_lane
+     - clock tree buffers and inverters
+     - 245
+     - 245 (100.0%)
+     - 0 (0.0%)
+     - 0 (0.0%)
+   * - tsb_lane
+     - hold buffers
+     - 399
+     - 0 (0.0%)
+     - 399 (100.0%)
+     - 0 (0.0%)
+   * - tsb_lane
+     - other logic
+     - 13950
+     - 1042 (7.5%)
+     - 11942 (85.6%)
+     - 966 (6.9%)
+   * - tsb
+     - flops and latches
+     - 3423
+     - 3423 (100.0%)
+     - 0 (0.0%)
+     - 0 (0.0%)
+   * - tsb
+     - clock gates
+     - 0
+     - 0
+     - 0
+     - 0
+   * - tsb
+     - clock tree buffers and inverters
+     - 147
+     - 147 (100.0%)
+     - 0 (0.0%)
+     - 0 (0.0%)
+   * - tsb
+     - hold buffers
+     - 946
+     - 0 (0.0%)
+     - 946 (100.0%)
+     - 0 (0.0%)
+   * - tsb
+     - other logic
+     - 8228
+     - 797 (9.7%)
+     - 6797 (82.6%)
+     - 634 (7.7%)

@@ -106,6 +106,26 @@ Run    Inputs                      Level     Stage reached          WNS      TNS
        after run 36                          11.5 min
 38     copy of runs 33 and 34's    both      checks, model          -        -       -       -         -    -
        build                                 figures, hand-off
+39     run 36's build              both      capture paths, three   -        -       -       -         -    -
+                                             cases, Vt by stage,
+                                             IR with either lane
+                                             power
+40     scratch build               top       GDS, four trials       +32.7    0       +10.1   -         -    2,031 um2, 53.3%
+                                             (link clock cell,
+                                             barred cells)
+41     run 40c's layouts           all four  sign-off, 29 PASS,     +42.0    0       +10.3   -         0    2,025 um2, 53.3%
+                                             record FAIL (top)
+42     ``7f99188``, clean clone    all four  release, PASS;         +35.0    0       +10.2   1 edge    0    2,031 um2, 53.3%
+                                             checks 15 of 16 and
+                                             6 of 7 (lane clock
+                                             pins)
+43     scratch build               top       lane pin balance,      +34.7    0       +10.1   -         -    -
+                                             check-clocks 2.1 ps
+44     ``d22f174``, clean clone    all four  release, PASS;         +35.1    0       +10.1   6 edges   0    2,036 um2, 53.3%
+                                             checks 16 of 16 and
+                                             7 of 7
+45     ``d22f174``, clean clone    CI        12 of 12 passed in     -        -       -       -         -    -
+                                             20 min beside run 44
 =====  ==========================  ========  =====================  =======  ======  ======  ========  ===  =====================
 
 In run 3, "local config" means that the sign-off configuration and constraint
@@ -192,3 +212,13 @@ sign-offs, run 35 drew the mutants at 800 ps (``mutant_draws.rst``), and run
 ``capture_table.rst`` come from run 36, ``revc_800_classes.rst`` from the
 trial build with run 36's layouts, and ``tsb_lane.png`` and ``tsb.png`` show
 those layouts. Run 38 gave the figures of the integration notes.
+
+Runs 39 to 45 are release 2.1, revision D, recorded in ``14-release-2.1.rst``.
+Slack of runs 40 to 44 is the top's at the 1,250 MHz grade; the lane is
+revision C's. Run 39 read run 36's layouts, run 40 was four trial layouts of
+the top and run 41 their sign-offs, run 42 is ``make signoff`` of
+``7f99188``, which failed ``check-clocks`` on the lane clock pins, run 43 the
+trial of their balance, and run 44 is ``make signoff`` of the release commit,
+``d22f174``. ``signoff.csv``, ``layout_sums.txt``, the four ``signoff-*.txt``
+excerpts, ``checks.txt``, ``capture_table.rst``, ``capture_table_1125.rst``,
+``capture_paths_revd.rst`` and the pictures come from run 44.

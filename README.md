@@ -20,6 +20,72 @@ clocking and budgets in `doc/plan.rst`, the review of the plan in
 
 ## Status
 
+**Release 2.1 (revision D) is commit `d22f174`.** It is a new layout of
+release 2.0's function, RTL and constraints, signed off at both grades
+under the same four configurations. The plan is `doc/plan.rst`, "Revision
+D", its review the rows DR-D1 to DR-D8 of `doc/design_review.rst`, and the
+record `runs/14-release-2.1.rst`.
+
+`SIGNOFF_RECORD=--record make signoff` of `d22f174` from a clean clone (run
+44) gave **SIGNOFF PASS** on `tsb_lane_1250`, `tsb_lane`, `tsb_1250` and
+`tsb` (27, 27, 29 and 29 checks), and again with the release bars on all
+four (28, 28, 30, 30); the project checks passed 16 of 16 at 800 ps and
+7 of 7 at 888.9 ps. CI on a clean clone passed 12 of 12 steps in 20 minutes, beside run 44's sign-offs (run 45). The
+commits after `d22f174` add the records, `runs/`, the README and the
+documents' text only. An earlier release run of `7f99188` (run 42) passed
+the same sign-offs but failed `check-clocks` on the lane clock pins (11.6
+ps at SS against 10 ps), which `d22f174` corrects.
+
+What changed:
+
+- Each `rx_clk<k>` port of the top has a `BUFx5_ASAP7_75t_SL` beside the
+  link lines' port buffers, and those buffers and the lines' keep their
+  cells through repair, so the capture clock carries the lines' detour. The
+  capture is centred in its window and keeps 25 ps without the driving cell
+  on the clock or on the lines (`make check-capture`, three driving-cell
+  cases, with a 20 ps balance at SS at 1,250 MHz).
+- The top's stages ran with no barred cells in release 2.0: its settings
+  added one with an `override`, which the stock flow unsets before each
+  stage. The level's additions now go on the layout's command line, the
+  routed repair sets them again, and a guard after each repair puts any flop
+  off LVT back. The top's flops are all LVT, and `make check-vt-utilization`
+  holds both final netlists to the barred cells.
+- The top's hold margins are 5 and 5 ps (0 and 2 before) for the LVT flops
+  at the SRAM inputs.
+- The four lane clock pins are balanced after the top's tree by the size of
+  their leaf buffers.
+- The integration notes explain the top's IR drop from the sign-off's own
+  voltage files (`make ir-report`, `make ir-lanes`).
+- `make check-clocks` also times the half-cycle paths from the falling-edge
+  capture flops, `make check-shift-timing` the lanes' rx_clk chain inputs,
+  and both run at both grades with the Gray skew; `make check-models` checks
+  the merged lane models of both grades; `make capture-paths` and `make
+  lane-capture-hold` trace the capture.
+
+Revision D's targets, measured in run 44 (both grades unless marked):
+
+| Target (specification) | Limit | 1,250 MHz grade | 1,125 MHz grade | Where |
+|---|---|---|---|---|
+| Setup, functional mode, SS | >= 0 | lane +39.9 ps, top +35.1 ps, flat +34.9 ps | lane +42.7 ps, top +56.6 ps, flat +56.4 ps | sign-off, check-flat-timing |
+| Hold, FF, both modes | >= 0 (goal +5 ps) | lane +9.2 ps, top +10.1 ps, flat +9.8 ps | the same | sign-off, check-flat-timing |
+| core_clk insertion, SS | <= 595 ps | 269.5 ps | the same | check-clocks |
+| core_clk skew over partitions and top / between the four lane clock pins | <= 100 / 10 ps | 24.9 / 3.2 ps (SS) | the same | check-clocks |
+| rx_clk skew, 50 capture flops / rest | <= 30 / 80 ps | 4.4 / 2.2 ps (SS) | the same | check-clocks |
+| Capture window slack, every line, signed-off case | >= 25 ps | setup 59.9 ps, hold 64.3 ps (SS) | setup 81.4 ps, hold 86.3 ps (SS) | check-capture, `runs/capture_table.rst` |
+| Capture window slack without the rx_clk driving cell / without the line driving cells | >= 25 ps | setup 47.5 ps / hold 58.7 ps (SS) | setup 68.9 ps / hold 80.7 ps (SS) | check-capture |
+| Capture balance, each lane's worst setup against worst hold, SS | within 20 ps at 1,250 MHz | 3.5 to 6.2 ps | not bounded | check-capture |
+| Gray pointer skew | <= 400 ps | 65.0 ps | the same | check-gray-skew |
+| Trigger out after the lane's output register | <= 8 cycles | 4 cycles on RTL and on both levels' synthesis and final netlists | the same function | check-latency |
+| smp_data after the lane's output register | 1,028 cycles | 1,028 cycles on the same builds | the same function | check-latency |
+| Die area | tsb <= 43,461 um2, lane <= 5,531 um2 | 43,460 and 5,530 um2 | the same | sign-off goals |
+| SLVT share | <= 28% | lane 5.0%, top 5.0%, die 5.0% | the same layout | check-vt-utilization |
+| Barred cells in the final netlists | none but the RTL's own cells | none (the lane's 40 ICGx1 are the RTL's); the top's 3,423 flops all LVT | the same layout | check-vt-utilization |
+| Static IR drop | lane <= 1.0%, top <= 2.0% | lane 0.35%, top 1.68% | lane 0.31%, top 1.52% | sign-off ir |
+| Power (goal) | lane <= 11.5 / 10.4 mW, top <= 175 / 158 mW | lane 11.248 mW, top 171.8 mW | lane 10.137 mW, top 154.9 mW | sign-off goals |
+| Cell area / wire (goal) | lane <= 3,300 um2 / 86,000 um, top <= 2,250 um2 / 180,000 um | lane 3,252.8 um2 / 84,940 um, top 2,036.3 um2 / 179,217 um | the same layout | sign-off goals |
+| DRC / LVS, router violations | clean | 0 / pass, 0 at both levels | the same | sign-off |
+| Coverage, lines and branches | >= 90% | 100% / 100% at both levels | the same | sign-off coverage |
+
 **Release 2.0 (revision C) is commit `6ddc293`.** It adds the 1,250 MHz
 grade: a new layout of both levels of the release 1.4 function, closed at
 800 ps and signed off at both grades from the same layouts. Function,
@@ -283,11 +349,8 @@ class (revision B, unchanged by the ECO).
 - The plan's figures for revision C come from revision B's build (run 26)
   and, for the estimate, were set beside the trial layouts of runs 30 to 32,
   which ran while the plan was written.
-- The capture margin at the top's pins at 800 ps counts the driving cell
-  that the specification's limits put on every port, the link clocks
-  included. Without it on the clock ports the worst window slack would be
-  about 9 ps, under the 25 ps target (`doc/integration.rst`, "Capture
-  table").
+- Revision D's top was laid out afresh, but crosstalk was not remeasured on
+  it; the longest nets named above are revision C's.
 
 ### Open items and caveats
 
@@ -296,9 +359,10 @@ class (revision B, unchanged by the ECO).
   top's own logic is 9,717 against 14,000. No logic was added to reach a size.
 - The lane's hold at FF is +9.2 ps against the goal of +5 ps, with the
   20 ps hold credit on its configuration bus that the top is held to.
-- 86% of the top's cells and 3,162 of its 3,423 scan flops are RVT,
-  although the kit settings say that flops stay LVT; revision B's top was
-  alike, and the cause was not traced.
+- Revisions B and C ran every stage of the top without the kit's barred
+  cells (an `override` in its settings, which the stock flow unsets before
+  each stage), so their tops hold RVT flops, `xp` cells and `HB1xp67`.
+  Revision D corrects it; the earlier releases' layouts stay as built.
 - The spare flops are clocked: the sign-off refuses a register without a
   clock, so each spare flop's clock is on `core_clk` and draws the clock
   pin's power (0.07 mW a lane in run 16's sign-off). The spare gates draw
