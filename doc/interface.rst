@@ -23,9 +23,10 @@ After reset, software brings the block up in this order:
 2. For each lane, set the ADC to send the training pattern, write ``CTRL.TRAIN``
    and poll ``STATUS.TRAINED``. Optionally set ``CTRL.CHECK`` and read the error
    counters.
-3. Switch the ADCs to sample data. Read ``MARK`` of the four lanes and write
-   each lane's ``DESKEW`` (see `Deskew`_). The write also releases the lane's
-   output hold, so ``sample_valid`` rises once the deskew line has filled.
+3. Switch the ADCs to sample data. Wait until ``MARK[8]`` of every lane is
+   set, then read ``MARK`` of the four lanes and write each lane's ``DESKEW``
+   (see `Deskew`_). The write also releases the lane's output hold, so
+   ``sample_valid`` rises once the deskew line has filled.
 4. Write ``GAIN`` and ``OFFSET`` of each lane, the thresholds, ``REORDER``,
    ``HOLDOFF`` and ``CTRL`` of the top, and load the time stamp if needed.
 
@@ -183,7 +184,9 @@ clocks without overflow or underflow. ``STATUS.OVERFLOW`` and
 ``STATUS.UNDERFLOW`` are sticky and never set in normal operation or by a
 reset. Each side judges the fill from the other side's synchronized pointer,
 which is 2 to 3 cycles old, so both flags rise before any entry is overwritten
-or read twice. Drift is counted in entries, one entry being one period of
+or read twice. Each flag is set in every cycle in which its condition is seen,
+so a flag that software clears rises again while the buffer is still overfilled
+or drained, and stays clear once the fill is back in range. Drift is counted in entries, one entry being one period of
 ``rx_clk`` gained or lost against ``core_clk`` since the start. ``UNDERFLOW``
 rises after 0.9 to 2.1 entries of drift of a slow link and ``OVERFLOW`` after
 1.9 to 3.1 entries of drift of a fast one. Where a flag falls in its range
@@ -437,8 +440,15 @@ Index      Name        Access  Reset    Fields
 
 ``STATUS`` bits 1, 2, 3 and 6 are sticky and are cleared by writing 1 to them.
 An event in the same cycle as its clear leaves the bit set. ``OFFSET`` reads
-back as 13 bits with zeros above. ``MARK[8]`` is cleared a few cycles after a
-restart, so software can wait for a fresh mark before it writes ``DESKEW``.
+back as 13 bits with zeros above.
+
+``MARK`` holds a count only from the lane's present alignment and latency.
+``MARK[8]`` is cleared a few cycles after a restart, and at once by a search's
+result and by every ``SLIP`` or ``PHASE`` write. The marks of the two words
+after such a change are not taken, because they may belong to the old
+alignment. ``MARK[8]`` is then set by the first mark of the new alignment,
+within 127 cycles and the line's latency, and software reads ``MARK`` only
+once it is set.
 ``RUNNING`` shows that the elastic buffer is being read. ``HOLD`` shows that
 ``sample_valid`` is held low until ``DESKEW`` is written. ``RESTART`` shows that
 the receive side has been reset since it was last cleared.

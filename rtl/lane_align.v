@@ -19,6 +19,7 @@ module lane_align (
     output     [74:0]  result_slip,
     output reg         result_phase,
     output             result_nolock,
+    output             settling,           // two words after a change of alignment
 
     // status
     output reg         frame_error,
@@ -94,7 +95,6 @@ module lane_align (
 
     // frame check
     reg    [1:0] settle;
-    wire         settling;
     reg          frame_check_on;
     reg          frame_locked;
     reg    [6:0] frame_words;

@@ -11,6 +11,7 @@ module lane_deskew #(
     input       [5:0] delay,           // DESKEW register
     input             hold,
     input             restart,
+    input             realign,         // SLIP or PHASE changing
     output reg [47:0] out_data,
     output reg        out_valid,
     output      [8:0] mark_value       // MARK register
@@ -166,7 +167,9 @@ module lane_deskew #(
 
     // A restart clears the seen bit, since the lane's latency may have moved.
     // The clear waits three cycles for the last word read before the restart
-    // to pass.
+    // to pass. A change of SLIP or PHASE moves the mark as well, so it clears
+    // the bit at once and drops the marks of the two words after it, which may
+    // still belong to the old alignment.
     always @(posedge clk) begin
         if (rst) begin
             restart_delayed <= 3'b000;
@@ -179,6 +182,8 @@ module lane_deskew #(
         if (rst) begin
             mark_seen <= 1'b0;
             mark_count <= 7'd0;
+        end else if (realign) begin
+            mark_seen <= 1'b0;
         end else if (in_valid && in_mark) begin
             mark_seen <= 1'b1;
             mark_count <= frame_count;

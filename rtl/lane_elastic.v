@@ -12,9 +12,9 @@ module lane_elastic (
     output reg [49:0] word,          // {odd UI, even UI}
     output reg        word_valid,
     output reg        running,
-    output reg        overflow,      // one-cycle pulses
-    output reg        underflow,
-    output reg        restart
+    output reg        overflow,      // set while reported
+    output reg        underflow,     // set while seen
+    output reg        restart        // one-cycle pulse
 );
 
     genvar i;
@@ -49,7 +49,6 @@ module lane_elastic (
     reg   [3:0] read_pointer;
     reg   [3:0] read_gray;
     reg   [1:0] underflow_check;
-    reg         overflow_previous;
 
     // WRITE SIDE
 
@@ -116,7 +115,9 @@ module lane_elastic (
     // overflow
     // A candidate counts only if the read side is still seen ready two cycles
     // later. A stopping core side freezes the read pointer up to a cycle before
-    // its ready flag is seen low here.
+    // its ready flag is seen low here. The flag follows the confirmed
+    // candidates, so it stays up while the buffer is overfilled and falls once
+    // the fill is back below full.
     assign write_fill = write_pointer - read_binary_rx;
 
     always @(posedge rx_clk) begin
@@ -125,9 +126,7 @@ module lane_elastic (
             overflow_rx <= 1'b0;
         end else begin
             overflow_check <= {overflow_check[0], writing & write_fill[3]};
-            if (overflow_check[1]) begin
-                overflow_rx <= 1'b1;
-            end
+            overflow_rx <= overflow_check[1];
         end
     end
 
@@ -221,12 +220,12 @@ module lane_elastic (
     end
 
     // overflow seen here
-    // Taken on the rising edge of the link side's flag, which only a read-side
-    // reset clears. The previous value is held high through reset, to keep a
-    // flag left over from before the reset from counting.
+    // Reported in every cycle in which the link side's flag is seen, so a
+    // cleared STATUS bit is set again while the overfill lasts. A flag left
+    // over from before a stop still crosses for a few cycles after the read
+    // side has stopped, and counts only while the buffer is being read.
     always @(posedge core_clk) begin
-        overflow_previous <= rst | overflow_core;
-        overflow <= ~rst & overflow_core & ~overflow_previous;
+        overflow <= ~rst & running & overflow_core;
     end
 
 endmodule

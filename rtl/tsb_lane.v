@@ -58,6 +58,7 @@ module tsb_lane #(
     wire  [74:0] result_slip;
     wire         result_phase;
     wire         result_nolock;
+    wire         settling;
     wire         frame_error;
     wire [383:0] error_count;
 
@@ -139,6 +140,7 @@ module tsb_lane #(
         .result_slip       (result_slip),
         .result_phase      (result_phase),
         .result_nolock     (result_nolock),
+        .settling          (settling),
         .frame_error       (frame_error),
         .error_count       (error_count),
         .data              (aligned_data),
@@ -158,6 +160,7 @@ module tsb_lane #(
         .delay      (deskew),
         .hold       (hold),
         .restart    (restart),
+        .realign    (result_write | alignment_written | settling),
         .out_data   (delayed_data),
         .out_valid  (delayed_valid),
         .mark_value (mark_value)
