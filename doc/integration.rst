@@ -1001,7 +1001,7 @@ timing. In run 38 the earliest arrival is 48.7 ps after the mean at FF and
 Resets
 ------
 
-Each reset is asserted asynchronously at its pin and released through a
+Each reset may change at its pin at any time, and both of its edges pass a
 synchronizer in its own domain, so the chip needs no timing on either edge.
 Its clock must run while it is asserted, and no order between the resets is
 needed.

@@ -132,7 +132,8 @@ lines line up. Training chooses the slips so that the latest line gets slip 0:
 
     s_l = max(d) - d_l
 
-where the maximum is taken over all 25 lines. A second step, the word phase
+where the maximum is taken over the frame line and the data lines that match.
+A second step, the word phase
 (``PHASE``), delays all lines together by one more UI when the aligned mark
 falls in an odd UI, so that it always lands in UI 0 of a word.
 
@@ -150,7 +151,9 @@ after any break in the word stream.
 
 A search that has not finished 1,008 cycles after the write gives up. It then
 sets ``NOLOCK`` and ``TRAINED`` and writes every slip, the frame's included,
-and ``PHASE`` as 0, whatever it has compared so far. This happens with no marks
+and ``PHASE`` as 0, whatever it has compared so far. ``TRAINED`` is set by a
+give-up in cycle t+1,014, where t is the edge at which the lane takes the
+``TRAIN`` write. This happens with no marks
 at all, and also when the training pattern is present but the compare window
 that began at the last mark is still open at that time, for example because
 marks were missing or the word stream broke. The lines that matched up to then
@@ -160,14 +163,17 @@ them (see `Changes while running`_).
 
 With ``CTRL.CHECK`` set, every UI in which an aligned data line differs from the
 locked generator increments that line's ``ERRCNT`` (saturating at 0xFFFF).
-Writing an ``ERRCNT`` register clears it.
+The counters run whenever ``CHECK`` is set and no search runs, from the first
+mark, at the current slips and ``PHASE``. Writing an ``ERRCNT`` register
+clears it.
 
 In normal operation the frame line is checked too. A mark that is missing, or
 found outside UI 0 of the 127th word, sets ``STATUS.FRAMEERR``. The check
 starts once the alignment is set by a search or by a write to ``SLIP`` or
 ``PHASE``, and skips the two words after such a write. After a mark in the
 wrong word the check counts from that mark, so the next mark in the old place
-is flagged too. A link restart or a slip change that moves the mark can set
+is flagged too. A missing mark makes the check wait for the next mark in UI 0,
+which it does not flag. A mark in UI 1 is flagged and moves nothing. A link restart or a slip change that moves the mark can set
 ``FRAMEERR``, which software clears once the link is aligned again.
 
 Elastic buffer and lane latency
@@ -238,6 +244,7 @@ The top registers the four lanes' words and rebuilds time order. Time-ordered
 sample m = 4j + p is sample j of lane ``map[p]``, where ``map[p]`` is
 ``REORDER[2p+1:2p]``. The word is valid only when all four lanes'
 ``sample_valid`` are high. ``smp_data[12m+11:12m]`` carries sample m.
+``smp_data`` of a word that is not valid is undefined.
 
 Trigger engines
 ---------------
@@ -354,12 +361,18 @@ Bits           Trigger record                Read response
 Trigger records queue in a 64-entry buffer (two 64x64 two-port SRAMs side by
 side) behind the record output register, so 65 records can wait in all. A record that arrives when the buffer is full is dropped and counted in
 ``LOST``. The record stream can move one record per cycle, so with ``rec_ready``
-held high no record is lost at one trigger a cycle.
+held high no record is lost at one trigger a cycle. A record reaches the
+buffer 10 cycles after its ``trig_out``, and the fill in that cycle decides
+whether it is kept or dropped. With nothing ahead of it, it is in the record
+output 13 cycles after its ``trig_out``.
 
 A read response is held in a register of its own and is never dropped. It is
 sent ahead of any queued trigger record, as soon as the record output is free,
-and the command decoder does not start the next read until it has been sent.
-Every accepted read is answered exactly once, in command order.
+and the next read waits in the decoder until this response has moved into the
+record output register. Every accepted read is answered exactly once, in
+command order. A response is in a free record output at most 4 cycles after
+its header is taken for a top register, and 10 cycles for a lane register,
+when no earlier read waits.
 
 The record output holds ``rec_data`` and ``rec_valid`` stable until the record
 is taken. ``rec_ready`` may change in every cycle, and each record is sent
@@ -385,14 +398,20 @@ bits [29:12] are not checked, and a write to a target above 5 still takes its
 data word.
 Commands take effect in the order they are accepted. A read of an unmapped
 register, or with target 5, or above 5, returns 0. A write to an unmapped or
-read-only register is ignored. A read response carries the address as
-{4'b0, target, index}.
+read-only register is ignored. In every register, bits outside the listed
+fields read as 0, and writes to them are ignored. A read response carries the
+address as {4'b0, target, index}. A register that changes by itself (the top's
+``STATUS``, ``TS_LO`` and ``LOST``, a lane's ``STATUS`` and ``ERRCNT``) is
+sampled in one cycle between the acceptance of the header and the response,
+which one is not specified.
 
 ``cmd_ready`` comes from a flop. The command input has a two-entry skid buffer,
-and words are accepted at one per cycle while the decoder keeps up. A read
-stalls the decoder until its response has been moved into the record output
-register, so ``cmd_ready`` is low for at least one cycle after each read
-header. Writes behind a waiting read are not accepted either.
+and words are accepted at one per cycle. Only a read stalls the decoder. A
+read waits in the decoder until the previous read's response has moved into
+the record output register, and ``cmd_ready`` is low while it waits, as it is
+for at least one cycle after each read header. A read that has started holds
+nothing up, and the words behind it take effect after it. ``cmd_valid`` may
+fall before its word is taken.
 
 Top registers (target 0)
 ------------------------
@@ -409,7 +428,8 @@ Index  Name        Access  Reset         Fields
 0x06   THRESH2     RW      0             as THRESH0; B arm
 0x07   THRESH3     RW      0             as THRESH0; B fire
 0x08   TS_LO       RW      0             write: staged low word; read: count [31:0]
-0x09   TS_HI       RW      0             write: loads the count; read: count [63:32]
+0x09   TS_HI       RW      0             write: loads the count; read: count [63:32] as
+                                         stored by the last TS_LO read
 0x0A   LOST        RW      0             [31:0] records dropped, saturating; a write clears
 0x0B   STATUS      RO      -             [3:0] lane sample_valid, [4] queue empty, [5] queue full
 =====  ==========  ======  ============  ==================================================
@@ -425,10 +445,12 @@ Lane registers (targets 1 to 5)
 =========  ==========  ======  =======  =========================================================
 Index      Name        Access  Reset    Fields
 =========  ==========  ======  =======  =========================================================
-0x00       CTRL        RW      0        [0] TRAIN (write 1 to start; reads 1 while searching), [1] CHECK
-0x01       STATUS      RO/W1C  -        [0] TRAINED, [1] OVERFLOW, [2] UNDERFLOW, [3] FRAMEERR,
+0x00       CTRL        RW      0        [0] TRAIN (write 1 to start, writing 0 has no effect; reads 1
+                                        while searching), [1] CHECK
+0x01       STATUS      RO/W1C  0x20     [0] TRAINED, [1] OVERFLOW, [2] UNDERFLOW, [3] FRAMEERR,
                                         [4] RUNNING, [5] HOLD, [6] RESTART, [7] NOLOCK
-0x02       DESKEW      RW      0        [5:0] delay in cycles; a write clears HOLD
+0x02       DESKEW      RW      0        [5:0] delay in cycles; a write clears HOLD; reads back as
+                                        written
 0x03       MARK        RO      0        [6:0] counter value at the last mark, [8] a mark was seen
 0x04       GAIN        RW      0x4000   [15:0]
 0x05       OFFSET      RW      0        [12:0] two's complement
@@ -451,7 +473,8 @@ within 127 cycles and the line's latency, and software reads ``MARK`` only
 once it is set.
 ``RUNNING`` shows that the elastic buffer is being read. ``HOLD`` shows that
 ``sample_valid`` is held low until ``DESKEW`` is written. ``RESTART`` shows that
-the receive side has been reset since it was last cleared.
+the receive side has been reset since it was last cleared. A core reset alone
+does not set ``RESTART``.
 
 Changes while running
 ---------------------
@@ -465,19 +488,22 @@ Trigger record and read response in the   The read response is sent first and ne
 same cycle                                record is queued, or counted in ``LOST`` if the queue is full.
 Trigger record with the queue full        Dropped and counted in ``LOST``.
 Read with the queue full                  Answered, ahead of the queued records.
-Write to ``REORDER``, ``CTRL``,           In force for every word that reaches the unit from cycle t+16
-``HOLDOFF`` or a ``THRESH`` while         (t is the edge that accepted the data word). Each word sees
-running                                   either the old or the new value of each field. Words before
-                                          then may see either, in an order that is not specified.
-Threshold write while an engine is        The lanes and the top may use different values for up to 16
-armed                                     cycles. A crossing that results is reported with the fraction
-                                          rules above, so a divisor of 0 or less gives 0.
+Write to ``REORDER``, ``CTRL``,           In force from trigger slot t+5 for ``CTRL`` and ``HOLDOFF``,
+``HOLDOFF`` or a ``THRESH`` while         t+7 for ``REORDER``, t+3 for the top's copy of a ``THRESH`` and
+running                                   t+11 for the lanes' copies, where t is the edge that accepted
+                                          the data word and a trigger slot is the cycle in which a word
+                                          would raise ``trig_out``. Earlier slots use the old value.
+Threshold write while an engine is        The top uses the new value and the lanes the old one in slots
+armed                                     t+3 to t+10. A crossing that results is reported with the
+                                          fraction rules above, so a divisor of 0 or less gives 0.
 Write to ``SLIP`` or ``PHASE`` during a   The search's result overwrites it.
 search
 ``TRAIN`` write in the cycle in which a   The result is dropped. ``SLIP0`` to ``SLIP24``, ``PHASE`` and
 search writes its result                  ``NOLOCK`` keep their earlier values until the new search ends,
                                           ``TRAINED`` is cleared and the new search starts.
-Write to ``DESKEW`` while running         Words of the lane are lost or repeated for up to
+Write to ``DESKEW`` while running         The lane's words follow the new delay from cycle t+10 at its
+                                          output, where t is the edge at which the lane takes the write.
+                                          Words of the lane are lost or repeated for up to
                                           ``DESKEW_DEPTH`` cycles, and ``sample_valid`` may drop.
 Write to ``TS_HI``                        Exact, as in `Time stamp`_.
 Write to ``LOST`` as a record is lost     The count is cleared, and the record is counted after it.
@@ -486,9 +512,9 @@ Write to ``LOST`` as a record is lost     The count is cleared, and the record i
 Resets
 ------
 
-There are five resets, one for each clock domain. Each is asserted
-asynchronously at its pin, synchronized in its own domain, and its clock must
-run while it is asserted.
+There are five resets, one for each clock domain. Each may change at its pin
+at any time, both of its edges pass a synchronizer in its own domain, and its
+clock must run while it is asserted.
 
 ===============  ===========  =============================================================
 Reset            Minimum      Effect
@@ -500,8 +526,10 @@ Reset            Minimum      Effect
                               side also returns to its start state.
 ``rx_rst_n<k>``  32 rx_clk    Resets lane k's capture side and the write side of its elastic
                  cycles       buffer. The read side sees it within 8 core cycles, stops, and
-                              sets ``HOLD`` and ``RESTART``. Configuration, slips, ``PHASE``,
-                              gain and offset are kept. The other lanes and the top carry on.
+                              sets ``HOLD`` and ``RESTART``. ``sample_valid`` of lane k is low
+                              within 8 core cycles after ``rx_rst_n<k>`` falls. Configuration,
+                              slips, ``PHASE``, gain and offset are kept. The other lanes and
+                              the top carry on.
 ===============  ===========  =============================================================
 
 While either side of an elastic buffer is in reset, both of its pointers are
@@ -521,8 +549,12 @@ four together, ``core_rst_n`` alone and ``core_rst_n`` with all four, each
 twice, with the second reset 0 to 15 cycles after the first has ended.
 
 No port accepts a transfer while the logic behind it is in reset.
-``cmd_ready`` is low while the core side is in reset and rises within 8
-cycles after ``core_rst_n`` rises (4 cycles in this design). The first word accepted after that is
+``cmd_ready``, ``rec_valid``, ``trig_out`` and ``smp_trig`` work as normal in
+the cycle in which ``core_rst_n`` falls and in the 3 cycles after it, and are
+low from the fourth. A lane's ``sample_valid`` and ``cfg_rvalid`` fall 2
+cycles after the edge that takes its ``core_rst_n`` low. A transfer in those
+cycles is discarded by the reset. ``cmd_ready`` rises within 8 cycles after
+``core_rst_n`` rises (4 cycles in this design). The first word accepted after that is
 processed normally. ``rec_valid``, ``trig_out`` and ``smp_trig`` are low in
 reset and until the first trigger or response. A link's data is not written
 into its elastic buffer while its receive side is in reset, and after the
@@ -532,8 +564,14 @@ After a restart of link k alone, lane k's delay can differ by one core cycle
 from before, since the synchronizers may resolve differently. Its words would
 then mix with the other lanes' in the wrong order, so ``sample_valid`` of lane
 k stays low (``HOLD``) until ``DESKEW`` is written again, and the top fires no
-trigger in that time. Software reads ``STATUS.RESTART`` and ``MARK``, and
-writes ``DESKEW``. Slips stay valid, since the skew within a link does not
+trigger in that time. Software reads ``STATUS.RESTART`` and waits until lane
+k's ``MARK[8]`` is set again. ``HOLD`` is set when the read side sees the
+reset, and a ``DESKEW`` write before the link has restarted would release it
+with a value from before the restart, so ``DESKEW`` is written only after
+``MARK[8]`` is set again. Once lane k's ``MARK[8]`` is set, software
+recomputes every lane's ``DESKEW`` from the four ``MARK`` values and writes
+each one that changed, lane k's last, while lane k still holds its words
+invalid. Slips stay valid, since the skew within a link does not
 change, though training can be repeated.
 
 ``smp_data`` is undefined after reset until 1,028 cycles after the first valid
