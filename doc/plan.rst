@@ -2174,3 +2174,63 @@ The flavours of both levels as built, from run 44's final databases (``make chec
      - 797 (9.7%)
      - 6797 (82.6%)
      - 634 (7.7%)
+
+Revision E
+----------
+
+Revision E is a new layout of both levels for two repairs in the lane's RTL,
+with the flow, constraints, outline, pins, macro places, clocks, modes and
+ports of revision D:
+
+- ``MARK[8]`` is cleared by a search's result and by every ``SLIP`` or
+  ``PHASE`` write, and the deskew line takes no mark in the two words after
+  such a change. The aligner passes its settle window, which the frame check
+  already uses, to the deskew line.
+- The link side's overflow flag follows its confirmed candidates, and the
+  core side sets ``STATUS.OVERFLOW`` in every cycle in which it sees the flag
+  while the buffer is read. The flop that found the flag's rising edge is
+  gone.
+
+The top's RTL does not change, and its netlist is revision D's. An ECO of
+revision D's routed lane would need that lane's RTL beside the repaired one
+in the tree and two lane configurations, so we lay the lane out again.
+
+Wire goals
+~~~~~~~~~~
+
+The repaired RTL is 13 cells smaller after synthesis, but synthesis maps it
+anew: 873 cells differ by type and flavour from revision D's netlist. The
+trial layout (run 46) met every limit and every goal but the wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision D (run 44)
+     - Trial (run 46)
+     - Goal of revision C
+   * - lane ``wire_length_um``
+     - 84,940
+     - 87,182
+     - at most 86,000
+   * - top ``wire_length_um``
+     - 179,217
+     - 181,301
+     - at most 180,000
+
+Placement of the new lane ends where revision D's did (66,714 against
+66,724 µm estimated after detailed placement). The difference comes with the
+clock tree and the repairs behind it: 202 leaf buffers against 177 and 326
+hold buffers against 272 at the tree, 2,039 µm more estimated wire after the
+tree, and about 900 µm more on the nets of timing repair buffers after
+routing. Three trial layouts of the new lane with other tree or hold settings
+came to 87,114 to 87,528 µm, and revision D's netlist with one of them to
+86,056 µm, so the new netlist adds 1,100 to 2,200 µm and the tree moves the
+wire by about 1,000 µm either way. The top's netlist is unchanged, and its
+layout follows the lane's new timing views.
+
+None of this comes near a limit: routing has no violations, and the lane
+keeps the same outline. We keep the layout and set the wire goals of both
+grades about 1.5% over the trial, as revision C set its goals over its
+estimate: the lane at most 88,500 µm and the top at most 184,000 µm. The
+other goals stay those of revision C.

@@ -64,15 +64,16 @@ from = ["u_lane*.cfg_rdata"]
 to = ["u_command.lane_answer"]
 reason = "only cfg_rdata[31:17] appear here: they are tied to 0 inside the lane, whose widest register has 17 bits, so its timing view gives them no arc"
 
-# REVISION C
-# Goals from the plan's estimate, section Revision C.
+# GOALS
+# From the plan's estimates, section Revision C, with the wire goal of
+# section Revision E.
 [[goal]]
 figure = "cell_area_um2"
 max = 2250.0
 
 [[goal]]
 figure = "wire_length_um"
-max = 180000.0
+max = 184000.0
 
 [[goal]]
 figure = "power_mw"

@@ -100,15 +100,16 @@ from = ["u_elastic.g_entry[*].value"]
 to = ["u_elastic.word"]
 reason = "elastic buffer entries, read only after the synchronized write pointer shows them written"
 
-# REVISION C
-# Goals from the plan's estimate, section Revision C.
+# GOALS
+# From the plan's estimates, section Revision C, with the wire goal of
+# section Revision E.
 [[goal]]
 figure = "cell_area_um2"
 max = 3300.0
 
 [[goal]]
 figure = "wire_length_um"
-max = 86000.0
+max = 88500.0
 
 [[goal]]
 figure = "power_mw"
