@@ -651,6 +651,7 @@
     wait_cycles(200);
     set_ctrl(0, 2);
     check_error_saturation();
+    mark_after_alignment();
     end_run();
     require(triggers_seen, 10, "triggers");
   endtask
@@ -2049,3 +2050,4 @@
   `include "tsb_tests_elastic.svh"
   `include "tsb_tests_epoch.svh"
   `include "tsb_tests_flags.svh"
+  `include "tsb_tests_mark.svh"
