@@ -1850,6 +1850,7 @@
     for (int k = 0; k < LANES; k++)
       check_read(k + 1, LANE_STATUS, 32'h4E, 32'h00, "STATUS after the clears");
     elastic_restarts();
+    flags_after_clear();
     flag_positions();
     end_run();
     flag_windows_closed();
@@ -2051,3 +2052,4 @@
   `include "tsb_tests_epoch.svh"
   `include "tsb_tests_flags.svh"
   `include "tsb_tests_mark.svh"
+  `include "tsb_tests_overflow.svh"
