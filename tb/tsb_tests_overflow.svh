@@ -92,11 +92,38 @@
       wait_cycles(10);
     end
 
-    // back at its start phase, the fast link no longer overfills its buffer
-    drift_back(4'(1 << fast));
-    write(fast + 1, LANE_STATUS, 32'h02);
-    for (int pass = 0; pass < 2; pass++) begin
-      wait_cycles(MARK_PERIOD);
-      check_read(fast + 1, LANE_STATUS, 32'h16, 32'h10, "OVERFLOW after its clear, the fast link back at its start phase");
+    // both links back at their start phase
+    drift_back(4'(1 << fast | 1 << slow));
+    flags_kept(4'(1 << fast), 4'(1 << slow));
+    check_flags_cleared();
+
+    // The slow link's gaps left its buffer about an entry fuller than at the
+    // start, so the links restart before they all drift fast.
+    restart_links();
+
+    // every link fast, then every link slow
+    drift_links(4'hF, 4'h0);
+    drift_back(4'hF);
+    flags_kept(4'hF, 4'h0);
+    check_flags_cleared();
+    drift_links(4'h0, 4'hF);
+    drift_back(4'hF);
+    flags_kept(4'h0, 4'hF);
+    check_flags_cleared();
+  endtask
+
+  // STICKY FLAGS AFTER THE DRIFT
+  // The links are back at their start phase, so no buffer is overfilled or
+  // drained any more and only the sticky bits hold the flags.
+  task automatic flags_kept(bit [3:0] fast, bit [3:0] slow);
+    for (int k = 0; k < LANES; k++) begin
+      string what;
+      if (fast[k])
+        what = "OVERFLOW before its clear, the fast link back at its start phase";
+      else if (slow[k])
+        what = "UNDERFLOW before its clear, the slow link back at its start phase";
+      else
+        continue;
+      check_read(k + 1, LANE_STATUS, 32'h06, {29'h0, slow[k], fast[k], 1'b0}, what);
     end
   endtask
