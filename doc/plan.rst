@@ -2234,3 +2234,37 @@ keeps the same outline. We keep the layout and set the wire goals of both
 grades about 1.5% over the trial, as revision C set its goals over its
 estimate: the lane at most 88,500 µm and the top at most 184,000 µm. The
 other goals stay those of revision C.
+
+Capture balance
+~~~~~~~~~~~~~~~
+
+``make checks`` on the release candidate's layouts (run 47) failed the
+capture balance in lane 0: at SS at 1,250 MHz, in the signed-off case, its
+worst setup window slack (82.3 ps, ``rx_data0[13]`` into its falling-edge
+flop) and its worst hold window slack (61.3 ps, ``rx_frame0`` into its
+falling-edge flop) are 21.0 ps apart, against the plan's 20 ps. The other
+lanes are 18.0, 14.1 and 14.0 ps apart, and every window slack is at least
+61.3 ps, far above the 25 ps floor. Revision D had 3.5 to 6.2 ps.
+
+``make capture-paths`` traced both lines cell by cell on run 47's build
+(``runs/capture_paths_reve.rst``). The clock arrives at both flops within
+0.5 ps. At SS for hold the frame line's data reaches its flop 13.4 ps
+before the data line's: 4.6 ps in the driving cell and its wire, which is
+shorter, 6.5 ps at the top, where the frame line's port buffer stands next to
+its pin with a short wire to the lane, and 2.2 ps in the lane. In revision
+D the frame line was the slow one (``rx_frame3`` was the worst setup line).
+The lane stands on the die's south edge over its link ports, so every
+line's port buffer stands in the channel east of the lane or in the margin
+west of it, and each line runs from its port to that buffer and back to
+its lane pin. In run 47 ``rx_frame0``'s port lies 4.4 µm from its buffer
+in the east channel, ``rx_data0[13]``'s 29.2 µm, and ``rx_clk0``'s 34.4 µm.
+The detour therefore differs from line to line by the distance of its pin
+from the channel. Global placement chooses the channel side and the place
+in it, and keeps only the cells, so the spread between the 25 lines of a
+link follows the placement; a new lane's pin timing moved it.
+
+The fix is to match the lines' delays at the top by design: give each
+line a port buffer place, or a delay, chosen from its detour, so that all
+25 lines of a link and their clock arrive within a spread that the balance
+can afford at SS and FF. It needs a new top layout and a release run, and
+is open.
