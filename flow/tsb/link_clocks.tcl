@@ -1,12 +1,16 @@
 # LINK CLOCK BUFFERS
-# Each link line reaches its lane through a port buffer in the nearest
-# channel or margin, and the clock has to carry the same detour, or the
-# capture sits off the centre of its window. The clock pin lies mid-lane,
-# so its buffer stands beside the line buffers east of it. The clock's and
-# the lines' buffers keep their cells through every repair, since a line
+# Each lane stands on the die's south edge over its link ports, so every
+# link line runs from its port to a port buffer beside the lane and back to
+# its lane pin. A line whose pin lies near the channel had a short detour
+# and reached its flop up to 13 ps before the others, which put the capture
+# off the centre of its window. The buffers now stand in a column on each
+# side of the lane: the clock's at the foot of the east column, and each
+# line's at the height that gives its line the clock's detour. The clock's
+# and the lines' buffers keep their cells through every repair, since a line
 # buffer that repair resized moved its line's capture by up to 10 ps.
 set block [ord::get_db_block]
 set link_clock_cell $::env(LINK_CLOCK_CELL)
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 proc port_buffer {port_name} {
   set port [[ord::get_db_block] findBTerm $port_name]
@@ -19,52 +23,55 @@ proc port_buffer {port_name} {
   utl::error FLW 951 "port $port_name has no port buffer"
 }
 
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+proc link_lines {link} {
+  set lines {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set name [$port getName]
+    if {[string match "rx_data$link\\\[*" $name] || $name eq "rx_frame$link"} {
+      lappend lines $port
+    }
+  }
+  if {[llength $lines] == 0} {
+    utl::error FLW 952 "link $link has no line ports"
+  }
+  return $lines
 }
 
 for {set link 0} {$link < 4} {incr link} {
   set clock_port [$block findBTerm rx_clk$link]
   set clock_box [$clock_port getBBox]
   set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+  set port_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
 
-  set east {}
-  set west {}
   set line_cells {}
-  foreach port [$block getBTerms] {
-    set name [$port getName]
-    if {![string match "rx_data$link\\\[*" $name] && $name ne "rx_frame$link"} {
-      continue
-    }
-    set line_buffer [port_buffer $name]
+  foreach port [link_lines $link] {
+    set line_buffer [port_buffer [$port getName]]
     dict incr line_cells [[$line_buffer getMaster] getName]
     set_dont_touch [get_cells [$line_buffer getName]]
-    set centre [inst_centre $line_buffer]
-    if {[lindex $centre 0] > $clock_x} {
-      lappend east $centre
-    } else {
-      lappend west $centre
-    }
   }
   set line_cell [lindex [lsort -integer -decreasing -stride 2 -index 1 $line_cells] 0]
-  set side [expr {[llength $east] > 0 ? $east : $west}]
-  if {[llength $side] == 0} {
-    utl::error FLW 952 "link $link has no line buffers"
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach centre $side {
-    lassign $centre x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set x [ord::dbu_to_microns [expr {$sum_x / [llength $side]}]]
-  set y [ord::dbu_to_microns [expr {$sum_y / [llength $side]}]]
 
+  # LINE DETOURS
+  set lane_box [[$block findInst u_lane$link] getBBox]
+  set column_east [expr {[$lane_box xMax] + 4 * $site_width}]
+  set column_west [expr {[$lane_box xMin] - 4 * $site_width}]
+  set clock_reach [expr {$column_east - $clock_x}]
+  foreach port [link_lines $link] {
+    set line_buffer [port_buffer [$port getName]]
+    set pin_box [$port getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set column [expr {$pin_x > $clock_x ? $column_east : $column_west}]
+    set rise [expr {max(0, $clock_reach - abs($column - $pin_x))}]
+    set width [[$line_buffer getMaster] getWidth]
+    $line_buffer setLocation [expr {$column - $width / 2}] [expr {$port_y + $rise}]
+  }
+
+  set x [ord::dbu_to_microns $column_east]
+  set y [ord::dbu_to_microns $port_y]
   set buffer [insert_buffer -buffer_cell $link_clock_cell -net [get_nets [[$clock_port getNet] getName]] \
     -location [list $x $y] -buffer_name rx_clk${link}_link -net_name rx_clk${link}_link]
   set_dont_touch [get_cells [get_full_name $buffer]]
-  puts [format "Link clock: rx_clk%d buffer %s (%s) at %.2f %.2f, beside %d line buffers (%s)" \
-    $link [get_full_name $buffer] $link_clock_cell $x $y [llength $side] $line_cell]
+  puts [format "Link clock: rx_clk%d buffer %s (%s) at %.2f %.2f, %d line buffers (%s) at %.2f um from their ports" \
+    $link [get_full_name $buffer] $link_clock_cell $x $y [llength [link_lines $link]] $line_cell \
+    [ord::dbu_to_microns $clock_reach]]
 }
