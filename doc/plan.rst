@@ -2191,7 +2191,9 @@ ports of revision D:
   while the buffer is read. The flop that found the flag's rising edge is
   gone.
 
-The top's RTL does not change, and its netlist is revision D's. An ECO of
+The top's RTL does not change, and its netlist is revision D's. Its link
+line buffers are placed by script, so that every line of a link has the
+clock's detour (see "Capture balance" below). An ECO of
 revision D's routed lane would need that lane's RTL beside the repaired one
 in the tree and two lane configurations, so we lay the lane out again.
 
@@ -2263,8 +2265,15 @@ from the channel. Global placement chooses the channel side and the place
 in it, and keeps only the cells, so the spread between the 25 lines of a
 link follows the placement; a new lane's pin timing moved it.
 
-The fix is to match the lines' delays at the top by design: give each
-line a port buffer place, or a delay, chosen from its detour, so that all
-25 lines of a link and their clock arrive within a spread that the balance
-can afford at SS and FF. It needs a new top layout and a release run, and
-is open.
+We therefore place the line buffers by script after global placement
+(``flow/tsb/link_clocks.tcl``). Each line's buffer goes to a column beside
+its lane, east for pins east of the clock pin and west for the others, at
+the height that makes its distance from its port the clock's; the clock's
+buffer stands at the foot of the east column. Every line of a link then has
+the clock's detour, 32.8 to 32.9 µm each way. The lane does not change.
+
+A trial with run 47's lane (run 50), read with the flow's own parasitics,
+gave a balance of 0.4 to 1.2 ps at SS and 3.9 to 4.4 ps at FF at 1,250 MHz,
+with worst window slacks of 76.0 ps (setup) and 76.5 ps (hold) at SS. Run
+46's layout read the same way had 11.4 to 18.9 ps at SS. The top's wire
+came to 180,852 µm, with no router violations.
