@@ -8,7 +8,7 @@ lane partitions (``tsb_lane``), which capture the four ADC links along the
 south edge, and the top's own logic with 14 SRAM macros. The block runs on
 ``core_clk`` and on the four forwarded link clocks, all at 1.25 GHz
 (800.0 ps) or all at 1.125 GHz (888.9 ps). Both speed grades use the same
-layout, revision C of both levels (release 2.0).
+layout, revision E of both levels (release 2.2).
 
 These notes are for the chip team. What is seen at the ports and registers is
 in the *Ayagoz-TSB interface specification*, and the floorplan and budgets are
@@ -50,8 +50,12 @@ constraints carry no grade.
      - the same files
      - the same files
 
-The figures in the later sections are those of revision C. The sign-off
-figures come from run 36, ``make signoff`` of the release commit, where all
+The figures in the later sections are those of revision C, except where
+a later run is named: run 44 is revision D (release 2.1). Revision E's own
+sign-off, clock, capture and IR figures are in the release record
+(*Release 2.2*, run 51) and in the hand-off's capture tables, and the
+tables below that name run 44 or earlier are not yet renewed for it. The
+revision C sign-off figures come from run 36, ``make signoff`` of the release commit, where all
 four configurations passed, or from runs 33 (the lanes) and 34 (the tops)
 where a figure was taken from those earlier sign-offs of the same layouts.
 Run 38 took the project's checks, the model figures and the hand-off on a

@@ -126,6 +126,27 @@ Run    Inputs                      Level     Stage reached          WNS      TNS
                                              7 of 7
 45     ``d22f174``, clean clone    CI        12 of 12 passed in     -        -       -       -         -    -
                                              20 min beside run 44
+46     ``60f4332``, scratch        lane      GDS; lane and top      +42.8    0       +9.9    1 edge    0    3,279 um2, 62.4%
+       build, and four lane                  sign-offs at 800 ps,
+       trials                                goals (wire) FAIL
+46     same                        top       same                   +52.7    0       +10.3   7 edges   0    2,048 um2, 53.4%
+47     ``5c09f9d``, clean clone    all four  release, PASS; top     +42.8    0       +9.9    1 edge    0    3,279 um2, 62.4%
+                                             mutant survivor;
+                                             check-capture FAIL
+                                             (lane 0 balance),
+                                             stopped
+47     same                        top       same                   +52.7    0       +10.3   7 edges   0    2,048 um2, 53.4%
+48     ``5c09f9d``, clean clone    CI        12 of 12 passed in     -        -       -       -         -    -
+                                             21 min beside run 47
+49     ``34e78b4``, clean clone    all four  lanes PASS; tops       -        -       -       -         -    -
+                                             stopped at mutants
+50     scratch build on run 47's   top       GDS, capture balance   +41.0    0       +9.3    3 edges   0    -
+       lane                                  0.4 to 1.2 ps (flow
+                                             parasitics)
+51     ``3d7b506``, clean clone    lane      release, PASS;         +42.8    0       +9.9    1 edge    0    3,279 um2, 62.4%
+                                             checks 16 of 16 and
+                                             7 of 7
+51     same                        top       release, PASS          +47.2    0       +9.1    3 edges   0    2,041 um2, 53.3%
 =====  ==========================  ========  =====================  =======  ======  ======  ========  ===  =====================
 
 In run 3, "local config" means that the sign-off configuration and constraint
@@ -222,3 +243,15 @@ trial of their balance, and run 44 is ``make signoff`` of the release commit,
 ``d22f174``. ``signoff.csv``, ``layout_sums.txt``, the four ``signoff-*.txt``
 excerpts, ``checks.txt``, ``capture_table.rst``, ``capture_table_1125.rst``,
 ``capture_paths_revd.rst`` and the pictures come from run 44.
+
+Runs 46 to 51 are release 2.2, revision E, recorded in
+``15-revision-e.rst``. Slack is the 1,250 MHz grade's, the lane's row first
+and the top's second. Run 46 was the trial layout with its sign-offs and
+four further lane layouts, run 47 ``make signoff`` of ``5c09f9d``, which
+failed the capture balance in lane 0, run 48 CI beside it, run 49 ``make
+signoff`` of ``34e78b4``, stopped, run 50 the trial of the balance's fix,
+and run 51 ``make signoff`` of the release commit, ``3d7b506``.
+``signoff.csv``, ``layout_sums.txt``, the four ``signoff-*.txt`` excerpts,
+``checks.txt``, ``capture_table.rst`` and ``capture_table_1125.rst`` come
+from run 51, ``capture_paths_reve.rst`` from run 47's build, and the
+pictures from run 51's layouts.

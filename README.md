@@ -11,7 +11,7 @@ delays it by 1,024 cycles in twelve SRAMs, and runs two hysteresis trigger
 engines that give a trigger pulse and a time-stamped record for each trigger.
 Configuration arrives as packets on the command stream.
 
-![Routed top of revision D (release 2.1) with its four lanes and 14 SRAMs](runs/tsb.png)
+![Routed top of revision E (release 2.2) with its four lanes and 14 SRAMs](runs/tsb.png)
 
 The specification is in `doc/interface.rst`, the plan with its floorplan,
 clocking and budgets in `doc/plan.rst`, the review of the plan in
@@ -19,6 +19,78 @@ clocking and budgets in `doc/plan.rst`, the review of the plan in
 `doc/integration.rst`.
 
 ## Status
+
+**Release 2.2 (revision E) is commit `3d7b506`.** It repairs two faults of
+the lane and lays out both levels again with revision D's flow,
+constraints, outline, pins and macro places; the top's link line buffers
+are now placed so that every line has its clock's detour. The plan is
+`doc/plan.rst`, "Revision E", and the record `runs/15-revision-e.rst`.
+
+`SIGNOFF_RECORD=--record make signoff` of `3d7b506` from a clean clone (run
+51) gave **SIGNOFF PASS** on `tsb_lane_1250`, `tsb_lane`, `tsb_1250` and
+`tsb` (27, 27, 29 and 29 checks), and again with the release bars on all four (28, 28, 30, 30);
+the project checks passed 16 of 16 at 800 ps and 7 of 7 at 888.9 ps.
+The commits after `3d7b506` add the records, `runs/`, the README
+and the documents' text only. Two earlier release runs of revision E
+stopped short: run 47 (`5c09f9d`) passed all eight sign-offs but failed the
+capture balance in lane 0 (21.0 ps against 20 ps), which `3d7b506` mends,
+and run 49 (`34e78b4`, with a stronger bench) was stopped for it.
+
+What changed:
+
+- `MARK[8]` is cleared by a search's result and by every `SLIP` or `PHASE`
+  write, and the deskew line takes no mark in the two words after such a
+  change. Before, `MARK` kept the count of the old alignment's last mark
+  with `MARK[8]` set for up to 127 cycles, and a bring-up that read it
+  right after `TRAINED` wrote a `DESKEW` off by the mark's move, which
+  mixed samples of different words on `smp_data` with no flag. Bring-up
+  step 3 now waits until `MARK[8]` of every lane is set.
+- `STATUS.OVERFLOW` is set in every cycle in which the link side reports
+  an overfilled buffer, so a cleared bit rises again while entries would
+  still be overwritten, and stays clear once the fill is back in range.
+  Before, it was set on the report's rising edge only.
+- The bench's `training` run checks `MARK` after a search that moves a
+  lane's mark and after `SLIP` and `PHASE` writes; its `elastic` run
+  checks both flags after their clear, and their stickiness on every lane
+  once the drift has ended. Each new check failed on release 2.1's RTL
+  (the commit messages quote the failures), and the stickiness check
+  catches a mutant that had survived the top's draw.
+- The specification corrects two statements (a read waits in the command
+  decoder only for the previous read's response; `TS_HI` returns the word
+  stored by the last `TS_LO` read) and states the points that a reader had
+  to guess: port behaviour after a reset edge, record and response
+  latencies, the trigger slots of configuration writes, the `DESKEW`
+  change at the lane output, the give-up cycle, the frame check, and the
+  restart procedure.
+- Each link line's port buffer at the top stands beside its lane at the
+  height that gives the line its clock's detour. Revision E's first layout
+  left the frame line 13.4 ps early and failed the capture balance.
+- The lane's and the top's wire goals are 88,500 and 184,000 µm (86,000
+  and 180,000 before). The new lane came to 87,182 µm; the plan's section
+  "Revision E" traces the growth to the new netlist and the clock tree
+  built on it. Every other goal is revision C's.
+
+Revision E's targets, measured in run 51 (both grades unless marked):
+
+| Target (specification) | Limit | 1,250 MHz grade | 1,125 MHz grade | Where |
+|---|---|---|---|---|
+| Setup, functional mode, SS | >= 0 | lane +42.8 ps, top +47.2 ps, flat +37.6 ps | lane +43.1 ps, top +73.2 ps, flat +73.2 ps | sign-off, check-flat-timing |
+| Hold, FF, both modes | >= 0 (goal +5 ps) | lane +9.9 ps, top +9.1 ps, flat +9.1 ps | the same | sign-off, check-flat-timing |
+| core_clk insertion, SS / skew over the block / between the four lane clock pins | <= 595 / 100 / 10 ps | 277.6 / 20.1 / 0.8 ps (SS) | the same | check-clocks |
+| rx_clk skew, 50 capture flops / rest | <= 30 / 80 ps | 3.9 / 2.5 ps (SS) | the same | check-clocks |
+| Capture window slack, every line, signed-off case | >= 25 ps | setup 76.7 ps, hold 75.9 ps (SS) | setup 98.2 ps, hold 97.9 ps (SS) | check-capture |
+| Capture window slack without the rx_clk driving cell / without the line driving cells | >= 25 ps | setup 65.7 ps / hold 65.1 ps (SS) | setup 87.1 ps / hold 87.1 ps (SS) | check-capture |
+| Capture balance, each lane's worst setup against worst hold, SS | within 20 ps at 1,250 MHz | 0.0 to 1.4 ps | not bounded | check-capture |
+| Gray pointer skew | <= 400 ps | 63.1 ps | the same | check-gray-skew |
+| Trigger out / smp_data after the lane's output register | <= 8 / 1,028 cycles | 4 / 1,028 cycles on RTL and on both levels' synthesis and final netlists | the same function | check-latency |
+| Die area | tsb <= 43,461 um2, lane <= 5,531 um2 | 43,460 and 5,530 um2 | the same | sign-off goals |
+| SLVT share, lane / top / die | <= 28% | 2.2% / 3.4% / 2.3% | the same layout | check-vt-utilization |
+| Static IR drop, lane / top | <= 1.0% / 2.0% | 0.24% / 1.68% | 0.22% / 1.52% | sign-off ir |
+| Power (goal) | lane <= 11.5 / 10.4 mW, top <= 175 / 158 mW | lane 11.333 mW, top 172.3 mW | lane 10.213 mW, top 155.3 mW | sign-off goals |
+| Cell area / wire (goal) | lane <= 3,300 um2 / 88,500 um, top <= 2,250 um2 / 184,000 um | lane 3,279.3 um2 / 87,182 um, top 2,040.6 um2 / 180,853 um | the same layout | sign-off goals |
+| Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 29 and 20 (survivor: mutant 6, proved unseen at the ports) | not run | sign-off mutants |
+| DRC / LVS, router violations | clean | 0 / pass, 0 at both levels | the same | sign-off |
+| Coverage, lines and branches | >= 90% | 100% / 100% at both levels | the same | sign-off coverage |
 
 **Release 2.1 (revision D) is commit `d22f174`.** It is a new layout of
 release 2.0's function, RTL and constraints, signed off at both grades
@@ -71,7 +143,7 @@ Revision D's targets, measured in run 44 (both grades unless marked):
 | core_clk insertion, SS | <= 595 ps | 269.5 ps | the same | check-clocks |
 | core_clk skew over partitions and top / between the four lane clock pins | <= 100 / 10 ps | 24.9 / 3.2 ps (SS) | the same | check-clocks |
 | rx_clk skew, 50 capture flops / rest | <= 30 / 80 ps | 4.4 / 2.2 ps (SS) | the same | check-clocks |
-| Capture window slack, every line, signed-off case | >= 25 ps | setup 59.9 ps, hold 64.3 ps (SS) | setup 81.4 ps, hold 86.3 ps (SS) | check-capture, `runs/capture_table.rst` |
+| Capture window slack, every line, signed-off case | >= 25 ps | setup 59.9 ps, hold 64.3 ps (SS) | setup 81.4 ps, hold 86.3 ps (SS) | check-capture (run 44) |
 | Capture window slack without the rx_clk driving cell / without the line driving cells | >= 25 ps | setup 47.5 ps / hold 58.7 ps (SS) | setup 68.9 ps / hold 80.7 ps (SS) | check-capture |
 | Capture balance, each lane's worst setup against worst hold, SS | within 20 ps at 1,250 MHz | 3.5 to 6.2 ps | not bounded | check-capture |
 | Gray pointer skew | <= 400 ps | 65.0 ps | the same | check-gray-skew |
@@ -349,10 +421,25 @@ class (revision B, unchanged by the ECO).
 - The plan's figures for revision C come from revision B's build (run 26)
   and, for the estimate, were set beside the trial layouts of runs 30 to 32,
   which ran while the plan was written.
-- Revision D's top was laid out afresh, but crosstalk was not remeasured on
-  it; the longest nets named above are revision C's.
+- Revisions D and E were laid out afresh, but crosstalk was not remeasured
+  on them; the longest nets named above are revision C's.
+- The cycle figures that the specification gained in revision E (ports
+  after a reset edge, record and response latencies, trigger slots of
+  configuration writes, `DESKEW` at the lane output, the give-up) come from
+  probe simulations of the RTL, which are not kept as tests.
 
 ### Open items and caveats
+
+- `make proofs` and `make mutant-draws` were not run on revision E's RTL.
+  The proofs' bad-input table names `overflow_previous`, which the repair
+  removed, so its two entries for that flop will fail until they are
+  redrawn.
+- The bench takes `+period_ns=0.8` as 801 ps: it adds 0.5 ps before it
+  rounds the period to whole picoseconds, so the 1,250 MHz runs are 0.1%
+  slow. The bench is locked, and this was left as it is.
+- The `MARK` test allows 1.5 cycles between a count read after a search and
+  the links' own skew, so a stale count from a one-word move would pass that
+  part; its `SLIP` writes check a one-word move exactly.
 
 - The lane comes to 17,297 cells at synthesis (17,240 in revision B) with `DESKEW_DEPTH` at 40, the
   largest value the specification accepts, against the planned 22,000. The
@@ -444,8 +531,8 @@ its inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `rtl/`, `macros/` | Verilog of both levels (the release 1.4 function), and own models of the two SRAM macros |
-| `model/`, `tb/` | reference model and self-checking testbench (12 runs) of the release 1.4 function, locked by the specification, and the pending list `tb/pending` |
+| `rtl/`, `macros/` | Verilog of both levels (release 2.1's function with revision E's two repairs), and own models of the two SRAM macros |
+| `model/`, `tb/` | reference model and self-checking testbench (12 runs), locked by the specification but for revision E's tests of `MARK` and the elastic flags, and the pending list `tb/pending` |
 | `constraints/` | SDC by level, mode and interface |
 | `flow/`, `tools/` | layout scripts and settings, and the tool layer |
 | `scripts/` | CI, sign-off, the project's own checks, the mutant proofs (`scripts/proofs/`) and the plan's figures (`scripts/plan/`) |
