@@ -280,10 +280,10 @@ ps, from ``make check-capture``.
 Not run or open
 ---------------
 
-- This record was written while run 51's own IR steps (``make ir-report``
-  and ``make ir-lanes``) were still running; its IR figures come from the
-  sign-offs' ``ir`` checks and from the ``make ir-lanes`` run beside it on
-  the same build.
+- Run 51's IR figures come from the sign-offs' ``ir`` checks and from a
+  ``make ir-lanes`` run beside it on the same build. The script's own IR
+  steps ran to the end after this record's figures were taken; ``make
+  signoff`` finished in 124 minutes with status 0.
 - The integration notes' tables that name run 44 or earlier were not
   renewed for revision E; the hand-off of run 51 carries revision E's own
   capture tables and models, and ``capture_table.rst`` and
